@@ -1,0 +1,368 @@
+Inverse engine specification
+============================
+
+The inverse engine serves one 100 MHz carrier of a massive-MIMO downlink precoder. For each of the 3,276 tones it inverts the regularized 8x8 complex Gram matrix A of the eight downlink layers. Each tone starts from the inverse of its lower neighbour and applies one or two Newton-Schulz steps::
+
+    X' = X (2I - A X)
+
+Neighbouring tones have nearly equal Gram matrices, so the neighbour's inverse is already close and one or two steps restore full accuracy. Four identical tiles each own a quarter of the band (819 tones) and chain through their tones strictly in order. A seed engine restarts each tile's chain every 64 tones from a scaled identity, so that rounding errors can't build up along the chain. The engine is built in ASAP7 at a core clock of 1.10592 GHz (904.2 ps), nine times the 122.88 MS/s sample rate.
+
+What is seen at the ports and registers is given in the interface specification. This document defines the arithmetic bit-exactly, the schedule, the partitions and their budgets, the test structures and the floorplan. The reference model in ``model/`` implements the arithmetic and the stream and output order, and is the reference for every bit of every inverse.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``inverse_engine``
+     - 1
+     - ``u_distribute``, ``u_collect``, ``u_schedule``, ``u_mbist``, ``u_registers``, ``u_clock_reset``
+   * - tile partition
+     - ``inverse_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - LANES complex MAC lanes, renormalize stage, sequencer, six 128x64 banks
+   * - seed partition
+     - ``seed_engine``
+     - ``u_seed``
+     - one lane, reciprocal unit, five 128x64 working banks, 256x64 anchor queue
+
+The sizing parameter ``LANES`` of ``inverse_tile`` is the number of complex MAC lanes per tile. Two and four are supported. The value is chosen after the first synthesis, as the one whose tile size comes nearest the planned 22,000 cells, and is recorded in ``runs/``.
+
+Number formats
+--------------
+
+A matrix is held as 64 complex entries with 16-bit two's-complement real and imaginary mantissas and one shared exponent. We write ``m`` for a mantissa read as a signed integer. Three formats are used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Value of a mantissa m
+     - Exponent
+     - Used for
+   * - Gram
+     - ``m * 2^(Ea - 15)``
+     - Ea, 8 bits
+     - A, at the port and in the Gram banks
+   * - inverse
+     - ``m * 2^(Ex - 15)``
+     - Ex, 10 bits inside, 8 at the port
+     - X, anchors, inverses
+   * - residual
+     - ``m * 2^-14``
+     - none (fixed)
+     - R = 2I - AX, in the product bank
+
+Exponents are two's complement. Inside the tiles and the seed an exponent has 10 bits, because an inverse's exponent can leave the 8-bit range of its Gram's. Every exponent sum below saturates to the range -512 to 511.
+
+Two functions are used throughout. For an integer v and a shift s (positive to the right)::
+
+    rnd(v, s)  = floor(v * 2^-s + 1/2)          round to nearest, ties toward +infinity
+    sat16(v)   = min(max(v, -32768), 32767)
+
+``rnd`` is exact for any s. An implementation can clamp s to -16 .. 40, because a left shift of 16 saturates any nonzero value and a right shift of 37 or more rounds any 36-bit value to 0.
+
+Complex products are exact. For entries (ar, ai) and (br, bi) the product is ``(ar*br - ai*bi, ar*bi + ai*br)``, and a sum of eight such products fits a 36-bit signed accumulator with no loss.
+
+Newton-Schulz step
+~~~~~~~~~~~~~~~~~~
+
+One step takes A (exponent Ea) and X (exponent Ex) and gives X' (exponent Ex'). It is two products.
+
+Product 1 forms the residual R = 2I - AX. For each entry (i, j), with real and imaginary parts taken separately::
+
+    acc     = sum over k of A[i][k] * X[k][j]         (exact)
+    s1      = 16 - (Ea + Ex)
+    R[i][j] = sat16( 32768 * [i == j, real part] - rnd(acc, s1) )
+
+so ``rnd(acc, s1)`` is the entry of AX in steps of 2^-14, and R is held with 14 fraction bits. R is close to I.
+
+Product 2 forms X' = X R. The output exponent is fixed before the product starts, from the largest mantissa magnitude M of X (over all 128 real and imaginary parts of the 64 entries)::
+
+    h       = floor(log2 M) - 13     if M > 0, else 0
+    Ex'     = sat10(Ex + h)
+    s2      = 14 + Ex' - Ex
+    acc     = sum over k of X[i][k] * R[k][j]         (exact)
+    X'[i][j] = sat16( rnd(acc, s2) )
+
+This keeps one bit of headroom: when X' is close to X, its largest mantissa lies between 2^13 and 2^14. M = 32768 (a mantissa of -32768) gives h = 2. The tile and the seed track M of every matrix they write as an X, and of every anchor they receive, so h is known at the start of product 2.
+
+With STEPS = 1 in CONFIG a tile runs two steps per tone, the second starting from the X' of the first with the same A. With STEPS = 0 it runs one.
+
+Seed: reciprocal and start value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seed starts each anchor from X0 = alpha I with alpha = 1 / trace(A). Because A is Hermitian positive-definite, every eigenvalue of alpha A lies in (0, 1], so the Newton-Schulz iteration converges from X0.
+
+The trace is the sum of the eight real diagonal mantissas, a 19-bit signed integer t. A t of 0 or less, which no supported input gives, is taken as 1. With L = floor(log2 t) (0 to 17) the trace is normalized to f in [2^14, 2^15)::
+
+    f   = t * 2^(14 - L)          if L <= 14
+    f   = floor(t * 2^(14 - L))   if L > 14
+
+The reciprocal y of f / 2^15 is formed with 14 fraction bits by the scalar Newton iteration ``y <- y (2 - f y)``, which doubles the number of correct bits at each step (reference document "Složitější aritmetické operace", J. Šťastný, ČVUT FEL, 2014, section "Krátké opakování Newtonovy metody", and its error analysis of the iterative method). The start value comes from a 16-entry table indexed by the four bits of f below its leading one, ``idx = f[13:10]``, and two iterations follow::
+
+    y   = floor(2^20 / (33 + 2 idx) + 1/2)            table, 31,775 down to 16,644
+    e   = f * y                                        (exact, 2^-29 steps)
+    d   = rnd(2^30 - e, 15)                            (2^-14 steps)
+    y   = min(rnd(y * d, 14), 32767)                   twice in all
+
+The table's worst relative error is 1/66, so after two iterations the error is below the 2^-14 step of y. Then::
+
+    X0[i][i] = (y, 0),   X0[i][j] = (0, 0) for i != j,   Ex0 = sat10(15 - L - Ea),   M = y
+
+The seed then runs N Newton-Schulz steps from X0 with its own A, N = SEED_ITERATIONS (6 to 15, default 12), and the result is the anchor.
+
+Accuracy and supported inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From alpha I the residual norm starts at most at ``1 - 1/(1 + 7 kappa)`` for a condition number kappa, and squares at each step. After N steps it is at most ``(1 - 1/(1 + 7 kappa))^(2^N)``. N = 12 brings it below 0.003 for kappa = 100, and N = 15 below 10^-4 for kappa = 800. Below N = 6 an anchor would be worse than the chain it replaces, so SEED_ITERATIONS is stored as 6 when a smaller value is written. The supported condition number is therefore 100 at the default N = 12 and 800 at N = 15.
+
+The 16-bit mantissas limit each entry of an inverse to a relative error of about 2^-13 of the largest entry, multiplied by the condition number. The model's accuracy check (``make model``) measures the residual ``|| A X - I ||`` (Frobenius norm, floating point) of every tone of a carrier of regularized Gram matrices and reports its distribution.
+
+Exponent clamp at the east port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An inverse with internal exponent E leaves with exponent ``Eo = min(max(E, -128), 127)`` and each mantissa m replaced by ``sat16(rnd(m, Eo - E))``. When Eo differs from E the sticky EXPONENT_RANGE bit is set. The legal input range is the full 8-bit exponent: a Gram with Ea = -128 has an inverse exponent near 128 and is clamped in this way.
+
+Tile sequencer
+--------------
+
+A product multiplies a left operand, streamed from its bank one word per cycle in row order, by a right operand held in registers one column pair at a time. A word holds two entries of one row, so a column pair p is the eight words (row k, pair p), k = 0 to 7.
+
+.. list-table:: Operands of the products in one step
+   :header-rows: 1
+
+   * - Product
+     - Left operand (streamed)
+     - Right operand (held)
+     - Result written to
+     - Column pair order
+   * - 1: R = 2I - AX
+     - A, from the Gram bank of the slot
+     - X
+     - product bank
+     - 0, 1, 2, 3
+   * - 2: X' = XR
+     - X
+     - R, from the product bank
+     - the other inverse bank
+     - 3, 2, 1, 0
+
+X is the anchor bank in the first step of an anchor slot, and otherwise the inverse bank that holds the last X written. Each product takes the column pairs in the reverse order of the product before it, so it starts on the pair that was written last. The result of a product is thus read at most 14 cycles after the product's last operand read, which is the tone recursion's loop.
+
+With two lanes, lane 0 forms entry (i, 2p) and lane 1 entry (i, 2p+1), each taking one entry A[i][k] per cycle for k = 0 to 7. A result word (row i, pair p) is complete every eight cycles, and a product takes 4 x 64 = 256 cycles. With four lanes, lanes 2 and 3 take the odd k of each word, their sums are added to those of lanes 0 and 1, a word is complete every four cycles and a product takes 128 cycles. The right operand of the next column pair is loaded while the current one is in use.
+
+.. list-table:: The product loop, read to read of the result
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - SRAM read (address register to macro output)
+     - 1
+   * - read data register and operand broadcast to the lanes
+     - 2
+   * - complex multiply (partial products, compression, final add)
+     - 3
+   * - accumulate
+     - 1
+   * - renormalize, round and saturate
+     - 2
+   * - write register and SRAM write
+     - 2
+   * - read of the result
+     - 1
+   * - spare
+     - 2
+
+A tile's RTL asserts that every product's result is first read at most 14 cycles after that product's last operand read.
+
+Slot budget. Two steps are four products of 256 cycles and four turnarounds of at most 14 cycles, 1,080 cycles with two lanes, within the 1,100-cycle slot. The last product writes the inverse, and its words go to the tile's output as they are written, in the east-port order. With one step the tile is idle after the second product.
+
+Slot schedule
+-------------
+
+The scheduler at the top numbers slots n = 4r + k for tile k and round r. Slot n starts in the first cycle that is at least 275 cycles after slot n - 1 started and in which the Gram of tile k, round r is complete in the tile. Slot 0 also waits until the four anchors of round 0 are in the tiles' anchor banks. While the input keeps up, tile k therefore starts round r at ``T0 + 275k + 1,100r``. When the input pauses, the slot waits for its own Gram, and every later slot moves by the same amount. A tile never inverts an old matrix.
+
+A slot of an anchor round (0, 64, ..., 768) starts from the anchor bank if the anchor of that round is complete there at the slot start. Otherwise it starts from the chain and sets ANCHOR_LATE. A late anchor is taken from the seed and discarded. The anchor of round r + 64 may enter tile k's anchor bank from the start of tile k's slot of round r + 1.
+
+The latency from a slot start to the last word of its inverse on the east port is fixed. It is given, with the pipeline stages that make it, in the table below.
+
+.. list-table:: Fixed latency from slot start to the last word on the east port
+   :header-rows: 1
+
+   * - Configuration
+     - Latency (cycles)
+   * - LANES = 2, two steps
+     - to be measured at the first synthesis
+   * - LANES = 2, one step
+     - to be measured at the first synthesis
+
+Carrier budget. At N = 15 four anchors take 4 x 16,600 = 66,400 cycles before T0. Then 818 slot rounds of 1,100 cycles, the 825-cycle stagger and the 1,250-cycle latency give 968,275 cycles, or 875.5 us against the 900 us target (995,328 cycles). At N = 12 it is 955,075 cycles. Within a carrier the seed must produce four anchors every 64 rounds (70,400 cycles), and needs 66,400 at N = 15.
+
+Seed engine
+-----------
+
+The seed takes each group S(r) of four seed copies into its inbound bank (work bank 0). For each matrix in tile order it copies the Gram into work bank 1 and sums its trace on the way, forms X0 in work bank 2, and runs N steps with its one lane, using work banks 2 and 3 for X and work bank 4 for R. The last product of the last step writes the anchor into the anchor queue. After the fourth copy the inbound bank is released for the next group. With one lane a product takes 512 cycles, a step about 1,050, and an anchor about 1,100 N + 100 cycles.
+
+The queue holds eight anchors in two groups of four, one group for the anchor round that is waiting to be sent and one for the round being computed. An anchor leaves the queue when the top requests it for its tile, and its entry is then free.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.9042 ns
+     - datapath, partitions, scheduler, collector, MBIST
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - APB registers, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every register while ``test_mode`` is 1
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5% OCV derates. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. The SRAM macros have a typical view only and are derated by 10%.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, MBIST idle
+     - ``core_clk``, ``apb_clk``
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST muxes select the controller
+     - ``core_clk``, ``apb_clk``
+   * - ``scan_shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk``
+   * - ``scan_capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``scan_clk``
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The core-domain synchronizer is cleared by either reset, so an APB reset also resets the core domain. The handshake outputs ``gram_ready``, ``inv_valid`` and ``apb_pready`` are gated by the asynchronously cleared synchronizer output of their domain, so no beat is taken or offered in the cycle in which a reset is asserted. All other registers have synchronous resets, because no ASAP7 scan flop has an asynchronous reset. In test mode a mux replaces each synchronizer output by the raw reset port, so that reset is controllable. Partitions receive a registered copy of the synchronized core reset.
+
+Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - start toggle
+     - APB to core
+     - two-stage synchronizer
+   * - run kind, STEPS, SEED_ITERATIONS
+     - APB to core
+     - held while BUSY, sampled when the synchronized start toggle changes
+   * - done toggle
+     - core to APB
+     - two-stage synchronizer
+   * - core reset
+     - core to APB
+     - two-stage synchronizer, asynchronous assertion
+   * - APB reset
+     - APB to core
+     - clears the core reset synchronizer asynchronously
+   * - status and MBIST result bits
+     - core to APB
+     - two-stage synchronizer each, stable while DONE is read
+
+Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. When the APB domain sees a core reset, it clears BUSY and DONE and sets ABORTED if BUSY was 1. A matching toggle sets DONE only while BUSY is 1. A start write waits while the APB domain still sees the core reset, so it can't be lost.
+
+MBIST
+-----
+
+One March C- controller at the top tests all 30 macros at once at the core clock. It broadcasts the operation, an 8-bit address and the data background to the partitions through registered ``bist_`` ports, with pipeline registers in the spine where a wire needs them. The sequence is::
+
+    up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+over addresses 0 to 255, one operation a cycle, 10 x 256 = 2,560 cycles. A 128-word macro ignores addresses 128 to 255.
+
+.. list-table:: Broadcast to each partition
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``bist_enable``
+     - 1 for the whole run: every collar selects the controller
+   * - ``bist_clear``
+     - one-cycle pulse at the run's start: clears the fail bits
+   * - ``bist_write``
+     - write ``{64{bist_data}}`` at ``bist_address``
+   * - ``bist_read``
+     - read ``bist_address`` and expect ``{64{bist_data}}``
+   * - ``bist_address[7:0]``
+     - address
+   * - ``bist_data``
+     - data background bit
+
+Each SRAM wrapper holds the macro's BIST collar. The collar muxes the macro's pins between function and BIST, registers the read data (the same register that the function uses), compares it with the expected word and sets a sticky fail bit on any difference. The fail bits leave each partition on ``bist_fail``, registered, and the top collects them after the last read has had time to return. A run takes about 2,600 core cycles, and the result is readable over APB within 4,000 core cycles of the start write.
+
+.. list-table:: MBIST numbering
+   :header-rows: 1
+
+   * - Number
+     - Macro
+   * - 6k + 0, 6k + 1
+     - tile k, ``u_gram_bank0``, ``u_gram_bank1``
+   * - 6k + 2, 6k + 3
+     - tile k, ``u_inverse_bank0``, ``u_inverse_bank1``
+   * - 6k + 4
+     - tile k, ``u_product_bank``
+   * - 6k + 5
+     - tile k, ``u_anchor_bank``
+   * - 24 to 28
+     - seed, ``u_work_bank0`` to ``u_work_bank4``
+   * - 29
+     - seed, ``u_anchor_queue``
+
+Memories
+--------
+
+All macros are ASAP7 fakeram views with a typical Liberty only (218 ps clock to output, 50 ps setup and hold). Every macro sits behind a wrapper (``sram_128x64``, ``sram_256x64``) that holds its collar. The kit ships no simulation model of fakeram7_128x64, so the project has its own in ``rtl/models``. It can hold one data bit of one instance stuck at 0 or 1, selected by the plusargs ``+sram_fault=NAME`` (a part of the instance's hierarchical name) and ``+sram_fault_bit=N`` and ``+sram_fault_value=V``.
+
+Scan
+----
+
+32 top-level chains run from ``scan_in[31:0]`` to ``scan_out[31:0]``, each within 5% of the longest. Each tile carries six segments and the seed five. Each top chain is at most one partition segment plus a top segment chosen to balance the lengths, and three chains hold top flops alone. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Clock gates are ICG cells with their test enable on ``scan_en``. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The data flows west to east, so the top outline is about 2:1 along x. A horizontal spine runs between two rows of partitions, with the input distribution at its west end and the collector at its east end::
+
+     north: APB, test
+     +-----------+-----------+-----------+-----+
+     | control   |  tile 0   |  tile 1   |     |
+     | (APB,MBIST|           |           | col-|
+     | scheduler)|           |           | lec-|
+     west ==distribute== spine ========== tor == east
+     |  seed     |  tile 2   |  tile 3   |     |
+     |           |  (MX)     |  (MX)     |     |
+     +-----------+-----------+-----------+-----+
+     south: core_clk, core_rst_n
+
+Tiles 2 and 3 are mirrored about x so that every tile's port edge faces the spine, and the seed's port edge faces it too. At 54% utilization and about 0.14 um2 a cell, a tile holds about 3,100 um2 of cells and 2,170 um2 of macros, near 110 x 90 um. In a tile the six macros stand in two columns of three along its west and east sides, pins facing the lanes between them. Plain channels between partitions are at most 12 um. Partitions route on M1 to M6 with power pins on M6. The top routes signals to M7 and carries its mesh on M8 and M9. Static IR drop is at most 3% per rail, shared as 2% at the top and 1% in each partition, taking 1.2 mW per 128x64 macro and 2.0 mW for the 256x64.
+
+Partition budgets
+-----------------
+
+Every partition port is registered, so each crossing is a register at one level, a wire in the spine, and a register at the other. The budgets are derived in the constraints of each level from this structure and the floorplan's wire lengths.

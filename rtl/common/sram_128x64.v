@@ -1,0 +1,62 @@
+// 128x64 single-port SRAM with its MBIST collar.
+module sram_128x64 (
+    input         clk,
+    input         rst_n,
+
+    // FUNCTIONAL PORT
+    input         enable,
+    input         write,
+    input  [6:0]  address,
+    input  [63:0] write_data,
+    output [63:0] read_data,
+
+    // MBIST
+    input         bist_enable,
+    input         bist_clear,
+    input         bist_write,
+    input         bist_read,
+    input  [7:0]  bist_address,
+    input         bist_data,
+    output        bist_fail
+);
+
+    wire        macro_ce;
+    wire        macro_we;
+    wire [6:0]  macro_address;
+    wire [63:0] macro_write_data;
+    wire [63:0] macro_read_data;
+
+    bist_collar #(
+        .ADDRESS_BITS (7)
+    ) u_collar (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .enable           (enable),
+        .write            (write),
+        .address          (address),
+        .write_data       (write_data),
+        .read_data        (read_data),
+        .bist_enable      (bist_enable),
+        .bist_clear       (bist_clear),
+        .bist_write       (bist_write),
+        .bist_read        (bist_read),
+        .bist_address     (bist_address),
+        .bist_data        (bist_data),
+        .fail             (bist_fail),
+        .macro_ce         (macro_ce),
+        .macro_we         (macro_we),
+        .macro_address    (macro_address),
+        .macro_write_data (macro_write_data),
+        .macro_read_data  (macro_read_data)
+    );
+
+    fakeram7_128x64 u_macro (
+        .clk     (clk),
+        .ce_in   (macro_ce),
+        .we_in   (macro_we),
+        .addr_in (macro_address),
+        .wd_in   (macro_write_data),
+        .rd_out  (macro_read_data)
+    );
+
+endmodule
