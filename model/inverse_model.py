@@ -260,7 +260,7 @@ def is_anchor_round(round_index):
 def stream_order(last_round=TONES_PER_TILE - 1):
     groups = [("S", 0), ("S", ANCHOR_SPACING)]
     for round_index in range(last_round + 1):
-        ahead = round_index + 2 * ANCHOR_SPACING
+        ahead = round_index + ANCHOR_SPACING
         if round_index > 0 and is_anchor_round(round_index) and ahead < TONES_PER_TILE:
             groups.append(("S", ahead))
         groups.append(("R", round_index))
