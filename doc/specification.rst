@@ -365,4 +365,39 @@ Tiles 2 and 3 are mirrored about x so that every tile's port edge faces the spin
 Partition budgets
 -----------------
 
-Every partition port is registered, so each crossing is a register at one level, a wire in the spine, and a register at the other. The budgets are derived in the constraints of each level from this structure and the floorplan's wire lengths.
+Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The crossing has the period less the setup uncertainty, 904.2 - 27 = 877.2 ps at SS with 5% derates. We split it at the partition pin and give each side half of the period.
+
+.. list-table:: Port budgets of ``inverse_tile`` and ``seed_engine``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside (max)
+     - Delay outside (min)
+     - Left inside the partition
+   * - inputs but ``core_clk``
+     - ``core_clk``
+     - 452.1 ps
+     - 0
+     - 425.1 ps
+   * - outputs
+     - ``core_clk``
+     - 452.1 ps
+     - 0
+     - 425.1 ps
+   * - inputs but ``core_clk``, outputs
+     - ``scan_clk`` (scan modes)
+     - 5,000 ps
+     - 0
+     - 4,973 ps
+
+Delays count from the mean clock arrival at the partition's registers. Inputs are driven by BUFx2_ASAP7_75t_R and outputs are loaded with 10 fF, as at the top.
+
+The split rests on these estimates at SS with RVT cells:
+
+- A DFFHQNx1 takes about 120 ps from clock to output into a buffered wire, and about 30 ps of setup.
+- A wire buffered every 100 um with BUFx8 to BUFx12f takes 0.6 to 0.9 ps per um with the kit's wire values, from M5 to the average layer. We plan with 0.95 ps per um, derate included.
+- The longest wire between a partition pin and a top register is about 250 um: from the input distribution at the west end of the spine to the far end of tile 1's port edge, or from tile 0's port edge to the collector at the east end.
+- Inside a partition a port register can stand up to 100 um from its pin, behind one port buffer of about 30 ps.
+
+The top's side of an input crossing is then 120 + 250 x 0.95 = 358 ps against 452.1 ps, and of an output crossing 238 + 30 = 268 ps. The partition's side of an input is 30 + 95 + 30 = 155 ps against 425.1 ps, and of an output 120 + 95 + 30 = 245 ps. Every side keeps at least 94 ps. A top wire longer than about 300 um, (452.1 - 120 - 30) / 0.95, does not fit its half and needs a pipeline register in the spine. The MBIST broadcast to tiles 1 and 3 is the likeliest case.
