@@ -112,7 +112,7 @@ The reciprocal y of f / 2^15 is formed with 14 fraction bits by the scalar Newto
     d   = rnd(2^30 - e, 15)                            (2^-14 steps)
     y   = min(rnd(y * d, 14), 32767)                   twice in all
 
-The table's worst relative error is 1/66, so after two iterations the error is below the 2^-14 step of y. Then::
+The table's worst relative error is 1/66. After two iterations y is within 1.4 steps of 2^-14 of the exact reciprocal, at worst over every f (for example f = 16,470 gives y = 32,598 against 32,596.9). Then::
 
     X0[i][i] = (y, 0),   X0[i][j] = (0, 0) for i != j,   Ex0 = sat10(15 - L - Ea),   M = y
 
@@ -121,14 +121,14 @@ The seed then runs N Newton-Schulz steps from X0 with its own A, N = SEED_ITERAT
 Accuracy and supported inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From alpha I the residual norm starts at most at ``1 - 1/(1 + 7 kappa)`` for a condition number kappa, and squares at each step. After N steps it is at most ``(1 - 1/(1 + 7 kappa))^(2^N)``. N = 12 brings it below 0.003 for kappa = 100, and N = 15 below 10^-4 for kappa = 800. Below N = 6 an anchor would be worse than the chain it replaces, so SEED_ITERATIONS is stored as 6 when a smaller value is written. The supported condition number is therefore 100 at the default N = 12 and 800 at N = 15.
+From alpha I the residual norm starts at most at ``1 - 1/(1 + 7 kappa)`` for a condition number kappa, and squares at each step. After N steps it is at most ``(1 - 1/(1 + 7 kappa))^(2^N)``. In exact arithmetic N = 12 brings it below 0.003 for kappa = 100, and N = 15 below 10^-4 for kappa = 800. With 16-bit mantissas the rounding floor dominates there: the model's anchors reach a residual of about 0.011 (Frobenius) at kappa = 100 and N = 12, and 0.068 at kappa = 800 and N = 15, which the tiles' steps then hold. Below N = 6 an anchor would be worse than the chain it replaces, so SEED_ITERATIONS is stored as 6 when a smaller value is written. The supported condition number is therefore 100 at the default N = 12 and 800 at N = 15.
 
 The 16-bit mantissas limit each entry of an inverse to a relative error of about 2^-13 of the largest entry, multiplied by the condition number. The model's accuracy check (``make model``) measures the residual ``|| A X - I ||`` (Frobenius norm, floating point) of every tone of a carrier of regularized Gram matrices and reports its distribution.
 
 Exponent clamp at the east port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An inverse with internal exponent E leaves with exponent ``Eo = min(max(E, -128), 127)`` and each mantissa m replaced by ``sat16(rnd(m, Eo - E))``. When Eo differs from E the sticky EXPONENT_RANGE bit is set. The legal input range is the full 8-bit exponent: a Gram with Ea = -128 has an inverse exponent near 128 and is clamped in this way.
+An inverse with internal exponent E leaves with exponent ``Eo = min(max(E, -128), 127)`` and each mantissa m replaced by ``sat16(rnd(m, Eo - E))``. When Eo differs from E the sticky EXPONENT_RANGE bit is set. The legal input range is the full 8-bit exponent: a Gram with Ea = -128 has an inverse exponent near 128 and is clamped in this way. A Gram with Ea = 127 has an inverse exponent near -124, so with legal inputs only the upper clamp is reached.
 
 Tile sequencer
 --------------

@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Four lanes with single-port banks and one column per pass: a column of P needs 32 words of A at one read a cycle, so a tone still takes 1,024 multiply cycles instead of 512.
+     - medium
+     - With four lanes the sequencer computes two columns per pass, so every word of A and X feeds four MACs. Three lanes are not supported.
+     - If LANES = 4 is chosen, the workload run's word spacing (every fourth cycle) shows 128 cycles per product. Two lanes were chosen (see ``runs/``), so the case does not arise.
+   * - DR-2
+     - MBIST or a carrier is done, software writes a start and reads STATUS in the next transfer. The synchronized status still shows the previous DONE and results, so a failing macro reads as passing.
+     - high
+     - BUSY and DONE live in the APB domain. A start write sets BUSY and clears DONE at once, and DONE is set only by a returning toggle that matches the one sent.
+     - Bench runs ``mbist`` and ``registers``: start, then STATUS in the next transfer, for MBIST and for a carrier. Run ``mbist_fault``: a second MBIST with a stuck data bit must name macro 9.
+   * - DR-3
+     - A core reset alone after an odd number of start writes: the core's toggle resets to 0 while the APB toggle stays 1, so the core replays a start nobody asked for.
+     - medium
+     - Both halves of every toggle pair are reset by either reset. Configuration is copied as levels at the start, and start is an event that either reset cancels.
+     - Bench run ``resets``: each reset alone in mid-traffic, after an odd and an even number of writes, then an access in the first cycle after release.
+   * - DR-4
+     - The core reset falls 300 ps before an edge with ``gram_valid`` and ``gram_ready`` high. A registered ``gram_ready`` falls only after the edge, so a beat is accepted and lost in reset. The same holds for ``inv_valid``.
+     - medium
+     - The port handshakes are gated by the asynchronously cleared reset synchronizer output. The interface states that a beat in the assertion cycle is not taken.
+     - Bench run ``resets``: core reset asserted at each beat position of a 32-beat matrix, checking that no beat is taken and no word is offered.
+   * - DR-5
+     - A Gram with exponent -128, or condition number 2^10 and exponent at or below -116: the inverse needs an exponent above 127, which wraps to -128 with no status.
+     - medium
+     - Exponents have 10 bits inside the tiles and the seed. The east port clamps the exponent, saturates or rounds the mantissas and sets the sticky EXPONENT_RANGE bit. The interface states the legal input range.
+     - Bench run ``exponent`` and the model's ``exponent`` case: exponents -128, -127 and 127 and condition number 2^10, with the status bit checked.
+   * - DR-6
+     - One seed iteration from alpha = 1/trace leaves a residual of at least (7/8)^2 = 0.77, so about five tones after each of the 52 restarts are wrong.
+     - medium
+     - SEED_ITERATIONS ranges 6 to 15 and is clamped, default 12. The specification states the supported condition number (100 at 12 iterations, 800 at 15).
+     - Model accuracy check: condition number 1 at N = 6 and 100 at N = 12 meet the bound. Bench runs ``seed_n6`` and ``seed_n15``, and run ``registers``: a write of 1 reads back as 6.
+   * - DR-7
+     - At 380 x 190 um two 90 um partition rows leave a 10 um spine for about 340 wires plus the distribution and collector pipeline, over 90% of the tracks on M4 and M6.
+     - high
+     - The spine is about 24 um, sized from the wire count, the output buses of tiles 0 and 2 and of tiles 1 and 3 are merged in the spine, and the top is near 416 x 208 um.
+     - Floorplan run of the top: global route with no overflow in the spine, the congestion map committed, the spine width derived in the floorplan scripts.
+   * - DR-8
+     - The source pauses 3,000 cycles after R(9). The fixed grid still starts round 10 while its Gram bank holds round 8, so an old matrix is inverted and leaves as a valid result, with no status.
+     - high
+     - A slot starts only once its own Gram is complete. Otherwise it waits, and every later slot moves by the same amount, keeping the 275-cycle spacing and the fixed latency. Slot 0 also waits for its Gram.
+     - Bench run ``backpressure``: a 3,000-cycle pause in the input, every inverse equal to the model.
+   * - DR-9
+     - MBIST ends with macro 7 failing, then a core reset alone clears the core's fail bits while DONE stays set, so a bad macro reads as passing. A core reset during MBIST resets both toggles to 0, which match, so an unfinished test reads as passed.
+     - high
+     - When the APB domain sees a core reset it clears BUSY and DONE and sets ABORTED if BUSY was 1. Matching toggles set DONE only while BUSY is 1.
+     - Bench run ``resets``: core reset after a failed MBIST and during MBIST, each read as not done.
+   * - DR-10
+     - A start write while the core reset is held, or in the first APB cycles after its release: the APB half of the toggle is still held by the synchronized core reset, so no event reaches the core, and DONE is later reported for a run that never happened or BUSY stays set.
+     - medium
+     - A start write waits with ``apb_pready`` low, changing nothing, until the APB domain has seen the core reset released.
+     - Bench run ``resets``: start writes during the core reset and just after its release.
