@@ -55,10 +55,11 @@ module inverse_tile #(
     localparam TERM_BITS = (LANES == 4) ? 2 : 3;
     localparam PAIR_BITS = TERM_BITS + 3;
     localparam MAC_OFFSET = (LANES == 4) ? 10 : 4;
-    localparam LEFT_OFFSET = MAC_OFFSET - 3;
+    localparam [8:0] LEFT_OFFSET = MAC_OFFSET - 3;
+    localparam [8:0] LEFT_END = LEFT_OFFSET + PRODUCT_CYCLES;
     localparam PERIOD = (LANES == 4) ? 136 : 259;
     localparam SLOT_TAIL = PERIOD + 12;
-    localparam LAST_LEFT_INDEX = (LANES == 4) ? PRODUCT_CYCLES - 1 : PRODUCT_CYCLES - 2;
+    localparam [8:0] LAST_LEFT_INDEX = (LANES == 4) ? PRODUCT_CYCLES - 1 : PRODUCT_CYCLES - 2;
     localparam RESULT_DELAY = (LANES == 4) ? 7 : 6;
     localparam RENORM_TAP = RESULT_DELAY - 3;
 
@@ -295,7 +296,7 @@ module inverse_tile #(
     // The left operand is read three cycles ahead of its multiply, in row order, one word
     // for every two terms with two lanes and one for every term with four.
     wire [8:0]           left_index = timer - LEFT_OFFSET;
-    wire                 left_active = running && (timer >= LEFT_OFFSET) && (timer < LEFT_OFFSET + PRODUCT_CYCLES);
+    wire                 left_active = running && (timer >= LEFT_OFFSET) && (timer < LEFT_END);
     wire [TERM_BITS-1:0] left_term = left_index[TERM_BITS-1:0];
     wire [2:0]           left_row = left_index[TERM_BITS+2:TERM_BITS];
     wire [1:0]           left_order = left_index[TERM_BITS+4:TERM_BITS+3];
@@ -305,41 +306,45 @@ module inverse_tile #(
 
     // RIGHT OPERAND READS
     // Word k of the next column pair is read so that it reaches the lanes for the pair's
-    // first row. Word 7 is read last, after a free cycle in which the previous product
-    // writes its last result word into the same bank.
+    // first row. The read schedule leaves free the cycles in which the previous product
+    // writes its last column pair into the same bank, every eighth cycle with two lanes
+    // and every fourth with four, and word 7, written last, is read last.
     wire [2:0]           right_order_full = timer[PAIR_BITS+2:PAIR_BITS];
     wire [PAIR_BITS-1:0] right_local = timer[PAIR_BITS-1:0];
     wire [1:0]           right_order = right_order_full[1:0];
     wire [1:0]           right_pair = second ? ~right_order : right_order;
-    reg                  right_hit;
-    reg  [2:0]           right_word;
+    reg  [3:0]           right_code;                     // {read, word}
 
     always @(*) begin
-        right_hit = 1'b0;
-        right_word = 3'd0;
         if (LANES == 4) begin
             case (right_local)
-                0: begin right_hit = 1'b1; right_word = 3'd0; end
-                2: begin right_hit = 1'b1; right_word = 3'd1; end
-                3: begin right_hit = 1'b1; right_word = 3'd2; end
-                4: begin right_hit = 1'b1; right_word = 3'd3; end
-                6: begin right_hit = 1'b1; right_word = 3'd4; end
-                7: begin right_hit = 1'b1; right_word = 3'd5; end
-                8: begin right_hit = 1'b1; right_word = 3'd6; end
-                10: begin right_hit = 1'b1; right_word = 3'd7; end
-                default: begin right_hit = 1'b0; right_word = 3'd0; end
+                0: right_code = 4'b1000;
+                2: right_code = 4'b1001;
+                3: right_code = 4'b1010;
+                4: right_code = 4'b1011;
+                6: right_code = 4'b1100;
+                7: right_code = 4'b1101;
+                8: right_code = 4'b1110;
+                10: right_code = 4'b1111;
+                default: right_code = 4'b0000;
             endcase
         end else begin
-            if (right_local < 7) begin
-                right_hit = 1'b1;
-                right_word = right_local[2:0];
-            end else if (right_local == 8) begin
-                right_hit = 1'b1;
-                right_word = 3'd7;
-            end
+            case (right_local)
+                0: right_code = 4'b1000;
+                1: right_code = 4'b1001;
+                2: right_code = 4'b1010;
+                3: right_code = 4'b1011;
+                4: right_code = 4'b1100;
+                5: right_code = 4'b1101;
+                6: right_code = 4'b1110;
+                8: right_code = 4'b1111;
+                default: right_code = 4'b0000;
+            endcase
         end
     end
 
+    wire       right_hit = right_code[3];
+    wire [2:0] right_word = right_code[2:0];
     wire       right_read = running && !right_order_full[2] && right_hit;
     wire [4:0] right_address = {right_word, right_pair};
 
@@ -666,12 +671,14 @@ module inverse_tile #(
     reg [63:0] left_data;
     reg [63:0] right_data;
 
+    integer source;
+
     always @(*) begin
         left_data = 64'd0;
         right_data = 64'd0;
-        for (bank = 0; bank < 6; bank = bank + 1) begin
-            left_data = left_data | (read_data[bank] & {64{term_bank_operand[bank]}});
-            right_data = right_data | (read_data[bank] & {64{right_select[bank]}});
+        for (source = 0; source < 6; source = source + 1) begin
+            left_data = left_data | (read_data[source] & {64{term_bank_operand[source]}});
+            right_data = right_data | (read_data[source] & {64{right_select[source]}});
         end
     end
 
@@ -696,10 +703,10 @@ module inverse_tile #(
 
             always @(*) begin
                 case (term_index_operand)
-                    2'd0: begin ring_low = right_delay[6]; ring_high = right_delay[5]; end
-                    2'd1: begin ring_low = right_delay[5]; ring_high = right_delay[3]; end
-                    2'd2: begin ring_low = right_delay[3]; ring_high = right_delay[2]; end
-                    default: begin ring_low = right_delay[1]; ring_high = right_data; end
+                    2'd0: {ring_high, ring_low} = {right_delay[5], right_delay[6]};
+                    2'd1: {ring_high, ring_low} = {right_delay[3], right_delay[5]};
+                    2'd2: {ring_high, ring_low} = {right_delay[2], right_delay[3]};
+                    default: {ring_high, ring_low} = {right_data, right_delay[1]};
                 endcase
             end
 
@@ -945,12 +952,14 @@ module inverse_tile #(
         end
     end
 
+    integer result_bank;
+
     always @(posedge core_clk) begin
-        for (bank = INVERSE0; bank <= PRODUCT; bank = bank + 1) begin
+        for (result_bank = INVERSE0; result_bank <= PRODUCT; result_bank = result_bank + 1) begin
             if (!reset_n) begin
-                written_count[bank] <= 6'd0;
-            end else if (bank_write[bank]) begin
-                written_count[bank] <= result_first_write ? 6'd1 : written_count[bank] + 6'd1;
+                written_count[result_bank] <= 6'd0;
+            end else if (bank_write[result_bank]) begin
+                written_count[result_bank] <= result_first_write ? 6'd1 : written_count[result_bank] + 6'd1;
             end
         end
     end
