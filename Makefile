@@ -10,17 +10,19 @@ PARTITIONS := inverse_tile seed_engine
 all: synth
 
 help:
-	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL    one stage of one level, into $(BUILD_DIR)/LEVEL/"
-	@echo "make synth                                         synthesis of every level"
-	@echo "make eqcheck-inverse_tile                          equivalence of the placed tile with its RTL"
+	@echo "make STAGE-LEVEL     one stage of one level into $(BUILD_DIR)/LEVEL/, with the stages before it"
+	@echo "                     STAGE: synth $(foreach file,$(FLOW_CHAIN),$(word 2,$(subst _, ,$(file)))) views"
+	@echo "                     LEVEL: $(LEVELS) (views for the partitions only)"
+	@echo "make synth           synthesis of every level"
+	@echo "make eqcheck-inverse_tile"
+	@echo "                     equivalence of the placed tile with its RTL"
 	@echo "make model | bench | early | ci-flow"
-	@echo "LEVEL is one of: $(LEVELS)"
 
 # RTL OF EACH LEVEL
 RTL_COMMON = $(sort $(wildcard rtl/common/*.v))
 RTL_inverse_tile = $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.v))
-RTL_seed_engine = $(RTL_COMMON) $(sort $(wildcard rtl/seed/*.v))
-RTL_inverse_engine = $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.v rtl/seed/*.v rtl/top/*.v))
+RTL_seed_engine = $(RTL_inverse_tile) $(sort $(wildcard rtl/seed/*.v))
+RTL_inverse_engine = $(RTL_seed_engine) $(sort $(wildcard rtl/top/*.v))
 
 # The top is synthesized with the partitions as black boxes, timed by their
 # slow views once the partitions have been laid out.
@@ -55,11 +57,12 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # LAYOUT STAGES
 # Each stage runs flow/STAGE.tcl in the router, from the project root, with the
-# environment below. It reads RESULTS/PREVIOUS.odb and must write
-# RESULTS/STAGE.odb and RESULTS/STAGE.def.
+# environment below. Stage N reads RESULTS/<N-1>_<previous>.odb (the first
+# reads NETLIST) and must write RESULTS/<N>_<stage>.odb and .def, numbered in
+# the order of FLOW_STAGES.
 #
 #   DESIGN          level name, which is also the top module
-#   STAGE           floorplan, place, cts, route or final
+#   STAGE           stage name
 #   RESULTS         build/LEVEL
 #   NETLIST         synthesized netlist, build/LEVEL/synth.v
 #   SDC             constraints/LEVEL.sdc, read without SIGNOFF_MODE (the flow mode)
@@ -67,63 +70,87 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 #   TECH_LEF        technology LEF
 #   CELL_LEFS       standard cell LEFs of the L, R and SL flavours
 #   MACRO_LEFS      fakeram7_128x64 and fakeram_256x64
-#   LIBS            SS Liberty of the three flavours, then the macros
-#   LIBS_TT         TT Liberty, then the macros
-#   LIBS_FF         FF Liberty, then the macros
-#   CORNER          SS, the corner of LIBS and of BLOCK_LIBS
+#   LIBS            Liberty of CORNER for the three flavours, then the macros
+#   CORNER          SS, except for the views, which are written at SS, TT and FF
+#   LIBS_SS, LIBS_TT, LIBS_FF
+#                   the same lists for each corner
 #   DONT_USE        cells that no stage may add
 #   BLOCK_LEFS      (top only) the partitions' LEF views, build/PARTITION/PARTITION.lef
-#   BLOCK_LIBS      (top only) their SS timing views, build/PARTITION/PARTITION_SS.lib
+#   BLOCK_LIBS      (top only) their views at CORNER, build/PARTITION/PARTITION_CORNER.lib
 #   THREADS         thread count
 #
-# A partition's timing views come from its SDC with SDC_VIEW=1, which leaves
-# out the driving cells.
-FLOW_STAGES := floorplan place cts route final
-FLOW_SUPPORT = $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(FLOW_STAGES))),$(sort $(wildcard flow/*.tcl flow/*/*)))
+# The views stage of a partition runs once for each corner and writes
+# RESULTS/LEVEL_CORNER.lib and RESULTS/LEVEL.lef.
+FLOW_CHAIN := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_place
+FLOW_INPUTS := synth.v $(addsuffix .odb,$(filter-out $(lastword $(FLOW_CHAIN)),$(FLOW_CHAIN)))
+FLOW_STEPS := $(join $(FLOW_CHAIN),$(addprefix :,$(FLOW_INPUTS)))
+FLOW_SCRIPTS := $(foreach file,$(FLOW_CHAIN) 0_views,flow/$(word 2,$(subst _, ,$(file))).tcl)
+FLOW_SUPPORT = $(filter-out $(FLOW_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
 
 BLOCK_LEFS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition).lef)
-BLOCK_LIBS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_SS.lib)
+BLOCK_LIBS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_$(1).lib)
 
+kit_corner_libs = $(KIT_LIBS_$(1)) $(KIT_MACRO_LIBS)
+
+# flow_environment LEVEL,STAGE,CORNER
 flow_environment = DESIGN='$(1)' STAGE='$(2)' RESULTS='$(BUILD_DIR)/$(1)' \
     NETLIST='$(BUILD_DIR)/$(1)/synth.v' SDC='constraints/$(1).sdc' \
     PLATFORM_DIR='$(KIT_DIR)' TECH_LEF='$(KIT_TECH_LEF)' CELL_LEFS='$(KIT_CELL_LEFS)' MACRO_LEFS='$(KIT_MACRO_LEFS)' \
-    LIBS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' LIBS_TT='$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)' \
-    LIBS_FF='$(KIT_LIBS_FF) $(KIT_MACRO_LIBS)' CORNER=SS DONT_USE='$(KIT_DONT_USE)' \
-    BLOCK_LEFS='$(BLOCK_LEFS_$(1))' BLOCK_LIBS='$(BLOCK_LIBS_$(1))' THREADS='$(THREADS)'
+    CORNER='$(3)' LIBS='$(call kit_corner_libs,$(3))' LIBS_SS='$(call kit_corner_libs,SS)' \
+    LIBS_TT='$(call kit_corner_libs,TT)' LIBS_FF='$(call kit_corner_libs,FF)' DONT_USE='$(KIT_DONT_USE)' \
+    BLOCK_LEFS='$(BLOCK_LEFS_$(1))' BLOCK_LIBS='$(call BLOCK_LIBS_$(1),$(3))' THREADS='$(THREADS)'
 
-# stage_rules LEVEL,STAGE,INPUT
+# stage_rules LEVEL,STAGE,FILE,INPUT
 define stage_rules
-$(BUILD_DIR)/$(1)/$(2).stamp: $(3) flow/$(2).tcl $$(FLOW_SUPPORT) constraints/$(1).sdc $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) FORCE
+$(BUILD_DIR)/$(1)/$(3).stamp: $(BUILD_DIR)/$(1)/$(4) flow/$(2).tcl $$(FLOW_SUPPORT) constraints/$(1).sdc $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^),$(1) $(2) $$(KIT_DONT_USE))
 
-$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).stamp
-	@mkdir -p $(BUILD_DIR)/$(1)
-	@rm -f $(BUILD_DIR)/$(1)/$(2).def
-	$$(call run_layout,flow/$(2).tcl,$(BUILD_DIR)/$(1)/$(2).log,$$(call flow_environment,$(1),$(2)))
-	@test -s $(BUILD_DIR)/$(1)/$(2).odb && test -s $(BUILD_DIR)/$(1)/$(2).def
+$(BUILD_DIR)/$(1)/$(3).odb: $(BUILD_DIR)/$(1)/$(3).stamp
+	@rm -f $(BUILD_DIR)/$(1)/$(3).def
+	$$(call run_layout,flow/$(2).tcl,$(BUILD_DIR)/$(1)/$(3).log,$$(call flow_environment,$(1),$(2),SS))
+	@test -s $(BUILD_DIR)/$(1)/$(3).def || { echo "flow/$(2).tcl wrote no $(3).odb and $(3).def"; exit 1; }
 
-$(BUILD_DIR)/$(1)/$(2).def: $(BUILD_DIR)/$(1)/$(2).odb
+$(BUILD_DIR)/$(1)/$(3).def: $(BUILD_DIR)/$(1)/$(3).odb
 
 .PHONY: $(2)-$(1)
-$(2)-$(1): $(BUILD_DIR)/$(1)/$(2).odb
+$(2)-$(1): $(BUILD_DIR)/$(1)/$(3).odb
 endef
 
-$(foreach level,$(LEVELS), \
-    $(eval $(call stage_rules,$(level),floorplan,$(BUILD_DIR)/$(level)/synth.v)) \
-    $(eval $(call stage_rules,$(level),place,$(BUILD_DIR)/$(level)/floorplan.odb)) \
-    $(eval $(call stage_rules,$(level),cts,$(BUILD_DIR)/$(level)/place.odb)) \
-    $(eval $(call stage_rules,$(level),route,$(BUILD_DIR)/$(level)/cts.odb)) \
-    $(eval $(call stage_rules,$(level),final,$(BUILD_DIR)/$(level)/route.odb)))
+$(foreach level,$(LEVELS),$(foreach step,$(FLOW_STEPS),$(eval $(call stage_rules,$(level),$(word 2,$(subst _, ,$(firstword $(subst :, ,$(step))))),$(firstword $(subst :, ,$(step))),$(lastword $(subst :, ,$(step)))))))
+
+# VIEWS
+# A partition's LEF and its timing views at the three corners, each corner in a
+# session of its own.
+FLOW_VIEW_SOURCE := 6_place
+
+define view_rules
+$(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/views.tcl $$(FLOW_SUPPORT) constraints/$(1).sdc FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$(1) views)
+
+$(BUILD_DIR)/$(1)/$(1)_SS.lib: $(BUILD_DIR)/$(1)/views.stamp
+	@rm -f $(BUILD_DIR)/$(1)/$(1)_*.lib $(BUILD_DIR)/$(1)/$(1).lef
+	$$(call run_layout,flow/views.tcl,$(BUILD_DIR)/$(1)/views_FF.log,$$(call flow_environment,$(1),views,FF) SDC_VIEW=1)
+	$$(call run_layout,flow/views.tcl,$(BUILD_DIR)/$(1)/views_TT.log,$$(call flow_environment,$(1),views,TT) SDC_VIEW=1)
+	$$(call run_layout,flow/views.tcl,$(BUILD_DIR)/$(1)/views_SS.log,$$(call flow_environment,$(1),views,SS) SDC_VIEW=1)
+	@test -s $(BUILD_DIR)/$(1)/$(1).lef || { echo "flow/views.tcl wrote no $(1).lef"; exit 1; }
+
+$(BUILD_DIR)/$(1)/$(1)_TT.lib $(BUILD_DIR)/$(1)/$(1)_FF.lib $(BUILD_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/$(1)_SS.lib
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD_DIR)/$(1)/$(1)_SS.lib
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 # EQUIVALENCE
 # The placed tile, scan chains stitched, against its RTL with scan_en held at 0
 # and the scan outputs taken off both sides.
-$(BUILD_DIR)/inverse_tile/equivalence.stamp: $(RTL_inverse_tile) $(BUILD_DIR)/inverse_tile/place.odb $(BUILD_DIR)/inverse_tile/synth.v $(EQUIV_SCRIPTS) FORCE
+$(BUILD_DIR)/inverse_tile/equivalence.stamp: $(RTL_inverse_tile) $(BUILD_DIR)/inverse_tile/6_place.odb $(BUILD_DIR)/inverse_tile/synth.v $(EQUIV_SCRIPTS) FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),inverse_tile)
 
 $(BUILD_DIR)/inverse_tile/equivalence.pass: $(BUILD_DIR)/inverse_tile/equivalence.stamp
 	@rm -f $@
-	$(call run_equivalence,inverse_tile,$(BUILD_DIR)/inverse_tile/place.odb,$(BUILD_DIR)/inverse_tile/synth_stages,$(RTL_inverse_tile),$(BUILD_DIR)/inverse_tile/equivalence)
+	$(call run_equivalence,inverse_tile,$(BUILD_DIR)/inverse_tile/6_place.odb,$(BUILD_DIR)/inverse_tile/synth_stages,$(RTL_inverse_tile),$(BUILD_DIR)/inverse_tile/equivalence)
 	@touch $@
 
 .PHONY: eqcheck-inverse_tile
@@ -139,7 +166,7 @@ bench:
 # EARLY SIGN-OFF
 # Constraints and taps of each level before routing: the tile from its
 # placement, the other levels from their netlists until their layouts exist.
-EARLY_INPUT_inverse_tile = $(BUILD_DIR)/inverse_tile/place.def
+EARLY_INPUT_inverse_tile = $(BUILD_DIR)/inverse_tile/6_place.def
 EARLY_INPUT_seed_engine = $(BUILD_DIR)/seed_engine/synth.v
 EARLY_INPUT_inverse_engine = $(BUILD_DIR)/inverse_engine/synth.v
 
@@ -156,8 +183,8 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 # CI
 # Synthesis and placement of the tile, the placement checks, then equivalence.
-ci-flow: $(BUILD_DIR)/inverse_tile/place.odb
-	$(call run_placement_checks,inverse_tile,$(BUILD_DIR)/inverse_tile/place.odb,constraints/inverse_tile.sdc,$(BUILD_DIR)/inverse_tile/reports/checks)
+ci-flow: $(BUILD_DIR)/inverse_tile/6_place.odb
+	$(call run_placement_checks,inverse_tile,$(BUILD_DIR)/inverse_tile/6_place.odb,constraints/inverse_tile.sdc,$(BUILD_DIR)/inverse_tile/reports/checks)
 	$(MAKE) eqcheck-inverse_tile
 
 FORCE:
