@@ -10,7 +10,7 @@ module top_registers (
     input             apb_pwrite,
     input      [31:0] apb_pwdata,
     output reg [31:0] apb_prdata,
-    output reg        apb_pready,
+    output            apb_pready,
     output reg        apb_pslverr,
 
     // CORE DOMAIN
@@ -63,12 +63,13 @@ module top_registers (
     wire start_single;
     wire start_both;
     wire start_write;
-    wire start_waits;
     wire read_only_write;
     wire refused_start;
     wire refused_config;
     wire refused;
     wire transfer_done;
+    reg  response_ready;
+    reg  start_requested;
     reg  start_granted;
     reg  config_granted;
     wire start_accepted;
@@ -78,12 +79,15 @@ module top_registers (
     // that waits), because the port budgets leave no time for logic from the inputs to the outputs.
     // The write's outcome is decided in the same cycle, so it always agrees with PSLVERR.
     assign pending = apb_psel & ~(apb_penable & apb_pready);
+
+    // A start must not be lost in a core reset, so it waits while the APB domain sees one. The reset
+    // arrives asynchronously, also inside an access phase, so PREADY falls at once from two registers.
+    // A response taken during an APB reset is not valid, so the next access phase waits one cycle.
+    assign apb_pready = response_ready & ~(start_requested & ~core_reset_seen_n);
+
     assign start_single = apb_pwdata[0] ^ apb_pwdata[1];
     assign start_both = apb_pwdata[0] & apb_pwdata[1];
     assign start_write = apb_pwrite & select_control & start_single;
-
-    // A start must not be lost in a core reset, so it is held until the APB domain sees the release.
-    assign start_waits = start_write & ~core_reset_seen_n;
 
     assign read_only_write = apb_pwrite & (select_id | select_status | select_result);
     assign refused_start = apb_pwrite & select_control & (start_both | (start_single & busy));
@@ -92,18 +96,21 @@ module top_registers (
 
     always @(posedge apb_clock) begin
         if (!apb_reset_n) begin
-            apb_pready <= 1'b0;
+            response_ready <= 1'b0;
             apb_pslverr <= 1'b0;
+            start_requested <= 1'b0;
             start_granted <= 1'b0;
             config_granted <= 1'b0;
         end else if (pending) begin
-            apb_pready <= ~start_waits;
+            response_ready <= 1'b1;
             apb_pslverr <= refused;
+            start_requested <= start_write;
             start_granted <= start_write & ~busy;
             config_granted <= apb_pwrite & select_config & ~busy;
         end else begin
-            apb_pready <= 1'b0;
+            response_ready <= 1'b0;
             apb_pslverr <= 1'b0;
+            start_requested <= 1'b0;
             start_granted <= 1'b0;
             config_granted <= 1'b0;
         end
