@@ -14,7 +14,7 @@ for mode in flow func mbist scan_shift scan_capture; do
         echo "$level $mode: placement checks failed"
         status=1
     fi
-    grep '^CHECK-FAIL' "$log" || true
+    grep '^CHECK-FAIL ' "$log" || true
 
     if ! grep -q '^CHECK-FAILURES 0$' "$log"; then
         echo "$level $mode: checks did not run to the end ($log)"
