@@ -315,33 +315,37 @@ module inverse_tile #(
     wire [1:0]           right_pair = second ? ~right_order : right_order;
     reg  [3:0]           right_code;                     // {read, word}
 
-    always @(*) begin
-        if (LANES == 4) begin
-            case (right_local)
-                0: right_code = 4'b1000;
-                2: right_code = 4'b1001;
-                3: right_code = 4'b1010;
-                4: right_code = 4'b1011;
-                6: right_code = 4'b1100;
-                7: right_code = 4'b1101;
-                8: right_code = 4'b1110;
-                10: right_code = 4'b1111;
-                default: right_code = 4'b0000;
-            endcase
-        end else begin
-            case (right_local)
-                0: right_code = 4'b1000;
-                1: right_code = 4'b1001;
-                2: right_code = 4'b1010;
-                3: right_code = 4'b1011;
-                4: right_code = 4'b1100;
-                5: right_code = 4'b1101;
-                6: right_code = 4'b1110;
-                8: right_code = 4'b1111;
-                default: right_code = 4'b0000;
-            endcase
+    generate
+        if (LANES == 4) begin : g_four_lane_reads
+            always @(*) begin
+                case (right_local)
+                    0: right_code = 4'b1000;
+                    2: right_code = 4'b1001;
+                    3: right_code = 4'b1010;
+                    4: right_code = 4'b1011;
+                    6: right_code = 4'b1100;
+                    7: right_code = 4'b1101;
+                    8: right_code = 4'b1110;
+                    10: right_code = 4'b1111;
+                    default: right_code = 4'b0000;
+                endcase
+            end
+        end else begin : g_two_lane_reads
+            always @(*) begin
+                case (right_local)
+                    0: right_code = 4'b1000;
+                    1: right_code = 4'b1001;
+                    2: right_code = 4'b1010;
+                    3: right_code = 4'b1011;
+                    4: right_code = 4'b1100;
+                    5: right_code = 4'b1101;
+                    6: right_code = 4'b1110;
+                    8: right_code = 4'b1111;
+                    default: right_code = 4'b0000;
+                endcase
+            end
         end
-    end
+    endgenerate
 
     wire       right_hit = right_code[3];
     wire [2:0] right_word = right_code[2:0];
