@@ -130,9 +130,11 @@ if {$mode in {func mbist}} {
 # South edge, resets
 # Both resets are asserted asynchronously: in the functional modes they clear
 # the reset synchronizers, and in the scan modes they reset every register
-# through the bypass muxes. Their delay is bounded, and hold is left out.
-set reset_bound [expr {$mode in {func mbist} ? 904.2 : 5000.0}]
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# through the bypass muxes. Their delay is bounded, and hold is left out. The
+# bound is one APB period because the bypass also leads a reset to apb_pready,
+# whose output delay of 5 ns counts inside it, and case analysis on test_mode
+# does not cut that path through the synthesized mux.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CROSSINGS
