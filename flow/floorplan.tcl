@@ -14,6 +14,31 @@ proc master_size {master} {
     return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
+# Distinct signal nets on a tile's pins that run west or east along the spine.
+proc tile_nets {inst direction} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name [[$iterm getMTerm] getName]
+        if {[string match core_clk* $name]} {
+            continue
+        }
+        set east 0
+        foreach pattern $::east_bound_ports {
+            if {[string match $pattern $name]} {
+                set east 1
+            }
+        }
+        if {($direction eq "east") == $east} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
 if {$design ne $top_level} {
 
     # CELL AREA
@@ -117,29 +142,6 @@ if {$design ne $top_level} {
     # Every tile input comes from the west end, and only the east-bound outputs go to
     # the collector. The spine is busiest at the west end of the tile columns or between
     # the two columns, whichever carries more distinct nets.
-    proc tile_nets {inst direction} {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set name [[$iterm getMTerm] getName]
-            if {[string match core_clk* $name]} {
-                continue
-            }
-            set east 0
-            foreach pattern $::east_bound_ports {
-                if {[string match $pattern $name]} {
-                    set east 1
-                }
-            }
-            if {($direction eq "east") == $east} {
-                lappend nets [$net getName]
-            }
-        }
-        return $nets
-    }
     set west_cut {}
     set middle_cut {}
     foreach entry $tiles {

@@ -56,8 +56,10 @@ foreach row [[block] getRows] {
 }
 
 set summary [open $results/place_summary.txt w]
+puts $summary [format "worst_slack_ps %.1f" $worst]
 puts $summary [format "wns_ps %.1f" [expr {min(0.0, $worst)}]]
 puts $summary [format "tns_ps %.1f" $total]
+puts $summary "setup_goal_met [expr {$worst >= $setup_goal_ps ? "yes" : "no"}]"
 puts $summary "cells $cells"
 puts $summary "buffers $buffers"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]

@@ -5,7 +5,6 @@ set partition_levels {inverse_tile seed_engine}
 # KIT
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-set row_height 0.27
 set site_width 0.054
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 
@@ -118,5 +117,5 @@ set place_density(inverse_tile) 0.62
 set place_density(seed_engine) 0.62
 set place_density(inverse_engine) 0.45
 set clock_wire_layer M5
-set setup_goal_ps -45.0
+set setup_goal_ps -45.0                   ;# worst setup slack allowed at placement
 set report_paths 10

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Rewrite a layout picture as an indexed-colour PNG, which packs the few flat colours of
-a layout view several times smaller than the RGB(A) file that the layout viewer writes."""
+a layout view several times smaller than the RGB(A) file that the layout viewer writes.
+An optional factor N averages blocks of N x N pixels first: the viewer leaves out cells
+that are drawn smaller than a few pixels, so a large level is drawn big and reduced here."""
 
 import struct
 import sys
@@ -94,10 +96,22 @@ def write_indexed(path, pixels):
         stream.write(chunk(b"IEND", b""))
 
 
+def reduce(pixels, factor):
+    height, width, _ = pixels.shape
+    height -= height % factor
+    width -= width % factor
+    blocks = pixels[:height, :width].astype(numpy.float64).reshape(
+        height // factor, factor, width // factor, factor, 3)
+    return blocks.mean(axis=(1, 3)).round().astype(numpy.uint8)
+
+
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: shrink_png.py INPUT.png OUTPUT.png")
-    write_indexed(sys.argv[2], read_png(sys.argv[1]))
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: shrink_png.py INPUT.png OUTPUT.png [FACTOR]")
+    pixels = read_png(sys.argv[1])
+    if len(sys.argv) == 4:
+        pixels = reduce(pixels, int(sys.argv[3]))
+    write_indexed(sys.argv[2], pixels)
 
 
 if __name__ == "__main__":
