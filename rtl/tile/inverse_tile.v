@@ -97,31 +97,18 @@ module inverse_tile #(
         reset_n <= core_rst_n;
     end
 
+    // The input registers take no reset, so that nothing but buffers stands between a port
+    // and its register. The top drives every control input low during reset.
     always @(posedge core_clk) begin
-        if (!reset_n) begin
-            steps_q <= 1'b0;
-            gram_valid_q <= 1'b0;
-            anchor_valid_q <= 1'b0;
-            slot_start_q <= 1'b0;
-            slot_anchor_q <= 1'b0;
-            bist_enable_q <= 1'b0;
-            bist_clear_q <= 1'b0;
-            bist_write_q <= 1'b0;
-            bist_read_q <= 1'b0;
-        end else begin
-            steps_q <= cfg_steps;
-            gram_valid_q <= gram_in_valid;
-            anchor_valid_q <= anchor_in_valid;
-            slot_start_q <= slot_start;
-            slot_anchor_q <= slot_anchor;
-            bist_enable_q <= bist_enable;
-            bist_clear_q <= bist_clear;
-            bist_write_q <= bist_write;
-            bist_read_q <= bist_read;
-        end
-    end
-
-    always @(posedge core_clk) begin
+        steps_q <= cfg_steps;
+        gram_valid_q <= gram_in_valid;
+        anchor_valid_q <= anchor_in_valid;
+        slot_start_q <= slot_start;
+        slot_anchor_q <= slot_anchor;
+        bist_enable_q <= bist_enable;
+        bist_clear_q <= bist_clear;
+        bist_write_q <= bist_write;
+        bist_read_q <= bist_read;
         gram_index_q <= gram_in_index;
         gram_data_q <= gram_in_data;
         gram_exponent_q <= gram_in_exponent;
