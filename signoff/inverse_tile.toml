@@ -1,0 +1,33 @@
+include = "signoff/inverse_tile.limits.toml"
+design = "designs/inverse_tile.json"
+
+[files]
+synth = "build/inverse_tile/synth.v"
+def = "build/inverse_tile/final.def"
+gds = "build/inverse_tile/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/inverse_tile.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/inverse_tile.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/inverse_tile.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/inverse_tile.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

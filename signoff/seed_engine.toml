@@ -1,0 +1,37 @@
+include = "signoff/seed_engine.limits.toml"
+design = "designs/seed_engine.json"
+
+[files]
+synth = "build/seed_engine/synth.v"
+def = "build/seed_engine/final.def"
+gds = "build/seed_engine/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/seed_engine.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/seed_engine.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/seed_engine.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/seed_engine.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
