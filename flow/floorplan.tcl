@@ -14,6 +14,10 @@ proc master_size {master} {
     return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
+proc block_entry {inst x y orientation} {
+    return [list [$inst getName] [format %.3f $x] [format %.3f $y] $orientation]
+}
+
 # Distinct signal nets on a tile's pins that run west or east along the spine.
 proc tile_nets {inst direction} {
     set nets {}
@@ -190,12 +194,12 @@ if {$design ne $top_level} {
         lassign $entry index inst
         set x [lindex $tile_column_x [expr {$index % 2}]]
         if {$index < 2} {
-            lappend blocks [list [$inst getName] $x $spine_top R0]
+            lappend blocks [block_entry $inst $x $spine_top R0]
         } else {
-            lappend blocks [list [$inst getName] $x [expr {$spine_bottom - $tile_height}] MX]
+            lappend blocks [block_entry $inst $x [expr {$spine_bottom - $tile_height}] MX]
         }
     }
-    lappend blocks [list [$seed getName] $west_column_x [expr {$spine_bottom - $seed_height}] R0]
+    lappend blocks [block_entry $seed $west_column_x [expr {$spine_bottom - $seed_height}] R0]
 
     dict set plan spine_west_wires $west_wires
     dict set plan spine_middle_wires $middle_wires
@@ -203,8 +207,8 @@ if {$design ne $top_level} {
     dict set plan spine_width_um [format %.3f $spine_width]
     dict set plan spine_bottom_um [format %.3f $spine_bottom]
     dict set plan spine_top_um [format %.3f $spine_top]
-    dict set plan control_box_um [list $west_column_x $spine_top \
-        [expr {$west_column_x + $seed_width}] $core_top]
+    dict set plan control_box_um [list $west_column_x [format %.3f $spine_top] \
+        [format %.3f [expr {$west_column_x + $seed_width}]] [format %.3f $core_top]]
     dict set plan blocks $blocks
 }
 

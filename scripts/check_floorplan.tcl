@@ -227,8 +227,25 @@ foreach inst $cells {
         incr far
     }
 }
-result taps [expr {$far == 0 && [llength $taps] > 0}] \
-    [format "%d taps, %d cells beyond %.0f um, farthest %.1f um" [llength $taps] $far $tap_reach $worst]
+set bare_rows 0
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] left bottom right top
+    set covered 0
+    set key [format %.3f $bottom]
+    if {[dict exists $taps_by_row $key]} {
+        foreach tap_x [dict get $taps_by_row $key] {
+            if {$tap_x >= $left && $tap_x <= $right} {
+                set covered 1
+            }
+        }
+    }
+    if {!$covered} {
+        incr bare_rows
+    }
+}
+result taps [expr {$far == 0 && $bare_rows == 0 && [llength $taps] > 0}] \
+    [format "%d taps, %d cells beyond %.0f um, farthest %.1f um, %d rows without a tap" \
+        [llength $taps] $far $tap_reach $worst $bare_rows]
 
 # PIN SIDES
 proc bterm_side {bterm} {

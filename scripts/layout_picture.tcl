@@ -1,8 +1,10 @@
 # Usage: openroad -exit scripts/layout_picture.tcl with PICTURE_DEF, PICTURE_PNG and the
-# LEF variables of the flow set, and QT_QPA_PLATFORM=offscreen.
+# LEF variables of the flow set, and QT_QPA_PLATFORM=offscreen. PICTURE_RESOLUTION is in
+# microns per pixel.
 set def $env(PICTURE_DEF)
 set png $env(PICTURE_PNG)
-set width_pixels [expr {[info exists env(PICTURE_WIDTH)] ? $env(PICTURE_WIDTH) : 900}]
+# Cells drawn smaller than a few pixels are left out, hence the fine default scale.
+set microns_per_pixel [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.15}]
 
 # VIEWS
 read_lef $env(TECH_LEF)
@@ -17,9 +19,6 @@ if {[info exists env(BLOCK_LEFS)]} {
 read_def $def
 
 # PICTURE
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set microns_per_pixel [expr {double([$die dx]) / [$block getDbUnitsPerMicron] / $width_pixels}]
 # Supply straps and rails hide the cells at this scale.
 set options {}
 foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Misc/Labels} {
