@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Four lanes with single-port banks and one column per pass: a column of P needs 32 words of A at one read a cycle, so a tone still takes 1,024 multiply cycles instead of 512.
      - medium
      - With four lanes the sequencer computes two columns per pass, so every word of A and X feeds four MACs. Three lanes are not supported.
-     - If LANES = 4 is chosen, the workload run's word spacing (every fourth cycle) shows 128 cycles per product. Two lanes were chosen (see ``runs/``), so the case does not arise.
+     - Four lanes were chosen. The workload run checks that every inverse leaves one word every fourth cycle, which is 128 cycles per product and 2,048 / 4 = 512 multiply cycles per two-step tone.
    * - DR-2
      - MBIST or a carrier is done, software writes a start and reads STATUS in the next transfer. The synchronized status still shows the previous DONE and results, so a failing macro reads as passing.
      - high

@@ -32,7 +32,7 @@ Levels
      - ``u_seed``
      - one lane, reciprocal unit, five 128x64 working banks, 256x64 anchor queue
 
-The sizing parameter ``LANES`` of ``inverse_tile`` is the number of complex MAC lanes per tile. Two and four are supported. The value is chosen after the first synthesis, as the one whose tile size comes nearest the planned 22,000 cells, and is recorded in ``runs/``.
+The sizing parameter ``LANES`` of ``inverse_tile`` is the number of complex MAC lanes per tile. Two and four are supported. The value was chosen after the first synthesis as the one whose tile size comes nearest the planned 22,000 cells, which is four (22,327 cells against 14,362 with two, recorded in ``runs/``).
 
 Number formats
 --------------
@@ -182,7 +182,7 @@ With two lanes, lane 0 forms entry (i, 2p) and lane 1 entry (i, 2p+1), each taki
 
 A tile's RTL asserts that every product's result is first read at most 14 cycles after that product's last operand read.
 
-Slot budget. Two steps are four products of 256 cycles and four turnarounds of at most 14 cycles, 1,080 cycles with two lanes, within the 1,100-cycle slot. The last product writes the inverse, and its words go to the tile's output as they are written, in the east-port order. With one step the tile is idle after the second product.
+Slot budget. Two steps are four products of 256 cycles and four turnarounds of at most 14 cycles, 1,080 cycles with two lanes, within the 1,100-cycle slot. With four lanes the products take 128 cycles and a two-step tone keeps the tile busy for 556 cycles of its slot. The last product writes the inverse, and its words go to the tile's output as they are written, in the east-port order. With one step the tile is idle after the second product.
 
 Slot schedule
 -------------
@@ -191,17 +191,21 @@ The scheduler at the top numbers slots n = 4r + k for tile k and round r. Slot n
 
 A slot of an anchor round (0, 64, ..., 768) starts from the anchor bank if the anchor of that round is complete there at the slot start. Otherwise it starts from the chain and sets ANCHOR_LATE. A late anchor is taken from the seed and discarded. The anchor of round r + 64 may enter tile k's anchor bank from the start of tile k's slot of round r + 1.
 
-The latency from a slot start to the last word of its inverse on the east port is fixed. It is given, with the pipeline stages that make it, in the table below.
+The latency from a slot start to the last word of its inverse on the east port is fixed. It counts from the scheduler's slot start register to the cycle in which ``inv_last`` is on the port. Of it, eight cycles are the top's spine and collector registers, and the rest is the tile's.
 
 .. list-table:: Fixed latency from slot start to the last word on the east port
    :header-rows: 1
 
    * - Configuration
      - Latency (cycles)
+   * - LANES = 4, two steps
+     - 564
+   * - LANES = 4, one step
+     - 292
    * - LANES = 2, two steps
-     - to be measured at the first synthesis
+     - 1,054
    * - LANES = 2, one step
-     - to be measured at the first synthesis
+     - 536
 
 Carrier budget. At N = 15 four anchors take 4 x 16,600 = 66,400 cycles before T0. Then 818 slot rounds of 1,100 cycles, the 825-cycle stagger and the 1,250-cycle latency give 968,275 cycles, or 875.5 us against the 900 us target (995,328 cycles). At N = 12 it is 955,075 cycles. Within a carrier the seed must produce four anchors every 64 rounds (70,400 cycles), and needs 66,400 at N = 15.
 
