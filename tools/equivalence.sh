@@ -43,6 +43,11 @@ sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$libs|" -e "s|@CLOCKS@|$clock_list|" \
     -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET@|$budget|" \
     "$root/tools/equivalence.yaml" > "$work/job.yaml"
 
+# The pulse guard works for one clock only.
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+    echo "control_rule: off" >> "$work/job.yaml"
+fi
+
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 and up a refusal.
 cd "$work"
 status=0
