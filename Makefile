@@ -57,9 +57,9 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # LAYOUT STAGES
 # Each stage runs flow/STAGE.tcl in the router, from the project root, with the
-# environment below. Stage N reads RESULTS/<N-1>_<previous>.odb (the first
-# reads NETLIST) and must write RESULTS/<N>_<stage>.odb and .def, numbered in
-# the order of FLOW_STAGES.
+# environment below. Each stage reads the database of the stage before it in
+# FLOW_CHAIN (the first reads NETLIST) and must write its own, RESULTS/N_STAGE.odb
+# and RESULTS/N_STAGE.def.
 #
 #   DESIGN          level name, which is also the top module
 #   STAGE           stage name
@@ -161,20 +161,19 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/inverse_engine.toml --only design,bench --out $(BUILD_DIR)/signoff-bench
+	signoff run signoff/inverse_engine.toml -j $(THREADS) --only design,bench --out $(BUILD_DIR)/signoff-bench
 
 # EARLY SIGN-OFF
-# Constraints and taps of each level before routing: the tile from its
-# placement, the other levels from their netlists until their layouts exist.
+# Constraints and taps of each level from its placed DEF.
 EARLY_INPUT_inverse_tile = $(BUILD_DIR)/inverse_tile/6_place.def
-EARLY_INPUT_seed_engine = $(BUILD_DIR)/seed_engine/synth.v
-EARLY_INPUT_inverse_engine = $(BUILD_DIR)/inverse_engine/synth.v
+EARLY_INPUT_seed_engine = $(BUILD_DIR)/seed_engine/6_place.def
+EARLY_INPUT_inverse_engine = $(BUILD_DIR)/inverse_engine/6_place.def
 
 define early_rules
 .PHONY: early-$(1)
 early-$(1): $$(EARLY_INPUT_$(1))
 	@test -f signoff/$(1).toml || { echo "signoff/$(1).toml is missing"; exit 1; }
-	signoff run signoff/$(1).toml --early $$(EARLY_INPUT_$(1)) --out $(BUILD_DIR)/signoff-early/$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) --early $$(EARLY_INPUT_$(1)) --out $(BUILD_DIR)/signoff-early/$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
