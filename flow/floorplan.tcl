@@ -101,7 +101,7 @@ if {$design ne $top_level} {
     # OUTLINE
     # The rows must hold the cells at the target utilization beside the columns.
     set row_area [expr {$cell_area / $utilization}]
-    set core_height [expr {sqrt(($row_area + $macro_area) / $partition_aspect)}]
+    set core_height [expr {sqrt(($row_area + $macro_area) / $partition_aspect($design))}]
     if {$core_height < $column_height} {
         set core_height $column_height
     }

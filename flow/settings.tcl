@@ -11,7 +11,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 # FLOORPLAN
 set utilization 0.54
 set utilization_tolerance 0.06
-set partition_aspect 1.2                  ;# width over height
+# The tile is made as flat as its macro columns allow, which brings the top outline
+# nearest 2 to 1. The seed's height is set by its column with the 256x64 queue.
+set partition_aspect(inverse_tile) 2.0   ;# width over height, before the column bound
+set partition_aspect(seed_engine) 1.2
 set partition_core_margin 1.08
 set top_core_margin 4.32
 set width_grid 0.432                      ;# sites and M1, M3, M5 tracks
