@@ -84,6 +84,25 @@ proc save_stage {stage} {
     puts "saved $::results/$stage.odb and $stage.def"
 }
 
+# Stops the stage if any supply pin is left without a net.
+proc check_supply_pins {} {
+    set unconnected 0
+    foreach inst [[block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+                if {$unconnected <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$unconnected > 0} {
+        error "$unconnected supply pins are unconnected"
+    }
+}
+
 proc block {} {
     return [ord::get_db_block]
 }

@@ -15,6 +15,8 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supply_pins
 
 save_stage 6_place
 

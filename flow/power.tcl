@@ -75,21 +75,7 @@ pdngen
 
 # SUPPLY CHECK
 global_connect
-set unconnected 0
-foreach inst [[block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            incr unconnected
-            if {$unconnected <= 10} {
-                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-}
-if {$unconnected > 0} {
-    error "$unconnected supply pins are unconnected"
-}
+check_supply_pins
 
 if {$design eq $top_level} {
     foreach {layer_name resistance} $upper_layer_resistance {

@@ -56,6 +56,7 @@ foreach inst [[block] getInsts] {
     incr swapped
 }
 global_connect
+check_supply_pins
 
 set cells 0
 set flops 0
