@@ -57,7 +57,7 @@ With the partitions the engine holds 74,059 cells at ``LANES = 2`` and 106,247 a
 Choice of LANES
 ---------------
 
-We choose ``LANES = 4``. At 22,390 cells the tile is 390 cells (1.8%) over the planned 22,000, where the two-lane tile is 7,657 cells under it. Its 3,252 um2 of standard cells also match the floorplan's estimate of about 3,100 um2 of cells in a 110 x 90 um tile. The RTL's default is still 2 and must change in ``rtl/tile/inverse_tile.v``, because a hardened partition is instantiated without a parameter override.
+We choose ``LANES = 4``. At 22,390 cells the tile is 390 cells (1.8%) over the planned 22,000, where the two-lane tile is 7,657 cells under it. Its 3,252 um2 of standard cells also match the floorplan's estimate of about 3,100 um2 of cells in a 110 x 90 um tile. A hardened partition is instantiated without a parameter override, so the choice is the RTL's default, which is 4 from commit 6960c1c on.
 
 Worst setup paths
 -----------------
