@@ -111,9 +111,12 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # North edge, test
+# test_mode is held by case analysis in every sign-off mode. In the flow it
+# gets no delay either, because it selects the clocks and is never switched
+# while they run.
 set test_inputs [get_ports {scan_in[*]}]
-if {$mode eq "flow" || $scan_mode} {
-    lappend test_inputs {*}[get_ports {test_mode scan_en}]
+if {$mode eq "flow"} {
+    lappend test_inputs {*}[get_ports scan_en]
 }
 set_input_delay {*}$test_outside -max 5000 $test_inputs
 set_input_delay {*}$test_outside -min 0 $test_inputs
