@@ -308,10 +308,10 @@ inverse_tile
    * - ``bist_fail[5:0]``
      - out
      - Sticky fail bit of each macro: Gram bank 0 and 1, inverse bank 0 and 1, product bank, anchor bank.
-   * - ``scan_en``, ``scan_in[5:0]``
+   * - ``scan_en``, ``scan_in[6:0]``
      - in
-     - Scan enable and the six segment inputs.
-   * - ``scan_out[5:0]``
+     - Scan enable and the seven segment inputs.
+   * - ``scan_out[6:0]``
      - out
      - Segment outputs, tied low in the RTL.
 
@@ -377,10 +377,10 @@ seed_engine
    * - ``bist_fail[5:0]``
      - out
      - Sticky fail bit of work banks 0 to 4 and the anchor queue.
-   * - ``scan_en``, ``scan_in[4:0]``
+   * - ``scan_en``, ``scan_in[3:0]``
      - in
-     - Scan enable and the five segment inputs.
-   * - ``scan_out[4:0]``
+     - Scan enable and the four segment inputs.
+   * - ``scan_out[3:0]``
      - out
      - Segment outputs, tied low in the RTL.
 

@@ -346,7 +346,9 @@ All macros are ASAP7 fakeram views with a typical Liberty only (218 ps clock to 
 Scan
 ----
 
-32 top-level chains run from ``scan_in[31:0]`` to ``scan_out[31:0]``, each within 5% of the longest. Each tile carries six segments and the seed five. Each top chain is at most one partition segment plus a top segment chosen to balance the lengths, and three chains hold top flops alone. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Clock gates are ICG cells with their test enable on ``scan_en``. No chain ends on the first stage of a synchronizer.
+32 top-level chains run from ``scan_in[31:0]`` to ``scan_out[31:0]``, each within 5% of the longest. Each top chain is one partition segment followed by a top segment chosen to balance the lengths. Chain 7k + j holds segment j of tile k (j = 0 to 6), and chain 28 + j segment j of the seed (j = 0 to 3).
+
+The segment counts follow from the first synthesis. With four lanes a tile has 4,196 flops and the seed 2,119, and the top 2,202. The plan's six tile segments and five seed segments would make tile segments of 699 flops, and the five seed chains and three top-only chains would then need 3,470 top flops to come within 5% of that. Seven tile segments (about 600 flops) and four seed segments (about 530) balance with the top flops that exist: 21,105 flops over 32 chains is 660 a chain, made of a tile segment and about 60 top flops, or a seed segment and about 130. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Clock gates are ICG cells with their test enable on ``scan_en``. No chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------

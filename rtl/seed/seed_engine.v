@@ -34,11 +34,11 @@ module seed_engine (
 
     // SCAN
     input         scan_en,
-    input  [4:0]  scan_in,
-    output [4:0]  scan_out
+    input  [3:0]  scan_in,
+    output [3:0]  scan_out
 );
 
-    assign scan_out = 5'd0;
+    assign scan_out = 4'd0;
 
     // RESET AND RUN START
     // A rising edge of cfg_run clears every control register but the MBIST fail

@@ -41,8 +41,8 @@ module inverse_tile #(
 
     // SCAN
     input             scan_en,
-    input      [5:0]  scan_in,
-    output     [5:0]  scan_out
+    input      [6:0]  scan_in,
+    output     [6:0]  scan_out
 );
 
     // SCHEDULE CONSTANTS
@@ -70,7 +70,7 @@ module inverse_tile #(
     localparam PRODUCT = 4;
     localparam ANCHOR = 5;
 
-    assign scan_out = 6'b000000;
+    assign scan_out = 7'b0000000;
 
     // RESET AND PORT REGISTERS
     reg        reset_n;

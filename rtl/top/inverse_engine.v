@@ -390,10 +390,10 @@ module inverse_engine (
     wire [5:0]   tile1_fail;
     wire [5:0]   tile2_fail;
     wire [5:0]   tile3_fail;
-    wire [5:0]   tile0_scan_out;
-    wire [5:0]   tile1_scan_out;
-    wire [5:0]   tile2_scan_out;
-    wire [5:0]   tile3_scan_out;
+    wire [6:0]   tile0_scan_out;
+    wire [6:0]   tile1_scan_out;
+    wire [6:0]   tile2_scan_out;
+    wire [6:0]   tile3_scan_out;
 
     inverse_tile u_tile0 (
         .core_clk           (core_clock),
@@ -423,7 +423,7 @@ module inverse_engine (
         .bist_data          (column0_bist_data),
         .bist_fail          (tile0_fail),
         .scan_en            (scan_en),
-        .scan_in            (scan_in[5:0]),
+        .scan_in            (scan_in[6:0]),
         .scan_out           (tile0_scan_out)
     );
 
@@ -455,7 +455,7 @@ module inverse_engine (
         .bist_data          (column1_bist_data),
         .bist_fail          (tile1_fail),
         .scan_en            (scan_en),
-        .scan_in            (scan_in[11:6]),
+        .scan_in            (scan_in[13:7]),
         .scan_out           (tile1_scan_out)
     );
 
@@ -487,7 +487,7 @@ module inverse_engine (
         .bist_data          (column0_bist_data),
         .bist_fail          (tile2_fail),
         .scan_en            (scan_en),
-        .scan_in            (scan_in[17:12]),
+        .scan_in            (scan_in[20:14]),
         .scan_out           (tile2_scan_out)
     );
 
@@ -519,13 +519,13 @@ module inverse_engine (
         .bist_data          (column1_bist_data),
         .bist_fail          (tile3_fail),
         .scan_en            (scan_en),
-        .scan_in            (scan_in[23:18]),
+        .scan_in            (scan_in[27:21]),
         .scan_out           (tile3_scan_out)
     );
 
     // SEED ENGINE
     wire [5:0] seed_fail;
-    wire [4:0] seed_scan_out;
+    wire [3:0] seed_scan_out;
 
     seed_engine u_seed (
         .core_clk             (core_clock),
@@ -553,13 +553,13 @@ module inverse_engine (
         .bist_data            (bist_data),
         .bist_fail            (seed_fail),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[28:24]),
+        .scan_in              (scan_in[31:28]),
         .scan_out             (seed_scan_out)
     );
 
     assign partition_fail = {seed_fail, tile3_fail, tile2_fail, tile1_fail, tile0_fail};
 
-    // Chains 29 to 31 hold top flops only. Every chain is stitched after synthesis.
+    // Every chain is a partition segment and a top segment, stitched after synthesis.
     assign scan_out = 32'd0;
 
     // OUTPUT COLLECTION
