@@ -850,6 +850,13 @@ module inverse_engine_tb;
     end_check();
     $display("FIGURE carrier_cycles %0d", last_word_cycle - first_beat_cycle);
 
+    begin_check("DR-1 product length from the east word spacing");
+    if (word_spacing != 4 && word_spacing != 8)
+      fail($sformatf("east word spacing %0d", word_spacing));
+    $display("product %0d cycles, %0d multiply cycles per two-step tone (2,048 / %0d lanes)",
+             32 * word_spacing, 128 * word_spacing, 16 / word_spacing);
+    end_check();
+
     begin_check("workload STATUS DONE without errors, no ready after R(818)");
     expect_done_status(params[3] << 8, "workload");
     wait_cycles(200);
@@ -1416,8 +1423,8 @@ module inverse_engine_tb;
     $display("test %s, core_clk %0.4f ns, apb_clk phase %0.3f ns", test_name, core_period_ns, phase_for(test_name));
 
     // IDLE PORTS
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 32'h0;
@@ -1451,15 +1458,14 @@ module inverse_engine_tb;
     watchdog_cycles = limit;
 
     // POWER-ON RESET
-    // Both resets are held for exactly the minimum length. Checks start
-    // once the resets are asserted, since outputs are free before that.
-    #2.0;
-    settle_off_edges();
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
+    // Both resets are held from time 0 for exactly the minimum length. From
+    // a random start a synchronizer may only clear at its first clock edge,
+    // so checks start after the first edge of each clock.
+    @(posedge core_clk);
+    @(posedge apb_clk);
     #0.1;
     armed = 1'b1;
-    #(RESET_MIN_NS - 0.1);
+    #(RESET_MIN_NS - $realtime);
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     wait_cycles(60);
