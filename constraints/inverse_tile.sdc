@@ -66,7 +66,7 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # Every port is registered on both sides of the spine, so each side of a
-# crossing gets half of the period (section "Partition budgets").
+# crossing gets half of the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 set budget [expr {0.5 * $period}]
