@@ -39,12 +39,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 # CASE ANALYSIS
 switch -- $mode {
     func {
-        # Functional mode: no shift, and every SRAM collar on the functional side.
+        # Functional mode: no shift and no BIST broadcast.
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports bist_enable]
     }
     mbist {
-        # MBIST run: no shift, and every SRAM collar on the BIST side.
+        # MBIST run: no shift, and the broadcast enabled for the whole run.
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 1 [get_ports bist_enable]
     }
