@@ -22,7 +22,7 @@ rtl=""
 for file in $EQUIV_RTL; do
     rtl="$rtl $root/$file"
 done
-gatesyn ref --top "$top" $lib_options --remove-port scan_out --threads "$EQUIV_THREADS" \
+$EQUIV_REFERENCE --top "$top" $lib_options --remove-port scan_out --threads "$EQUIV_THREADS" \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" $rtl \
     > "$work/reference.log" 2>&1 || { tail -n 20 "$work/reference.log"; exit 1; }
 
@@ -51,7 +51,7 @@ fi
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 and up a refusal.
 cd "$work"
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
+$EQUIV_CHECK --config job.yaml > run.log 2>&1 || status=$?
 tail -n 15 run.log
 if [ "$status" -ne 0 ]; then
     echo "equivalence of $top failed with exit $status (see $work/run.log)"

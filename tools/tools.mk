@@ -90,5 +90,5 @@ define run_equivalence
 	    || { tail -n 20 $(5)/export.log; exit 1; }
 	@env EQUIV_TOP='$(1)' EQUIV_NETLIST='$(5)/netlist.v' EQUIV_STAGES='$(3)' EQUIV_RTL='$(4)' EQUIV_WORK='$(5)' \
 	    EQUIV_LIBS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' EQUIV_THREADS='$(THREADS)' \
-	    tools/equivalence.sh
+	    EQUIV_REFERENCE='$(SYNTH) ref' EQUIV_CHECK='$(EQUIV)' tools/equivalence.sh
 endef
