@@ -186,4 +186,14 @@ ci-flow: $(BUILD_DIR)/inverse_tile/6_place.odb
 	$(call run_placement_checks,inverse_tile,$(BUILD_DIR)/inverse_tile/6_place.odb,constraints/inverse_tile.sdc,$(BUILD_DIR)/inverse_tile/reports/checks)
 	$(MAKE) eqcheck-inverse_tile
 
+# CONTINUOUS INTEGRATION
+# The steps and their summary line are in .ci/steps.
+.PHONY: ci
+ci:
+	bash .ci/steps
+
+# MORE TARGETS
+# Scan, back-end and verification targets live in make fragments of their own.
+include $(sort $(wildcard mk/*.mk))
+
 FORCE:
