@@ -560,6 +560,7 @@ module inverse_engine_tb;
                             output logic [31:0] read_data, output logic error);
     logic ready;
     logic reset_seen;
+    logic [31:0] junk;
     // Inputs change 1 ns after an apb_clk edge and outputs are sampled 0.5 ns
     // before one, to avoid racing the design's own edge. A call at the time
     // the previous transfer ended starts its setup phase at once, so that two
@@ -602,10 +603,11 @@ module inverse_engine_tb;
     end
     apb_done_cycle = core_cycle;
     #(APB_HOLD_NS);
+    junk = random_word();
     apb_psel = 1'b0;
     apb_penable = 1'b0;
-    apb_pwrite = random_word() % 2;
-    apb_paddr = random_word();
+    apb_pwrite = junk[0];
+    apb_paddr = junk[13:2];
     apb_pwdata = random_word();
     apb_done_time = $realtime;
   endtask
@@ -673,7 +675,7 @@ module inverse_engine_tb;
     start = core_cycle;
     forever begin
       read_register(STATUS_ADDRESS, status);
-      if (status & DONE)
+      if ((status & DONE) != 0)
         break;
       if (core_cycle - start > limit) begin
         fail($sformatf("DONE not set %0d cycles after the run, STATUS 0x%08h", limit, status));
