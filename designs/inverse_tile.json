@@ -69,7 +69,8 @@
   "spec": "doc/specification.rst",
   "model": "model/inverse_model.py",
   "macros": [
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -10,6 +10,11 @@ gds = "build/inverse_tile/final.gds"
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# The bench runs the whole engine, so the seed's queue needs its model here too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/inverse_tile.sdc"]
