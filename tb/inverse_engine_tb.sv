@@ -1140,7 +1140,7 @@ module inverse_engine_tb;
     end_check();
   endtask
 
-  task automatic test_resets_core();
+  task automatic test_resets();
     logic [31:0] data;
     logic error;
     longint start_done;
@@ -1170,13 +1170,14 @@ module inverse_engine_tb;
     fork
       start_run(CARRIER_START);
       begin
+        wait (apb_psel && apb_penable);
         wait_cycles(30);
         release_time = $realtime;
         core_rst_n = 1'b1;
       end
     join
-    if (apb_done_time < release_time)
-      fail("start write completed while the core reset was held");
+    if (apb_done_time < release_time || apb_waits == 0)
+      fail($sformatf("start write during a core reset ended after %0d wait states, before the release", apb_waits));
     expect_status(BUSY, STATUS_ALL, "STATUS in the transfer after the held start write");
     wait_words(words_due_total, case_cycles(1'b0));
     expect_quiet(LATENCY_MAX);
@@ -1483,7 +1484,7 @@ module inverse_engine_tb;
       "order_error":   test_order_error();
       "backpressure":  test_backpressure();
       "registers":     test_registers();
-      "resets":        test_resets_core();
+      "resets":        test_resets();
       "resets_apb":    test_resets_apb();
       default:         fail({"unknown test '", test_name, "'"});
     endcase
