@@ -170,6 +170,6 @@ On the RTL at commit b474a51 every run passes in Verilator and in the four-state
 
 The bench was also run from random and all-ones start states of the design with its assertions turned off, and passed. With assertions on, assertions in ``inverse_tile`` (``gram_fill_apart``) and ``seed_queue`` fail at time 0 in those starts, before the reset has acted, in both simulators. The netlist runs of sign-off have no assertions.
 
-With Verilator's line coverage, the twelve runs together reach 853 of the 877 line and branch points of the RTL (97%). Most of the points missed are in the test clock muxes and the functional parts of the SRAM models that the runs never select.
+With Verilator's line coverage, the twelve runs together reach 853 of the 877 line and branch points of the RTL (97%). Of the 24 points missed, 8 are in the SRAM models, 5 in the collector and 4 in the clock and reset muxes, and 7 are spread over five other modules. They were not examined further.
 
 To see that the checks fail on a bad input, one data bit of word 500 of the ``short`` vectors was inverted in a copy outside the repository. The ``backpressure`` run then failed on that word and on no other. Gate-level runs were not made.
