@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - MBIST ends with macro 7 failing, then a core reset alone clears the core's fail bits while DONE stays set, so a bad macro reads as passing. A core reset during MBIST resets both toggles to 0, which match, so an unfinished test reads as passed.
      - high
      - When the APB domain sees a core reset it clears BUSY and DONE and sets ABORTED if BUSY was 1. Matching toggles set DONE only while BUSY is 1.
-     - Bench run ``resets``: core reset after a failed MBIST and during MBIST, each read as not done.
+     - Bench run ``mbist_fault``: a core reset after the failed MBIST run must read as not done. Bench run ``resets``: a core reset during MBIST reads as aborted, never as done.
    * - DR-10
      - A start write while the core reset is held, or in the first APB cycles after its release: the APB half of the toggle is still held by the synchronized core reset, so no event reaches the core, and DONE is later reported for a run that never happened or BUSY stays set.
      - medium
