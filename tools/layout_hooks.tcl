@@ -1,0 +1,12 @@
+# Options of laypnr's own, added to the plain commands of flow/*.tcl. Values in braces
+# are substituted when a stage asks for them, so they follow flow/settings.tcl.
+
+# CLOCK TREE
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+dict set router_options cts {-max_skew $::clock_max_skew -max_sink_slew $::clock_sink_slew}
+
+# WIRE VALUES
+# With the extraction rules loaded, laypnr's estimates foretell the extraction.
+proc hook_wire_values {} {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+}
