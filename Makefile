@@ -78,10 +78,11 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 #   BLOCK_LEFS      (top only) the partitions' LEF views, build/PARTITION/PARTITION.lef
 #   BLOCK_LIBS      (top only) their views at CORNER, build/PARTITION/PARTITION_CORNER.lib
 #   THREADS         thread count
+#   LAYOUT_HOOKS    options and commands of the router's own (tools/layout_hooks.tcl)
 #
 # The views stage of a partition runs once for each corner and writes
 # RESULTS/LEVEL_CORNER.lib and RESULTS/LEVEL.lef.
-FLOW_CHAIN := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_place
+FLOW_CHAIN := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_place 7_cts 8_route 9_eco 10_final
 FLOW_INPUTS := synth.v $(addsuffix .odb,$(filter-out $(lastword $(FLOW_CHAIN)),$(FLOW_CHAIN)))
 FLOW_STEPS := $(join $(FLOW_CHAIN),$(addprefix :,$(FLOW_INPUTS)))
 FLOW_SCRIPTS := $(foreach file,$(FLOW_CHAIN) 0_views,flow/$(word 2,$(subst _, ,$(file))).tcl)
@@ -91,6 +92,7 @@ BLOCK_LEFS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(par
 BLOCK_LIBS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_$(1).lib)
 
 kit_corner_libs = $(KIT_LIBS_$(1)) $(KIT_MACRO_LIBS)
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 # flow_environment LEVEL,STAGE,CORNER
 flow_environment = DESIGN='$(1)' STAGE='$(2)' RESULTS='$(BUILD_DIR)/$(1)' \
@@ -98,11 +100,12 @@ flow_environment = DESIGN='$(1)' STAGE='$(2)' RESULTS='$(BUILD_DIR)/$(1)' \
     PLATFORM_DIR='$(KIT_DIR)' TECH_LEF='$(KIT_TECH_LEF)' CELL_LEFS='$(KIT_CELL_LEFS)' MACRO_LEFS='$(KIT_MACRO_LEFS)' \
     CORNER='$(3)' LIBS='$(call kit_corner_libs,$(3))' LIBS_SS='$(call kit_corner_libs,SS)' \
     LIBS_TT='$(call kit_corner_libs,TT)' LIBS_FF='$(call kit_corner_libs,FF)' DONT_USE='$(KIT_DONT_USE)' \
-    BLOCK_LEFS='$(BLOCK_LEFS_$(1))' BLOCK_LIBS='$(call BLOCK_LIBS_$(1),$(3))' THREADS='$(THREADS)'
+    BLOCK_LEFS='$(BLOCK_LEFS_$(1))' BLOCK_LIBS='$(call BLOCK_LIBS_$(1),$(3))' THREADS='$(THREADS)' \
+    LAYOUT_HOOKS='$(LAYOUT_HOOKS)'
 
 # stage_rules LEVEL,STAGE,FILE,INPUT
 define stage_rules
-$(BUILD_DIR)/$(1)/$(3).stamp: $(BUILD_DIR)/$(1)/$(4) flow/$(2).tcl $$(FLOW_SUPPORT) constraints/$(1).sdc $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) FORCE
+$(BUILD_DIR)/$(1)/$(3).stamp: $(BUILD_DIR)/$(1)/$(4) flow/$(2).tcl $$(FLOW_SUPPORT) $(LAYOUT_HOOKS) constraints/$(1).sdc $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) $$(call BLOCK_LIBS_$(1),FF) FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^),$(1) $(2) $$(KIT_DONT_USE))
 
 $(BUILD_DIR)/$(1)/$(3).odb: $(BUILD_DIR)/$(1)/$(3).stamp
@@ -121,10 +124,10 @@ $(foreach level,$(LEVELS),$(foreach step,$(FLOW_STEPS),$(eval $(call stage_rules
 # VIEWS
 # A partition's LEF and its timing views at the three corners, each corner in a
 # session of its own.
-FLOW_VIEW_SOURCE := 6_place
+FLOW_VIEW_SOURCE := 10_final
 
 define view_rules
-$(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/views.tcl $$(FLOW_SUPPORT) constraints/$(1).sdc FORCE
+$(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/views.tcl $$(FLOW_SUPPORT) $(LAYOUT_HOOKS) constraints/$(1).sdc FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^),$(1) views)
 
 $(BUILD_DIR)/$(1)/$(1)_SS.lib: $(BUILD_DIR)/$(1)/views.stamp
