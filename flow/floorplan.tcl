@@ -72,8 +72,8 @@ if {$design ne $top_level} {
     }
 
     # MACRO COLUMNS
-    # Each column stands flush with the far core edge and its side edge, its macros'
-    # halos touching, so it takes its widest macro and one halo from the rows.
+    # Each column stands flush with the far core edge, its macros' halos touching. A side
+    # column takes its widest macro and one halo from the rows, a middle column two.
     set column_height 0.0
     set macro_area 0.0
     foreach {side patterns} $macro_columns($design) {
@@ -91,20 +91,21 @@ if {$design ne $top_level} {
             }
             lassign [master_size [[lindex $matches 0] getMaster]] macro_width macro_height
             set height [expr {$height + $macro_height + 2 * $macro_halo}]
-            set width [expr {max($width, $macro_width + $macro_halo)}]
+            set halos [expr {$side eq "middle" ? 2 : 1}]
+            set width [expr {max($width, $macro_width + $halos * $macro_halo)}]
         }
         set height [expr {$height - $macro_halo}]
         set column_height [expr {max($column_height, $height)}]
         set macro_area [expr {$macro_area + $width * $height}]
     }
+    if {$column_height > $partition_core_height + 1e-6} {
+        error "a macro column of $design is [format %.2f $column_height] um tall, over $partition_core_height"
+    }
 
     # OUTLINE
     # The rows must hold the cells at the target utilization beside the columns.
     set row_area [expr {$cell_area / $utilization}]
-    set core_height [expr {sqrt(($row_area + $macro_area) / $partition_aspect($design))}]
-    if {$core_height < $column_height} {
-        set core_height $column_height
-    }
+    set core_height $partition_core_height
     set core_width [expr {($row_area + $macro_area) / $core_height}]
     set die_width [snap_up [expr {$core_width + 2 * $partition_core_margin}] $width_grid]
     set die_height [snap_up [expr {$core_height + 2 * $partition_core_margin}] $height_grid]

@@ -31,6 +31,29 @@ if {$design ne $top_level} {
     # face the lanes. Each column starts at the edge away from the partition pins,
     # which leaves the rows along the port edge to the port registers.
     lassign [core_box] core_left core_bottom core_right core_top
+    set column_width [dict create]
+    set column_size [dict create]
+    foreach {side patterns} $macro_columns($design) {
+        set width 0.0
+        foreach pattern $patterns {
+            set width [expr {max($width, [microns [[[find_macro $pattern] getMaster] getWidth]])}]
+        }
+        dict set column_width $side $width
+        dict set column_size $side [llength $patterns]
+    }
+
+    # A middle column faces west. It splits the logic between the side columns in
+    # proportion to the macros that face each part.
+    set middle_x ""
+    if {[dict exists $column_width middle]} {
+        set span_left [expr {$core_left + [dict get $column_width west] + $macro_halo}]
+        set span_right [expr {$core_right - [dict get $column_width east] - $macro_halo}]
+        set free [expr {$span_right - $span_left - [dict get $column_width middle] - 2 * $macro_halo}]
+        set west_part [expr {[dict get $column_size west] + [dict get $column_size middle]}]
+        set west_share [expr {double($west_part) / ($west_part + [dict get $column_size east])}]
+        set middle_x [snap_down [expr {$span_left + $macro_halo + $free * $west_share}] $site_width]
+    }
+
     set placed {}
     foreach {side patterns} $macro_columns($design) {
         set orientation [expr {$side eq "west" ? "MY" : "R0"}]
@@ -43,7 +66,11 @@ if {$design ne $top_level} {
             set inst [find_macro $pattern]
             set width [microns [[$inst getMaster] getWidth]]
             set height [microns [[$inst getMaster] getHeight]]
-            set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
+            switch $side {
+                west {set x $core_left}
+                east {set x [expr {$core_right - $width}]}
+                middle {set x $middle_x}
+            }
             if {$port_edge($design) eq "south"} {
                 set bottom [snap_down [expr {$y - $height}] $macro_grid]
                 set y [expr {$bottom - 2 * $macro_halo}]

@@ -114,16 +114,18 @@ lassign [die_box] die_left die_bottom die_right die_top
 if {$design ne $top_level} {
 
     # PARTITION PINS
-    # The pins spread over the span of the lanes between the macro columns.
+    # The pins spread over the span between the side columns of macros, which stand on
+    # the core's west and east edges. A middle column does not reach the port edge.
     set pin_pitch_tracks $partition_pin_pitch_tracks
+    lassign [core_box] core_left - core_right -
     set low $die_left
     set high $die_right
     set middle [expr {($die_left + $die_right) / 2}]
     foreach inst [macro_instances] {
         set box [$inst getBBox]
-        if {[microns [$box xMax]] < $middle} {
+        if {abs([microns [$box xMin]] - $core_left) < 1e-3} {
             set low [expr {max($low, [microns [$box xMax]] + $macro_halo)}]
-        } else {
+        } elseif {abs([microns [$box xMax]] - $core_right) < 1e-3} {
             set high [expr {min($high, [microns [$box xMin]] - $macro_halo)}]
         }
     }

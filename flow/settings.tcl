@@ -11,10 +11,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
 # FLOORPLAN
 set utilization 0.54
 set utilization_tolerance 0.06
-# The tile is made as flat as its macro columns allow, which brings the top outline
-# nearest 2 to 1. The seed's height is set by its column with the 256x64 queue.
-set partition_aspect(inverse_tile) 2.0   ;# width over height, before the column bound
-set partition_aspect(seed_engine) 1.2
+# Both partitions are as tall as the tile's macro columns, three 128x64 macros and their
+# halos, so that the partition rows of the top line up. The width then follows from the
+# cell area.
+set partition_core_height 75.6
 set partition_core_margin 1.08
 set top_core_margin 4.32
 set width_grid 0.432                      ;# sites and M1, M3, M5 tracks
@@ -40,15 +40,19 @@ set top_aspect_tolerance 0.2
 set east_bound_ports {inv_out_*}
 
 # MACROS
-# Banks are listed from the port edge inward. Gram and anchor banks stand in the west
-# column and face the inverse and product banks across the lanes.
+# Banks are listed from the port edge inward. Side columns stand flush with the core
+# edge and face the lanes. A middle column faces west, and the logic between the side
+# columns is shared out by the macros that face each part.
 set macro_columns(inverse_tile) {
     west {*u_gram_bank0* *u_gram_bank1* *u_anchor_bank*}
     east {*u_inverse_bank0* *u_inverse_bank1* *u_product_bank*}
 }
+# The seed's 256x64 queue stands with one bank in a column of its own, so that no column
+# is taller than the tile's.
 set macro_columns(seed_engine) {
-    west {*u_work_bank0* *u_work_bank1* *u_work_bank4*}
-    east {*u_anchor_queue* *u_work_bank2* *u_work_bank3*}
+    west {*u_work_bank0* *u_work_bank1*}
+    middle {*u_work_bank2* *u_work_bank3*}
+    east {*u_anchor_queue* *u_work_bank4*}
 }
 set macro_halo 2.16                       ;# rows and cells keep this far from a macro
 set macro_grid 0.048                      ;# M4 pitch, so that the left-edge pins sit on tracks
@@ -97,8 +101,8 @@ set rail_width 0.018
 set strap(M5) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap(M6) {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap(M7) {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
-set strap(M8) {width 1.6 spacing 0.48 pitch 21.6 offset 4.0}
-set strap(M9) {width 1.6 spacing 0.48 pitch 21.6 offset 4.0}
+set strap(M8) {width 1.6 spacing 1.04 pitch 21.6 offset 4.0}
+set strap(M9) {width 1.6 spacing 1.04 pitch 21.6 offset 4.0}
 set partition_pin_supply_layer M6
 
 # Default V6 and V8 arrays break the cut spacing of the kit's rules.
@@ -122,3 +126,37 @@ set place_density(inverse_engine) 0.45
 set clock_wire_layer M5
 set setup_goal_ps -45.0                   ;# worst setup slack allowed at placement
 set report_paths 10
+
+# CLOCK TREE
+set clock_max_skew 20.0                   ;# ps, against 30 ps for port registers at sign-off
+set clock_sink_slew 45.0                  ;# ps at register pins, against 60 ps at TT
+set clock_cluster_size 24
+# SLVT buffers keep the insertion short, which the east output registers of the top need.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set hold_uncertainty 8.0                  ;# ps, as in the constraints
+# The fakeram views give 50 ps of hold and are typical only, so their inputs get extra
+# hold margin in repair.
+set sram_hold_margin 20.0
+set setup_margin 10.0
+set hold_margin 5.0
+
+# ROUTING
+# Share of the tracks held back from global routing on each layer.
+set route_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# FINAL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# CLOCK REPORT
+set report_clocks(inverse_tile) core_clk
+set report_clocks(seed_engine) core_clk
+set report_clocks(inverse_engine) core_clk
+set clock_skew_limit(SS) 40.0             ;# ps between register arrivals, midway early to late
+set clock_skew_limit(FF) 25.0
+set port_register_limit 30.0              ;# ps from the mean, sign-off's bound for ASAP7
+# Test ports reach every scan flop, so they do not mark port registers.
+set clock_report_test_ports {scan_en scan_in* scan_out* test_mode}
+set east_output_ports {inv_*}
+# The east outputs have 904.2 - 27 - 452 = 425 ps for the launch register's insertion,
+# its clock to output and the wire to the pin.
+set east_insertion_limit 345.0

@@ -7,15 +7,18 @@ if {$design eq $top_level} {
 
 # CONSTRAINTS
 # The view must not count the input driver into every arc, so the constraints are read
-# in their view form, which leaves out the driving cells.
+# in their view form, which leaves out the driving cells. The clocks are propagated, so
+# the arcs carry the tree's insertion.
 set ::env(SDC_VIEW) 1
+set ::clock_tree_built 1
 
 # ONE CORNER
+# A session with several corners would give every view the slow clock to output.
 read_libraries
-read_db $results/6_place.odb
+read_db $results/10_final.odb
 read_sdc [required_env SDC]
 set_wire_values
-estimate_parasitics -placement
+read_spef $results/final.spef
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $results/$design.lef

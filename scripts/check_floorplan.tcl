@@ -117,17 +117,27 @@ if {$design ne $top_level} {
         incr expected [llength $patterns]
     }
     result macro_count [expr {[llength $macros] == $expected}] "[llength $macros] macros, $expected in the columns"
+    set core_height [expr {[um [[$block getCoreArea] dy]]}]
+    result height [expr {abs($core_height - $partition_core_height) < 1e-3}] \
+        [format "core %.2f um tall, partitions %.2f" $core_height $partition_core_height]
+    # The west column faces east, the middle and east columns face west.
     set wrong {}
     foreach inst $macros {
-        lassign [box_um [$inst getBBox]] left bottom right top
-        set facing [expr {($left + $right) / 2 < $die_middle_x ? "east" : "west"}]
+        set facing ""
+        foreach {column patterns} $macro_columns($design) {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set facing [expr {$column eq "west" ? "east" : "west"}]
+                }
+            }
+        }
         set side [pin_side $inst]
         if {$side ne $facing} {
             lappend wrong "[$inst getName] [$inst getOrient] pins $side"
         }
     }
     result macro_orientation [expr {[llength $wrong] == 0}] \
-        [expr {[llength $wrong] ? [join $wrong ", "] : "every macro's pins face the lanes"}]
+        [expr {[llength $wrong] ? [join $wrong ", "] : "every macro's pins face the logic"}]
     set halo $macro_halo
 } else {
     set wrong {}
