@@ -6,6 +6,9 @@ set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density($design)
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] stitch.tcl]
+
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
