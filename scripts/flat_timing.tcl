@@ -1,0 +1,125 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set folder $::env(FLAT_OUT)
+set result_file $folder/result.txt
+
+foreach name {FLAT_TOP FLAT_NETLISTS FLAT_LIBS FLAT_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+}
+foreach path [concat $::env(FLAT_NETLISTS) $::env(FLAT_LIBS) $::env(FLAT_SDC)] {
+    if {![file readable $path]} {
+        error "missing file $path"
+    }
+}
+
+# LIBRARIES AND NETLISTS
+# Each partition is read as its netlist, never as its timing view, so that
+# its instances become levels of one hierarchy under the top.
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# Every leaf must be a library cell, or a part of the design would go untimed.
+# Taps, fillers and decaps have no function and no view.
+set missing {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
+    set master [get_property $cell ref_name]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+    }
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+        lappend missing $master
+    }
+}
+set missing [lsort -unique $missing]
+if {[llength $missing]} {
+    error "cells without a library view: [join [lrange $missing 0 9] {, }]"
+}
+
+# PARASITICS
+# FLAT_PARASITICS lists pairs of instance path and SPEF file, with "-" for
+# the top. An empty list times the netlists by their pin loads alone.
+set parasitics_used {}
+set parasitics [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : {}}]
+foreach {path spef} $parasitics {
+    if {![file readable $spef]} {
+        error "missing parasitics $spef"
+    }
+    if {$path eq "-"} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+    lappend parasitics_used "$path=$spef"
+}
+
+# CONSTRAINTS
+# The routed layout has its clock trees, so the clocks are propagated there.
+# Before routing they are ideal.
+set ::env(SIGNOFF_MODE) $mode
+if {[llength $parasitics_used]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+
+# The SRAM macros have a typical view only and take 10% derates. The
+# partitions' constraints set them, and the top's do not, because at the top
+# the macros sit inside the partition views.
+set macro_cells [get_lib_cells -quiet {*/fakeram7_128x64 */fakeram_256x64}]
+if {[llength $macro_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+}
+
+# CHECKS
+# Setup is judged at the slow corner, hold at both.
+if {$corner eq "SS"} {
+    set checks {setup hold}
+} else {
+    set checks {hold}
+}
+
+check_setup -verbose -unconstrained_endpoints > $folder/unconstrained.txt
+set unconstrained 0
+set stream [open $folder/unconstrained.txt]
+set lines [split [read $stream] "\n"]
+close $stream
+foreach line $lines {
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+        set unconstrained $count
+    } elseif {[string trim $line] ne "" && ![regexp {^\s+\S+$} $line]} {
+        error "unparsed line in $folder/unconstrained.txt: $line"
+    }
+}
+
+set result [open $result_file w]
+puts $result "mode $mode"
+puts $result "corner $corner"
+puts $result "netlists [join $::env(FLAT_NETLISTS) { }]"
+if {[llength $parasitics_used]} {
+    puts $result "parasitics [join $parasitics_used { }]"
+} else {
+    puts $result "parasitics none"
+}
+puts $result "clocks [expr {[llength $parasitics_used] ? {propagated} : {ideal}}]"
+puts $result "cells [llength [get_cells -hierarchical *]]"
+foreach check $checks {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set slack [worst_slack -$side]
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 1 > $folder/$check.rpt
+    puts $result [format "%s_slack_ps %.1f" $check $slack]
+    puts $result [format "%s_tns_ps %.1f" $check [total_negative_slack -$side]]
+}
+puts $result "unconstrained_endpoints $unconstrained"
+puts $result "end"
+close $result
