@@ -7,24 +7,126 @@ load_stage_corners 6_place {SS FF} 0
 # registers, which then need many hold buffers. Their clock pins are taken off the net
 # here and joined to the nearest leaf of the register tree once it is built.
 set sram_clocks {}
+set partition_clocks {}
 foreach inst [macro_instances] {
-    if {[[$inst getMaster] getName] in {inverse_tile seed_engine}} {
-        continue
-    }
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
         set iterm [[block] findITerm [get_full_name $pin]]
-        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        if {[[$inst getMaster] getName] in $partition_levels} {
+            lappend partition_clocks $iterm
+        } else {
+            lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
     }
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+# PARTITION CLOCK PINS
+# Each partition's clock pin gets a buffer of its own on the net that feeds it. The tree
+# builder moves that buffer next to the partition and feeds it from near the root, so
+# the partitions are clocked early by about their own insertion, and the top's
+# registers are balanced against the partitions' registers without a long wait.
+set index 0
+foreach iterm $partition_clocks {
+    set feed [$iterm getNet]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $partition_clock_buffer] \
+        partition_clock_buffer_$index]
+    set net [odb::dbNet_create [block] partition_clock_$index]
+    $net setSigType CLOCK
+    lassign [$iterm getAvgXY] - x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    $iterm connect $net
+    puts "[[$iterm getInst] getName] clocked through [$buffer getName] from [$feed getName]"
+    incr index
+}
+if {$index > 0} {
+    detailed_placement
+}
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
     {*}[router_options cts]
 report_cts -out_file $results/cts_tree.rpt
 
-# SRAMS ON THE LEAVES
+# CORE CLOCK INPUT
+# The tree builder strings three buffers between the top's core clock pin and the test
+# clock mux, its one sink about 95 um away. One strong buffer at the pin does that in
+# half the time, which the east output registers need.
+if {$design eq $top_level} {
+    set port_net [[[block] findBTerm $core_clock_port] getNet]
+    set chain {}
+    set mux_pins {}
+    set sinks {}
+    set nets [list $port_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend chain $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend mux_pins $iterm
+                if {[$inst getName] ni $sinks} {
+                    lappend sinks [$inst getName]
+                }
+            }
+        }
+    }
+    if {[llength $sinks] != 1 || [llength $chain] == 0} {
+        error "core clock input: [llength $chain] buffers before [llength $sinks] sinks, expected a tree to the mux"
+    }
+    foreach inst $chain {
+        foreach iterm [$inst getITerms] {
+            set chain_net [$iterm getNet]
+            $iterm disconnect
+            if {$chain_net ne "NULL" && $chain_net ne $port_net && [llength [$chain_net getITerms]] == 0} {
+                odb::dbNet_destroy $chain_net
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $partition_clock_buffer] core_clock_input_buffer]
+    set input_net [odb::dbNet_create [block] core_clock_input]
+    $input_net setSigType CLOCK
+    set pin_box [[lindex [[[block] findBTerm $core_clock_port] getBPins] 0] getBBox]
+    lassign [core_box] - core_bottom
+    $buffer setLocation [$pin_box xMin] [dbu $core_bottom]
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $port_net
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $input_net
+        }
+    }
+    foreach iterm $mux_pins {
+        $iterm connect $input_net
+    }
+    puts "core clock input: [llength $chain] tree buffers replaced by [$buffer getName] before [lindex $sinks 0]"
+    detailed_placement
+}
+
+# SRAMS ON THE TREE
+# Each SRAM clock pin gets a buffer of its own, fed from the net that feeds the nearest
+# leaf buffer. It then sits at the depth of the registers, and the leaf's slew stays as
+# the tree left it.
 proc leaf_drivers {} {
     set drivers {}
     foreach pin [all_registers -clock_pins] {
@@ -46,6 +148,7 @@ proc leaf_drivers {} {
 }
 
 set leaves [leaf_drivers]
+set index 0
 foreach entry $sram_clocks {
     lassign $entry iterm original_net
     lassign [$iterm getAvgXY] - x y
@@ -56,15 +159,37 @@ foreach entry $sram_clocks {
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best} {
             set best $distance
-            set nearest $net_name
+            set nearest $driver
         }
     }
     if {$nearest eq ""} {
         error "no register leaf for [[$iterm getInst] getName]"
     }
-    $iterm connect [[block] findNet $nearest]
-    puts [format "%-32s on %-28s %.1f um from its driver" [[$iterm getInst] getName] $nearest [microns $best]]
+    set feed ""
+    foreach input [$nearest getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set feed [$input getNet]
+        }
+    }
+    set buffer [odb::dbInst_create [block] [$nearest getMaster] sram_clock_buffer_$index]
+    set net [odb::dbNet_create [block] sram_clock_$index]
+    $net setSigType CLOCK
+    set macro_box [[$iterm getInst] getBBox]
+    set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$x + $outward * [dbu [expr {$macro_halo + $sram_clock_offset}]]}] $y
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    $iterm connect $net
+    puts [format "%-32s buffered from %s, beside leaf %s" [[$iterm getInst] getName] [$feed getName] [$nearest getName]]
+    incr index
 }
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the constraints take from the

@@ -202,6 +202,12 @@ if {$design ne $top_level} {
     }
     lappend blocks [block_entry $seed $west_column_x [expr {$spine_bottom - $seed_height}] R0]
 
+    # The core clock mux stands on the spine between the tile columns, where the four
+    # tiles' clock pins are nearest, and roots the core clock tree there.
+    set clock_root_x [expr {([lindex $tile_column_x 0] + $tile_width + [lindex $tile_column_x 1]) / 2}]
+    set clock_root_y [expr {($spine_bottom + $spine_top) / 2}]
+
+    dict set plan clock_root_um [list [format %.3f $clock_root_x] [format %.3f $clock_root_y]]
     dict set plan spine_west_wires $west_wires
     dict set plan spine_middle_wires $middle_wires
     dict set plan spine_tracks_per_um [format %.2f $tracks_per_um]

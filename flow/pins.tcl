@@ -136,7 +136,8 @@ if {$design ne $top_level} {
 
     # TOP PINS
     # Gram and inverse ports sit level with the spine, test and APB ports above the
-    # control column, and clock and reset in the middle of the south side.
+    # control column. Clock and reset come in from the south below the core clock root,
+    # through the channel between tiles 2 and 3.
     set pin_pitch_tracks $top_pin_pitch_tracks
     set spine_middle [expr {([dict get $plan spine_bottom_um] + [dict get $plan spine_top_um]) / 2}]
     lassign [dict get $plan control_box_um] control_left - control_right -
@@ -160,7 +161,7 @@ if {$design ne $top_level} {
             }
             south {
                 place_side $ports south $top_vertical_pin_layer $die_left $die_right \
-                    [expr {($die_left + $die_right) / 2}] 0
+                    [lindex [dict get $plan clock_root_um] 0] 0
             }
         }
     }

@@ -132,11 +132,14 @@ set clock_max_skew 20.0                   ;# ps, against 30 ps for port register
 set clock_sink_slew 45.0                  ;# ps at register pins, against 60 ps at TT
 set clock_cluster_size 24
 # SLVT buffers keep the insertion short, which the east output registers of the top need.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set hold_uncertainty 8.0                  ;# ps, as in the constraints
 # The fakeram views give 50 ps of hold and are typical only, so their inputs get extra
 # hold margin in repair.
+set partition_clock_buffer BUFx16f_ASAP7_75t_SL
+set core_clock_port core_clk
 set sram_hold_margin 20.0
+set sram_clock_offset 1.0                 ;# um from the SRAM clock pin into the rows
 set setup_margin 10.0
 set hold_margin 5.0
 

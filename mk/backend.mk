@@ -39,8 +39,12 @@ check-floorplan-$(1): $(BUILD_DIR)/$(1)/6_place.odb
 # CLOCK TREE
 .PHONY: clock-report-$(1)
 clock-report-$(1): $(BUILD_DIR)/$(1)/10_final.odb
-	$$(call run_layout,scripts/clock_report.tcl,$(BUILD_DIR)/$(1)/clock_report.log,$$(call flow_environment,$(1),clock_report,SS))
-	@cat $(BUILD_DIR)/$(1)/clock_report.txt
+	@rm -f $(BUILD_DIR)/$(1)/clock_report_SS.txt $(BUILD_DIR)/$(1)/clock_report_FF.txt
+	-$$(call run_layout,scripts/clock_report.tcl,$(BUILD_DIR)/$(1)/clock_report_SS.log,$$(call flow_environment,$(1),clock_report,SS))
+	-$$(call run_layout,scripts/clock_report.tcl,$(BUILD_DIR)/$(1)/clock_report_FF.log,$$(call flow_environment,$(1),clock_report,FF))
+	@cat $(BUILD_DIR)/$(1)/clock_report_SS.txt $(BUILD_DIR)/$(1)/clock_report_FF.txt
+	@! grep -q '^FAIL' $(BUILD_DIR)/$(1)/clock_report_SS.txt $(BUILD_DIR)/$(1)/clock_report_FF.txt
+	@grep -q 'passed' $(BUILD_DIR)/$(1)/clock_report_SS.txt && grep -q 'passed' $(BUILD_DIR)/$(1)/clock_report_FF.txt
 
 # PICTURE OF THE ROUTED LEVEL
 .PHONY: picture-$(1)

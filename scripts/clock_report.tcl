@@ -26,6 +26,9 @@ foreach path [list $database $parasitics] {
         error "missing $path"
     }
 }
+# The functional mode holds the test clock off, so that a pin's arrival is that of the
+# core clock alone.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_libraries
 read_db $database
