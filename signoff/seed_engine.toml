@@ -44,3 +44,7 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+[power]
+# The partition is fed over its supply pins on M6, where the top's M7 straps join it.
+mode = "func"
