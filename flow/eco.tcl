@@ -16,11 +16,17 @@ proc violation_counts {} {
         hold_worst [format %.1f $hold_worst]]
 }
 
+# ECO_SETUP_FLOOR (ps) asks for setup slack above zero, which lets the repair be
+# exercised on a layout that meets timing.
+set setup_floor [optional_env ECO_SETUP_FLOOR 0.0]
 set before [violation_counts]
 puts "before the ECO: $before"
 set misses 0
 foreach key {setup hold slew capacitance fanout} {
     incr misses [dict get $before $key]
+}
+if {[dict get $before setup_worst] < $setup_floor} {
+    incr misses
 }
 
 if {$misses > 0} {
@@ -34,7 +40,7 @@ if {$misses > 0} {
     # REPAIR
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin [expr {max($setup_margin, $setup_floor)}]
     repair_timing -hold -hold_margin $hold_margin
 
     # Cells that kept their master and place are locked, so that legalization moves

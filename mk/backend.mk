@@ -60,9 +60,9 @@ layout-signoff-$(1): $(BUILD_DIR)/$(1)/final.gds
 	signoff run signoff/$(1).toml -j $(THREADS) --only $(LAYOUT_CHECKS) --out $(BUILD_DIR)/be/$(1)-$(CHECK_RUN)
 endef
 
-PICTURE_REDUCTION_inverse_tile := 3
-PICTURE_REDUCTION_seed_engine := 3
-PICTURE_REDUCTION_inverse_engine := 6
+PICTURE_REDUCTION_inverse_tile := 2
+PICTURE_REDUCTION_seed_engine := 2
+PICTURE_REDUCTION_inverse_engine := 4
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
