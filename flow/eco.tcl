@@ -16,49 +16,62 @@ proc violation_counts {} {
         hold_worst [format %.1f $hold_worst]]
 }
 
+# CELLS BEFORE
+set placed [dict create]
+foreach inst [[block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# REPAIR IN THE FLOW MODE
 # ECO_SETUP_FLOOR (ps) asks for setup slack above zero, which lets the repair be
 # exercised on a layout that meets timing.
 set setup_floor [optional_env ECO_SETUP_FLOOR 0.0]
-set before [violation_counts]
-puts "before the ECO: $before"
+set flow_before [violation_counts]
+puts "flow mode before the ECO: $flow_before"
 set misses 0
 foreach key {setup hold slew capacitance fanout} {
-    incr misses [dict get $before $key]
+    incr misses [dict get $flow_before $key]
 }
-if {[dict get $before setup_worst] < $setup_floor} {
-    incr misses
-}
-
-if {$misses > 0} {
-
-    # CELLS BEFORE
-    set placed [dict create]
-    foreach inst [[block] getInsts] {
-        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
-    # REPAIR
-    global_route -start_incremental
+if {$misses > 0 || [dict get $flow_before setup_worst] < $setup_floor} {
     repair_design
     repair_timing -setup -setup_margin [expr {max($setup_margin, $setup_floor)}]
     repair_timing -hold -hold_margin $hold_margin
+}
 
-    # Cells that kept their master and place are locked, so that legalization moves
-    # only the new and resized ones.
-    set changed {}
-    set locked {}
-    foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $placed $name] && [dict get $placed $name] eq \
-                [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            lappend changed $inst
+# HOLD IN THE CAPTURE MODE
+# The flow mode times each port against its own domain's clock, while the scan modes
+# time every port against scan_clk, whose arrival differs by domain. The constraints are
+# read again in that mode, which replaces the flow mode's, and hold is repaired at FF.
+set ::env(SIGNOFF_MODE) $eco_hold_mode
+read_sdc -mode $eco_hold_mode [required_env SDC]
+set_mode $eco_hold_mode
+read_spef $results/9_eco_before.spef
+set mode_before [violation_counts]
+puts "$eco_hold_mode mode before the ECO: $mode_before"
+if {[dict get $mode_before hold] > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# LEGALIZATION
+# Cells that kept their master and place are locked, so that legalization moves only the
+# new and resized ones.
+set changed {}
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
+    } else {
+        lappend changed $inst
     }
+}
+
+if {[llength $changed] > 0} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -91,6 +104,10 @@ if {$misses > 0} {
     detailed_route -output_drc $drc_report -verbose 1
     set violations [route_violations $drc_report]
 } else {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
     puts "ECO: nothing to mend"
     set violations [route_violations $results/route_drc.rpt]
 }
@@ -98,13 +115,17 @@ if {$misses > 0} {
 save_stage 9_eco
 
 # TIMING AFTER THE ECO
+# The session holds the capture mode's constraints now. The final stage times the flow
+# mode again.
 extract_stage_parasitics 9_eco
-report_stage_timing eco
-set summary [open $results/eco_summary.txt a]
-puts $summary "before [list $before]"
-puts $summary "after [list [violation_counts]]"
+set summary [open $results/eco_summary.txt w]
+puts $summary "cells_changed [llength $changed]"
+puts $summary "flow_before [list $flow_before]"
+puts $summary "${eco_hold_mode}_before [list $mode_before]"
+puts $summary "${eco_hold_mode}_after [list [violation_counts]]"
 puts $summary "drc $violations"
 close $summary
+puts "ECO in $eco_hold_mode mode after: [violation_counts]"
 if {$violations > 0} {
     error "$violations routing violations left"
 }

@@ -147,6 +147,9 @@ set hold_margin 5.0
 # Share of the tracks held back from global routing on each layer.
 set route_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
+# ECO
+set eco_hold_mode scan_capture            ;# sign-off mode whose hold is repaired after the flow mode
+
 # FINAL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -156,7 +159,7 @@ set report_clocks(seed_engine) core_clk
 set report_clocks(inverse_engine) core_clk
 set clock_skew_limit(SS) 40.0             ;# ps between register arrivals, midway early to late
 set clock_skew_limit(FF) 25.0
-set port_register_limit 30.0              ;# ps from the mean, sign-off's bound for ASAP7
+set port_register_limit 45.2              ;# ps from the mean, 5% of the period as sign-off allows on ASAP7
 # Test ports reach every scan flop, so they do not mark port registers.
 set clock_report_test_ports {scan_en scan_in* scan_out* test_mode}
 set east_output_ports {inv_*}
