@@ -1,16 +1,14 @@
 #!/usr/bin/env python3
-"""Feed points of the top's supplies for static IR analysis, as a bump array gives them.
-
-Usage: bump_sources.py DEF PITCH_UM PAD_UM > sources.toml"""
 
 import re
 import sys
 
 LAYER = "M9"
+USAGE = "usage: bump_sources.py DEF PITCH_UM PAD_UM > sources.toml"
 
 
+# Vertical stripes of each supply net on LAYER: {net: [(x, y_low, y_high)]} in um.
 def straps(def_path):
-    """Vertical M9 stripes of each supply net: {net: [(x, y_low, y_high)]} in um."""
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
@@ -35,7 +33,7 @@ def straps(def_path):
 
 def main():
     if len(sys.argv) != 4:
-        raise SystemExit(__doc__)
+        raise SystemExit(USAGE)
     def_path, pitch, pad = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
     nets = straps(def_path)
     if sorted(nets) != ["VDD", "VSS"]:

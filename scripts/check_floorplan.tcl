@@ -1,6 +1,3 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets.
-# Run with openroad -exit, with DESIGN, CHECK_DEF and the flow's LEF variables set
-# (BLOCK_LEFS too at the top). CHECK_CHAINS=1 also demands stitched, balanced chains.
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 

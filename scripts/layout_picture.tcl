@@ -1,6 +1,3 @@
-# Usage: openroad -exit scripts/layout_picture.tcl with PICTURE_DEF, PICTURE_PNG and the
-# LEF variables of the flow set, and QT_QPA_PLATFORM=offscreen. PICTURE_RESOLUTION is in
-# microns per pixel.
 set def $env(PICTURE_DEF)
 set png $env(PICTURE_PNG)
 # Cells drawn smaller than a few pixels are left out, hence the fine default scale.

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Rewrite a layout picture as an indexed-colour PNG, which packs the few flat colours of
-a layout view several times smaller than the RGB(A) file that the layout viewer writes.
-An optional factor N averages blocks of N x N pixels first: the viewer leaves out cells
-that are drawn smaller than a few pixels, so a large level is drawn big and reduced here."""
 
 import struct
 import sys
@@ -105,6 +101,8 @@ def reduce(pixels, factor):
     return blocks.mean(axis=(1, 3)).round().astype(numpy.uint8)
 
 
+# The viewer leaves out cells drawn smaller than a few pixels, so a level is drawn large,
+# averaged over blocks of FACTOR x FACTOR pixels and written with a palette.
 def main():
     if len(sys.argv) not in (3, 4):
         raise SystemExit("usage: shrink_png.py INPUT.png OUTPUT.png [FACTOR]")
