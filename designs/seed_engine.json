@@ -2,6 +2,7 @@
   "top": "seed_engine",
   "files": [
     "rtl/common/bist_collar.v",
+    "rtl/common/check_arm.v",
     "rtl/common/clock_mux.v",
     "rtl/common/reset_sync.v",
     "rtl/common/sram_128x64.v",

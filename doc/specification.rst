@@ -341,7 +341,7 @@ Each SRAM wrapper holds the macro's BIST collar. The collar muxes the macro's pi
 Memories
 --------
 
-All macros are ASAP7 fakeram views with a typical Liberty only (218 ps clock to output, 50 ps setup and hold). Every macro sits behind a wrapper (``sram_128x64``, ``sram_256x64``) that holds its collar. The kit ships no simulation model of fakeram7_128x64, so the project has its own in ``rtl/models``. It can hold one data bit of one instance stuck at 0 or 1, selected by the plusargs ``+sram_fault=NAME`` (a part of the instance's hierarchical name) and ``+sram_fault_bit=N`` and ``+sram_fault_value=V``.
+All macros are ASAP7 fakeram views with a typical Liberty only (218 ps clock to output, 50 ps setup and hold). Every macro sits behind a wrapper (``sram_128x64``, ``sram_256x64``) that holds its collar. The kit ships no simulation model of fakeram7_128x64, so the project has its own in ``rtl/models``. It can hold one data bit stuck at 0 or 1 on reads, selected by the plusargs ``+sram_fault=NAME``, ``+sram_fault_bit=N`` and ``+sram_fault_value=V``. NAME is a dotted instance path such as ``u_tile1.u_inverse_bank1``, whose parts must end consecutive elements of the macro's hierarchical name, so that it also finds the macro in a flattened netlist (where ``u_inverse_bank1`` may become ``u_u_inverse_bank1``).
 
 Scan
 ----

@@ -18,24 +18,75 @@ module fakeram7_128x64 (
     string     fault_name;
     string     own_name;
 
+    // Each dot-separated part of NAME must end one element of the instance path, in consecutive
+    // elements, because netlist flattening may prefix the elements (u_u_bank1 for u_bank1).
     function automatic bit contains(input string text, input string part);
+        string path [$];
+        string wanted [$];
+        string element;
         int position;
+        int first;
+        int index;
+        bit all_found;
+        element = "";
+        for (position = 0; position <= text.len(); position++) begin
+            if (position == text.len() || text[position] == ".") begin
+                path.push_back(element);
+                element = "";
+            end else begin
+                element = {element, text.substr(position, position)};
+            end
+        end
+        for (position = 0; position <= part.len(); position++) begin
+            if (position == part.len() || part[position] == ".") begin
+                wanted.push_back(element);
+                element = "";
+            end else begin
+                element = {element, part.substr(position, position)};
+            end
+        end
         contains = 1'b0;
-        if (part.len() == 0 || part.len() > text.len()) begin
+        if (part.len() == 0) begin
             return 1'b0;
         end
-        for (position = 0; position + part.len() <= text.len(); position++) begin
-            if (text.substr(position, position + part.len() - 1) == part) begin
+        for (first = 0; first + wanted.size() <= path.size(); first++) begin
+            all_found = 1'b1;
+            for (index = 0; index < wanted.size(); index++) begin
+                if (!ends_with(path[first + index], wanted[index])) begin
+                    all_found = 1'b0;
+                end
+            end
+            if (all_found) begin
                 contains = 1'b1;
             end
         end
+    endfunction
+
+    function automatic bit ends_with(input string text, input string tail);
+        if (tail.len() == 0 || tail.len() > text.len()) begin
+            return 1'b0;
+        end
+        return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+    endfunction
+
+    // A netlist escapes flattened names (\u_bank0.u_macro ), so the escapes are dropped before matching.
+    function automatic string plain_name(input string text);
+        string kept;
+        int position;
+        kept = "";
+        for (position = 0; position < text.len(); position++) begin
+            if (text[position] != "\\" && text[position] != " ") begin
+                kept = {kept, text.substr(position, position)};
+            end
+        end
+        return kept;
     endfunction
 
     initial begin
         fault_active = 1'b0;
         fault_bit = 0;
         fault_value = 1'b0;
-        own_name = $sformatf("%m");
+        own_name = plain_name($sformatf("%m"));
         if ($value$plusargs("sram_fault=%s", fault_name)) begin
             fault_active = contains(own_name, fault_name);
             if (!$value$plusargs("sram_fault_bit=%d", fault_bit)) begin

@@ -167,8 +167,16 @@ module seed_queue (
     assign macro_write_data = buffer[buffer_head][63:0];
 
     // CHECKS
+    wire checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed) begin
             assert (!(write_valid && !buffer_pop && buffer_count == 3'd4));
             assert (!(request && sending));
             assert (!request || available[request_tile]);

@@ -636,8 +636,16 @@ module inverse_engine (
         end
     end
 
+    wire checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (core_clock),
+        .rst_n (core_reset_n),
+        .armed (checks_armed)
+    );
+
     always @(posedge core_clock) begin
-        if (core_reset_n && !carrier_start) begin
+        if (checks_armed && !carrier_start) begin
             assert (!check_pending || (check_age <= LATENCY_LIMIT));
             assert (!check_last_word || check_pending);
             assert (!(check_last_word && check_latency_known) || (check_age == check_latency));

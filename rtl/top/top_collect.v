@@ -294,8 +294,16 @@ module top_collect (
     end
 
     // CHECKS
+    wire checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed) begin
             assert (!(land_valid[0] && land_valid[2]));
             assert (!(land_valid[1] && land_valid[3]));
             assert (!(spine_valid && column_valid[1]));

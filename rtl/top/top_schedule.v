@@ -284,8 +284,16 @@ module top_schedule (
     end
 
     // CHECKS
+    wire checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     always @(posedge clk) begin
-        if (rst_n && answer_valid) begin
+        if (checks_armed && answer_valid) begin
             assert (in_flight && (answer_tile == in_flight_tile));
         end
     end
