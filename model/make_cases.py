@@ -23,6 +23,7 @@ CORRELATED = {"antennas": 12, "rho_range": (0.9, 0.995)}
 SQUARE = {"antennas": 8, "rho_range": (0.8, 0.99)}
 
 # Each tile's matrices: channel seed, channel shape, regularization, fixed exponent or None.
+# A case may scale single tones, keyed by tile and round.
 CASES = {
     "carrier": {"steps": 1, "iterations": 12, "last_round": LAST_ROUND,
                 "tiles": [(18, REALISTIC, ("max", 99.0), None)] * 4,
@@ -45,6 +46,16 @@ CASES = {
                            (31, REALISTIC, ("max", 99.0), 127),
                            (32, SQUARE, ("exact", 1024.0), -116)],
                  "matrices": "Ea -128, -127 and 127 in tiles 0 to 2, condition number 1024 at Ea -116 in tile 3"},
+    # Factors 1.875 and 1.9366 leave the largest magnitude of tile 0's inverses of rounds 1 and 50
+    # between 2^10 and 2^11. The powers of two move s1 of the next step below 0, above 40 and below -16.
+    "exponent_step": {"steps": 0, "iterations": 6, "last_round": 68,
+                      "tiles": [(21, NEAR_IDENTITY, ("max", 1.1), None)] * 4,
+                      "scales": {(0, 1): 1.875, (1, 1): 1.9375, (2, 1): 1.5, (3, 1): 0.5, (0, 50): 1.9366,
+                                 (0, 65): 2.0 ** 15, (1, 65): 2.0 ** 16, (2, 65): 2.0 ** 17, (3, 65): 2.0 ** 18,
+                                 (0, 66): 2.0 ** -30, (1, 66): 2.0 ** -30, (2, 66): 2.0 ** -30, (3, 66): 2.0 ** -30,
+                                 (0, 67): 2.0 ** 40, (1, 67): 2.0 ** 40, (2, 67): 2.0 ** 40, (3, 67): 2.0 ** 40},
+                      "matrices": "condition number up to 1.1, single tones scaled by 0.5 to 1.9375 at rounds 1 and 50 "
+                                  "and by 2^15 to 2^18, 2^-30 and 2^40 at rounds 65 to 67"},
 }
 
 
@@ -54,8 +65,9 @@ def tones_used(last_round):
     return sorted({tone for _, tone in model.stream_matrices(last_round)})
 
 
-def build_grams(tiles, last_round):
+def build_grams(tiles, last_round, scales=None):
     """Quantized Gram of every tone in the stream, as a list indexed by tone."""
+    scales = scales or {}
     grams = [None] * model.TONES
     kappa = {}
     used = tones_used(last_round)
@@ -67,7 +79,8 @@ def build_grams(tiles, last_round):
             built[key] = channel.regularize(floating, *regularization)[0]
         regularized = built[key]
         mine = [tone for tone in used if tone // model.TONES_PER_TILE == tile]
-        mantissas, exponents = channel.quantize(regularized[mine], exponent)
+        factors = np.array([scales.get((tile, tone % model.TONES_PER_TILE), 1.0) for tone in mine])
+        mantissas, exponents = channel.quantize(regularized[mine] * factors[:, None, None], exponent)
         conditions = channel.condition(channel.to_float(mantissas, exponents))
         for index, tone in enumerate(mine):
             grams[tone] = (mantissas[index], int(exponents[index]))
@@ -103,7 +116,7 @@ def write_hex(path, header, values, digits):
 
 def run_case(name, table=None):
     case = CASES[name]
-    grams, kappa = build_grams(case["tiles"], case["last_round"])
+    grams, kappa = build_grams(case["tiles"], case["last_round"], case.get("scales"))
     slots, anchors = model.run_chain(grams, case["steps"], case["iterations"], case["last_round"], table)
     return case, grams, kappa, slots, anchors
 
