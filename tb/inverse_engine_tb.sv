@@ -350,8 +350,8 @@ module inverse_engine_tb;
   integer gap_percent;
   integer gap_longest;
   integer gap_left;
-  integer pause_after;
-  integer pause_cycles;
+  integer pause_after [0:1];           // beats taken before each pause
+  integer pause_cycles [0:1];
   integer corrupt_beat;
   logic [11:0] corrupt_tone;
   integer grams_complete;
@@ -519,8 +519,10 @@ module inverse_engine_tb;
             grams_complete = grams_complete + 1;
           end
           beats_taken = beats_taken + 1;
-          if (beats_taken == pause_after)
-            gap_left = pause_cycles;
+          if (beats_taken == pause_after[0])
+            gap_left = pause_cycles[0];
+          else if (beats_taken == pause_after[1])
+            gap_left = pause_cycles[1];
           else if (gap_percent > 0 && random_below(100) < gap_percent)
             gap_left = 1 + random_below(gap_longest);
         end
@@ -908,6 +910,37 @@ module inverse_engine_tb;
     begin_check("DR-5 EXPONENT_RANGE set at DONE");
     expect_done_status(params[3] << 8, "exponent");
     end_check();
+
+    // Scaling single tones by powers of two moves s1 = 16 - (Ea + Ex) of the next chain
+    // step out of its usual range: below 0, below -16 and above 40 in every tile.
+    load_case("exponent_step");
+    begin_check("exponent step case holds its steps");
+    for (int tile = 0; tile < 4; tile++) begin
+      integer anchor_exponent;
+      integer difference;
+      anchor_exponent = $signed(input_words[32 * regular_matrix[64 * 4 + tile]][83:76]);
+      for (int round = 65; round <= 67; round++) begin
+        difference = $signed(input_words[32 * regular_matrix[round * 4 + tile]][83:76]) - anchor_exponent;
+        if (round == 65 ? (difference < 15 || difference > 18) : difference != (round == 66 ? -30 : 40))
+          fail($sformatf("Gram of tile %0d, round %0d is %0d exponent steps from round 64", tile, round, difference));
+      end
+    end
+    end_check();
+
+    // Tile 0 ends rounds 1 and 50 with an inverse whose largest magnitude lies
+    // between 2^10 and 2^11. The pauses before R(2) and R(51) differ by one
+    // cycle, so that one of them delays the next slot of tile 0 by an odd number
+    // of cycles.
+    begin_check("exponent steps between neighbouring tones equal to the model, two pauses");
+    exact_spacing = 1'b0;
+    pause_after[0] = 32 * (regular_matrix[1 * 4 + 3] + 1);
+    pause_cycles[0] = 3000;
+    pause_after[1] = 32 * (regular_matrix[50 * 4 + 3] + 1);
+    pause_cycles[1] = 3001;
+    run_case(1'b0, 1'b1);
+    expect_quiet(2 * LATENCY_MAX);
+    expect_status(BUSY, STATUS_ALL, "STATUS while the exponent step carrier waits for more Grams");
+    end_check();
   endtask
 
   task automatic test_order_error();
@@ -934,8 +967,8 @@ module inverse_engine_tb;
     exact_spacing = 1'b0;
     gap_percent = 30;
     gap_longest = 12;
-    pause_after = 32 * (regular_matrix[2 * 4 + 3] + 1);
-    pause_cycles = 3000;
+    pause_after[0] = 32 * (regular_matrix[2 * 4 + 3] + 1);
+    pause_cycles[0] = 3000;
     paused = 2 * 4 + 3;
 
     begin_check("back-pressure and a 3,000-cycle pause after R(2): outputs equal to the model");
@@ -945,7 +978,7 @@ module inverse_engine_tb;
 
     begin_check("pause after R(2) moves the later slots");
     $display("longest gap between inverses %0d cycles, before inverse %0d", longest_gap, longest_gap_inverse);
-    if (longest_gap < pause_cycles / 2 || longest_gap_inverse != paused + 1)
+    if (longest_gap < pause_cycles[0] / 2 || longest_gap_inverse != paused + 1)
       fail("the pause did not move the slot of R(3), tile 0");
     end_check();
   endtask
@@ -1403,8 +1436,10 @@ module inverse_engine_tb;
     exact_spacing = 1'b1;
     gap_percent = 0;
     gap_longest = 1;
-    pause_after = -1;
-    pause_cycles = 0;
+    foreach (pause_after[i]) begin
+      pause_after[i] = -1;
+      pause_cycles[i] = 0;
+    end
     corrupt_beat = -1;
     corrupt_tone = 0;
     beat_limit = 0;
