@@ -1222,6 +1222,28 @@ module inverse_engine_tb;
     expect_status(ABORTED, STATUS_ALL, "STATUS after a core reset while the carrier waits");
     end_check();
 
+    // A CONTROL write with both start bits may wait for the release like a start write,
+    // but it must then be refused and start nothing.
+    begin_check("CONTROL with both start bits during a core reset is refused");
+    prepare_stream(1'b0);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      settle_off_edges();
+      core_rst_n = 1'b0;
+      wait_cycles(60);
+      fork
+        write_register(CONTROL_ADDRESS, attempt == 0 ? 32'h0000_0003 : 32'hFFFF_FFFF, 1'b1);
+        begin
+          wait (apb_psel && apb_penable);
+          wait_cycles(20);
+          settle_off_edges();
+          core_rst_n = 1'b1;
+        end
+      join
+      expect_status(ABORTED, STATUS_NOT_KIND, "STATUS after CONTROL with both start bits during a core reset");
+      expect_no_replay(ABORTED, "STATUS 600 cycles after CONTROL with both start bits during a core reset");
+    end
+    end_check();
+
     begin_check("core reset on a Gram beat of R(1) in mid-carrier, access in the first cycle after release");
     prepare_stream(1'b0);
     start_run(CARRIER_START);
