@@ -1108,7 +1108,9 @@ module inverse_engine_tb;
     end_check();
   endtask
 
-  function automatic integer macro_number(input string name);
+  // Path of each macro by MBIST number, down to the instance names of the
+  // specification's MBIST table. Names inside the SRAM wrappers are not known here.
+  function automatic string macro_path(input integer number);
     string banks [0:5];
     banks[0] = "u_gram_bank0";
     banks[1] = "u_gram_bank1";
@@ -1116,33 +1118,76 @@ module inverse_engine_tb;
     banks[3] = "u_inverse_bank1";
     banks[4] = "u_product_bank";
     banks[5] = "u_anchor_bank";
-    for (int tile = 0; tile < 4; tile++)
-      for (int bank = 0; bank < 6; bank++)
-        if (name == $sformatf("u_tile%0d.%s", tile, banks[bank]))
-          return 6 * tile + bank;
-    for (int bank = 0; bank < 5; bank++)
-      if (name == $sformatf("u_seed.u_work_bank%0d", bank))
-        return 24 + bank;
-    if (name == "u_seed.u_anchor_queue")
-      return 29;
-    return -1;
+    if (number < 24)
+      return $sformatf("inverse_engine_tb.dut.u_tile%0d.%s", number / 6, banks[number % 6]);
+    if (number < 29)
+      return $sformatf("inverse_engine_tb.dut.u_seed.u_work_bank%0d", number - 24);
+    return "inverse_engine_tb.dut.u_seed.u_anchor_queue";
+  endfunction
+
+  function automatic void split_path(input string text, ref string parts [$]);
+    string element;
+    parts.delete();
+    element = "";
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == ".") begin
+        parts.push_back(element);
+        element = "";
+      end else begin
+        element = {element, text.substr(position, position)};
+      end
+    end
+  endfunction
+
+  function automatic logic ends_with(input string text, input string tail);
+    if (tail.len() == 0 || tail.len() > text.len())
+      return 1'b0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  // The SRAM model selects a macro when each dotted part of the +sram_fault
+  // text ends one of consecutive elements of its path.
+  function automatic logic fault_selects(input string path, input string name);
+    string elements [$];
+    string parts [$];
+    logic found;
+    if (name.len() == 0)
+      return 1'b0;
+    split_path(path, elements);
+    split_path(name, parts);
+    for (int first = 0; first + parts.size() <= elements.size(); first++) begin
+      found = 1'b1;
+      for (int index = 0; index < parts.size(); index++)
+        if (!ends_with(elements[first + index], parts[index]))
+          found = 1'b0;
+      if (found)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] fault_result(input string name);
+    logic [31:0] result;
+    result = 0;
+    for (int number = 0; number < 30; number++)
+      if (fault_selects(macro_path(number), name))
+        result[number] = 1'b1;
+    return result;
   endfunction
 
   task automatic test_mbist_fault();
     string fault;
-    integer number;
     logic [31:0] result;
     if (!$value$plusargs("sram_fault=%s", fault))
       fault = "";
-    number = macro_number(fault);
-    if (number < 0) begin
-      fail({"mbist_fault needs +sram_fault naming one macro, got '", fault, "'"});
+    result = fault_result(fault);
+    if (result == 0) begin
+      fail({"mbist_fault needs +sram_fault naming at least one macro, got '", fault, "'"});
       return;
     end
-    result = 32'h1 << number;
-    $display("fault in %s, MBIST number %0d", fault, number);
+    $display("fault in %s, MBIST_RESULT 0x%08h expected", fault, result);
 
-    begin_check("MBIST names the faulty macro alone");
+    begin_check("MBIST names exactly the faulty macros");
     run_mbist(result, 1'b0);
     end_check();
 
