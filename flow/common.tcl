@@ -285,3 +285,23 @@ proc extract_stage_parasitics {stage} {
     write_spef $::results/$stage.spef
     read_spef $::results/$stage.spef
 }
+
+# Gcells of a congestion report whose usage passes the adjusted capacity, and the tracks
+# by which any passes the real one. The router writes no report without congestion.
+proc congestion_counts {report_file} {
+    set edges 0
+    set overflow 0
+    if {[file exists $report_file]} {
+        set stream [open $report_file]
+        while {[gets $stream line] >= 0} {
+            if {[regexp {capacity:(\d+)\s+usage:(\d+)\s+congestion:(\d+)} $line -> capacity usage over]} {
+                incr edges
+                incr overflow [expr {max(0, $usage - $capacity)}]
+            } elseif {[regexp {capacity|usage} $line]} {
+                error "unread line in $report_file: $line"
+            }
+        }
+        close $stream
+    }
+    return [list $overflow $edges]
+}

@@ -95,7 +95,12 @@ if {[llength $changed] > 0} {
         }
     }
     puts "ECO: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
+    file delete -force $results/eco_congestion.rpt
     global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+    lassign [congestion_counts $results/eco_congestion.rpt] overflow adjusted_edges
+    if {$overflow > 0} {
+        error "incremental global route ends $overflow tracks over the real capacity"
+    }
     global_connect
     check_supply_pins
 

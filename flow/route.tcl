@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage_corners 7_cts {SS FF}
 
 # GLOBAL ROUTE
-# Without -allow_congestion the router stops on any overflow, so the stage goes on
-# only with none.
+# Without -allow_congestion the router stops on any overflow of the real tracks. Gcells
+# over the adjusted capacity alone are counted in the summary.
 foreach {layer_name adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer_name $adjustment
 }
+file delete -force $results/route_congestion.rpt
 global_route -verbose -congestion_report_file $results/route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
@@ -17,7 +18,12 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
+file delete -force $results/route_congestion.rpt
 global_route -end_incremental -congestion_report_file $results/route_congestion.rpt
+lassign [congestion_counts $results/route_congestion.rpt] overflow adjusted_edges
+if {$overflow > 0} {
+    error "global route ends $overflow tracks over the real capacity"
+}
 check_placement -verbose
 global_connect
 check_supply_pins
@@ -49,7 +55,8 @@ save_stage 8_route
 extract_stage_parasitics 8_route
 report_stage_timing route
 set summary [open $results/route_summary.txt a]
-puts $summary "overflow 0"
+puts $summary "overflow $overflow"
+puts $summary "edges_over_adjusted_capacity $adjusted_edges"
 puts $summary "drc $violations"
 close $summary
 if {$violations > 0} {

@@ -3,3 +3,9 @@ first-synthesis-lanes2,1200820,inverse_tile,synth,-74.6,-2235.8,,,,14343,4098.2
 first-synthesis-lanes4,1200820,inverse_tile,synth,-104.8,-4859.2,,,,22390,5316.0
 first-synthesis,1200820,seed_engine,synth,-44.7,-1939.9,,,,10722,3900.0
 first-synthesis,1200820,inverse_engine,synth,-17.2,-100.6,,,,5965,967.2
+layout-1-mesh-spacing,c088b58,inverse_engine,route,0.0,0.0,5.6,0,28,11577,
+layout-1-signoff,47b5237,inverse_tile,final,0.0,0.0,13.1,0,0,25184,5968.1
+layout-2-signoff,f8ffea9,inverse_engine,final,0.0,0.0,-4.7,0,0,11175,1570.5
+layout-3-signoff,c9f5a7f,inverse_tile,final,0.0,0.0,8.8,0,0,24662,5937.4
+layout-3-signoff,c9f5a7f,seed_engine,final,0.0,0.0,6.5,0,0,12264,4287.4
+layout-3-signoff,c9f5a7f,inverse_engine,final,0.0,0.0,16.4,0,0,11450,1591.3
