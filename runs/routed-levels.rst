@@ -119,6 +119,21 @@ late, registers only). The east output registers of the top are clocked at 334 p
 latest, within the 345 ps that their budget leaves. The tiles' registers are clocked
 about 20 ps after the top's, which the paths from the partitions pay in setup.
 
+Checks seen to fail
+-------------------
+
+- The clock report on the first routed top: ``FAIL  SS  east insertion  87 registers,
+  latest 428.4 ps (u_collect.inv_data[36]$_DFF_P_), limit 345.0``. On the first tile, in a
+  draft with 25 ps of skew allowed at FF: ``FAIL  FF  core_clk skew  4202 registers,
+  insertion 91.4 to 116.7 ps, mean 95.9, skew 25.4, limit 25.0``. With a missing SPEF it
+  stopped (``missing build/be/scratch/missing.spef``), and with one cut short it stopped
+  on the timer's syntax error (``STA-1670``).
+- The route stage on the first top: ``28 routing violations left``.
+- The floorplan check with a partition height of 70 um: ``FAIL  height  core 75.60 um
+  tall, partitions 70.00``.
+- The congestion count on a report with a line it could not read (``unread line in
+  ...``), and on a made-up gcell of 11 tracks over a capacity of 8 (3 tracks counted).
+
 Not checked
 -----------
 
