@@ -174,7 +174,8 @@ if {$design ne $top_level} {
 
     # OUTLINE
     # West column: control above the spine, the seed below. Then two tile columns and
-    # the collector at the east end.
+    # the collector at the east end, which takes the width that brings the outline to
+    # the target aspect.
     set margin $top_core_margin
     set south_height [expr {max($seed_height, $tile_height)}]
     set west_column_x $margin
@@ -184,10 +185,12 @@ if {$design ne $top_level} {
         [snap_up [expr {[lindex $tile_column_x 0] + $tile_width + $channel_width}] $width_grid]
     set spine_bottom [snap_up [expr {$margin + $south_height}] $height_grid]
     set spine_top [expr {$spine_bottom + $spine_width}]
-    set core_right [expr {[lindex $tile_column_x 1] + $tile_width + $collector_width}]
     set core_top [expr {$spine_top + $tile_height}]
-    set die_width [snap_up [expr {$core_right + $margin}] $width_grid]
     set die_height [snap_up [expr {$core_top + $margin}] $height_grid]
+    set tiles_right [expr {[lindex $tile_column_x 1] + $tile_width}]
+    set collector_width [expr {max($collector_minimum, $top_aspect * $die_height - $margin - $tiles_right)}]
+    set core_right [expr {$tiles_right + $collector_width}]
+    set die_width [snap_up [expr {$core_right + $margin}] $width_grid]
 
     # Tiles 2 and 3 and the seed hang below the spine, tiles 0 and 1 stand on it.
     set blocks {}
@@ -207,6 +210,7 @@ if {$design ne $top_level} {
     set clock_root_x [expr {([lindex $tile_column_x 0] + $tile_width + [lindex $tile_column_x 1]) / 2}]
     set clock_root_y [expr {($spine_bottom + $spine_top) / 2}]
 
+    dict set plan collector_width_um [format %.3f [expr {$die_width - $margin - $tiles_right}]]
     dict set plan clock_root_um [list [format %.3f $clock_root_x] [format %.3f $clock_root_y]]
     dict set plan spine_west_wires $west_wires
     dict set plan spine_middle_wires $middle_wires

@@ -32,7 +32,7 @@ set spine_layers {M4 M6}
 set spine_minimum 10.8
 set channel_width 8.64                    ;# plain channels, at most 12 um
 set channel_limit 12.0
-set collector_width 38.88
+set collector_minimum 10.8                ;# um, the collector column east of the tiles
 set top_aspect 2.0                        ;# width over height, along the data flow
 set top_aspect_tolerance 0.2
 

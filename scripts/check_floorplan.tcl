@@ -394,6 +394,14 @@ proc chain_length {start_net} {
             if {[string match SDFH* $master_name] && $pin eq "SI"} {
                 incr length
                 set next [[$inst findITerm QN] getNet]
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(.*)$} $pin -> bit]} {
+                # A partition's segment is not seen from here: the chain goes on from
+                # the matching scan output.
+                incr ::partition_crossings
+                set output [$inst findITerm scan_out$bit]
+                if {$output ne "NULL"} {
+                    set next [$output getNet]
+                }
             } elseif {![string match SDFH* $master_name] && [llength [$inst getITerms]] <= 6} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
@@ -407,6 +415,7 @@ proc chain_length {start_net} {
     return $length
 }
 set lengths {}
+set partition_crossings 0
 foreach bterm [$block getBTerms] {
     if {[string match scan_in* [$bterm getName]]} {
         set net [$bterm getNet]
@@ -421,6 +430,10 @@ if {$longest == 0} {
     } else {
         puts [format "INFO  %-22s not stitched yet, so balance was not checked" chains]
     }
+} elseif {$partition_crossings > 0} {
+    # Balance takes the partitions' segments, which the scan check counts.
+    result chains [expr {$shortest > 0}] \
+        "[llength $lengths] chains through $partition_crossings partition segments, top segments of $shortest to $longest cells"
 } else {
     set balanced [expr {$design ne $top_level || $shortest >= 0.95 * $longest}]
     result chains [expr {$shortest > 0 && $balanced}] \
