@@ -1,9 +1,10 @@
 Routed levels
 =============
 
-The three levels were taken from their synthesized netlists to GDS with the stage
-scripts of commit c9f5a7f, the partitions first and then the top on the partitions'
-views. Each level then ran the layout checks of sign-off (placement, macros, grid,
+The three levels were taken from their synthesized netlists to GDS, the partitions first
+and then the top on the partitions' views. The partitions ran the stage scripts of
+commit c9f5a7f and the top those of commit f3c6d7d, whose outline is 2 to 1 (the
+partitions come out the same with both). Each level then ran the layout checks of sign-off (placement, macros, grid,
 routing, slack, electrical and clocks), and all seven passed at every level:
 
 .. list-table::
@@ -31,17 +32,16 @@ routing, slack, electrical and clocks), and all seven passed at every level:
      - 0
      - 0
    * - ``inverse_engine``
-     - ``build/be/inverse_engine-2``
-     - +164.8
+     - ``build/be/inverse_engine-3``
+     - +128.0
      - 0
-     - +16.4
+     - +16.0
      - 0
      - 0
 
 Setup and hold are the worst over the four modes. The top is timed by the partitions'
 views, not flat. The flow's own figures on its extraction were within 8 ps of these
-(tile +20.6 and +8.9, seed +35.5 and +5.2, top +135.9 setup and +16.5 hold, the top's
-setup differing by 29 ps).
+(tile +20.6 and +8.9, seed +35.5 and +5.2, top +122.3 and +16.4).
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +68,12 @@ setup differing by 29 ps).
      - 58.4%
      - 76.8
    * - ``inverse_engine``
-     - 406.94 x 196.02
-     - 11,450
-     - 1,591
+     - 392.26 x 196.02
+     - 11,316
+     - 1,581
      - partitions
-     - 6.0%
-     - 142.2
+     - 6.6%
+     - 142.7
 
 Cells count neither fillers nor taps. The rows that these runs add to ``runs/runs.csv``
 give as area the cell area plus the macros' LEF area (the top's own cells only), and as
@@ -108,15 +108,16 @@ Clock trees
      - 66 to 74
      - 21.5
    * - ``inverse_engine``
-     - 114 and 5 for the partitions
-     - 300 to 308
-     - 8.6
-     - 195 to 202
-     - 29.1
+     - 117 and 5 for the partitions
+     - 293 to 301
+     - 7.7
+     - 189 to 197
+     - 35.0
 
 Insertion and skew are those of ``make clock-report-LEVEL`` (midway between early and
-late, registers only). The east output registers of the top are clocked at 334 ps at the
-latest, within the 345 ps that their budget leaves. The tiles' registers are clocked
+late, registers only). The east output registers of the top are clocked at 323 ps at the
+latest, within the 345 ps that their budget leaves. Insertion at the top counts from
+the ``core_clk`` pin through the test clock mux. The tiles' registers are clocked
 about 20 ps after the top's, which the paths from the partitions pay in setup.
 
 Checks seen to fail

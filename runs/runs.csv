@@ -9,3 +9,4 @@ layout-2-signoff,f8ffea9,inverse_engine,final,0.0,0.0,-4.7,0,0,11175,1570.5
 layout-3-signoff,c9f5a7f,inverse_tile,final,0.0,0.0,8.8,0,0,24662,5937.4
 layout-3-signoff,c9f5a7f,seed_engine,final,0.0,0.0,6.5,0,0,12264,4287.4
 layout-3-signoff,c9f5a7f,inverse_engine,final,0.0,0.0,16.4,0,0,11450,1591.3
+layout-4-signoff,f3c6d7d,inverse_engine,final,0.0,0.0,16.0,0,0,11316,1581.2

@@ -65,6 +65,11 @@ Fix
      - 
      - 300 to 308 (midway)
      - 334.0
+   * - routed at 2 to 1, clock report
+     - 
+     - 
+     - 293 to 301 (midway)
+     - 322.6
 
 All figures are late arrivals at SS in the functional mode, except the report's midway
 range. The clock tree stage rows are on placement estimates. Moving the mux

@@ -29,17 +29,20 @@ grew wider, which the top takes in its length, and the rows of the partitions li
      - 127.87 x 77.76
    * - ``inverse_engine``
      - 387.50 x 216.00, 1.79 to 1
-     - 406.94 x 196.02, 2.08 to 1
+     - 392.26 x 196.02, 2.00 to 1
    * - spine
      - 31.32 (453 nets at the west cut)
      - 31.86 (461 nets)
 
 The tile's width and the spine moved with the netlists of the later commits, not with
-the outline. The floorplan check of the placed top (commit f8ffea9's flow) reads::
+the outline. With the seed at the tiles' height the top came to 406.94 x 196.02 um, 2.08
+to 1, with the collector column at 38.88 um, which the routed top showed mostly empty.
+The collector column now takes the width that brings the outline to 2 to 1 (24.19 um,
+commit f3c6d7d). The floorplan check of the placed top reads::
 
     PASS  partition_orientation  5 partitions face the spine
     PASS  channels               widths 8.64, 8.64, 8.64 um, limit 12.0
-    PASS  aspect                 406.9 x 196.0 um, 2.08 to 1, target 2.0 within 0.2
+    PASS  aspect                 392.3 x 196.0 um, 2.00 to 1, target 2.0 within 0.2
     PASS  spine                  31.86 um between the rows, at least 10.80
 
 and the seed's::
@@ -52,6 +55,8 @@ set in a copy of the settings (``core 75.60 um tall, partitions 70.00``).
 
 The seed routed without overflow and without violations, and passed the layout checks of
 sign-off. Its narrow logic part, 8.5 um between the middle and east columns, was not
-congested at global routing (the tightest gcell at 98% of what detailed routing can
-fill, none above 100%). The collector column at the east end (38.88 um) is mostly empty,
-and narrowing it would bring the top to 2.0 to 1, which we have not done.
+congested at global routing (the tightest gcell at 97% of what detailed routing can
+fill, none above 100%). The top at 2 to 1 routed clean too, and passed the layout checks
+of sign-off with 128 ps of setup slack, against 165 ps at 2.08 to 1. Its worst path is
+now inside the collector (``u_collect.shift_data[17]`` to ``u_collect.inv_data[29]``),
+where it was the output ``inv_valid`` before.

@@ -49,5 +49,8 @@ partitions had no hold miss in that mode, and the stage passed them on unchanged
      - +164.8
      - 90 of 90
 
-The figures are sign-off's. Not checked: flat timing of the top with the partitions'
+The figures are sign-off's. On the top at 2 to 1 (commit f3c6d7d) the ECO stage found seven
+endpoints missing hold in the capture mode, the worst by 12.2 ps on the flow's extraction,
+and left none, and sign-off passed all 90 slack items with +16.0 ps of hold at FF. Not
+checked: flat timing of the top with the partitions'
 netlists after the ECO.
