@@ -31,7 +31,7 @@ Checks in every run
 Status bits of prefix cases
 ---------------------------
 
-ORDER_ERROR, EXPONENT_RANGE and the other sticky bits read as 0 while DONE is 0, and DONE needs a whole carrier. A prefix case therefore cannot show them. The ``exponent`` and ``order_error`` runs extend their case to a whole carrier: every matrix after the case repeats its tile's last Gram of the case, under the tone and seed flag that the stream order asks for. The words of these extra inverses are checked for tone, ``inv_last`` and spacing, but not for data. These two runs take about 930,000 cycles each.
+ORDER_ERROR, EXPONENT_RANGE and the other sticky bits read as 0 while DONE is 0, and DONE needs a whole carrier. A prefix case therefore cannot show them. The ``exponent`` and ``order_error`` runs extend their case to a whole carrier: every matrix after the case repeats its tile's last Gram of the case, under the tone and seed flag that the stream order asks for. The words of these extra inverses are checked for tone, ``inv_last`` and spacing, but not for data. The whole carriers of these two runs take about 930,000 cycles each.
 
 Runs
 ----
@@ -54,7 +54,7 @@ Runs
      - 10,934
    * - ``+test=mbist_fault +sram_fault=u_tile1.u_inverse_bank1 +sram_fault_bit=5 +sram_fault_value=1``
      - none
-     - MBIST_RESULT is exactly bit 9 with MBIST_FAIL. A second start reads neither DONE nor the old result in the next transfer (DR-2) and fails again. A core reset after the failed run reads as not done (DR-9). A core reset during a failing run reads as ABORTED, and the next run fails again.
+     - MBIST_RESULT holds exactly the bits of the macros that the ``+sram_fault`` text selects (bit 9 here), with MBIST_FAIL. A second start reads neither DONE nor the old result in the next transfer (DR-2) and fails again. A core reset after the failed run reads as not done (DR-9). A core reset during a failing run reads as ABORTED, and the next run fails again.
      - 14,880
    * - ``+test=one_step``
      - one_step
@@ -69,9 +69,9 @@ Runs
      - N = 15, condition number up to 800.
      - 140,201
    * - ``+test=exponent``
-     - exponent
-     - Gram exponents -128, -127 and 127 and condition number 2^10 at -116, inverse exponents clamped, EXPONENT_RANGE set at DONE (DR-5).
-     - 927,309
+     - exponent, exponent_step
+     - Gram exponents -128, -127 and 127 and condition number 2^10 at -116, inverse exponents clamped, EXPONENT_RANGE set at DONE (DR-5). Then a second carrier plays ``exponent_step`` (STEPS = 0) through R(68). Single tones are scaled so that s1 of the next chain step falls below 0, below -16 and above 40 in every tile, and so that tile 0 ends rounds 1 and 50 with an inverse whose largest magnitude lies between 2^10 and 2^11. The source pauses for 3,000 cycles before R(2) and for 3,001 before R(51), so that one pause delays tile 0's next slot by an odd number of cycles.
+     - 1,031,954
    * - ``+test=order_error``
      - short
      - The tone of R(2), tile 1 is corrupted on its first beat. Outputs still equal the model, and ORDER_ERROR is set at DONE.
@@ -86,14 +86,14 @@ Runs
      - 40,796
    * - ``+test=resets``
      - short
-     - Core reset alone at an east word in mid-carrier. A start write while the core reset is held waits and then takes effect, and the carrier equals the model. Core reset on a Gram beat of R(1) with an access in the first cycle after release. Core reset at each of the 32 beat positions of a matrix (DR-4). Core reset in each core cycle of the start crossing (DR-10). Core reset after one and two CONFIG writes and after one and two MBIST runs, with no replayed start (DR-3). Core reset during MBIST (DR-9). A start write in the first cycle after a core reset, and the carrier equal to the model.
-     - 151,928
+     - Core reset alone at an east word in mid-carrier. A start write while the core reset is held waits and then takes effect, and the carrier equals the model. CONTROL writes of 0x3 and 0xFFFFFFFF while the core reset is held are refused and start nothing. Core reset on a Gram beat of R(1) with an access in the first cycle after release. Core reset at each of the 32 beat positions of a matrix (DR-4). Core reset in each core cycle of the start crossing (DR-10). Core reset after one and two CONFIG writes and after one and two MBIST runs, with no replayed start (DR-3). Core reset during MBIST (DR-9). A start write in the first cycle after a core reset, and the carrier equal to the model.
+     - 153,454
    * - ``+test=resets_apb``
      - short
      - APB reset alone at an east word and inside an access phase: the transfer does not complete, registers return to their defaults, STATUS is 0, and a new carrier equals the model. Both resets together at the minimum length in mid-carrier, then a carrier equal to the model. Overlapping resets. APB reset during MBIST, then a passing MBIST.
      - 137,829
 
-All twelve runs take about 17 s together on the RTL in Verilator, of which the three whole carriers take about 13 s.
+All twelve runs take 17.3 to 18.6 s together on the RTL in Verilator, one after another, of which the three whole carriers take 13.4 to 14.4 s.
 
 Start crossing sweep
 ~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ Design review coverage
      - "DR-1 product length from the east word spacing". The ports show only the word spacing, which gives 128 cycles per product and 512 multiply cycles per two-step tone with four lanes.
    * - DR-2
      - mbist, mbist_fault, registers, workload
-     - "DR-2 MBIST start then STATUS in the next transfer", "DR-2 carrier start then STATUS in the next transfer after an MBIST DONE" and "after DONE", "MBIST names the faulty macro alone".
+     - "DR-2 MBIST start then STATUS in the next transfer", "DR-2 carrier start then STATUS in the next transfer after an MBIST DONE" and "after DONE", "MBIST names exactly the faulty macros".
    * - DR-3
      - resets
      - "DR-3 core reset after an odd and an even number of CONFIG writes and of starts", each followed by an access in the first cycle after release.
@@ -143,6 +143,118 @@ Design review coverage
 
 The failed MBIST must run with the fault plusargs, which the SRAM model reads at time 0 for the whole run. That case is therefore in ``mbist_fault`` and not in ``resets``.
 
+Late anchors
+------------
+
+We found no input sequence that the specification allows which makes an anchor late, so ANCHOR_LATE is only checked to stay 0 at every DONE. The argument holds for any timing of the source, and uses the seed's time of about 1,100 N + 100 cycles an anchor from the specification's section "Seed engine".
+
+- Slot 0 waits for the four anchors of round 0, so these are never late.
+- The seed computes the group S(r + 64) once it holds the group and has finished S(r). The stream places S(r + 64) before R(r), and the slot of R(r) in tile 0 cannot start before that Gram is complete, so the group is held before that slot starts, however the source pauses. If the anchors of round r were in time, S(r) was finished before the slot of R(r) in tile 3. The seed therefore starts S(r + 64) no later than that slot.
+- Anchor k of the group is complete at most (k + 1)(1,100 N + 100) cycles later, which is 16,600 (k + 1) at N = 15. The slot of R(r + 64) in tile k is 253 + k slots after the slot of R(r) in tile 3, and slots are at least 275 cycles apart, so it starts at least 69,575 + 275 k cycles later. The margin is at least 4,000 cycles (tile 3), against about 50 cycles to request an anchor and write its 32 words into the tile.
+- The queue entries that the group needs held the anchors of round r - 64. Those were sent by the slots of that round, so the seed never waits for an entry.
+
+A pause of the source moves every later slot by the same amount and can only delay the seed's input as well. By induction over the anchor rounds, no anchor is late at any N from 6 to 15.
+
+We measured the margin on the RTL with a copy of the bench outside the repository that watched the scheduler, over a whole carrier with the source never pausing. At N = 15 the closest anchor after round 0 was tile 3's of round 64, complete 7,898 cycles before its slot, and at N = 12 the closest was 13,245 cycles. ANCHOR_LATE never rose.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules of a level and 20 more in its control logic, and the bench must catch 26 and 14 of them. At the partition levels only the partition's own instance (``u_tile0`` or ``u_seed``) is mutated. We ran ``signoff run signoff/LEVEL.toml --only mutants -j 4`` at each level before the ``exponent_step`` carrier (RTL of commit 5e3b564) and after it (RTL of commit 06f2bec, which adds only simulation checks and the SRAM model's name rule). The draw was the same both times. Mutants are numbered as in each run's ``mutants.csv``.
+
+.. list-table:: Caught mutants
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - ``inverse_engine``
+     - 26 of 30
+     - 27 of 30
+     - 17 of 20
+     - 17 of 20
+   * - ``inverse_tile``
+     - 28 of 30
+     - 29 of 30
+     - 18 of 20
+     - 18 of 20
+   * - ``seed_engine``
+     - 25 of 30
+     - 25 of 30
+     - 16 of 20
+     - 16 of 20
+
+The ``exponent_step`` carrier of the ``exponent`` run caught the two mutants that changed the arithmetic. The other survivors are listed below. "Not observable" means that no input sequence the specification allows changes a port, for the reason given.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 3
+     - ``magnitude_track.v:12`` in ``u_seed.u_magnitude``: a negative real part of an even column counts as its magnitude less one.
+     - Not observable. The leading one of M changes only where the largest magnitude of an X comes from such a part alone and is a power of two. Every X in the seed is close to a polynomial in a positive-definite A, so its largest magnitude lies on the positive real diagonal. Over the seed iterations of every case, none of 1,188 matrices changes its leading one.
+   * - top 15
+     - ``top_mbist.v:79``: ``drain_count`` also counts during the march.
+     - Equivalent. The march lasts 2,560 cycles, a multiple of 32, so the 5-bit count enters the drain at 0 as before.
+   * - top 16
+     - ``product_exponent.v:18`` in ``u_tile1``: bit 5 of s1 inverted in the clamp at -16.
+     - Caught by ``exponent_step``. Only s1 from -15 to -1 is affected, which needs a Gram exponent step of 15 or more between neighbouring tones.
+   * - top 19
+     - ``top_spine_stage.v:16`` in ``u_spine_column0``: ``control_out`` loses its reset.
+     - Not observable. In the first cycle of a reset the stage passes one more cycle of its inputs to tiles 0 and 2, whose own reset follows two cycles later. A word written into a bank in that cycle is rewritten before it is read.
+   * - top 95
+     - ``top_schedule.v:261``: the request holdoff is not reloaded after an answer or a carrier start.
+     - Not observable. Without the holdoff a tile's next anchor could be requested while the seed still shows its last one as available. That anchor is eligible at once only if the last one was late, and no anchor is late (see "Late anchors"). At a carrier start the queue holds no anchor.
+   * - top 104
+     - ``seed_queue.v:93``: ``read_group[0]`` changes after the answers of tiles 1 to 3 instead of tile 0.
+     - Not observable. In every anchor round tile 0's anchor is sent first, because the seed completes it first and the scheduler favours tile 0, and the other tiles' anchors of the same round follow before tile 0 requests again. ``read_group[0]`` therefore holds the same group at every request of tile 0.
+   * - top 109
+     - ``inverse_tile.v:215`` in ``u_tile0``: ``inverse_last`` toggles in every running cycle but the two intended ones.
+     - Equivalent. A slot runs for 556 cycles with two steps and 284 with one (four lanes), both even, so ``inverse_last`` has its intended value at the next slot start.
+   * - tile 6
+     - ``magnitude_track.v:22`` in ``u_result_magnitude``: bit 10 of the next value inverted, so that it toggles in every cycle.
+     - Caught by ``exponent_step``. The bit is sampled at the next product 2, at a fixed distance within a slot, so it differs from the true bit only across an odd slot spacing after an inverse whose largest magnitude is below 2^11.
+   * - tile 29
+     - ``bist_collar.v:76`` in ``u_anchor_bank``: the collar never compares.
+     - Observable only with a stuck bit in tile 0's anchor bank. The ``mbist_fault`` run takes its fault from the plusargs of the level's design description, which name ``u_tile1.u_inverse_bank1``, outside the mutated tile. With ``+sram_fault=u_tile0.u_anchor_bank`` the run caught it.
+   * - tile 92
+     - ``bist_collar.v:39`` in ``u_inverse_bank0``: a 128-word macro is tested at addresses 128 to 255 instead of 0 to 127.
+     - Not observable. The upper addresses reach the same words in the same order with the same data, and the last read still returns within the drain.
+   * - tile 106
+     - ``inverse_tile.v:502``: ``right_select`` follows the right bank in cycles without right read data.
+     - Not observable. The select differs only in the fourth cycle of each product, whose right read data no lane takes.
+   * - seed 0, 21
+     - ``seed_engine.v:238`` and ``239``: work bank 1 is read while idle and during product 2.
+     - Not observable. The lane takes bank 1's read data only during product 1, so the extra reads are never used.
+   * - seed 2
+     - ``magnitude_track.v:17``: bit 11 of every word magnitude stuck at 1.
+     - Not observable. The leading one of M in the seed is 13 or 14 (y is at least 16,644, and X' keeps its largest mantissa from 2^13), so bit 11 never leads. Over the seed iterations of every case it never fell below 13.
+   * - seed 20
+     - ``seed_sequencer.v:251``: the final product's start pulse fires while the seed waits for a queue entry.
+     - Not observable. The seed never waits for an entry (see "Late anchors").
+   * - seed 30
+     - ``bist_collar.v:94`` in ``u_anchor_queue``: the fail bit is never set.
+     - Observable only with a stuck bit in the seed's anchor queue, which the ``mbist_fault`` plusargs of the level do not select. With ``+sram_fault=u_seed.u_anchor_queue`` the run caught it.
+   * - seed 95
+     - ``seed_engine.v:254``: work bank 4 is read in every cycle from the end of product 1 to the end of product 2.
+     - Not observable. The lane takes only the reads issued in product 2, and bank 4 is not written in that time.
+   * - seed 99
+     - ``seed_engine.v:452``: the magnitude tracker is not cleared by the first word of X0.
+     - Not observable once the tracker has been written. The previous anchor's final product clears it, and after a reset in mid-anchor it holds an earlier M whose leading one is at most 14, that of y. From power-up the tracker is unknown, and the ``seed_n6`` run of this mutant in the four-state simulator failed on unknown east words. Sign-off runs the mutants from a start of zeros, where it survives.
+   * - seed 106
+     - ``seed_engine.v:55``: the seed is cleared when ``cfg_run`` falls instead of when it rises.
+     - Not observable. Between the end of a carrier and the next start the seed is idle with every anchor sent, so a clear at either edge leaves the same state. After a reset both versions are already cleared.
+   * - seed 108
+     - ``seed_engine.v:81``: the seed's macros are never read during MBIST.
+     - Observable only with a stuck bit in a seed macro, as seed 30. With ``+sram_fault=u_seed.u_anchor_queue`` the run caught it.
+
+The ``seed_engine`` level stays below its bar of 26. Three survivors at the partition levels need a fault in the mutated partition, and the runs' plusargs sit in the design descriptions of the levels. With ``+sram_fault=u_tile0.u_anchor_bank`` for ``inverse_tile`` and ``+sram_fault=u_seed.u_anchor_queue`` for ``seed_engine`` in the ``mbist_fault`` entry, each level still names one macro alone, and ``seed_engine`` would reach 26 of 30 and 17 of 20. We checked this by running those mutants by hand with the changed plusargs, not by a sign-off run.
+
 Readings of the specification
 -----------------------------
 
@@ -154,22 +266,27 @@ Where the specification leaves a detail open, the bench takes the reading below.
 - A CONTROL write with any start bit may wait during a core reset. Other accesses may wait only in the first six ``apb_clk`` edges after an APB reset.
 - An MBIST run cannot return DONE in fewer than the 2,560 cycles of March C-, so an earlier DONE fails.
 - The slot start is not visible at the ports, so the fixed latency is not measured. Only its upper bound of 1,250 cycles enters the spacing check.
+- The interface gives ``inv_data``, ``inv_last``, ``inv_tone`` and ``inv_exponent`` no value while ``inv_valid`` is low, so they are not checked there.
+- A CONTROL write with both start bits during a core reset may wait like a start write. It must then complete with ``apb_pslverr`` 1 and start nothing.
+- The ``+sram_fault`` text selects macros by the SRAM model's rule: each dotted part must end one of consecutive elements of the macro's path. The bench knows each path down to the names of the specification's MBIST table (``inverse_engine_tb.dut.u_tile1.u_inverse_bank1``) but not the names inside the SRAM wrappers, so text that names those selects nothing here. Text that selects no macro fails the ``mbist_fault`` run.
+- The exponents of neighbouring tones may differ by any amount, since the interface limits each matrix and not the step between them. The inverses after such a step are far from accurate, but the model still defines every bit of them.
 
 Not covered
 -----------
 
-- ANCHOR_LATE: no case makes an anchor late, so the bit is only checked to stay 0.
+- ANCHOR_LATE set: no allowed input reaches it (see "Late anchors"), so the bit is only checked to stay 0.
 - Scan and ``test_mode``: the bench runs in functional mode only.
-- A CONTROL write with both start bits during a core reset.
 - The data of the inverses that extend the ``exponent`` and ``order_error`` runs to a whole carrier.
 
 Results
 -------
 
-On the RTL at commit b474a51 every run passes in Verilator and in the four-state simulator (see ``tools/``). Before commit aff8081 the start crossing sweep failed: a core reset asserted 1 to 4 core cycles before the last edge of a start write did not hold the write, so the start was cancelled and read as ABORTED. That commit holds the write.
+On the RTL at commit 06f2bec every run passes in Verilator. In the four-state simulator every run prints ``BENCH PASS``, but the simulator exits with 1: the concurrent assertions of ``inverse_tile`` fail at the first three core clock edges (452, 1,356 and 2,260 ps). ``checks_armed`` is unknown there, because the tile's reset register and the word of ``check_arm`` start unknown, and an unknown ``disable iff`` condition does not hold the assertions off. With the RTL of commit 5e3b564, before ``check_arm``, and the same bench, all twelve runs pass in the four-state simulator with exit status 0. This is left to the RTL, which the bench does not change.
 
-The bench was also run from random and all-ones start states of the design with its assertions turned off, and passed. With assertions on, assertions in ``inverse_tile`` (``gram_fill_apart``) and ``seed_queue`` fail at time 0 in those starts, before the reset has acted, in both simulators. The netlist runs of sign-off have no assertions.
+Before commit aff8081 the start crossing sweep failed: a core reset asserted 1 to 4 core cycles before the last edge of a start write did not hold the write, so the start was cancelled and read as ABORTED. That commit holds the write.
 
-With Verilator's line coverage, the twelve runs together reach 853 of the 877 line and branch points of the RTL (97%). Of the 24 points missed, 8 are in the SRAM models, 5 in the collector and 4 in the clock and reset muxes, and 7 are spread over five other modules. They were not examined further.
+The bench was also run from random and all-ones start states of the design with its assertions turned off, and passed, at commit b474a51. It was not repeated after the changes above.
 
-To see that the checks fail on a bad input, one data bit of word 500 of the ``short`` vectors was inverted in a copy outside the repository. The ``backpressure`` run then failed on that word and on no other. Gate-level runs were not made.
+With Verilator's line coverage at commit b474a51, the twelve runs together reach 853 of the 877 line and branch points of the RTL (97%). Of the 24 points missed, 8 are in the SRAM models, 5 in the collector and 4 in the clock and reset muxes, and 7 are spread over five other modules. They were not examined further, and coverage was not measured again with the ``exponent_step`` carrier.
+
+Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block, outside the repository, that treated such a write during a core reset as a start. The ``mbist_fault`` run fails on fault text that selects no macro. Earlier, one data bit of word 500 of the ``short`` vectors was inverted in a copy outside the repository, and the ``backpressure`` run then failed on that word and on no other. Gate-level runs were not made.
