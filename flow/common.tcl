@@ -121,6 +121,31 @@ proc load_stage_corners {stage corners {tree_built 1}} {
     set_wire_values
     set_dont_use [optional_env DONT_USE $::dont_use]
     set_routing_layers -signal $::signal_layers($::design) -clock $::clock_layers($::design)
+    if {$tree_built} {
+        set_sram_hold_margin
+    }
+}
+
+# Clock pins of an instance, by its library cell.
+proc macro_clock_pins {inst} {
+    set iterms {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+        lappend iterms [[block] findITerm [get_full_name $pin]]
+    }
+    return $iterms
+}
+
+# Extra hold margin at the SRAMs' clock pins, for every hold repair after the tree.
+proc set_sram_hold_margin {} {
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] in $::partition_levels} {
+            continue
+        }
+        foreach iterm [macro_clock_pins $inst] {
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] $pin
+        }
+    }
 }
 
 proc load_stage {stage} {

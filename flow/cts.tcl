@@ -2,19 +2,36 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage_corners 6_place {SS FF} 0
 
+# A clock buffer of the given master at x and y (database units), fed from a net, and a
+# new clock net on its output. Returns both.
+proc clock_buffer {master name feed x y} {
+    set buffer [odb::dbInst_create [block] $master $name]
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    return [list $buffer $net]
+}
+
 # SRAM CLOCK PINS
 # The tree builder puts SRAMs on a branch of their own, clocked well ahead of the
 # registers, which then need many hold buffers. Their clock pins are taken off the net
-# here and joined to the nearest leaf of the register tree once it is built.
+# here and fed again once the register tree is built.
 set sram_clocks {}
 set partition_clocks {}
 foreach inst [macro_instances] {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
-        set iterm [[block] findITerm [get_full_name $pin]]
+    foreach iterm [macro_clock_pins $inst] {
         if {[[$inst getMaster] getName] in $partition_levels} {
             lappend partition_clocks $iterm
         } else {
-            lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+            lappend sram_clocks $iterm
             $iterm disconnect
         }
     }
@@ -29,20 +46,9 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
 set index 0
 foreach iterm $partition_clocks {
     set feed [$iterm getNet]
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $partition_clock_buffer] \
-        partition_clock_buffer_$index]
-    set net [odb::dbNet_create [block] partition_clock_$index]
-    $net setSigType CLOCK
     lassign [$iterm getAvgXY] - x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $feed
-        } elseif {[$buffer_pin isOutputSignal]} {
-            $buffer_pin connect $net
-        }
-    }
+    lassign [clock_buffer [[ord::get_db] findMaster $partition_clock_buffer] \
+        partition_clock_buffer_$index $feed $x $y] buffer net
     $iterm connect $net
     puts "[[$iterm getInst] getName] clocked through [$buffer getName] from [$feed getName]"
     incr index
@@ -102,20 +108,10 @@ if {$design eq $top_level} {
         }
         odb::dbInst_destroy $inst
     }
-    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $partition_clock_buffer] core_clock_input_buffer]
-    set input_net [odb::dbNet_create [block] core_clock_input]
-    $input_net setSigType CLOCK
     set pin_box [[lindex [[[block] findBTerm $core_clock_port] getBPins] 0] getBBox]
     lassign [core_box] - core_bottom
-    $buffer setLocation [$pin_box xMin] [dbu $core_bottom]
-    $buffer setPlacementStatus PLACED
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $port_net
-        } elseif {[$buffer_pin isOutputSignal]} {
-            $buffer_pin connect $input_net
-        }
-    }
+    lassign [clock_buffer [[ord::get_db] findMaster $partition_clock_buffer] core_clock_input_buffer \
+        $port_net [$pin_box xMin] [dbu $core_bottom]] buffer input_net
     foreach iterm $mux_pins {
         $iterm connect $input_net
     }
@@ -149,8 +145,7 @@ proc leaf_drivers {} {
 
 set leaves [leaf_drivers]
 set index 0
-foreach entry $sram_clocks {
-    lassign $entry iterm original_net
+foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] - x y
     set nearest ""
     set best 1e12
@@ -171,20 +166,10 @@ foreach entry $sram_clocks {
             set feed [$input getNet]
         }
     }
-    set buffer [odb::dbInst_create [block] [$nearest getMaster] sram_clock_buffer_$index]
-    set net [odb::dbNet_create [block] sram_clock_$index]
-    $net setSigType CLOCK
     set macro_box [[$iterm getInst] getBBox]
     set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$x + $outward * [dbu [expr {$macro_halo + $sram_clock_offset}]]}] $y
-    $buffer setPlacementStatus PLACED
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $feed
-        } elseif {[$buffer_pin isOutputSignal]} {
-            $buffer_pin connect $net
-        }
-    }
+    set buffer_x [expr {$x + $outward * [dbu [expr {$macro_halo + $sram_clock_offset}]]}]
+    lassign [clock_buffer [$nearest getMaster] sram_clock_buffer_$index $feed $buffer_x $y] buffer net
     $iterm connect $net
     puts [format "%-32s buffered from %s, beside leaf %s" [[$iterm getInst] getName] [$feed getName] [$nearest getName]]
     incr index
@@ -197,10 +182,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc [required_env SDC]
 set_wire_values
-foreach entry $sram_clocks {
-    set pin [get_pins [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]]
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin}] $pin
-}
+set_sram_hold_margin
 estimate_parasitics -placement
 report_clock_latency > $results/cts_latency.rpt
 

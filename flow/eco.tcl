@@ -47,6 +47,7 @@ set ::env(SIGNOFF_MODE) $eco_hold_mode
 read_sdc -mode $eco_hold_mode [required_env SDC]
 set_mode $eco_hold_mode
 read_spef $results/9_eco_before.spef
+set_sram_hold_margin
 set mode_before [violation_counts]
 puts "$eco_hold_mode mode before the ECO: $mode_before"
 if {[dict get $mode_before hold] > 0} {
