@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_tile1.u_inverse_bank1 +sram_fault_bit=5 +sram_fault_value=1",
+      "+test=mbist_fault +sram_fault=u_seed.u_anchor_queue +sram_fault_bit=5 +sram_fault_value=1",
       "+test=one_step",
       "+test=seed_n6",
       "+test=seed_n15",

@@ -935,8 +935,8 @@ module inverse_tile #(
         .armed (checks_armed)
     );
 
-    product_loop_read: assert property (@(posedge core_clk) disable iff (!checks_armed) loop_close_read |-> (loop_age != 5'd0));
-    product_loop_length: assert property (@(posedge core_clk) disable iff (!checks_armed) loop_age <= 5'd14);
+    product_loop_read: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) loop_close_read |-> (loop_age != 5'd0));
+    product_loop_length: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) loop_age <= 5'd14);
 
     // A result word is written in its product's order, column pair by column pair, and is
     // read only once its position lies below the count of words written.
@@ -967,18 +967,18 @@ module inverse_tile #(
     wire [4:0] inverse0_position = {~bank_address[INVERSE0][1:0], bank_address[INVERSE0][4:2]};
     wire [4:0] inverse1_position = {~bank_address[INVERSE1][1:0], bank_address[INVERSE1][4:2]};
 
-    product_read_after_write: assert property (@(posedge core_clk) disable iff (!checks_armed)
+    product_read_after_write: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1)
         (bank_enable[PRODUCT] && !bank_write[PRODUCT]) |-> ({1'b0, product_position} < written_count[PRODUCT]));
-    inverse0_read_after_write: assert property (@(posedge core_clk) disable iff (!checks_armed)
+    inverse0_read_after_write: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1)
         (bank_enable[INVERSE0] && !bank_write[INVERSE0]) |-> ({1'b0, inverse0_position} < written_count[INVERSE0]));
-    inverse1_read_after_write: assert property (@(posedge core_clk) disable iff (!checks_armed)
+    inverse1_read_after_write: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1)
         (bank_enable[INVERSE1] && !bank_write[INVERSE1]) |-> ({1'b0, inverse1_position} < written_count[INVERSE1]));
 
     // A bank takes one access a cycle, and a slot starts only once the last one has ended.
-    bank_single_access: assert property (@(posedge core_clk) disable iff (!checks_armed) (read_request & write_request) == 6'd0);
-    gram_fill_apart: assert property (@(posedge core_clk) disable iff (!checks_armed)
+    bank_single_access: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) (read_request & write_request) == 6'd0);
+    gram_fill_apart: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1)
         !(gram_fill0 && bank_enable[GRAM0]) && !(gram_fill1 && bank_enable[GRAM1]));
-    anchor_fill_apart: assert property (@(posedge core_clk) disable iff (!checks_armed) !(anchor_valid_q && bank_enable[ANCHOR]));
-    slot_start_idle: assert property (@(posedge core_clk) disable iff (!checks_armed) !(slot_start_q && running));
+    anchor_fill_apart: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) !(anchor_valid_q && bank_enable[ANCHOR]));
+    slot_start_idle: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) !(slot_start_q && running));
 
 endmodule
