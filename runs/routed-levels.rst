@@ -1,11 +1,10 @@
 Routed levels
 =============
 
-The three levels were taken from their synthesized netlists to GDS, the partitions first
-and then the top on the partitions' views. The partitions ran the stage scripts of
-commit c9f5a7f and the top those of commit f3c6d7d, whose outline is 2 to 1 (the
-partitions come out the same with both). Each level then ran the layout checks of sign-off (placement, macros, grid,
-routing, slack, electrical and clocks), and all seven passed at every level:
+The three levels were taken from their synthesized netlists to GDS with the stage
+scripts of commit ffdd1d0, the partitions first and then the top, at 2 to 1, on the
+partitions' views. Each level then ran the layout checks of sign-off (placement, macros,
+grid, routing, slack, electrical and clocks), and all seven passed at every level:
 
 .. list-table::
    :header-rows: 1
@@ -18,30 +17,32 @@ routing, slack, electrical and clocks), and all seven passed at every level:
      - Overflow
      - Routing violations
    * - ``inverse_tile``
-     - ``build/be/inverse_tile-3``
-     - +28.6
+     - ``build/be/inverse_tile-4``
+     - +27.9
      - 0
-     - +8.8
+     - +8.9
      - 0
      - 0
    * - ``seed_engine``
-     - ``build/be/seed_engine-2``
-     - +41.4
+     - ``build/be/seed_engine-3``
+     - +40.9
      - 0
      - +6.5
      - 0
      - 0
    * - ``inverse_engine``
-     - ``build/be/inverse_engine-3``
-     - +128.0
+     - ``build/be/inverse_engine-4``
+     - +161.0
      - 0
-     - +16.0
+     - +18.0
      - 0
      - 0
 
 Setup and hold are the worst over the four modes. The top is timed by the partitions'
-views, not flat. The flow's own figures on its extraction were within 8 ps of these
-(tile +20.6 and +8.9, seed +35.5 and +5.2, top +122.3 and +16.4).
+views, not flat. The flow's own setup on its extraction was 5 to 28 ps below these (tile
++20.3, seed +35.5, top +132.8). Its hold figures hold the SRAMs' extra 20 ps of margin
+and are not comparable. The tile had one gcell over the adjusted capacity of global
+routing, with free tracks, and no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -49,39 +50,47 @@ views, not flat. The flow's own figures on its extraction were within 8 ps of th
    * - Level
      - Die (um)
      - Cells
+     - Buffers
      - Cell area (um2)
      - Macro area (um2)
      - Row utilization
      - Wire (mm)
    * - ``inverse_tile``
      - 127.87 x 77.76
-     - 24,662
-     - 3,770
+     - 24,719
+     - 1,690
+     - 3,775
      - 2,167
-     - 56.7%
-     - 155.6
+     - 56.8%
+     - 155.8
    * - ``seed_engine``
      - 86.40 x 77.76
-     - 12,264
-     - 1,779
+     - 12,369
+     - 1,326
+     - 1,790
      - 2,508
-     - 58.4%
-     - 76.8
+     - 58.8%
+     - 77.0
    * - ``inverse_engine``
      - 392.26 x 196.02
-     - 11,316
-     - 1,581
+     - 13,479
+     - 7,504
+     - 1,737
      - partitions
-     - 6.6%
-     - 142.7
+     - 7.2%
+     - 158.2
 
-Cells count neither fillers nor taps. The rows that these runs add to ``runs/runs.csv``
-give as area the cell area plus the macros' LEF area (the top's own cells only), and as
-hold the worst hold slack. Row utilization is cell area over the area of the
+Cells count neither fillers nor taps. Row utilization is cell area over the area of the
 rows, which leave out the macros and their halos. At the top almost every row is empty
-apart from the spine and the control column. The tile grew from 22,543 cells after
-synthesis to 24,662, mostly by 1,633 buffers, of which about 1,100 are hold buffers
-(many at the SRAM inputs, which need 50 ps of hold).
+apart from the spine and the control column. The rows that these runs add to
+``runs/runs.csv`` give as area the cell area plus the macros' LEF area (the top's own
+cells only), and as hold the worst hold slack.
+
+The tile grew from 22,549 cells after synthesis to 24,719, most of it in 769 hold
+buffers, many at the SRAM inputs. At the top the repair on global routes buffered about
+2,900 nets that cross the partitions, and the ECO added 914 hold buffers in the scan
+capture mode, where eleven endpoints missed hold by up to 12.9 ps on the flow's
+extraction.
 
 Clock trees
 -----------
@@ -98,27 +107,26 @@ Clock trees
    * - ``inverse_tile``
      - 183 and 6 for the SRAMs
      - 135 to 144
-     - 8.7
-     - 86 to 95
+     - 8.9
+     - 86 to 96
      - 24.0
    * - ``seed_engine``
      - 95 and 6 for the SRAMs
-     - 107 to 116
+     - 107 to 115
      - 8.6
      - 66 to 74
-     - 21.5
+     - 21.6
    * - ``inverse_engine``
-     - 117 and 5 for the partitions
-     - 293 to 301
-     - 7.7
-     - 189 to 197
-     - 35.0
+     - 115, 5 for the partitions and one at the clock pin
+     - 279 to 285
+     - 5.5
+     - 183 to 194
+     - 32.7
 
 Insertion and skew are those of ``make clock-report-LEVEL`` (midway between early and
-late, registers only). The east output registers of the top are clocked at 323 ps at the
-latest, within the 345 ps that their budget leaves. Insertion at the top counts from
-the ``core_clk`` pin through the test clock mux. The tiles' registers are clocked
-about 20 ps after the top's, which the paths from the partitions pay in setup.
+late, registers only), and the slew is sign-off's. The east output registers of the top
+are clocked at 310 ps at the latest, within the 345 ps that their budget leaves.
+Insertion at the top counts from the ``core_clk`` pin through the test clock mux.
 
 Checks seen to fail
 -------------------

@@ -51,6 +51,9 @@ partitions had no hold miss in that mode, and the stage passed them on unchanged
 
 The figures are sign-off's. On the top at 2 to 1 (commit f3c6d7d) the ECO stage found seven
 endpoints missing hold in the capture mode, the worst by 12.2 ps on the flow's extraction,
-and left none, and sign-off passed all 90 slack items with +16.0 ps of hold at FF. Not
-checked: flat timing of the top with the partitions'
+and left none, and sign-off passed all 90 slack items with +16.0 ps of hold at FF. With
+the SRAM margin kept in every repair (commit ffdd1d0) the partitions' views changed, the
+stage found eleven endpoints, the worst at -12.9 ps, and added 914 hold buffers, and
+sign-off gave +18.0 ps. The repair pads endpoints that meet hold narrowly too, which is
+where most of these buffers went. Not checked: flat timing of the top with the partitions'
 netlists after the ECO.
