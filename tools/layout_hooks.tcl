@@ -5,6 +5,11 @@
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
 dict set router_options cts {-max_skew $::clock_max_skew -max_sink_slew $::clock_sink_slew}
 
+# ECO
+# laypnr's hold repair also pads ends that meet the margin narrowly. In the ECO it mends
+# only the ends that miss, which took 14 buffers on the top where padding took 914.
+dict set router_options eco_hold {-hold_missed_only}
+
 # WIRE VALUES
 # With the extraction rules loaded, laypnr's estimates foretell the extraction.
 proc hook_wire_values {} {
