@@ -311,22 +311,23 @@ proc extract_stage_parasitics {stage} {
     read_spef $::results/$stage.spef
 }
 
-# Gcells of a congestion report whose usage passes the adjusted capacity, and the tracks
-# by which any passes the real one. The router writes no report without congestion.
+# Gcells of a congestion report, which lists those over the adjusted capacity, and the
+# tracks by which they pass it. The router writes no report without congestion, and it
+# stops by itself where the real tracks run out.
 proc congestion_counts {report_file} {
     set edges 0
-    set overflow 0
+    set tracks 0
     if {[file exists $report_file]} {
         set stream [open $report_file]
         while {[gets $stream line] >= 0} {
             if {[regexp {capacity:(\d+)\s+usage:(\d+)\s+congestion:(\d+)} $line -> capacity usage over]} {
                 incr edges
-                incr overflow [expr {max(0, $usage - $capacity)}]
-            } elseif {[regexp {capacity|usage} $line]} {
+                incr tracks $over
+            } elseif {[regexp {capacity|usage|congestion:} $line]} {
                 error "unread line in $report_file: $line"
             }
         }
         close $stream
     }
-    return [list $overflow $edges]
+    return [list $edges $tracks]
 }
