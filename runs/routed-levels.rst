@@ -2,8 +2,9 @@ Routed levels
 =============
 
 The three levels were taken from their synthesized netlists to GDS with the stage
-scripts of commit ffdd1d0, the partitions first and then the top, at 2 to 1, on the
-partitions' views. Each level then ran the layout checks of sign-off (placement, macros,
+scripts of commit 8b318e9, the partitions first and then the top, at 2 to 1, on the
+partitions' views. The partitions came out bit for bit as with commit ffdd1d0, on which
+their sign-off runs were made. Each level then ran the layout checks of sign-off (placement, macros,
 grid, routing, slack, electrical and clocks), and all seven passed at every level:
 
 .. list-table::
@@ -31,10 +32,10 @@ grid, routing, slack, electrical and clocks), and all seven passed at every leve
      - 0
      - 0
    * - ``inverse_engine``
-     - ``build/be/inverse_engine-4``
+     - ``build/be/inverse_engine-5``
      - +161.0
      - 0
-     - +18.0
+     - +7.5
      - 0
      - 0
 
@@ -73,12 +74,12 @@ routing, with free tracks, and no overflow.
      - 77.0
    * - ``inverse_engine``
      - 392.26 x 196.02
-     - 13,479
-     - 7,504
-     - 1,737
+     - 12,579
+     - 6,604
+     - 1,670
      - partitions
-     - 7.2%
-     - 158.2
+     - 7.0%
+     - 157.5
 
 Cells count neither fillers nor taps. Row utilization is cell area over the area of the
 rows, which leave out the macros and their halos. At the top almost every row is empty
@@ -88,7 +89,7 @@ cells only), and as hold the worst hold slack.
 
 The tile grew from 22,549 cells after synthesis to 24,719, most of it in 769 hold
 buffers, many at the SRAM inputs. At the top the repair on global routes buffered about
-2,900 nets that cross the partitions, and the ECO added 914 hold buffers in the scan
+2,900 nets that cross the partitions, and the ECO added 14 hold buffers in the scan
 capture mode, where eleven endpoints missed hold by up to 12.9 ps on the flow's
 extraction.
 

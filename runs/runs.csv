@@ -13,3 +13,4 @@ layout-4-signoff,f3c6d7d,inverse_engine,final,0.0,0.0,16.0,0,0,11316,1581.2
 layout-5-signoff,ffdd1d0,inverse_tile,final,0.0,0.0,8.9,0,0,24719,5942.4
 layout-5-signoff,ffdd1d0,seed_engine,final,0.0,0.0,6.5,0,0,12369,4297.9
 layout-5-signoff,ffdd1d0,inverse_engine,final,0.0,0.0,18.0,0,0,13479,1736.9
+layout-6-signoff,8b318e9,inverse_engine,final,0.0,0.0,7.5,0,0,12579,1670.5

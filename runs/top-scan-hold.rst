@@ -54,6 +54,8 @@ endpoints missing hold in the capture mode, the worst by 12.2 ps on the flow's e
 and left none, and sign-off passed all 90 slack items with +16.0 ps of hold at FF. With
 the SRAM margin kept in every repair (commit ffdd1d0) the partitions' views changed, the
 stage found eleven endpoints, the worst at -12.9 ps, and added 914 hold buffers, and
-sign-off gave +18.0 ps. The repair pads endpoints that meet hold narrowly too, which is
-where most of these buffers went. Not checked: flat timing of the top with the partitions'
+sign-off gave +18.0 ps. The repair padded the endpoints that met hold narrowly too, so
+the ECO now asks it to mend only the ends that miss (commit 8b318e9). It then added 14
+buffers, and sign-off gave +7.5 ps of hold at FF in every mode
+(``build/be/inverse_engine-5``). Not checked: flat timing of the top with the partitions'
 netlists after the ECO.
