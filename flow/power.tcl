@@ -4,6 +4,9 @@ load_stage 3_pins
 
 proc add_straps {grid layer_name} {
     set strap $::strap($layer_name)
+    if {$::design ne $::top_level && [info exists ::partition_strap($layer_name)]} {
+        set strap $::partition_strap($layer_name)
+    }
     add_pdn_stripe -grid $grid -layer $layer_name -width [dict get $strap width] \
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
         -offset [dict get $strap offset]

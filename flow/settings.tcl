@@ -104,6 +104,9 @@ set strap(M7) {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
 set strap(M8) {width 1.6 spacing 1.04 pitch 21.6 offset 4.0}
 set strap(M9) {width 1.6 spacing 1.04 pitch 21.6 offset 4.0}
 set partition_pin_supply_layer M6
+# Partitions take M5 straps at half the pitch, which join the rails to M6 at twice the
+# places, for their 1% drop budget.
+set partition_strap(M5) {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 
 # Default V6 and V8 arrays break the cut spacing of the kit's rules.
 set cut_pitch(M6_M7) {0.078 0.078}
@@ -166,3 +169,8 @@ set east_output_ports {inv_*}
 # The east outputs have 904.2 - 27 - 452 = 425 ps for the launch register's insertion,
 # its clock to output and the wire to the pin.
 set east_insertion_limit 345.0
+
+# IR ESTIMATE
+set ir_input_activity 0.1                 ;# toggles a cycle at the inputs, at TT
+set ir_supply_volts 0.7
+set ir_source_step 10.0                   ;# um between feed points along each M6 pin

@@ -46,6 +46,12 @@ clock-report-$(1): $(BUILD_DIR)/$(1)/10_final.odb
 	@! grep -q '^FAIL' $(BUILD_DIR)/$(1)/clock_report_SS.txt $(BUILD_DIR)/$(1)/clock_report_FF.txt
 	@grep -q 'passed' $(BUILD_DIR)/$(1)/clock_report_SS.txt && grep -q 'passed' $(BUILD_DIR)/$(1)/clock_report_FF.txt
 
+# IR ESTIMATE OF A PARTITION
+.PHONY: ir-estimate-$(1)
+ir-estimate-$(1): $(BUILD_DIR)/$(1)/10_final.odb
+	$$(call run_layout,flow/ir_estimate.tcl,$(BUILD_DIR)/$(1)/ir_estimate.log,$$(call flow_environment,$(1),ir_estimate,TT))
+	@cat $(BUILD_DIR)/$(1)/ir_estimate.txt
+
 # PICTURE OF THE ROUTED LEVEL
 .PHONY: picture-$(1)
 picture-$(1): $(BUILD_DIR)/$(1)/10_final.odb
