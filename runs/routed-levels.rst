@@ -2,9 +2,8 @@ Routed levels
 =============
 
 The three levels were taken from their synthesized netlists to GDS with the stage
-scripts of commit 8b318e9, the partitions first and then the top, at 2 to 1, on the
-partitions' views. The partitions came out bit for bit as with commit ffdd1d0, on which
-their sign-off runs were made. Each level then ran the layout checks of sign-off (placement, macros,
+scripts of commit 455b568, the partitions first and then the top, at 2 to 1, on the
+partitions' views. Each level then ran the layout checks of sign-off (placement, macros,
 grid, routing, slack, electrical and clocks), and all seven passed at every level:
 
 .. list-table::
@@ -18,31 +17,31 @@ grid, routing, slack, electrical and clocks), and all seven passed at every leve
      - Overflow
      - Routing violations
    * - ``inverse_tile``
-     - ``build/be/inverse_tile-4``
-     - +27.9
+     - ``build/be/inverse_tile-5``
+     - +36.6
      - 0
-     - +8.9
+     - +6.4
      - 0
      - 0
    * - ``seed_engine``
-     - ``build/be/seed_engine-3``
-     - +40.9
+     - ``build/be/seed_engine-4``
+     - +33.0
      - 0
-     - +6.5
+     - +4.6
      - 0
      - 0
    * - ``inverse_engine``
-     - ``build/be/inverse_engine-5``
-     - +161.0
+     - ``build/be/inverse_engine-6``
+     - +110.6
      - 0
-     - +7.5
+     - +8.8
      - 0
      - 0
 
 Setup and hold are the worst over the four modes. The top is timed by the partitions'
-views, not flat. The flow's own setup on its extraction was 5 to 28 ps below these (tile
-+20.3, seed +35.5, top +132.8). Its hold figures hold the SRAMs' extra 20 ps of margin
-and are not comparable. The tile had one gcell over the adjusted capacity of global
+views, not flat. The flow's own setup on its extraction was 3 to 5 ps below these (tile
++33.0, seed +27.7, top +107.7). Its hold figures hold the SRAMs' extra 20 ps of margin
+and are not comparable. The top had one gcell over the adjusted capacity of global
 routing, with free tracks, and no overflow.
 
 .. list-table::
@@ -58,28 +57,28 @@ routing, with free tracks, and no overflow.
      - Wire (mm)
    * - ``inverse_tile``
      - 127.87 x 77.76
-     - 24,719
-     - 1,690
-     - 3,775
+     - 24,722
+     - 1,729
+     - 3,776
      - 2,167
      - 56.8%
-     - 155.8
+     - 156.3
    * - ``seed_engine``
      - 86.40 x 77.76
-     - 12,369
-     - 1,326
-     - 1,790
+     - 12,498
+     - 1,381
+     - 1,802
      - 2,508
-     - 58.8%
-     - 77.0
+     - 59.2%
+     - 77.4
    * - ``inverse_engine``
      - 392.26 x 196.02
-     - 12,579
-     - 6,604
-     - 1,670
+     - 11,405
+     - 5,403
+     - 1,586
      - partitions
-     - 7.0%
-     - 157.5
+     - 6.6%
+     - 140.8
 
 Cells count neither fillers nor taps. Row utilization is cell area over the area of the
 rows, which leave out the macros and their halos. At the top almost every row is empty
@@ -87,11 +86,13 @@ apart from the spine and the control column. The rows that these runs add to
 ``runs/runs.csv`` give as area the cell area plus the macros' LEF area (the top's own
 cells only), and as hold the worst hold slack.
 
-The tile grew from 22,549 cells after synthesis to 24,719, most of it in 769 hold
+The tile grew from 22,549 cells after synthesis to 24,722, most of it in 800 hold
 buffers, many at the SRAM inputs. At the top the repair on global routes buffered about
-2,900 nets that cross the partitions, and the ECO added 14 hold buffers in the scan
-capture mode, where eleven endpoints missed hold by up to 12.9 ps on the flow's
-extraction.
+2,600 nets that cross the partitions, and the ECO added 11 hold buffers in the scan
+capture mode, where six endpoints missed hold by up to 10.4 ps on the flow's extraction.
+
+The estimated static drop at TT with an input activity of 0.1 is 1.6% in the tile and
+0.9% in the seed (``runs/partition-ir-estimate.rst``), against the 1% budget.
 
 Clock trees
 -----------
@@ -107,26 +108,26 @@ Clock trees
      - Worst clock pin slew at TT (ps)
    * - ``inverse_tile``
      - 183 and 6 for the SRAMs
-     - 135 to 144
-     - 8.9
-     - 86 to 96
-     - 24.0
+     - 138 to 147
+     - 9.1
+     - 87 to 96
+     - 22.4
    * - ``seed_engine``
-     - 95 and 6 for the SRAMs
-     - 107 to 115
+     - 94 and 6 for the SRAMs
+     - 117 to 125
      - 8.6
-     - 66 to 74
-     - 21.6
+     - 70 to 79
+     - 23.3
    * - ``inverse_engine``
-     - 115, 5 for the partitions and one at the clock pin
-     - 279 to 285
-     - 5.5
-     - 183 to 194
-     - 32.7
+     - 110, 5 for the partitions and one at the clock pin
+     - 303 to 307
+     - 4.9
+     - 196 to 203
+     - 30.1
 
 Insertion and skew are those of ``make clock-report-LEVEL`` (midway between early and
 late, registers only), and the slew is sign-off's. The east output registers of the top
-are clocked at 310 ps at the latest, within the 345 ps that their budget leaves.
+are clocked at 330 ps at the latest, within the 345 ps that their budget leaves.
 Insertion at the top counts from the ``core_clk`` pin through the test clock mux.
 
 Checks seen to fail

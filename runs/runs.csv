@@ -14,3 +14,6 @@ layout-5-signoff,ffdd1d0,inverse_tile,final,0.0,0.0,8.9,0,0,24719,5942.4
 layout-5-signoff,ffdd1d0,seed_engine,final,0.0,0.0,6.5,0,0,12369,4297.9
 layout-5-signoff,ffdd1d0,inverse_engine,final,0.0,0.0,18.0,0,0,13479,1736.9
 layout-6-signoff,8b318e9,inverse_engine,final,0.0,0.0,7.5,0,0,12579,1670.5
+layout-7-signoff,455b568,inverse_tile,final,0.0,0.0,6.4,0,0,24722,5943.0
+layout-7-signoff,455b568,seed_engine,final,0.0,0.0,4.6,0,0,12498,4310.0
+layout-7-signoff,455b568,inverse_engine,final,0.0,0.0,8.8,0,0,11405,1586.1
