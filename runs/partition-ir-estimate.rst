@@ -55,8 +55,10 @@ Open
 
 - At this activity the tile stays over its 1% budget. The estimate rests on the assumed
   activity, so the figure that counts is sign-off's, on the workload's power, which was
-  not run. If it confirms the miss, the next steps are M5 straps at 1.35 um or straps on
-  M3, each of which costs signal tracks near the cells.
+  not run. A trial with M5 straps at 1.35 um routed clean and gave 8.4 mV (1.2%), so
+  halving the pitch again gains less each time, and the rest of the drop lies in the
+  M6 straps and the via stacks. Wider M6 straps, or M7 straps of the partition's own
+  with its pins moved up, are the next choices, and both change the top's grid too.
 - The top is not estimated, because the partitions' timing views carry no power.
 - The estimate script was seen to stop on the top (the views carry no power) and reads
   nothing but a routed partition.
