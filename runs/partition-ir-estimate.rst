@@ -57,8 +57,8 @@ Open
   activity, so the figure that counts is sign-off's, on the workload's power, which was
   not run. A trial with M5 straps at 1.35 um routed clean and gave 8.4 mV (1.2%), so
   halving the pitch again gains less each time, and the rest of the drop lies in the
-  M6 straps and the via stacks. Wider M6 straps, or M7 straps of the partition's own
-  with its pins moved up, are the next choices, and both change the top's grid too.
+  M6 straps and the via stacks. Wider or denser M6 straps are the next choice, since
+  the partitions' supply may not go above M6.
 - The top is not estimated, because the partitions' timing views carry no power.
 - The estimate script was seen to stop on the top (the views carry no power) and reads
   nothing but a routed partition.
