@@ -56,9 +56,12 @@ Open
 - At this activity the tile stays over its 1% budget. The estimate rests on the assumed
   activity, so the figure that counts is sign-off's, on the workload's power, which was
   not run. A trial with M5 straps at 1.35 um routed clean and gave 8.4 mV (1.2%), so
-  halving the pitch again gains less each time, and the rest of the drop lies in the
-  M6 straps and the via stacks. Wider or denser M6 straps are the next choice, since
-  the partitions' supply may not go above M6.
+  halving the pitch again gains less each time. A second trial with the M6 straps at
+  0.544 um in place of 0.288 (M5 at 2.7 um) gave 9.8 and 10.7 mV (1.4% and 1.5%). The
+  rest of the drop therefore lies in the rails and the via stacks from M2 to M5, which
+  the kit's 0.018 um rails set. At about 1.1 W/mm2 the 1% budget looks out of reach for
+  this grid, and the specification's split of the 3% between top and partitions may
+  need to move once sign-off's power is known.
 - The top is not estimated, because the partitions' timing views carry no power.
 - The estimate script was seen to stop on the top (the views carry no power) and reads
   nothing but a routed partition.
