@@ -55,5 +55,29 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
         cell.delete()
 
-layout.write(gds_file)
+# MIRRORED BLOCKS
+# The DEF reader puts a block's origin at its DEF location whatever its orientation, because
+# the block's cell was empty when it was placed. A DEF location is the lower left corner of
+# the placed outline, so each block instance is moved until its outline starts there.
+block_names = set()
+for path in block_layouts:
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    block_names.add(block_layout.top_cell().name)
+
+for instance in list(top.each_inst()):
+    if instance.cell.name not in block_names:
+        continue
+    turn = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0)
+    corner = (turn * instance.cell.bbox()).p1
+    if corner.x != 0 or corner.y != 0:
+        moved = pya.Trans(instance.trans.rot, instance.trans.is_mirror(),
+                          instance.trans.disp.x - corner.x, instance.trans.disp.y - corner.y)
+        instance.trans = moved
+        print(f"moved {instance.cell.name} to {moved}")
+
+# No time stamps, so that the same database always streams the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file} with {layout.cells()} cells")

@@ -5,18 +5,20 @@ module check_arm (
     output armed
 );
 
-    // A known word loaded by reset, so that no random or all-ones start state arms the checks
-    // before reset has acted. Only assertions read it, so synthesis removes it.
-    localparam [15:0] SIGNATURE = 16'hA5C3;
+    // Sixteen reset cycles in a row shift in an alternating word. No random or all-ones start
+    // state holds one, and a short pulse at power-up, before reset proper has reached the unit,
+    // can't complete one. The case compare also resolves an unknown start in four-state
+    // simulation. Only assertions read it, so synthesis removes it.
+    localparam [15:0] ALTERNATING = 16'hAAAA;
 
     reg [15:0] seen;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            seen <= SIGNATURE;
+            seen <= {seen[14:0], seen[0] !== 1'b1};
         end
     end
 
-    assign armed = rst_n & (seen == SIGNATURE);
+    assign armed = rst_n & ((seen == ALTERNATING) | (seen == ~ALTERNATING));
 
 endmodule
