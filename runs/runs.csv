@@ -17,3 +17,6 @@ layout-6-signoff,8b318e9,inverse_engine,final,0.0,0.0,7.5,0,0,12579,1670.5
 layout-7-signoff,455b568,inverse_tile,final,0.0,0.0,6.4,0,0,24722,5943.0
 layout-7-signoff,455b568,seed_engine,final,0.0,0.0,4.6,0,0,12498,4310.0
 layout-7-signoff,455b568,inverse_engine,final,0.0,0.0,8.8,0,0,11405,1586.1
+signoff-whole,a024469,inverse_tile,final,0.0,0.0,6.4,0,0,24722,5943.0
+signoff-whole,a024469,seed_engine,final,0.0,0.0,4.6,0,0,12498,4310.0
+signoff-whole,a024469,inverse_engine,final,0.0,0.0,8.8,0,0,11405,1586.1

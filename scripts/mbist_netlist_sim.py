@@ -10,7 +10,7 @@ from pathlib import Path
 
 BENCH_LINES = [
     r"test \S+, core_clk [\d.]+ ns, apb_clk phase [\d.]+ ns",
-    r"fault in \S+, MBIST number \d+",
+    r"fault in \S+, MBIST_RESULT 0x[0-9a-f]{8} expected",
     r"MBIST done in \d+ core cycles, result 0x[0-9a-f]{8}",
     r"FIGURE \w+ \d+",
     r"CHECK .+: (pass|FAIL)",

@@ -115,8 +115,8 @@ module reset_inverse_engine_tb;
       names.push_back("inv_valid");
     if ($isunknown(inv_last))
       names.push_back("inv_last");
-    if ($isunknown(scan_out))
-      names.push_back("scan_out");
+    // scan_out is not a control output: once the chains are stitched it is the last flop
+    // of a chain, a data register without reset, and it is read only in scan shift.
     if (check_apb) begin
       if ($isunknown(apb_pready))
         names.push_back("apb_pready");

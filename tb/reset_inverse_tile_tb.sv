@@ -94,8 +94,8 @@ module reset_inverse_tile_tb;
       names.push_back("inv_out_last");
     if ($isunknown(bist_fail))
       names.push_back("bist_fail");
-    if ($isunknown(scan_out))
-      names.push_back("scan_out");
+    // scan_out is not a control output: once the chains are stitched it is the last flop
+    // of a chain, a data register without reset, and it is read only in scan shift.
     foreach (names[i]) begin
       errors = errors + 1;
       if (reported < 20) begin

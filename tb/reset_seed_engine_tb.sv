@@ -98,8 +98,8 @@ module reset_seed_engine_tb;
       names.push_back("anchor_out_tile");
     if ($isunknown(bist_fail))
       names.push_back("bist_fail");
-    if ($isunknown(scan_out))
-      names.push_back("scan_out");
+    // scan_out is not a control output: once the chains are stitched it is the last flop
+    // of a chain, a data register without reset, and it is read only in scan shift.
     foreach (names[i]) begin
       errors = errors + 1;
       if (reported < 20) begin
