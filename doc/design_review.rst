@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - At 380 x 190 um two 90 um partition rows leave a 10 um spine for about 340 wires plus the distribution and collector pipeline, over 90% of the tracks on M4 and M6.
      - high
      - The spine is about 24 um, sized from the wire count, the output buses of tiles 0 and 2 and of tiles 1 and 3 are merged in the spine, and the top is near 416 x 208 um.
-     - Floorplan run of the top: global route with no overflow in the spine, the congestion map committed, the spine width derived in the floorplan scripts.
+     - Floorplan run of the top: global route with no overflow in the spine, its use by layer recorded in the top's sign-off record (a congestion picture was not made), the spine width (31.9 um) derived in the flow notes.
    * - DR-8
      - The source pauses 3,000 cycles after R(9). The fixed grid still starts round 10 while its Gram bank holds round 8, so an old matrix is inverted and leaves as a valid result, with no status.
      - high

@@ -31,6 +31,28 @@ The first whole run of the top, at commit 06f2bec, failed four checks. Gate simu
 
 The IR drop is the one open item. The partitions draw 199 mW of the top's 204 mW through the top's M7 and M8 straps and the vias down to their M6 supply pins. The drop is spread over that mesh (the largest currents are 7 mA in M8 segments near the tiles' centres), not at the feed points: doubling the bump density (``flow/bump_sources.py`` at a pitch of 21.6 um instead of 43.2 um, in a scratch copy of the configuration with ``--only power,ir``) only took it to 5.59% and 4.47%. The mesh above the partitions must be widened and joined to their pins more densely, which needs the top to be routed again. The partitions' own drops (0.30% and 0.27%) lie well inside their 1% share.
 
+Congestion. The top's global route (``build/inverse_engine/8_route.log``) ended with no overflow on any layer, which is the run that design review finding DR-7 asks for. Use of the routing resources by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Use
+     - 7.1%
+     - 4.5%
+     - 10.5%
+     - 2.9%
+     - 8.8%
+     - 1.0%
+
+The tightest gcells reach 87% of what detailed routing can fill, near (70, 82) um at the west end of the spine, where the input distribution fans out. The spine is 31.9 um wide, derived from its wire count in ``flow/README.rst``. A picture of the congestion map itself was not made; the routed layout picture stands in ``runs/inverse_engine.png``.
+
 ``inverse_engine`` (build/signoff/inverse_engine)::
 
     PASS  lock         2 of 2 items passed, 0 s
