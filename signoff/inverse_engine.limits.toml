@@ -61,3 +61,7 @@ max = 995328
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 76900
