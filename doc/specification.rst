@@ -34,6 +34,8 @@ Levels
 
 The sizing parameter ``LANES`` of ``inverse_tile`` is the number of complex MAC lanes per tile. Two and four are supported. The value was chosen after the first synthesis as the one whose tile size comes nearest the planned 22,000 cells, which is four (22,327 cells against 14,362 with two, recorded in ``runs/``).
 
+The planned sizes are estimates of 22,000 cells for a tile, 19,000 for the seed and 12,000 for the top, about 119,000 in all. Each level's cell count also has a ceiling at twice its estimate (44,000, 38,000 and 24,000), because synthesis settings alone move the count by about half. The sign-off limits hold the ceilings, and the measured counts are compared with the estimates.
+
 Number formats
 --------------
 

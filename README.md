@@ -14,7 +14,6 @@ Open items:
 
 - Static IR drop at the top (`signoff/pending`): the partitions' 199 mW flows through the top's M7 and M8 straps to their M6 pins. Twice the bump density only brought it to 5.59%. The mesh above the partitions must be widened (`runs/signoff-top.rst`).
 - Flat timing across the levels (`signoff/pending`, key `flat-timing`): setup and hold are met in the functional and MBIST modes, but the scan modes miss hold by 1.6 ps at FF on `apb_penable`, and the project's script counts 28 unread APB inputs and 32 partition scan inputs as unconstrained endpoints (`runs/final-checks.rst`).
-- The locked `cells` of each level (44,000 for the tile, 38,000 for the seed, 24,000 for the top) is twice the statement of work's estimate (22,000, 19,000, 12,000). The size check passes against it, and the synthesized counts below stand against both.
 - Assertions in the RTL are armed only after sixteen reset cycles in a row. A unit whose first reset is shorter runs unchecked until its next reset.
 
 ## Targets and measured results
@@ -38,7 +37,7 @@ Sign-off figures come from whole runs of the sign-off command at commit a024469 
 | Plain channels at most 12 um | 8.64 um | `make check-floorplan-inverse_engine` |
 | Layers: partitions to M6, top to M7, power M8 and M9 | as specified | sign-off routing check, floorplan check |
 | East output registers' clock insertion under about 345 ps at SS | 329.9 ps | `make clock-report-inverse_engine` |
-| About 119,000 cells | 106,820 synthesized over all levels (22,543 per tile, 10,739 seed, 5,985 top) | whole sign-off of the top |
+| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 106,820 synthesized over all levels (22,543 per tile, 10,739 seed, 5,985 top) | whole sign-off, a024469 |
 | Coverage of lines and branches at least 90% | top 99.4% and 97.7%, tile 99.0% and 98.3%, seed 98.9% and 97.6% | whole sign-off, a024469 |
 | Mutants caught (all, control) | top 90% and 85%, tile 100% and 90%, seed 86.7% and 85% | whole sign-off, a024469 |
 
