@@ -1,9 +1,12 @@
 # SCAN CHAINS
 # The chains of each level are traced in the netlist of the database SCAN_STAGE,
-# described, checked for balance and shifted in simulation. The final layout is
-# checked by the same targets with SCAN_STAGE set to its stage. SCAN_SIM_NETLIST
-# puts another netlist of the level under the same simulation.
+# described, checked for balance and shifted in simulation. SCAN_STAGE=final takes
+# the netlists of the last whole sign-off (SCAN_FINAL_NETLIST, % for the level)
+# instead of a layout stage, so that no layout rule is woken to rebuild them.
+# SCAN_SIM_NETLIST puts another netlist of the level under the same simulation.
 SCAN_STAGE ?= 6_place
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+SCAN_FINAL_NETLIST ?= $(SIGNOFF_DIR)/%/layout/final.v
 SCAN_SIM_NETLIST ?=
 SCAN_SIM_FOLDER ?= simulation
 
@@ -19,7 +22,9 @@ SCAN_HOLD_inverse_tile := scan_en=1 core_rst_n=1
 SCAN_HOLD_seed_engine := scan_en=1 core_rst_n=1
 SCAN_HOLD_inverse_engine := test_mode=1 scan_en=1 core_rst_n=1 apb_rst_n=1
 
+comma := ,
 scan_folder = $(BUILD_DIR)/$(1)/scan_$(SCAN_STAGE)
+SCAN_STAGE_LABEL = $(if $(filter final,$(SCAN_STAGE)),final$(comma) as written by the last whole sign-off,$(SCAN_STAGE))
 
 .PHONY: scan scan-selftest scan-doc
 
@@ -27,14 +32,25 @@ $(SCAN_MODELS): scripts/scan_cells.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_cells.py --out $@ $(KIT_LIBS_SS)
 
-define scan_rules
+# scan_netlist_rule LEVEL
+define scan_netlist_rule
 $(call scan_folder,$(1))/netlist.v: $(BUILD_DIR)/$(1)/$(SCAN_STAGE).odb
 	@mkdir -p $$(@D)
 	$$(call run_layout,tools/export_netlist.tcl,$$(@D)/export.log,EXPORT_DB='$$<' EXPORT_NETLIST='$$@')
+endef
+
+define scan_final_netlist_rule
+$(call scan_folder,$(1))/netlist.v: $(subst %,$(1),$(SCAN_FINAL_NETLIST))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+define scan_rules
+$(call $(if $(filter final,$(SCAN_STAGE)),scan_final_netlist_rule,scan_netlist_rule),$(1))
 
 $(call scan_folder,$(1))/chains.txt: $(call scan_folder,$(1))/netlist.v $(SCAN_TRACE_SCRIPTS) \
         $(foreach block,$(SCAN_BLOCKS_$(1)),$(call scan_folder,$(block))/chains.txt)
-	python3 scripts/scan_chains.py --netlist $$< --top $(1) --stage $(SCAN_STAGE) --liberty $(KIT_LIBS_SS) \
+	python3 scripts/scan_chains.py --netlist $$< --top $(1) --stage '$(SCAN_STAGE_LABEL)' --liberty $(KIT_LIBS_SS) \
 	    $(foreach block,$(SCAN_BLOCKS_$(1)),--block $(block)=$(call scan_folder,$(block))/chains.txt) --out $$@
 
 .PHONY: scan-describe-$(1) scan-balance-$(1) scan-sim-$(1) scan-selftest-$(1)
@@ -80,6 +96,7 @@ scan: $(foreach level,$(LEVELS),scan-balance-$(level) scan-sim-$(level))
 scan-selftest: $(foreach level,$(LEVELS),scan-selftest-$(level))
 
 # doc/scan holds copies of the descriptions, each naming the stage it was traced in.
-scan-doc: $(foreach level,$(LEVELS),$(call scan_folder,$(level))/chains.txt)
+# The balance check and the shift simulation of every level must pass first.
+scan-doc: scan
 	@mkdir -p doc/scan
 	$(foreach level,$(LEVELS),cp $(call scan_folder,$(level))/chains.txt doc/scan/$(level).txt;)

@@ -20,7 +20,56 @@ BENCH_LINES = [
 ]
 
 
-def judge(transcript, status, label):
+# MAP
+# Number and instance path of each macro, from the generated MBIST map.
+def read_map(path):
+    macros = {}
+    for line in Path(path).read_text().splitlines():
+        columns = re.split(r"\s{2,}", line.strip())
+        if len(columns) >= 3 and columns[0].isdigit():
+            macros[int(columns[0])] = columns[2].strip("`")
+    if not macros:
+        sys.exit(f"{path}: no macro found in the map")
+    return macros
+
+
+# The models' rule: each dotted part of the fault name ends one of consecutive path elements.
+def selects(path, name):
+    elements = path.split(".")
+    parts = name.split(".")
+    return any(all(elements[first + index].endswith(part) for index, part in enumerate(parts))
+               for first in range(len(elements) - len(parts) + 1))
+
+
+def expected_result(macros, name):
+    return sum(1 << number for number, path in macros.items() if selects(path, name))
+
+
+def named(macros, result):
+    return [macros.get(number, f"bit {number}") for number in range(32) if result >> number & 1]
+
+
+def check_results(lines, macros, fault):
+    problems = []
+    expected = expected_result(macros, fault) if fault else 0
+    if fault and not expected:
+        problems.append(f"{fault} names no macro of the map")
+    for line in lines:
+        promised = re.fullmatch(r"fault in \S+, MBIST_RESULT 0x([0-9a-f]{8}) expected", line)
+        if promised and int(promised.group(1), 16) != expected:
+            problems.append(f"the bench expects 0x{int(promised.group(1), 16):08x}, the map 0x{expected:08x}")
+    results = [int(value, 16) for value in re.findall(r"MBIST done in \d+ core cycles, result 0x([0-9a-f]{8})",
+                                                       "\n".join(lines))]
+    if not results:
+        problems.append("no MBIST result read")
+    for result in results:
+        if result != expected:
+            problems.append(f"MBIST_RESULT 0x{result:08x} names {', '.join(named(macros, result)) or 'no macro'},"
+                            f" the map 0x{expected:08x}")
+    return problems, expected, results
+
+
+def judge(transcript, status, label, macros, fault):
     lines = [line for line in transcript.read_text().splitlines() if line.strip()]
     problems = []
     unparsed = [line for line in lines if not any(re.fullmatch(pattern, line) for pattern in BENCH_LINES)]
@@ -37,9 +86,14 @@ def judge(transcript, status, label):
     if not checks:
         problems.append("no CHECK line")
     cycles = [line.split()[3] for line in lines if line.startswith("MBIST done in")]
+    result_problems, expected, results = check_results(lines, macros, fault)
+    problems.extend(result_problems)
     verdict = "pass" if not problems else "FAIL"
     print(f"{label:<100} {verdict}")
     print(f"    {len(checks)} checks, MBIST runs of {', '.join(cycles) or 'no'} core cycles")
+    if not result_problems and results:
+        print(f"    MBIST_RESULT 0x{expected:08x} in {len(results)} reads, as the map gives: "
+              f"{', '.join(named(macros, expected)) or 'no macro'}")
     for problem in problems:
         print(f"    {problem}")
     return not problems
@@ -51,6 +105,9 @@ def main():
     parser.add_argument("--label", required=True, help="synth, place or final")
     parser.add_argument("--out", required=True)
     parser.add_argument("--extra", default="", help="plusargs added to every run")
+    parser.add_argument("--map", required=True, help="the MBIST map, doc/mbist_map.rst")
+    parser.add_argument("--fault", action="append", default=[], metavar="NAME:BIT:VALUE",
+                        help="a further fault run with this stuck bit")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
 
@@ -59,14 +116,21 @@ def main():
         sys.exit("SIMULATE is not set")
 
     # RUN LIST
-    # The runs are the main bench's MBIST entries, with the first clock's
-    # period added as sign-off adds it.
+    # The runs are the main bench's MBIST entries and one fault run for each
+    # --fault, with the first clock's period added as sign-off adds it.
     design = json.loads(Path(arguments.design).read_text())
     bench = design["bench"]
     runs = [entry for entry in bench["plusargs"] if re.match(r"\+test=mbist(_\w+)?(\s|$)", entry)]
     if not runs:
         sys.exit(f"{arguments.design} lists no +test=mbist run")
     period = design["clocks"][0]["period_ns"]
+    for fault in arguments.fault:
+        match = re.fullmatch(r"([\w.]+):(\d+):([01])", fault)
+        if not match:
+            sys.exit(f"--fault {fault} is not NAME:BIT:VALUE")
+        runs.append(f"+test=mbist_fault +sram_fault={match.group(1)} +sram_fault_bit={match.group(2)}"
+                    f" +sram_fault_value={match.group(3)}")
+    macros = read_map(arguments.map)
 
     files = [Path(name) for name in arguments.files] + [Path(name) for name in bench["files"]]
     missing = [str(path) for path in files if not path.is_file()]
@@ -96,7 +160,8 @@ def main():
             print(f"{label:<100} FAIL\n    no transcript written ({log})")
             passed = False
             continue
-        passed = judge(transcript, status, label) and passed
+        faults = [word.split("=", 1)[1] for word in plusargs if word.startswith("+sram_fault=")]
+        passed = judge(transcript, status, label, macros, faults[0] if faults else None) and passed
 
     sys.exit(0 if passed else 1)
 

@@ -1,0 +1,280 @@
+Inverse engine integration notes
+================================
+
+The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
+
+Figures that depend on the layout are taken from the layouts and records of the whole sign-off at commit a024469. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - die
+     - 392.256 x 196.020 um
+     - ``build/inverse_engine/final.def``, a024469
+   * - core inset from the die edge
+     - 4.32 um on every side
+     - ``flow/settings.tcl`` (``top_core_margin``)
+   * - partitions
+     - tiles 0 and 1 north of the spine, tiles 2 and 3 south of it mirrored about x, seed south-west
+     - ``doc/pins/inverse_tile.rst``, ``doc/pins/seed_engine.rst``
+
+Data flows from west to east. Gram matrices enter on the west edge, inverses leave on the east edge, APB and test ports are on the north edge, and ``core_clk`` and ``core_rst_n`` enter from the south. The block was signed off in orientation R0 only. A mirrored or rotated placement swaps the pin edges in the table below and has not been checked by any run.
+
+Pins and layers
+---------------
+
+.. list-table:: Signal pins of the a024469 layout (``build/inverse_engine/final.def``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - M4
+     - ``gram_*``
+     - 88
+     - y 89.676 to 106.380
+   * - east
+     - M4
+     - ``inv_*``
+     - 86
+     - y 89.868 to 106.188
+   * - north
+     - M5
+     - ``apb_*`` (``apb_clk`` and ``apb_rst_n`` included), ``test_mode``, ``scan_*`` (``scan_clk`` included)
+     - 150
+     - x 4.620 to 90.444
+   * - south
+     - M5
+     - ``core_rst_n``, ``core_clk``
+     - 2
+     - x 231.468 to 231.660
+
+The supply pins ``VDD`` and ``VSS`` are on M9, 18 stripes each in the a024469 layout. The west and east pins sit level with the spine, so a chip bus to the neighbouring blocks should arrive at those heights.
+
+The engine routes signals on M2 to M7 and carries its power mesh on M8 and M9. The chip may not route signals over the block on any layer. Over the block it may only continue its power mesh on M8 and M9, on top of the engine's own straps and net for net. M7 belongs to the engine's top level, for signals and for the straps that feed the partitions.
+
+Power
+-----
+
+The chip connects to the engine's M9 straps. For the static IR analysis of sign-off the engine was fed at bump points on M9, which ``flow/bump_sources.py`` writes into ``signoff/inverse_engine.toml``: the bumps of each rail stand 43.2 um apart on every second strap of their net, and the rows of the two rails are half a pitch apart. That gives 36 bumps a rail in 9 columns and 4 rows. The chip's bumps or mesh must feed the M9 straps at least this densely, because the measured drop below already assumes these feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - power of one engine
+     - 203.75 mW, of it 198.9 mW in the partitions
+     - whole sign-off of the top, a024469 (``runs/signoff-top.rst``, ``runs/signoff.csv``)
+   * - power of each partition
+     - tile 41.5 mW, seed 32.8 mW
+     - whole sign-off of the partitions, a024469 (``runs/signoff-partitions.rst``)
+   * - current of each rail, ``VDD`` and ``VSS``
+     - about 291 mA per engine, 582 mA for both (estimate)
+     - the power above at the nominal 0.7 V
+   * - current per bump
+     - about 8.1 mA (estimate)
+     - 291 mA over 36 bumps, evenly shared
+   * - static IR drop at the top
+     - 6.65% on ``VDD``, 4.80% on ``VSS``, against the 2% share of the top
+     - whole sign-off of the top, a024469
+
+The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The IR drop at the top is an open item of the engine, because the partitions draw their current through the top's M7 and M8 straps. The top's mesh will be widened in the next layout, and the drop must then be read again from its sign-off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 904.2 ps (1.10592 GHz)
+     - datapath, partitions, scheduler, collector, MBIST
+   * - ``apb_clk``
+     - 10 ns
+     - APB registers, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - 10 ns
+     - every register while ``test_mode`` is 1
+
+The engine was signed off with 27 ps of setup and 8 ps of hold uncertainty on every clock and 5% OCV derates, setup at SS and hold at SS and FF. The chip's constraints for the interface paths should use the same values.
+
+The port budgets below count from the mean clock arrival at the engine's registers, not from the clock pin. The insertion from the ``core_clk`` pin is therefore part of the interface, and the chip must balance the registers on its side of each crossing against it or take the difference out of its own half.
+
+.. list-table:: Insertion of ``core_clk`` at SS in the functional mode
+   :header-rows: 1
+
+   * - Registers
+     - Insertion
+     - Source
+   * - every register of the top level (2,093)
+     - 302.5 to 307.4 ps, mean 304.8 ps
+     - ``make clock-report-inverse_engine`` on the a024469 layout (``build/inverse_engine/clock_report_SS.txt``)
+   * - port registers of the top level (626)
+     - within 2.2 ps of that mean
+     - same report
+   * - east output registers (87)
+     - at most 329.9 ps, limit 345 ps
+     - same report
+
+The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. The registers of ``apb_clk`` have no such report, and their insertion was not measured. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 44 ``core_clk`` periods. The constraints bound the path from each reset pin to its registers by 10 ns and leave out its hold check. In test mode the reset pins bypass the synchronizers and reset every register directly, so the tester drives them.
+
+For chip-level simulation, note that the assertions in the engine's RTL are armed only after sixteen reset cycles in a row. An engine whose first reset is shorter runs unchecked until its next reset.
+
+Port budgets
+------------
+
+Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded with 10 fF in the engine's constraints. Minimum delays are 0. The chip's side of each crossing must fit the delay outside the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Delay outside the engine (max)
+     - Clock
+   * - west
+     - ``gram_*`` inputs
+     - 362 ps
+     - ``core_clk``
+   * - west
+     - ``gram_ready``
+     - 362 ps
+     - ``core_clk``
+   * - east
+     - ``inv_*``
+     - 452 ps
+     - ``core_clk``
+   * - north
+     - APB ports
+     - 5 ns
+     - ``apb_clk``
+   * - north
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 5 ns
+     - ``scan_clk``
+   * - south
+     - ``core_clk``, ``core_rst_n``
+     - reset asynchronous, 10 ns bound
+     - none
+
+A west input must reach its pin 362 ps after the mean clock arrival at the engine's registers at the latest, which leaves the chip about 240 ps of wire after a launch register's clock to output of about 120 ps (the estimate of the specification, section "Partition budgets"). An east output gives the chip 452 ps, less its capture register's setup, from the engine's pin to that register. In the scan modes every port is timed against ``scan_clk`` with the same delays.
+
+Test
+----
+
+``test_mode`` at 1 hands both domains to ``scan_clk`` and bypasses the reset synchronizers. It must be 0 in functional use and during MBIST, and must not change while the clocks run.
+
+Scan
+~~~~
+
+The engine has 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, with one ``scan_en``. Every chain starts with a segment of a partition and ends in the top level. A lockup latch stands at each partition exit, and one more where a chain changes from the APB domain's flops to the core's, 33 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - chain length
+     - 659 to 660 flops
+     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the a024469 sign-off netlists
+   * - polarity
+     - chains of 660 flops deliver ``scan_in`` unchanged, chains of 659 inverted
+     - same
+   * - ``scan_en`` tree
+     - 328 buffers and inverters, 21 deep
+     - same
+   * - shift simulation
+     - 2,095 bits through all 32 chains, no mismatch
+     - same run
+
+A shift takes 660 ``scan_clk`` cycles, 6.6 us at 100 MHz. The chip can give each engine its own 32 chain ports, or join the chains of the two engines. A join must have a lockup latch on the chip, because the scan clock trees of the two instances are not balanced against each other. No ATPG pattern set and no fault coverage figure exist for the engine.
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST runs in the functional mode with ``core_clk`` at speed, controlled over APB:
+
+#. While STATUS.BUSY is 0, write CONTROL (0x004) with only bit 1 (MBIST_START) set.
+#. Poll STATUS (0x008) until DONE (bit 1) is set. KIND (bit 3) reads 1 for an MBIST run.
+#. Read MBIST_FAIL (STATUS bit 11) and MBIST_RESULT (0x010). Bit n of MBIST_RESULT is the macro with MBIST number n in ``doc/mbist_map.rst``, which also gives each macro's placement in the engine's coordinates.
+
+A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports, although the power of an MBIST run was not analysed.
+
+The final netlists of a024469 were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each level into ``build/handoff/LEVEL/``. The chip integrates ``inverse_engine``. The partitions' views are needed only to time the engine flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the layout, with the partitions merged in
+   * - abstract LEF
+     - outline, pins and blockages for the chip's placement and routing
+   * - Liberty at SS and FF
+     - timing of the block's ports for setup and hold
+   * - final netlist
+     - the netlist of the last whole sign-off, partitions as instances of their own modules
+   * - SPEF
+     - parasitics at SS, TT and FF
+   * - SDC
+     - one set each for the modes ``func``, ``mbist``, ``scan_shift`` and ``scan_capture``
+
+The Liberty views are the quicker way to time the interface. For a flat timing of the engine inside the chip, the netlists and SPEF of all three levels must be read together, the top's with the partitions' under their instances.
+
+Generated tables
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Target
+   * - ``doc/pins/inverse_tile.rst``, ``doc/pins/seed_engine.rst``
+     - every partition pin with its edge, layer, position and budget, and the partitions' placements in the top
+     - ``make pin-tables``
+   * - ``doc/mbist_map.rst``
+     - the 30 macros by MBIST number, with instance path, level, placement in the top and bit of MBIST_RESULT
+     - ``make mbist-map``
+   * - ``doc/scan/*.txt``
+     - every chain of every level, flop by flop
+     - ``make scan-docs``
+
+Each script fails when the layout disagrees with the specification: a partition pin without a budget or off its port edge, a port edge that does not face the spine, an MBIST number that differs between the RTL and the specification, a macro without a number, and a chain out of balance or one that does not shift. ``make tables-selftest`` shows the first two scripts failing on bad copies of their inputs.
+
+Not checked
+-----------
+
+- The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
+- The static IR drop at the top (6.65% against 2%) fails its share, so the engine is not signed off.
+- Flat timing across the levels misses hold by 1.6 ps at FF in the scan modes, from ``apb_penable`` (``runs/final-checks.rst``).
+- The currents above are estimates, and the power of MBIST and of scan shift was not analysed.
+- The insertion of ``apb_clk`` was not measured.
+- Only orientation R0 was signed off.
+- The hand-off views of ``make handoff`` were not read by any tool of the chip flow for these notes.
