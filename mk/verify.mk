@@ -100,12 +100,14 @@ vt-share:
 FLAT_PARASITICS ?= $(if $(filter final,$(VERIFY_STAGE)),yes,no)
 FLAT_SPEF ?= $(SIGNOFF_DIR)/%/parasitics/{corner}.spef
 FLAT_OUT = $(VERIFY_DIR)/flat_timing/$(VERIFY_STAGE)$(if $(filter yes,$(FLAT_PARASITICS)),_parasitics)
+FLAT_SDC ?= constraints/$(VERIFY_TOP).sdc
+FLAT_ALLOWED ?= constraints/flat_unconstrained.txt
 
 flat-timing: $(VERIFY_NETLIST_INPUTS)
 	@mkdir -p $(FLAT_OUT)
 	@env FLAT_SESSION='$(VERIFY_FLAT_SESSION)' FLAT_LIBS_SS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' \
 	    FLAT_LIBS_FF='$(KIT_LIBS_FF) $(KIT_MACRO_LIBS)' \
-	    python3 scripts/flat_timing.py --top $(VERIFY_TOP) --sdc constraints/$(VERIFY_TOP).sdc \
+	    python3 scripts/flat_timing.py --top $(VERIFY_TOP) --sdc $(FLAT_SDC) --allowed $(FLAT_ALLOWED) \
 	    $(foreach level,$(LEVELS),--netlist $(level)=$(call verify_netlist,$(level))) \
 	    $(if $(filter yes,$(FLAT_PARASITICS)),$(foreach level,$(LEVELS),--spef $(level)=$(subst %,$(level),$(FLAT_SPEF)))) \
 	    --stage $(VERIFY_STAGE) --out $(FLAT_OUT) --jobs $(THREADS) > $(FLAT_OUT)/summary.txt 2>&1; \

@@ -375,15 +375,47 @@ result scan_cells [expr {$plain == 0 && $scan_cells > 0 && $loose_enable == 0 &&
     "$scan_cells scan cells, $plain plain flops left, $loose_enable with SE open"
 
 # SCAN CHAINS
-# A chain runs from scan_in[i] through buffers, latches and scan cells (QN to SI) to
-# scan_out[i].
-proc chain_length {start_net} {
-    set net $start_net
-    set length 0
+# A chain runs from scan_in[i] through scan cells (QN to SI), lockup latches (D to Q)
+# and partition segments to scan_out[i], with buffers and inverters between them.
+# A scan cell's QN also feeds functional logic, so the next element is searched for
+# through repeaters alone, and exactly one must be found.
+proc repeater_output {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+        return NULL
+    }
+    set inputs 0
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+            if {$output ne "NULL"} {
+                return NULL
+            }
+            set output $iterm
+        }
+    }
+    return [expr {$inputs == 1 ? $output : "NULL"}]
+}
+
+# Chain elements and ports that a net reaches through repeaters: {flop INST}, {latch INST},
+# {segment INST BIT} and {port NAME}.
+proc chain_targets {start_net} {
+    set found {}
+    set pending [list $start_net]
     set seen [dict create]
-    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
         dict set seen [$net getName] 1
-        set next "NULL"
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -392,39 +424,84 @@ proc chain_length {start_net} {
             set master_name [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master_name] && $pin eq "SI"} {
-                incr length
-                set next [[$inst findITerm QN] getNet]
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(DHL|DLL)} $master_name] && $pin eq "D"} {
+                lappend found [list latch $inst]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in(.*)$} $pin -> bit]} {
-                # A partition's segment is not seen from here: the chain goes on from
-                # the matching scan output.
-                incr ::partition_crossings
-                set output [$inst findITerm scan_out$bit]
-                if {$output ne "NULL"} {
-                    set next [$output getNet]
-                }
-            } elseif {![string match SDFH* $master_name] && [llength [$inst getITerms]] <= 6} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        set next [$output getNet]
-                    }
-                }
+                lappend found [list segment $inst $bit]
+            } elseif {[set output [repeater_output $inst]] ne "NULL"} {
+                lappend pending [$output getNet]
             }
         }
-        set net $next
     }
-    return $length
+    return $found
 }
+
+# Flop count of the chain from a scan input, or -1 where it forks, loops or misses its
+# scan output. A partition's segment is not seen from here: the chain goes on from the
+# matching scan output.
+proc chain_length {start_net expected_end} {
+    set net $start_net
+    set length 0
+    set visited [dict create]
+    while 1 {
+        set elements {}
+        set ports {}
+        foreach target [chain_targets $net] {
+            if {[lindex $target 0] eq "port"} {
+                lappend ports [lindex $target 1]
+            } else {
+                lappend elements $target
+            }
+        }
+        if {[llength $elements] == 0} {
+            # An input that reaches nothing is not stitched yet.
+            return [expr {$expected_end in $ports || [dict size $visited] == 0 ? $length : -1}]
+        }
+        if {[llength $elements] > 1} {
+            return -1
+        }
+        lassign [lindex $elements 0] kind inst bit
+        if {[dict exists $visited [$inst getName]$bit]} {
+            return -1
+        }
+        dict set visited [$inst getName]$bit 1
+        switch $kind {
+            flop {
+                incr length
+                set net [[$inst findITerm QN] getNet]
+            }
+            latch {
+                set net [[$inst findITerm Q] getNet]
+            }
+            segment {
+                incr ::partition_crossings
+                set output [$inst findITerm scan_out$bit]
+                set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+            }
+        }
+    }
+}
+
 set lengths {}
+set broken {}
 set partition_crossings 0
 foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]]} {
+    if {[regexp {^scan_in(.*)$} [$bterm getName] -> bit]} {
         set net [$bterm getNet]
-        lappend lengths [expr {$net eq "NULL" ? 0 : [chain_length $net]}]
+        set length [expr {$net eq "NULL" ? 0 : [chain_length $net scan_out$bit]}]
+        if {$length < 0} {
+            lappend broken [$bterm getName]
+        } else {
+            lappend lengths $length
+        }
     }
 }
-set longest [expr {[llength $lengths] ? max(0, [tcl::mathfunc::max {*}$lengths]) : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
-if {$longest == 0} {
+if {[llength $broken]} {
+    result chains 0 "no single path to the scan output from [join $broken {, }]"
+} elseif {$longest == 0} {
     if {$check_chains} {
         result chains 0 "no chain is stitched"
     } else {
@@ -435,9 +512,8 @@ if {$longest == 0} {
     result chains [expr {$shortest > 0}] \
         "[llength $lengths] chains through $partition_crossings partition segments, top segments of $shortest to $longest cells"
 } else {
-    set balanced [expr {$design ne $top_level || $shortest >= 0.95 * $longest}]
-    result chains [expr {$shortest > 0 && $balanced}] \
-        "[llength $lengths] chains of $shortest to $longest cells"
+    result chains [expr {$shortest > 0 && $shortest >= 0.95 * $longest}] \
+        "[llength $lengths] chains of $shortest to $longest cells, at least 95% of the longest"
 }
 
 puts "$passed passed, $failed failed"

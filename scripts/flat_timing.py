@@ -12,6 +12,7 @@ MODES = ["func", "mbist", "scan_shift", "scan_capture"]
 CORNERS = ["SS", "FF"]
 KEYS = {"mode", "corner", "netlists", "parasitics", "clocks", "cells", "setup_slack_ps", "setup_tns_ps",
         "hold_slack_ps", "hold_tns_ps", "unconstrained_endpoints", "end"}
+REPEATED = {"port_reference", "endpoint"}
 
 
 def partition_instances(top_netlist, partitions):
@@ -24,15 +25,64 @@ def partition_instances(top_netlist, partitions):
 
 
 def read_result(path):
-    values = {}
+    values = {key: [] for key in REPEATED}
     for line in path.read_text().splitlines():
         key, _, value = line.partition(" ")
-        if key not in KEYS:
+        if key in REPEATED:
+            values[key].append(value)
+        elif key in KEYS:
+            values[key] = value
+        else:
             raise ValueError(f"unparsed line in {path}: {line}")
-        values[key] = value
     if "end" not in values:
         raise ValueError(f"{path} stops before its end")
     return values
+
+
+def read_allowed(path):
+    """Endpoints that may stay unconstrained: {mode: {endpoint: reason}}."""
+    allowed = {mode: {} for mode in MODES}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3:
+            raise ValueError(f"{path}:{number}: modes, endpoint and reason are needed: {line}")
+        modes, endpoint, reason = fields
+        modes = MODES if modes == "all" else modes.split(",")
+        unknown = [mode for mode in modes if mode not in MODES]
+        if unknown:
+            raise ValueError(f"{path}:{number}: unknown mode {', '.join(unknown)}")
+        for mode in modes:
+            if endpoint in allowed[mode]:
+                raise ValueError(f"{path}:{number}: {endpoint} is listed twice for {mode}")
+            allowed[mode][endpoint] = reason
+    return allowed
+
+
+def endpoint_problems(mode, lines, allowed):
+    """Unconstrained endpoints that the list does not allow, and listed ones that are not unconstrained."""
+    problems = []
+    stale = []
+    found = {}
+    for line in lines:
+        name, kind, *rest = line.split(" ", 2)
+        found[name] = (kind, rest[0] if rest else "")
+    for name, (kind, detail) in sorted(found.items()):
+        if name not in allowed[mode]:
+            problems.append(f"unlisted unconstrained endpoint {name} ({' '.join(filter(None, (kind, detail)))})")
+        elif kind == "loads" and detail != "0":
+            problems.append(f"{name} is listed as unread but has {detail} loads")
+        elif kind == "from" and not all(re.fullmatch(r"scan_in\[\d+\]", source) for source in detail.split(",")):
+            problems.append(f"{name} is listed as fed from scan_in alone but is fed from {detail}")
+        elif kind == "output":
+            problems.append(f"{name} is listed but is an output port, which always has a load")
+        elif kind not in ("loads", "from"):
+            problems.append(f"unread endpoint line {line}")
+    for name in sorted(set(allowed[mode]) - set(found)):
+        stale.append(f"listed endpoint {name} is not unconstrained in {mode}")
+    return problems, stale
 
 
 def main():
@@ -42,6 +92,8 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATTERN",
                         help="parasitics of a level, {corner} standing for SS or FF")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--allowed", required=True,
+                        help="endpoints that may stay unconstrained, each with its modes and reason")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1)
@@ -56,9 +108,13 @@ def main():
             sys.exit(f"FLAT_LIBS_{corner} is not set")
 
     netlists = dict(item.split("=", 1) for item in arguments.netlist)
-    missing = [path for path in list(netlists.values()) + [arguments.sdc] if not Path(path).is_file()]
+    missing = [path for path in list(netlists.values()) + [arguments.sdc, arguments.allowed] if not Path(path).is_file()]
     if missing:
         sys.exit(f"missing files: {', '.join(missing)}")
+    try:
+        allowed = read_allowed(arguments.allowed)
+    except ValueError as error:
+        sys.exit(str(error))
     if arguments.top not in netlists:
         sys.exit(f"no netlist given for the top {arguments.top}")
 
@@ -112,8 +168,11 @@ def main():
     if spef_patterns:
         for level in order:
             print(f"    {level} parasitics: {spef_patterns[level]}")
-    print(f"{'mode':<14} {'corner':<7} {'clocks':<11} {'setup ps':>9} {'setup TNS':>10} {'hold ps':>8} {'hold TNS':>9} {'unconstrained':>14}")
+    print(f"    allowed unconstrained endpoints: {arguments.allowed}")
+    print(f"{'mode':<14} {'corner':<7} {'clocks':<11} {'setup ps':>9} {'setup TNS':>10} {'hold ps':>8} {'hold TNS':>9} "
+          f"{'unconstrained':>14} {'allowed':>8}")
     failed = []
+    notes = []
     for mode, corner, status, result in finished:
         if status != 0 or not result.is_file():
             print(f"{mode:<14} {corner:<7} session failed (exit {status}), see {result.parent / 'session.log'}")
@@ -138,15 +197,34 @@ def main():
         setup = float(values["setup_slack_ps"]) if "setup_slack_ps" in values else None
         hold = float(values["hold_slack_ps"])
         unconstrained = int(values["unconstrained_endpoints"])
+        # The list is written for the routed levels. Earlier netlists have other
+        # port buffers and scan chains, so there a listed endpoint that is not
+        # unconstrained is only reported.
+        problems, stale = endpoint_problems(mode, values["endpoint"], allowed)
+        if arguments.stage == "final":
+            problems += stale
+        else:
+            notes += [f"{mode}/{corner}: {line}" for line in stale]
+        if unconstrained != len(values["endpoint"]):
+            problems.append(f"{unconstrained} unconstrained endpoints counted, {len(values['endpoint'])} named")
+        if spef_patterns and not values["port_reference"]:
+            problems.append("no port reference register recorded")
         print(f"{mode:<14} {corner:<7} {values['clocks']:<11} "
               f"{'' if setup is None else f'{setup:.1f}':>9} {values.get('setup_tns_ps', ''):>10} "
-              f"{hold:>8.1f} {values['hold_tns_ps']:>9} {unconstrained:>14}")
+              f"{hold:>8.1f} {values['hold_tns_ps']:>9} {unconstrained:>14} {len(allowed[mode]):>8}")
+        for reference in values["port_reference"]:
+            clock, pin, mean = reference.split()
+            notes.append(f"{mode}/{corner}: ports of {clock} count from {pin}, mean arrival {mean} ps")
+        for problem in problems:
+            print(f"{'':<22} {problem}")
         # A slack this large means that no path was timed at all.
         if any(slack is not None and abs(slack) > 1e6 for slack in (setup, hold)):
             print(f"{'':<22} no timed path")
             failed.append(f"{mode}/{corner}")
-        elif (setup is not None and setup < 0) or hold < 0 or unconstrained > 0:
+        elif (setup is not None and setup < 0) or hold < 0 or problems:
             failed.append(f"{mode}/{corner}")
+    for note in notes:
+        print(note)
     if failed:
         print(f"FLAT-TIMING FAIL: {', '.join(failed)}")
         sys.exit(1)

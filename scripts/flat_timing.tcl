@@ -69,7 +69,53 @@ set ::env(SIGNOFF_MODE) $mode
 if {[llength $parasitics_used]} {
     set ::clock_tree_built 1
 }
+
+# The top's own sign-off counts its port delays from the mean clock arrival at
+# the top's registers, with the partitions as macros. Flat, the constraints'
+# helper would take in the partitions' registers too, so all_registers leaves
+# them out while the constraints are read.
+set partition_instances [lmap cell [get_cells -quiet -filter is_hierarchical==1 *] {get_full_name $cell}]
+set register_queries 0
+rename ::all_registers ::flat_all_registers
+proc ::all_registers {args} {
+    incr ::register_queries
+    set own {}
+    foreach object [::flat_all_registers {*}$args] {
+        set name [get_full_name $object]
+        set inside 0
+        foreach instance $::partition_instances {
+            if {[string match "$instance/*" $name]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend own $object
+        }
+    }
+    return $own
+}
 read_sdc $::env(FLAT_SDC)
+
+# PORT REFERENCES
+set port_references {}
+if {[llength $parasitics_used]} {
+    if {[info commands at_mean_arrival] eq "" || $register_queries == 0} {
+        error "the constraints did not count port delays from the registers' clock arrival through all_registers"
+    }
+    foreach clock [get_clocks *] {
+        set words [at_mean_arrival [get_name $clock]]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            error "no reference register for [get_name $clock]"
+        }
+        set pin [lindex $words $at+1]
+        lappend port_references [format "%s %s %.1f" [get_name $clock] [get_full_name $pin] \
+            [mean_clock_arrival [get_name $clock]]]
+    }
+}
+rename ::all_registers {}
+rename ::flat_all_registers ::all_registers
 
 # The SRAM macros have a typical view only and take 10% derates. The
 # partitions' constraints set them, and the top's do not, because at the top
@@ -88,17 +134,52 @@ if {$corner eq "SS"} {
     set checks {hold}
 }
 
+# UNCONSTRAINED ENDPOINTS
+# Each is written with what feeds it: the load count of an input port, or the
+# startpoints in the fan-in of a pin.
 check_setup -verbose -unconstrained_endpoints > $folder/unconstrained.txt
-set unconstrained 0
+set unconstrained -1
+set endpoints {}
 set stream [open $folder/unconstrained.txt]
 set lines [split [read $stream] "\n"]
 close $stream
 foreach line $lines {
     if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
         set unconstrained $count
-    } elseif {[string trim $line] ne "" && ![regexp {^\s+\S+$} $line]} {
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        lappend endpoints $name
+    } elseif {[string trim $line] ne ""} {
         error "unparsed line in $folder/unconstrained.txt: $line"
     }
+}
+if {$unconstrained < 0} {
+    if {[llength $endpoints]} {
+        error "endpoints without a count in $folder/unconstrained.txt"
+    }
+    set unconstrained 0
+} elseif {$unconstrained != [llength $endpoints]} {
+    error "$folder/unconstrained.txt counts $unconstrained endpoints and names [llength $endpoints]"
+}
+
+set endpoint_lines {}
+foreach name $endpoints {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+        if {[get_property $port direction] eq "input"} {
+            set net [get_nets -quiet -of_objects $port]
+            set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] : 0}]
+            lappend endpoint_lines "endpoint $name loads $loads"
+        } else {
+            lappend endpoint_lines "endpoint $name output"
+        }
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "unconstrained endpoint $name is neither a port nor one pin"
+    }
+    set sources [lsort [lmap object [get_fanin -to $pin -startpoints_only -flat] {get_full_name $object}]]
+    lappend endpoint_lines "endpoint $name from [join $sources ,]"
 }
 
 set result [open $result_file w]
@@ -120,6 +201,12 @@ foreach check $checks {
     puts $result [format "%s_slack_ps %.1f" $check $slack]
     puts $result [format "%s_tns_ps %.1f" $check [total_negative_slack -$side]]
 }
+foreach line $port_references {
+    puts $result "port_reference $line"
+}
 puts $result "unconstrained_endpoints $unconstrained"
+foreach line $endpoint_lines {
+    puts $result $line
+}
 puts $result "end"
 close $result
