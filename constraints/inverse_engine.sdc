@@ -68,6 +68,15 @@ switch -- $mode {
     }
 }
 
+# TEST MUXES
+# Each test clock mux and reset bypass is an inverter and an AO22 placed in the RTL, which
+# case analysis on test_mode cuts, and repair must not rebuild them. They are marked only
+# once the tree is built, because a dont_touch cell takes no port buffer and no tree
+# buffer on its pins. Before that, the layout only buffers and sizes.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_dont_touch [get_cells {u_clock_reset.*.u_select_invert u_clock_reset.*.u_and_or}]
+}
+
 # DRIVERS AND LOADS
 if {!$view_only} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -131,14 +140,23 @@ if {$mode in {func mbist}} {
 }
 
 # South edge, resets
-# Both resets are asserted asynchronously: in the functional modes they clear
-# the reset synchronizers, and in the scan modes they reset every register
-# through the bypass muxes. Their delay is bounded, and hold is left out. The
-# bound is one APB period because the bypass also leads a reset to apb_pready,
-# whose output delay of 5 ns counts inside it, and case analysis on test_mode
-# does not cut that path through the synthesized mux.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+# Both resets are asserted asynchronously, and hold is left out. With test_mode at 0 they
+# reach only the clears of the four reset synchronizers that they feed. That bound is one
+# core period, so the domain synchronizer and the west and east gate copies release at
+# most one core cycle apart.
+set reset_ports [get_ports {core_rst_n apb_rst_n}]
+set reset_synchronizers [get_cells {u_clock_reset.u_core_reset_sync.* u_clock_reset.u_apb_reset_sync.* u_clock_reset.u_west_gate_sync.* u_clock_reset.u_east_gate_sync.*}]
+if {!$scan_mode} {
+    set_max_delay 904.2 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+}
+# With test_mode at 1 the bypass leads both resets to every register and, through the
+# APB response logic, to apb_pready. The tester changes a reset at most once per scan_clk
+# period, so that period is the bound, and apb_pready's output delay of 5 ns counts
+# inside it. The flow mode leaves test_mode free and takes both bounds.
+if {$scan_mode || $mode eq "flow"} {
+    set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+}
+set_false_path -hold -from $reset_ports
 
 # CROSSINGS
 # Each crossing between apb_clk and core_clk is bounded by one core period and

@@ -4,6 +4,7 @@
     "rtl/common/bist_collar.v",
     "rtl/common/check_arm.v",
     "rtl/common/clock_mux.v",
+    "rtl/common/reset_bypass.v",
     "rtl/common/reset_sync.v",
     "rtl/common/sram_128x64.v",
     "rtl/common/sram_256x64.v",

@@ -262,7 +262,7 @@ Uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5% OCV der
      - ``test_mode`` 1, ``scan_en`` 0
      - ``scan_clk``
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The core-domain synchronizer is cleared by either reset, so an APB reset also resets the core domain. The handshake outputs ``gram_ready``, ``inv_valid`` and ``apb_pready`` are gated by the asynchronously cleared synchronizer output of their domain, so no beat is taken or offered in the cycle in which a reset is asserted. All other registers have synchronous resets, because no ASAP7 scan flop has an asynchronous reset. In test mode a mux replaces each synchronizer output by the raw reset port, so that reset is controllable. Partitions receive a registered copy of the synchronized core reset.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The core-domain synchronizer is cleared by either reset, so an APB reset also resets the core domain. The handshake outputs ``gram_ready``, ``inv_valid`` and ``apb_pready`` are gated by the asynchronously cleared synchronizer output of their domain, so no beat is taken or offered in the cycle in which a reset is asserted. All other registers have synchronous resets, because no ASAP7 scan flop has an asynchronous reset. In test mode a bypass replaces each synchronizer output by the raw reset port, so that reset is controllable. Each reset bypass and each of the two test clock muxes is an inverter and an AO22 that the RTL places and that synthesis and layout keep, because case analysis on ``test_mode`` cuts the unselected input of that structure but not of the OA222 that synthesis builds for a plain select. With ``test_mode`` at 0 the reset ports reach only the asynchronous clears of the reset synchronizers. Partitions receive a registered copy of the synchronized core reset.
 
 Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
 

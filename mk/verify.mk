@@ -61,12 +61,15 @@ endef
 $(foreach vt,L R SL,$(eval $(call cell_model_rules,$(vt))))
 
 # RESET SIMULATION
-# Each level's own bench, on its RTL and on its netlist at VERIFY_STAGE.
+# Each level's own bench, on its RTL and on its netlist at VERIFY_STAGE. The RTL run
+# takes models of the kit cells that the RTL places, which a netlist run has already.
+VERIFY_RTL_CELL_MODELS := rtl/models/kit_cells.v
+
 define reset_rules
 .PHONY: reset-sim-rtl-$(1) reset-sim-netlist-$(1)
 reset-sim-rtl-$(1):
 	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/reset_sim.py --level $(1) --label rtl \
-	    --out $(VERIFY_DIR)/reset_sim $$(RTL_$(1)) $(VERIFY_MACRO_MODELS)
+	    --out $(VERIFY_DIR)/reset_sim $$(RTL_$(1)) $(VERIFY_RTL_CELL_MODELS) $(VERIFY_MACRO_MODELS)
 
 reset-sim-netlist-$(1): $(VERIFY_CELL_MODELS) $(VERIFY_NETLIST_INPUTS)
 	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/reset_sim.py --level $(1) --label $(VERIFY_STAGE) \

@@ -17,7 +17,7 @@ args = parser.parse_args()
 work = Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 design = json.loads(Path("design.json").read_text())
-files = design["files"] + ["rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram_256x64.sv"]
+files = design["files"] + ["rtl/models/kit_cells.v", "rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram_256x64.sv"]
 files += design["bench"]["files"] + ["scripts/latency_probe.sv"]
 (work / "files.f").write_text("".join(str(Path(name).resolve()) + "\n" for name in files))
 

@@ -80,9 +80,26 @@ module top_clock_reset (
     assign apb_gate_n = apb_sync_n;
 
     // TEST MODE BYPASS
-    assign core_reset_n = test_mode ? core_rst_n : core_sync_n;
-    assign apb_reset_n = test_mode ? apb_rst_n : apb_sync_n;
-    assign core_reset_seen_n = test_mode ? core_rst_n : core_seen_sync_n;
+    reset_bypass u_core_reset_bypass (
+        .reset_synchronized_n (core_sync_n),
+        .reset_raw_n          (core_rst_n),
+        .select_test          (test_mode),
+        .reset_out_n          (core_reset_n)
+    );
+
+    reset_bypass u_apb_reset_bypass (
+        .reset_synchronized_n (apb_sync_n),
+        .reset_raw_n          (apb_rst_n),
+        .select_test          (test_mode),
+        .reset_out_n          (apb_reset_n)
+    );
+
+    reset_bypass u_core_seen_bypass (
+        .reset_synchronized_n (core_seen_sync_n),
+        .reset_raw_n          (core_rst_n),
+        .select_test          (test_mode),
+        .reset_out_n          (core_reset_seen_n)
+    );
 
     // PARTITION RESET COPY
     always @(posedge core_clock) begin
