@@ -14,6 +14,10 @@ help:
 	@echo "                     STAGE: synth $(foreach file,$(FLOW_CHAIN),$(word 2,$(subst _, ,$(file)))) views"
 	@echo "                     LEVEL: $(LEVELS) (views for the partitions only)"
 	@echo "make synth           synthesis of every level"
+	@echo "make gds             every level to GDS, partitions and their views first"
+	@echo "make signoff         make gds, the whole sign-off of each level, then the final-netlist checks"
+	@echo "                     (SIGNOFF_JOBS=N, SIGNOFF_RECORD=1)"
+	@echo "make handoff         the integrator's views of every level into $(BUILD_DIR)/handoff/LEVEL/"
 	@echo "make eqcheck-inverse_tile"
 	@echo "                     equivalence of the placed tile with its RTL"
 	@echo "make model | bench | early | ci-flow"
@@ -25,9 +29,10 @@ RTL_seed_engine = $(RTL_inverse_tile) $(sort $(wildcard rtl/seed/*.v))
 RTL_inverse_engine = $(RTL_seed_engine) $(sort $(wildcard rtl/top/*.v))
 
 # The top is synthesized with the partitions as black boxes, timed by their
-# slow views once the partitions have been laid out.
+# slow views. The views are named as files, never found by wildcard, so that
+# an empty build folder lays out the partitions before the top's synthesis.
 BOXES_inverse_engine = $(PARTITIONS)
-VIEWS_inverse_engine = $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_SS.lib))
+VIEWS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_SS.lib)
 
 # CONTENT STAMPS
 # A stage depends on a stamp file that lists the hashes of its inputs and its
@@ -86,7 +91,8 @@ FLOW_CHAIN := 1_floorplan 2_macros 3_pins 4_power 5_scan 6_place 7_cts 8_route 9
 FLOW_INPUTS := synth.v $(addsuffix .odb,$(filter-out $(lastword $(FLOW_CHAIN)),$(FLOW_CHAIN)))
 FLOW_STEPS := $(join $(FLOW_CHAIN),$(addprefix :,$(FLOW_INPUTS)))
 FLOW_SCRIPTS := $(foreach file,$(FLOW_CHAIN) 0_views,flow/$(word 2,$(subst _, ,$(file))).tcl)
-FLOW_SUPPORT = $(filter-out $(FLOW_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+# The handoff scripts read the final database and feed no stage.
+FLOW_SUPPORT = $(filter-out $(FLOW_SCRIPTS) flow/handoff_%.tcl,$(sort $(wildcard flow/*.tcl)))
 
 BLOCK_LEFS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition).lef)
 BLOCK_LIBS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_$(1).lib)
@@ -182,6 +188,34 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 early: $(foreach level,$(LEVELS),early-$(level))
+
+# SIGN-OFF
+# Every level to GDS, the whole sign-off of each level in order, then the project's
+# own checks on the final netlists and the tables. A level whose verdict is FAIL still
+# leaves the netlists and parasitics that the checks read, so every step runs and the
+# target fails at the end. A run that stopped before writing them leaves its folder
+# empty, and the checks then fail on the missing files.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORD ?=
+SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level) clock-report-$(level)) scan verify latency
+SIGNOFF_TABLES := $(if $(wildcard mk/tables.mk),pin-tables mbist-map scan-docs)
+
+define signoff_rules
+.PHONY: signoff-$(1)
+signoff-$(1): gds-$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_RECORD), --record)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.PHONY: signoff
+signoff: gds
+	@failed=; \
+	for target in $(foreach level,$(LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS) $(SIGNOFF_TABLES); do \
+	    $(MAKE) --no-print-directory $$target VERIFY_STAGE=final SCAN_STAGE=10_final || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "make signoff failed at:$$failed"; exit 1; }
+	@echo "make signoff: every sign-off run and check passed"
 
 # CI
 # Synthesis and placement of the tile, the placement checks, then equivalence.

@@ -16,7 +16,11 @@ def_environment = DESIGN='$(1)' TECH_LEF='$(KIT_TECH_LEF)' CELL_LEFS='$(KIT_CELL
 
 define backend_rules
 # GDS
-$(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/10_final.odb flow/stream_gds.py $$(GDS_BLOCKS_$(1))
+# The stream reads final.def, so the stamp holds its content in place of the database's.
+$(BUILD_DIR)/$(1)/gds.stamp: $(BUILD_DIR)/$(1)/10_final.odb flow/stream_gds.py $$(GDS_BLOCKS_$(1)) $$(BLOCK_LEFS_$(1)) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/final.def $$(filter-out FORCE $(BUILD_DIR)/$(1)/10_final.odb,$$^),$(1) gds $(GDS_BLACK_BOXES))
+
+$(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/gds.stamp
 	@echo "flow/stream_gds.py into $(BUILD_DIR)/$(1)/final.gds"
 	@rm -f $$@
 	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(BUILD_DIR)/$(1)/final.def -rd gds_file=$$@ \
