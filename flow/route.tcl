@@ -12,8 +12,16 @@ file delete -force $results/route_congestion.rpt
 global_route -verbose -congestion_report_file $results/route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# repair_design runs only where a slew, capacitance or fanout limit is missed. Called on a
+# clean design, the router's repair also buffers long nets for sharper edges, which no limit
+# asks for: at the top that took about 2,600 buffers and cost 80 ps of setup.
 estimate_parasitics -global_routing
-repair_design
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+puts "limits missed on global routes: $limit_misses"
+if {$limit_misses > 0} {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
