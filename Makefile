@@ -93,6 +93,9 @@ FLOW_STEPS := $(join $(FLOW_CHAIN),$(addprefix :,$(FLOW_INPUTS)))
 FLOW_SCRIPTS := $(foreach file,$(FLOW_CHAIN) 0_views,flow/$(word 2,$(subst _, ,$(file))).tcl)
 # The handoff scripts read the final database and feed no stage.
 FLOW_SUPPORT = $(filter-out $(FLOW_SCRIPTS) flow/handoff_%.tcl,$(sort $(wildcard flow/*.tcl)))
+# Support scripts named flow/top_*.tcl serve the top's stages alone, so a change to
+# them redoes no partition.
+flow_support = $(if $(filter $(1),$(PARTITIONS)),$(filter-out flow/top_%.tcl,$(FLOW_SUPPORT)),$(FLOW_SUPPORT))
 
 BLOCK_LEFS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition).lef)
 BLOCK_LIBS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition)_$(1).lib)
@@ -111,7 +114,7 @@ flow_environment = DESIGN='$(1)' STAGE='$(2)' RESULTS='$(BUILD_DIR)/$(1)' \
 
 # stage_rules LEVEL,STAGE,FILE,INPUT
 define stage_rules
-$(BUILD_DIR)/$(1)/$(3).stamp: $(BUILD_DIR)/$(1)/$(4) flow/$(2).tcl $$(FLOW_SUPPORT) $(LAYOUT_HOOKS) constraints/$(1).sdc $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) $$(call BLOCK_LIBS_$(1),FF) FORCE
+$(BUILD_DIR)/$(1)/$(3).stamp: $(BUILD_DIR)/$(1)/$(4) flow/$(2).tcl $$(call flow_support,$(1)) $(LAYOUT_HOOKS) constraints/$(1).sdc $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) $$(call BLOCK_LIBS_$(1),FF) FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^),$(1) $(2) $$(KIT_DONT_USE))
 
 $(BUILD_DIR)/$(1)/$(3).odb: $(BUILD_DIR)/$(1)/$(3).stamp
@@ -133,7 +136,7 @@ $(foreach level,$(LEVELS),$(foreach step,$(FLOW_STEPS),$(eval $(call stage_rules
 FLOW_VIEW_SOURCE := 10_final
 
 define view_rules
-$(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/views.tcl $$(FLOW_SUPPORT) $(LAYOUT_HOOKS) constraints/$(1).sdc FORCE
+$(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/views.tcl $$(call flow_support,$(1)) $(LAYOUT_HOOKS) constraints/$(1).sdc FORCE
 	$$(call write_stamp,$$(filter-out FORCE,$$^),$(1) views)
 
 $(BUILD_DIR)/$(1)/$(1)_SS.lib: $(BUILD_DIR)/$(1)/views.stamp

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/bist_collar.v",
     "rtl/common/check_arm.v",
+    "rtl/common/clock_gate.v",
     "rtl/common/clock_mux.v",
     "rtl/common/reset_bypass.v",
     "rtl/common/reset_sync.v",

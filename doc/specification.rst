@@ -293,6 +293,115 @@ Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
 
 Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. When the APB domain sees a core reset, it clears BUSY and DONE and sets ABORTED if BUSY was 1. A matching toggle sets DONE only while BUSY is 1. A start write waits while the APB domain still sees the core reset, so it can't be lost.
 
+Clock gating
+------------
+
+Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function.
+
+Where a group holds registers with a synchronous reset, its enable includes the reset (the tile's and seed's registered ``core_rst_n``, and the seed's clear at a rising ``cfg_run``), so the reset reaches them while the group is idle. No register's value at a port or at a consumer changes: a gated register is either not read while its group is idle, or holds a value that the ungated design would also hold.
+
+.. list-table:: Clock gates of one tile
+   :header-rows: 1
+   :widths: 28 34 26 12
+
+   * - Instance
+     - Registers
+     - Enable
+     - Flops
+   * - ``g_four_lanes.g_lane[k].u_lane_gate``, k = 0 to 3
+     - ``complex_mac`` of lane k
+     - ``running`` or reset
+     - 465 each
+   * - ``u_operand_gate``
+     - left operand, right operand delay line and ring, term and right bank pipelines
+     - ``running`` or reset
+     - 1,016
+   * - ``u_result_gate``
+     - pair sums, both ``renormalize`` stages, result row and order pipeline
+     - ``running`` or reset
+     - 335
+   * - ``u_write_gate``
+     - write register (``write_data``)
+     - result write valid
+     - 64
+   * - ``u_gram_input_gate``
+     - Gram index, data, exponent and tone input registers
+     - ``gram_in_valid``
+     - 89
+   * - ``u_anchor_input_gate``
+     - anchor index, data and exponent input registers
+     - ``anchor_in_valid``
+     - 79
+   * - ``u_BANK.u_collar.u_collar_gate``, one per macro
+     - collar read data and compare registers
+     - functional read issued, ``bist_enable``, ``bist_clear``, a compare in flight, or reset
+     - 69 each
+
+``running`` holds from the slot start until the last result word of the slot has been written, so the lanes and their operand and result stages run for 556 cycles of a two-step slot and 284 of a one-step slot (four lanes). With two lanes, ``g_two_lanes.u_lane0_gate`` and ``u_lane1_gate`` take the place of the four lane gates.
+
+.. list-table:: Clock gates of the seed and the top
+   :header-rows: 1
+   :widths: 28 34 26 12
+
+   * - Instance
+     - Registers
+     - Enable
+     - Flops
+   * - ``u_seed.u_lane_gate``
+     - ``complex_mac`` of the seed's lane
+     - a product issued or draining (``lane_busy``), or clear
+     - 469
+   * - ``u_seed.u_result_gate``
+     - operand registers, ``renormalize`` and ``seed_writer``
+     - as the lane
+     - 252
+   * - ``u_seed.u_reciprocal.u_reciprocal_gate``
+     - reciprocal unit
+     - start, a state other than idle, ``done``, or clear
+     - 120
+   * - ``u_seed.u_gram_input_gate``
+     - Gram index, data and exponent input registers
+     - ``gram_in_valid``
+     - 79
+   * - ``u_seed.u_BANK.u_collar.u_collar_gate``, one per macro
+     - collar read data and compare registers
+     - as in the tile
+     - 69 each
+   * - ``u_mbist.u_controller_gate``
+     - MBIST controller
+     - ``start``, result clear, a state other than idle, ``bist_enable``, ``done``, or reset
+     - 123
+
+The top holds no macros, so its only gate is the MBIST controller's. The flop counts are those of synthesis. A tile has 3,857 of its 4,196 flops behind gates, the seed 1,334 of 2,119 and the top 123 of 2,212.
+
+The idle shares below were measured over the core cycles of the ``workload`` run after the core reset (952,621 cycles), as the share of cycles in which a gate's enable was low. The input gates were counted on the registered strobe, one cycle later than their enable.
+
+.. list-table:: Idle share of the gates in the workload run
+   :header-rows: 1
+
+   * - Gate
+     - Idle share
+   * - tile lanes, operands and results
+     - 52.2%
+   * - tile write register
+     - 89.0%
+   * - tile collars: Gram banks, inverse banks, product bank, anchor bank
+     - 89.0%, 86.2 to 86.5%, 94.5%, 99.8%
+   * - tile Gram input, anchor input
+     - 97.2%, 99.96%
+   * - seed lane and results
+     - 31.6%
+   * - seed reciprocal
+     - 99.6%
+   * - seed collars: work bank 0 and anchor queue, work banks 1 to 4
+     - 99.8%, 66.5%
+   * - seed Gram input
+     - 99.8%
+   * - MBIST controller
+     - 100% (enabled for 2 cycles)
+
+Weighted by flops, the gates stop the clock of 54% of a tile's flops, 35% of the seed's and 6% of the top's in an average workload cycle, or 47% of the engine's 21,105 flops.
+
 MBIST
 -----
 
@@ -350,7 +459,7 @@ Scan
 
 32 top-level chains run from ``scan_in[31:0]`` to ``scan_out[31:0]``, each within 5% of the longest. Each top chain is one partition segment followed by a top segment chosen to balance the lengths. Chain 7k + j holds segment j of tile k (j = 0 to 6), and chain 28 + j segment j of the seed (j = 0 to 3).
 
-The segment counts follow from the first synthesis. With four lanes a tile has 4,196 flops and the seed 2,119, and the top 2,202. The plan's six tile segments and five seed segments would make tile segments of 699 flops, and the five seed chains and three top-only chains would then need 3,470 top flops to come within 5% of that. Seven tile segments (about 600 flops) and four seed segments (about 530) balance with the top flops that exist: 21,105 flops over 32 chains is 660 a chain, made of a tile segment and about 60 top flops, or a seed segment and about 130. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Clock gates are ICG cells with their test enable on ``scan_en``. No chain ends on the first stage of a synchronizer.
+The segment counts follow from the first synthesis. With four lanes a tile has 4,196 flops and the seed 2,119, and the top 2,202. The plan's six tile segments and five seed segments would make tile segments of 699 flops, and the five seed chains and three top-only chains would then need 3,470 top flops to come within 5% of that. Seven tile segments (about 600 flops) and four seed segments (about 530) balance with the top flops that exist: 21,105 flops over 32 chains is 660 a chain, made of a tile segment and about 60 top flops, or a seed segment and about 130. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Every clock gate opens while ``scan_en`` is 1 (see "Clock gating"), so gated registers shift at every scan clock. The gate cells themselves are not scanned. No chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------

@@ -157,6 +157,15 @@ A pause of the source moves every later slot by the same amount and can only del
 
 We measured the margin on the RTL with a copy of the bench outside the repository that watched the scheduler, over a whole carrier with the source never pausing. At N = 15 the closest anchor after round 0 was tile 3's of round 64, complete 7,898 cycles before its slot, and at N = 12 the closest was 13,245 cycles. ANCHOR_LATE never rose.
 
+Clock gates
+-----------
+
+The clock gates of the specification's "Clock gating" section change no port, so the bench was not extended for them, and all twelve runs pass on the gated RTL without a change. The latency check builds from the file list of ``design.json`` and the reset simulations read ``rtl/models``, so both need a model of the ICG cell. ``rtl/models/ICGx1_ASAP7_75t_R.sv`` is therefore listed with the RTL in the three design descriptions, and the bench, coverage and mutant runs use it too.
+
+The idle shares in the specification were measured with a probe module outside the repository. It instanced the bench, ran ``+test=workload`` in Verilator and counted, at every core clock edge after the core reset, the cycles in which each enable was high.
+
+An enable that leaves out the reset lets a gated register skip its reset. The four-state reset simulation can't show this: the enable starts unknown, and the gate passes unknown edges in the first cycles, which load the reset values. We checked it instead from random two-state start states of the tile (``--two-state-module inverse_tile``), reading the lanes' ``first_stage``, ``last_stage`` and ``sum_valid`` after the reset bench. With the enable as written they were 0 for seeds 1 to 3. With ``running`` alone as the enable, in a copy outside the repository, they were not at seeds 1 and 3. With the four-state simulator, the same probe found no unknown in the reset registers of the lanes, collars, reciprocal unit, writer and MBIST controller after each level's reset bench.
+
 Mutants
 -------
 
@@ -255,6 +264,26 @@ The ``exponent_step`` carrier of the ``exponent`` run caught the two mutants tha
 
 The ``seed_engine`` level stays below its bar of 26. Three survivors at the partition levels need a fault in the mutated partition, and the runs' plusargs sit in the design descriptions of the levels. With ``+sram_fault=u_tile0.u_anchor_bank`` for ``inverse_tile`` and ``+sram_fault=u_seed.u_anchor_queue`` for ``seed_engine`` in the ``mbist_fault`` entry, each level still names one macro alone, and ``seed_engine`` would reach 26 of 30 and 17 of 20. We checked this by running those mutants by hand with the changed plusargs, not by a sign-off run.
 
+With the clock gates in the RTL we ran ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`` at each level. The ``mbist_fault`` entries of the partitions now name ``u_tile0.u_anchor_bank`` and ``u_seed.u_anchor_queue``. Every check passed.
+
+.. list-table:: Caught mutants with the clock gates
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+   * - ``inverse_engine``
+     - 28 of 30
+     - 17 of 20
+   * - ``inverse_tile``
+     - 30 of 30
+     - 18 of 20
+   * - ``seed_engine``
+     - 26 of 30
+     - 17 of 20
+
+Each survivor of these runs is one of those above. Some were drawn under a new number: top 20 is top 19 above, tile 105 is tile 106, and seed 100 and 107 are seed 99 and 106. The draw also took mutants in the cell model, and the bench caught every one of them. Seed 30, the collar of the anchor queue, was caught by the ``mbist_fault`` run with the new fault name. The other numbers that these runs share with the table above name other mutants, because the draw moved with the RTL.
+
 Readings of the specification
 -----------------------------
 
@@ -288,5 +317,7 @@ Before commit aff8081 the start crossing sweep failed: a core reset asserted 1 t
 The bench was also run from random and all-ones start states of the design with its assertions turned off, and passed, at commit b474a51. It was not repeated after the changes above.
 
 With Verilator's line coverage at commit b474a51, the twelve runs together reach 853 of the 877 line and branch points of the RTL (97%). Of the 24 points missed, 8 are in the SRAM models, 5 in the collector and 4 in the clock and reset muxes, and 7 are spread over five other modules. They were not examined further, and coverage was not measured again with the ``exponent_step`` carrier.
+
+With the clock gates, every bench run passes in Verilator, unchanged, and the bench's carrier figure is the same (952,138 cycles). The RTL reset simulations of the three levels pass, and the latency check reads 292 cycles for one step and 564 for two. The netlist reset simulations and the netlist MBIST runs read the kit's model of the ICG cell as well as ``rtl/models/ICGx1_ASAP7_75t_R.sv``. The simulator warns about the second definition, and the scripts refuse the warning as an unread line, so the tile's netlist reset simulation at the synthesis stage fails on it. Those runs were not made past that point.
 
 Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block, outside the repository, that treated such a write during a core reset as a start. The ``mbist_fault`` run fails on fault text that selects no macro. Earlier, one data bit of word 500 of the ``short`` vectors was inverted in a copy outside the repository, and the ``backpressure`` run then failed on that word and on no other. Gate-level runs were not made.

@@ -104,14 +104,23 @@ proc repeated_loads {net} {
 }
 
 # The net at which a clock leaves its last gate, found by walking back through
-# repeaters. Registers on the same root net share a clock.
+# repeaters and clock gates. Registers on the same root net share a clock. A clock gate
+# only stops edges, and the tree balances its branch with the free ones, so its
+# registers need no lockup latch against the rest of the domain.
 proc clock_root {net} {
     while {$net ne "NULL"} {
         set driver [driver_pin $net]
-        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        if {$driver eq "NULL"} {
             break
         }
-        set net [[lindex [input_pins [$driver getInst]] 0] getNet]
+        set inst [$driver getInst]
+        if {[is_repeater $inst]} {
+            set net [[lindex [input_pins $inst] 0] getNet]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
     }
     return $net
 }

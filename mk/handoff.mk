@@ -18,7 +18,7 @@ HANDOFF_VIEWS_seed_engine = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/see
 
 define handoff_rules
 $(HANDOFF_DIR)/$(1)/handoff.stamp: $(BUILD_DIR)/$(1)/10_final.odb $(BUILD_DIR)/$(1)/final.gds $$(HANDOFF_VIEWS_$(1)) \
-        $(HANDOFF_SCRIPTS) $$(FLOW_SUPPORT) $(LAYOUT_HOOKS) constraints/$(1).sdc \
+        $(HANDOFF_SCRIPTS) $$(call flow_support,$(1)) $(LAYOUT_HOOKS) constraints/$(1).sdc \
         $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) $$(call BLOCK_LIBS_$(1),FF) FORCE
 	$$(call write_stamp,$(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.spef $$(filter-out FORCE,$$^),$(1) handoff $(HANDOFF_MODES))
 

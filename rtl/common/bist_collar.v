@@ -26,7 +26,10 @@ module bist_collar #(
     output                        macro_we,
     output     [ADDRESS_BITS-1:0] macro_address,
     output     [63:0]             macro_write_data,
-    input      [63:0]             macro_read_data
+    input      [63:0]             macro_read_data,
+
+    // SCAN
+    input                         scan_en
 );
 
     // A 128-word macro ignores the upper half of the BIST address range.
@@ -52,6 +55,18 @@ module bist_collar #(
     reg bist_expect_issued;
     reg bist_expected_bit;
 
+    // The read data and compare registers are clocked for a functional read, through every
+    // MBIST cycle and its compare, and during reset.
+    wire collar_clock_enable = read_issued | bist_enable | bist_clear | bist_read_issued | bist_expect_issued | ~rst_n;
+    wire collar_clk;
+
+    clock_gate u_collar_gate (
+        .clk         (clk),
+        .enable      (collar_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (collar_clk)
+    );
+
     always @(posedge clk) begin
         if (!rst_n) begin
             read_issued <= 1'b0;
@@ -60,14 +75,14 @@ module bist_collar #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge collar_clk) begin
         if (read_issued) begin
             read_data <= macro_read_data;
         end
     end
 
     // COMPARE
-    always @(posedge clk) begin
+    always @(posedge collar_clk) begin
         if (!rst_n) begin
             bist_read_issued <= 1'b0;
             bist_expect_issued <= 1'b0;
@@ -81,11 +96,11 @@ module bist_collar #(
 
     reg bist_expected_late;
 
-    always @(posedge clk) begin
+    always @(posedge collar_clk) begin
         bist_expected_late <= bist_expected_bit;
     end
 
-    always @(posedge clk) begin
+    always @(posedge collar_clk) begin
         if (!rst_n) begin
             fail <= 1'b0;
         end else if (bist_clear) begin

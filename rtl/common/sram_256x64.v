@@ -17,7 +17,10 @@ module sram_256x64 (
     input         bist_read,
     input  [7:0]  bist_address,
     input         bist_data,
-    output        bist_fail
+    output        bist_fail,
+
+    // SCAN
+    input         scan_en
 );
 
     wire        macro_ce;
@@ -47,7 +50,8 @@ module sram_256x64 (
         .macro_we         (macro_we),
         .macro_address    (macro_address),
         .macro_write_data (macro_write_data),
-        .macro_read_data  (macro_read_data)
+        .macro_read_data  (macro_read_data),
+        .scan_en          (scan_en)
     );
 
     fakeram_256x64 u_macro (

@@ -32,3 +32,23 @@ module AO22x2_ASAP7_75t_R (
     assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
+
+module ICGx1_ASAP7_75t_R (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    // The latch follows ENA or SE while CLK is low and holds while it is high.
+    reg open;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            open = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & open;
+
+endmodule

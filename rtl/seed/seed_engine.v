@@ -104,7 +104,18 @@ module seed_engine (
         end
     end
 
-    always @(posedge core_clk) begin
+    // The payload registers are clocked only with their strobe, and nothing reads them
+    // without it.
+    wire gram_input_clk;
+
+    clock_gate u_gram_input_gate (
+        .clk         (core_clk),
+        .enable      (gram_in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gram_input_clk)
+    );
+
+    always @(posedge gram_input_clk) begin
         gram_index <= gram_in_index;
         gram_data <= gram_in_data;
         gram_exponent <= gram_in_exponent;
@@ -164,6 +175,7 @@ module seed_engine (
     wire              queue_pending;
     wire              anchor_complete;
     wire signed [9:0] anchor_exponent;
+    wire              lane_busy;
 
     seed_sequencer u_sequencer (
         .clk                (core_clk),
@@ -207,7 +219,8 @@ module seed_engine (
         .entry_free         (entry_free),
         .queue_pending      (queue_pending),
         .complete           (anchor_complete),
-        .exponent_x         (anchor_exponent)
+        .exponent_x         (anchor_exponent),
+        .lane_busy          (lane_busy)
     );
 
     seed_reciprocal u_reciprocal (
@@ -218,7 +231,8 @@ module seed_engine (
         .gram_exponent  (current_exponent),
         .done           (reciprocal_done),
         .y              (reciprocal_y),
-        .start_exponent (start_exponent)
+        .start_exponent (start_exponent),
+        .scan_en        (scan_en)
     );
 
     // WORK BANK PINS
@@ -281,7 +295,8 @@ module seed_engine (
         .bist_read    (test_read),
         .bist_address (test_address),
         .bist_data    (test_data),
-        .bist_fail    (fail[0])
+        .bist_fail    (fail[0]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_work_bank1 (
@@ -298,7 +313,8 @@ module seed_engine (
         .bist_read    (test_read),
         .bist_address (test_address),
         .bist_data    (test_data),
-        .bist_fail    (fail[1])
+        .bist_fail    (fail[1]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_work_bank2 (
@@ -315,7 +331,8 @@ module seed_engine (
         .bist_read    (test_read),
         .bist_address (test_address),
         .bist_data    (test_data),
-        .bist_fail    (fail[2])
+        .bist_fail    (fail[2]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_work_bank3 (
@@ -332,7 +349,8 @@ module seed_engine (
         .bist_read    (test_read),
         .bist_address (test_address),
         .bist_data    (test_data),
-        .bist_fail    (fail[3])
+        .bist_fail    (fail[3]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_work_bank4 (
@@ -349,7 +367,8 @@ module seed_engine (
         .bist_read    (test_read),
         .bist_address (test_address),
         .bist_data    (test_data),
-        .bist_fail    (fail[4])
+        .bist_fail    (fail[4]),
+        .scan_en      (scan_en)
     );
 
     sram_256x64 u_anchor_queue (
@@ -366,7 +385,30 @@ module seed_engine (
         .bist_read    (test_read),
         .bist_address (test_address),
         .bist_data    (test_data),
-        .bist_fail    (fail[5])
+        .bist_fail    (fail[5]),
+        .scan_en      (scan_en)
+    );
+
+    // LANE CLOCK GATES
+    // The lane, its operands, the renormalize stage and the writer work only while a
+    // product is issued or drains. The enable takes in the clear, so that their control
+    // registers still see it.
+    wire lane_clock_enable = lane_busy | ~clear_n;
+    wire lane_clk;
+    wire result_clk;
+
+    clock_gate u_lane_gate (
+        .clk         (core_clk),
+        .enable      (lane_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk         (core_clk),
+        .enable      (lane_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
     );
 
     // OPERANDS
@@ -391,7 +433,7 @@ module seed_engine (
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge result_clk) begin
         left_entry <= operand_left_half ? left_word[63:32] : left_word[31:0];
         right_entry <= operand_right_half ? right_word[63:32] : right_word[31:0];
     end
@@ -402,7 +444,7 @@ module seed_engine (
     wire signed [35:0] entry_im;
 
     complex_mac u_lane (
-        .clk       (core_clk),
+        .clk       (lane_clk),
         .rst_n     (clear_n),
         .first     (term_first),
         .last      (term_last),
@@ -421,7 +463,7 @@ module seed_engine (
     wire [15:0] result_im;
 
     renormalize u_renormalize (
-        .clk        (core_clk),
+        .clk        (result_clk),
         .sum_real   (entry_re),
         .sum_imag   (entry_im),
         .shift      (shift),
@@ -432,7 +474,7 @@ module seed_engine (
     );
 
     seed_writer u_writer (
-        .clk           (core_clk),
+        .clk           (result_clk),
         .rst_n         (clear_n),
         .product_start (product_start),
         .ascending     (~product_second),

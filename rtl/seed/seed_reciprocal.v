@@ -9,7 +9,9 @@ module seed_reciprocal (
 
     output reg               done,
     output reg        [14:0] y,
-    output reg signed [9:0]  start_exponent        // Ex0 = 15 - L - Ea
+    output reg signed [9:0]  start_exponent,       // Ex0 = 15 - L - Ea
+
+    input                    scan_en
 );
 
     localparam STATE_IDLE       = 3'd0;
@@ -88,8 +90,21 @@ module seed_reciprocal (
     wire [30:0] rounded_update = product[30:0] + 31'h2000;
     wire [14:0] updated = (rounded_update[30:29] != 2'd0) ? 15'h7fff : rounded_update[28:14];
 
+    // CLOCK GATE
+    // The unit runs for a few dozen cycles per matrix. Its enable covers the start, the
+    // done pulse and reset, and in the idle state magnitude still takes the trace at start.
+    wire reciprocal_clock_enable = start | (state != STATE_IDLE) | done | ~rst_n;
+    wire reciprocal_clk;
+
+    clock_gate u_reciprocal_gate (
+        .clk         (clk),
+        .enable      (reciprocal_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (reciprocal_clk)
+    );
+
     // SEQUENCE
-    always @(posedge clk) begin
+    always @(posedge reciprocal_clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             done <= 1'b0;
@@ -143,7 +158,7 @@ module seed_reciprocal (
     end
 
     // DATAPATH
-    always @(posedge clk) begin
+    always @(posedge reciprocal_clk) begin
         case (state)
             STATE_IDLE: begin
                 if (trace[18] || trace == 19'd0) begin

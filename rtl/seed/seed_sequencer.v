@@ -52,7 +52,10 @@ module seed_sequencer (
     input                    entry_free,
     input                    queue_pending,
     output                   complete,
-    output reg signed [9:0]  exponent_x
+    output reg signed [9:0]  exponent_x,
+
+    // CLOCK GATING
+    output                   lane_busy             // a product is issued or its words are still in flight
 );
 
     localparam STATE_IDLE       = 3'd0;
@@ -178,6 +181,7 @@ module seed_sequencer (
     wire last_of_step = (step == last_step);
 
     assign complete = (state == STATE_FINISH) & ~queue_pending;
+    assign lane_busy = (state == STATE_PRODUCT) | (state == STATE_DRAIN);
 
     always @(posedge clk) begin
         if (!rst_n) begin

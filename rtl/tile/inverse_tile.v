@@ -109,15 +109,40 @@ module inverse_tile #(
         bist_clear_q <= bist_clear;
         bist_write_q <= bist_write;
         bist_read_q <= bist_read;
+        bist_data_q <= bist_data;
+        bist_address_q <= bist_address;
+    end
+
+    // The payload registers are clocked only with their strobe, and nothing reads them
+    // without it.
+    wire gram_input_clk;
+    wire anchor_input_clk;
+
+    clock_gate u_gram_input_gate (
+        .clk         (core_clk),
+        .enable      (gram_in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (gram_input_clk)
+    );
+
+    clock_gate u_anchor_input_gate (
+        .clk         (core_clk),
+        .enable      (anchor_in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (anchor_input_clk)
+    );
+
+    always @(posedge gram_input_clk) begin
         gram_index_q <= gram_in_index;
         gram_data_q <= gram_in_data;
         gram_exponent_q <= gram_in_exponent;
         gram_tone_q <= gram_in_tone;
+    end
+
+    always @(posedge anchor_input_clk) begin
         anchor_index_q <= anchor_in_index;
         anchor_data_q <= anchor_in_data;
         anchor_exponent_q <= anchor_in_exponent;
-        bist_data_q <= bist_data;
-        bist_address_q <= bist_address;
     end
 
     // GRAM FILL
@@ -227,6 +252,29 @@ module inverse_tile #(
             end
         end
     end
+
+    // LANE CLOCK GATES
+    // The lanes, their operands and the result stages work only while a slot runs, and
+    // the slot holds running until its last result word is written. The enable takes in
+    // the reset, so that the lanes' control registers still see it.
+    wire lane_clock_enable = running | ~reset_n;
+    wire operand_clk;
+    wire result_clk;
+    wire write_clk;
+
+    clock_gate u_operand_gate (
+        .clk         (core_clk),
+        .enable      (lane_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk         (core_clk),
+        .enable      (lane_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
 
     // EXPONENTS AND SHIFTS
     // Both shifts are held, so that the tail of one product still renormalizes with its
@@ -447,7 +495,7 @@ module inverse_tile #(
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge operand_clk) begin
         term_first_read <= (left_term == {TERM_BITS{1'b0}});
         term_last_read <= (left_term == {TERM_BITS{1'b1}});
         term_index_read <= left_term;
@@ -504,7 +552,7 @@ module inverse_tile #(
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge operand_clk) begin
         right_bank_read <= right_bank;
         right_bank_data <= right_bank_read;
     end
@@ -562,7 +610,8 @@ module inverse_tile #(
         .bist_read    (bist_read_q),
         .bist_address (bist_address_q),
         .bist_data    (bist_data_q),
-        .bist_fail    (bank_fail[GRAM0])
+        .bist_fail    (bank_fail[GRAM0]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_gram_bank1 (
@@ -579,7 +628,8 @@ module inverse_tile #(
         .bist_read    (bist_read_q),
         .bist_address (bist_address_q),
         .bist_data    (bist_data_q),
-        .bist_fail    (bank_fail[GRAM1])
+        .bist_fail    (bank_fail[GRAM1]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_inverse_bank0 (
@@ -596,7 +646,8 @@ module inverse_tile #(
         .bist_read    (bist_read_q),
         .bist_address (bist_address_q),
         .bist_data    (bist_data_q),
-        .bist_fail    (bank_fail[INVERSE0])
+        .bist_fail    (bank_fail[INVERSE0]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_inverse_bank1 (
@@ -613,7 +664,8 @@ module inverse_tile #(
         .bist_read    (bist_read_q),
         .bist_address (bist_address_q),
         .bist_data    (bist_data_q),
-        .bist_fail    (bank_fail[INVERSE1])
+        .bist_fail    (bank_fail[INVERSE1]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_product_bank (
@@ -630,7 +682,8 @@ module inverse_tile #(
         .bist_read    (bist_read_q),
         .bist_address (bist_address_q),
         .bist_data    (bist_data_q),
-        .bist_fail    (bank_fail[PRODUCT])
+        .bist_fail    (bank_fail[PRODUCT]),
+        .scan_en      (scan_en)
     );
 
     sram_128x64 u_anchor_bank (
@@ -647,7 +700,8 @@ module inverse_tile #(
         .bist_read    (bist_read_q),
         .bist_address (bist_address_q),
         .bist_data    (bist_data_q),
-        .bist_fail    (bank_fail[ANCHOR])
+        .bist_fail    (bank_fail[ANCHOR]),
+        .scan_en      (scan_en)
     );
 
     always @(posedge core_clk) begin
@@ -701,7 +755,7 @@ module inverse_tile #(
                 endcase
             end
 
-            always @(posedge core_clk) begin
+            always @(posedge operand_clk) begin
                 left_operand <= left_data;
                 right_delay[1] <= right_data;
                 for (position = 2; position < 7; position = position + 1) begin
@@ -719,8 +773,17 @@ module inverse_tile #(
 
             genvar lane;
             for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+                wire lane_clk;
+
+                clock_gate u_lane_gate (
+                    .clk         (core_clk),
+                    .enable      (lane_clock_enable),
+                    .test_enable (scan_en),
+                    .gated_clk   (lane_clk)
+                );
+
                 complex_mac u_mac (
-                    .clk       (core_clk),
+                    .clk       (lane_clk),
                     .rst_n     (reset_n),
                     .first     (term_first_multiply),
                     .last      (term_last_multiply),
@@ -740,7 +803,7 @@ module inverse_tile #(
             reg signed [35:0] pair_sum1_real;
             reg signed [35:0] pair_sum1_imag;
 
-            always @(posedge core_clk) begin
+            always @(posedge result_clk) begin
                 pair_sum0_real <= lane_sum_real[0] + lane_sum_real[2];
                 pair_sum0_imag <= lane_sum_imag[0] + lane_sum_imag[2];
                 pair_sum1_real <= lane_sum_real[1] + lane_sum_real[3];
@@ -761,7 +824,7 @@ module inverse_tile #(
 
             wire [63:0] ring_word = (term_index_operand == 3'd7) ? right_data : right_delay;
 
-            always @(posedge core_clk) begin
+            always @(posedge operand_clk) begin
                 left_operand <= term_index_operand[0] ? left_data[63:32] : left_data[31:0];
                 right_delay <= right_data;
                 ring[0] <= ring_load ? ring_word : ring[1];
@@ -772,9 +835,24 @@ module inverse_tile #(
             end
 
             wire [1:0] lane_valid;
+            wire [1:0] lane_clk;
+
+            clock_gate u_lane0_gate (
+                .clk         (core_clk),
+                .enable      (lane_clock_enable),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[0])
+            );
+
+            clock_gate u_lane1_gate (
+                .clk         (core_clk),
+                .enable      (lane_clock_enable),
+                .test_enable (scan_en),
+                .gated_clk   (lane_clk[1])
+            );
 
             complex_mac u_mac0 (
-                .clk       (core_clk),
+                .clk       (lane_clk[0]),
                 .rst_n     (reset_n),
                 .first     (term_first_multiply),
                 .last      (term_last_multiply),
@@ -788,7 +866,7 @@ module inverse_tile #(
             );
 
             complex_mac u_mac1 (
-                .clk       (core_clk),
+                .clk       (lane_clk[1]),
                 .rst_n     (reset_n),
                 .first     (term_first_multiply),
                 .last      (term_last_multiply),
@@ -814,7 +892,7 @@ module inverse_tile #(
         end
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge result_clk) begin
         result_row[0] <= term_row_multiply;
         result_order[0] <= term_order_multiply;
         for (stage = 1; stage < RESULT_DELAY; stage = stage + 1) begin
@@ -837,7 +915,7 @@ module inverse_tile #(
     wire signed [15:0] entry1_imag;
 
     renormalize u_renormalize0 (
-        .clk         (core_clk),
+        .clk         (result_clk),
         .sum_real    (entry0_sum_real),
         .sum_imag    (entry0_sum_imag),
         .shift       (renorm_shift),
@@ -848,7 +926,7 @@ module inverse_tile #(
     );
 
     renormalize u_renormalize1 (
-        .clk         (core_clk),
+        .clk         (result_clk),
         .sum_real    (entry1_sum_real),
         .sum_imag    (entry1_sum_imag),
         .shift       (renorm_shift),
@@ -864,10 +942,16 @@ module inverse_tile #(
     // The last product's words leave on the output port as they are written.
     reg x_written;
 
-    always @(posedge core_clk) begin
-        if (write_valid) begin
-            write_data <= result_word;
-        end
+    clock_gate u_write_gate (
+        .clk         (core_clk),
+        .enable      (write_valid),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    // The gate's enable is the write strobe itself, so the register needs no enable of its own.
+    always @(posedge write_clk) begin
+        write_data <= result_word;
     end
 
     always @(posedge core_clk) begin

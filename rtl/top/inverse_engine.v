@@ -219,7 +219,8 @@ module inverse_engine (
         .bist_data      (bist_data),
         .partition_fail (partition_fail),
         .result         (mbist_result),
-        .done           (mbist_end)
+        .done           (mbist_end),
+        .scan_en        (scan_en)
     );
 
     // SPINE TOWARD THE TILES

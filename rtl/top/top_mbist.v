@@ -16,7 +16,10 @@ module top_mbist (
     // FAIL BITS BY MBIST NUMBER
     input      [29:0] partition_fail,
     output reg [29:0] result,
-    output reg        done
+    output reg        done,
+
+    // SCAN
+    input             scan_en
 );
 
     localparam [1:0] STATE_IDLE = 2'd0;
@@ -55,8 +58,21 @@ module top_mbist (
     assign element_end = element_step && (address == (descending ? 8'd0 : 8'd255));
     assign next_element_start = ((element == 3'd2) || (element == 3'd3)) ? 8'd255 : 8'd0;
 
+    // CLOCK GATE
+    // The controller idles outside a test. Its enable holds for the idle cycle after the
+    // drain, in which bist_enable and done fall, and for the result clear and reset.
+    wire controller_clock_enable = start | clear_result | (state != STATE_IDLE) | bist_enable | done | ~rst_n;
+    wire controller_clk;
+
+    clock_gate u_controller_gate (
+        .clk         (clk),
+        .enable      (controller_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (controller_clk)
+    );
+
     // SEQUENCE
-    always @(posedge clk) begin
+    always @(posedge controller_clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             element <= 3'd0;
@@ -105,7 +121,7 @@ module top_mbist (
 
     assign marching = state == STATE_MARCH;
 
-    always @(posedge clk) begin
+    always @(posedge controller_clk) begin
         if (!rst_n) begin
             bist_enable <= 1'b0;
             bist_clear <= 1'b0;
@@ -128,7 +144,7 @@ module top_mbist (
     reg [29:0] fail_returned;
     wire       drain_end;
 
-    always @(posedge clk) begin
+    always @(posedge controller_clk) begin
         if (!rst_n) begin
             fail_landed <= 30'd0;
             fail_returned <= 30'd0;
@@ -140,7 +156,7 @@ module top_mbist (
 
     assign drain_end = (state == STATE_DRAIN) && (drain_count == DRAIN_END);
 
-    always @(posedge clk) begin
+    always @(posedge controller_clk) begin
         if (!rst_n) begin
             result <= 30'd0;
         end else if (clear_result) begin
@@ -150,7 +166,7 @@ module top_mbist (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge controller_clk) begin
         if (!rst_n) begin
             done <= 1'b0;
         end else begin
