@@ -3,6 +3,60 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_scan
 set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 
+# SPINE STAGE REGIONS
+# Each spine stage drives the input pins of one tile column, and the wire from a stage to
+# a partition pin has only half the period. The stage's registers are held in a band along
+# the middle of the spine under those pins, so that the long wire runs between registers.
+if {$design eq $top_level} {
+    source $results/floorplan_plan.tcl
+    set spine_bottom [dict get $plan spine_bottom_um]
+    set spine_top [dict get $plan spine_top_um]
+    set bottom [expr {(3 * $spine_bottom + $spine_top) / 4}]
+    set top [expr {($spine_bottom + 3 * $spine_top) / 4}]
+
+    set pin_spans [dict create]
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] ne "inverse_tile"} {
+            continue
+        }
+        regexp {(\d+)[^0-9]*$} [$inst getName] -> index
+        set column [expr {$index % 2}]
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match scan_* $name]
+                || [string match core_clk* $name]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                dict lappend pin_spans $column [microns $x]
+            }
+        }
+    }
+
+    dict for {column xs} $pin_spans {
+        set registers {}
+        foreach inst [[block] getInsts] {
+            if {[string match "u_spine_column${column}.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend registers $inst
+            }
+        }
+        if {![llength $registers]} {
+            error "no registers of u_spine_column$column"
+        }
+        set xs [lsort -real $xs]
+        set left [lindex $xs 0]
+        set right [lindex $xs end]
+        set region [odb::dbRegion_create [block] spine_column$column]
+        odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+        foreach inst $registers {
+            $region addInst $inst
+        }
+        puts [format "u_spine_column%d: %d registers held in %.1f %.1f %.1f %.1f um" \
+            $column [llength $registers] $left $bottom $right $top]
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density($design)
 
@@ -18,7 +72,6 @@ repair_design
 # The test clock mux of the core domain, the one cell that both the core and the scan
 # clock ports drive, is moved to the clock root of the floorplan before legalization.
 if {$design eq $top_level} {
-    source $results/floorplan_plan.tcl
     set port_nets {}
     foreach port_name {core_clk scan_clk} {
         lappend port_nets [[[block] findBTerm $port_name] getNet]
@@ -42,6 +95,15 @@ if {$design eq $top_level} {
 
 # LEGALIZATION
 detailed_placement
+
+# The regions are dropped once the stages are legal, so that the clock tree and the
+# later repairs place their cells as elsewhere.
+foreach region [[block] getRegions] {
+    if {[string match spine_column* [$region getName]]} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -120,5 +120,153 @@ Open items
 
 - Without the edge repair the router warns at 474 partition input pins, the worst of them at 151 ps against its 113 ps noise threshold (``RSZ-9976``, ``u_tile0/gram_in_data[23]``). The views allow 320 ps at these pins, and the ECO found no slew miss on the extracted layout. Crosstalk is not checked by sign-off, so this stays unverified. If it has to be cured, a buffer at the spine register's output on the long spine nets does it with far fewer cells than the blanket repair.
 - The hold repair on global routes still adds 603 buffers for 17 ends that miss the 5 ps margin, mostly at the collector's landing registers and behind the ``gram_*`` ports. A repair of the missing ends alone, as the ECO stage does, should take a few dozen.
-- The column 1 spine stage (``u_spine_column1``) is placed beside tile column 0 (registers at x = 136 to 274 um, median 164 um), a median 134 um from the tile 1 and 3 pins it drives, so all its outputs are long. Fixing its registers beside tile column 1 during global placement would move that length onto the column 0 to column 1 nets and make the stage outputs short. This was not tried.
+- The column 1 spine stage (``u_spine_column1``) was placed beside tile column 0, a median 134 um from the tile 1 and 3 pins it drives. The section below holds both spine stages beside their tile columns.
 - The partitions were not laid out again with the new ``flow/route.tcl``, and no other sign-off check was run on the new top.
+
+Spine stages
+------------
+
+The two spine stages (``top_spine_stage``) each feed one tile column, and the collector lands the tiles' outputs at the east end. We measured where their registers stand against the pins they read and drive, by tracing each register's input and output through buffers and inverters to the next register, partition pin or port. The top's synthesis had rerun on the current RTL (5,893 cells against 5,985), so the top was laid out again with the committed flow first, and that run is the baseline below (``build/run-base``).
+
+.. list-table:: Baseline at ``6_place``: register position, distance to the pins driven, wire and repeaters on the stage's nets
+   :header-rows: 1
+
+   * - Registers
+     - x (median, um)
+     - Output distance (median, um)
+     - Input, output wire (um)
+     - Input, output repeaters
+     - Worst setup slack, input, output (ps)
+   * - ``u_spine_column0`` (196)
+     - 115
+     - 48 to tile 2, 66 to tile 0, 59 to column 1
+     - 8,568, 20,321
+     - 264, 429
+     - +521, +270
+   * - ``u_spine_column1`` (190)
+     - 165
+     - 142 to tile 3, 151 to tile 1
+     - 18,541, 27,256
+     - 392, 514
+     - +298, +323
+   * - ``u_collect.land_*`` (352)
+     - 211
+     - 11 from the tile pins read
+     - 4,004, 3,167
+     - 0, 36
+     - +402, +182
+
+Wire is the sum of the nets' half perimeters, and the column 0 output nets contain the column 1 input nets. The tile input pins lie at x = 125 to 181 um (column 0) and 262 to 317 um (column 1), the distribution's word registers at x = 12 um.
+
+- ``u_spine_column1`` stands over tile column 0, so the long spine wire lies between it and the tile 1 and 3 pins, where the top has only half the period (``doc/specification.rst``, "Partition budgets"). It belongs beside tile column 1.
+- ``u_spine_column0`` spreads from x = 35 to 162 um, west of most of the pins it drives. It belongs beside tile column 0, with the long wires between the distribution and the stage.
+- The landing registers already stand beside the ``inv_out_*`` pins (at most 18 um). The rest of the collector runs from register to register with a full period and over 180 ps to spare.
+
+Change
+------
+
+``flow/place.tcl`` now creates a region for each spine stage before global placement and adds the stage's registers to it, found by instance name (``u_spine_column0.*``, ``u_spine_column1.*``). The region spans the x range of the input pins (``scan_*`` and ``core_clk`` left out) of the tiles in that column, and the middle half of the spine's height, so that a register is about as far from the tile above as from the tile below. The regions are removed after legalization, so the clock tree and the later repairs place their cells without them::
+
+    u_spine_column0: 196 registers held in 125.0 90.0 180.6 106.0 um
+    u_spine_column1: 190 registers held in 261.5 90.0 317.1 106.0 um
+
+Judged at placement and the trial global route of ``6_place``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ``6_place``
+     - Baseline
+     - Both stages held
+     - Column 1 alone
+     - Both, and collector spine stage
+   * - cells, buffers
+     - 7,798, 1,898
+     - 7,728, 1,827
+     - 7,814, 1,912
+     - 7,720, 1,820
+   * - setup (ps, ideal clocks)
+     - +52.1
+     - +72.1
+     - +118.3
+     - +11.2
+   * - half-perimeter wire (um)
+     - 116,021
+     - 115,921
+     - 116,206
+     - 117,599
+   * - trial global route wire (um)
+     - 152,052
+     - 155,211
+     - 153,647
+     - 159,878
+   * - first-route overflow (tracks), final overflow
+     - 1,583, 0
+     - 475, 0
+     - 1,316, 0
+     - 574, 0
+   * - repeaters on the spine stages' nets
+     - 1,207
+     - 1,178
+     - 1,182
+     - 1,118
+
+With column 1 alone held, global placement drew ``u_spine_column0`` west to x = 80 um, and its output nets grew to 43,372 um. Holding ``u_collect.spine_*`` halfway between the column merges (x = 249 to 275 um, above the column 1 band) added 66 repeaters on its own nets and cost 61 ps of setup, so it was left out. The flow keeps both spine stages held.
+
+With the stages held, the stage outputs into the tiles are short (median 29 um to tile 1 and 24 um to tile 3, setup slack at those pins +515 ps against +323 ps), and the long wires run into ``u_spine_column1`` (median 139 um) and into ``u_spine_column0`` from the distribution (median 78 um, 118 um from the word registers), with a full period each.
+
+Result at ``10_final``
+^^^^^^^^^^^^^^^^^^^^^^
+
+Both runs were made with ``make THREADS=4`` on the top alone (``-o`` on the partitions' views and GDS), and no partition stage ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off layout (earlier netlist)
+     - Baseline
+     - Stages held
+   * - cells from synthesis
+     - 5,985
+     - 5,893
+     - 5,893
+   * - cells placed at ``10_final``
+     - 8,771
+     - 8,330
+     - 7,918
+   * - buffers at ``10_final``
+     - 2,769
+     - 2,430
+     - 2,010
+   * - cell area (um2)
+     - 1,376.8
+     - 1,339.1
+     - 1,312.0
+   * - setup at SS, hold at FF (ps, flow mode)
+     - +142.9, +3.8
+     - +143.2, +7.4
+     - +156.4, +5.0
+   * - routed wire (um)
+     - not measured
+     - 137,589
+     - 141,063
+   * - routing violations, gcells over adjusted capacity
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - partition pins over the router's noise threshold (``RSZ-9976``)
+     - 474
+     - 740
+     - 292
+
+Most of the 412 cells saved come from the clock tree stage, not from placement. Its setup repair removed 382 buffers in the run with the stages held and none in the baseline, and its hold repair added 299 buffers against 337. We did not trace which nets those removed buffers were on. The route stage then added 44 hold buffers against 6.
+
+The worst setup path is now the reset synchronizer into ``u_spine_column0.control_out[7]`` (+156.4 ps), which the move of the stage to the east lengthened. Hold stays at the 5 ps margin or above.
+
+Not run
+^^^^^^^
+
+- No sign-off check was run on the new top, nor the power check. Crosstalk is still unchecked by sign-off.
+- The partitions were not laid out again. ``flow/place.tcl`` also feeds their stamps, but the regions apply to the top only.
+- Each variant was run once, on one netlist, so it is not known how much of the change at the clock tree stage would hold on another.
