@@ -122,7 +122,36 @@ if {$design eq $top_level} {
 # SRAMS ON THE TREE
 # Each SRAM clock pin gets a buffer of its own, fed from the net that feeds the nearest
 # leaf buffer. It then sits at the depth of the registers, and the leaf's slew stays as
-# the tree left it.
+# the tree left it. Leaves behind a clock gate are passed over, since the macros and
+# their BIST run on the free clock.
+proc behind_clock_gate {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+
 proc leaf_drivers {} {
     set drivers {}
     foreach pin [all_registers -clock_pins] {
@@ -131,7 +160,7 @@ proc leaf_drivers {} {
             continue
         }
         set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $drivers [$net getName]]} {
+        if {$net eq "NULL" || [dict exists $drivers [$net getName]] || [behind_clock_gate $net]} {
             continue
         }
         foreach driver [$net getITerms] {
