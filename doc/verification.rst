@@ -160,7 +160,7 @@ We measured the margin on the RTL with a copy of the bench outside the repositor
 Clock gates
 -----------
 
-The clock gates of the specification's "Clock gating" section change no port, so the bench was not extended for them, and all twelve runs pass on the gated RTL without a change. The latency check builds from the file list of ``design.json`` and the reset simulations read ``rtl/models``, so both need a model of the ICG cell. ``rtl/models/ICGx1_ASAP7_75t_R.sv`` is therefore listed with the RTL in the three design descriptions, and the bench, coverage and mutant runs use it too.
+The clock gates of the specification's "Clock gating" section change no port, so the bench was not extended for them, and all twelve runs pass on the gated RTL without a change. The latency check and the RTL reset simulations need models of the kit cells that the RTL places (the ICG cell, and the inverter and AO22 cells of the test-mode muxes). They read ``rtl/models/kit_cells.v``, written from the cells' Liberty functions. The sign-off command makes its own models of kit cells, so that file is not listed in the design descriptions, and the netlist simulations read the kit's models.
 
 The idle shares in the specification were measured with a probe module outside the repository. It instanced the bench, ran ``+test=workload`` in Verilator and counted, at every core clock edge after the core reset, the cycles in which each enable was high.
 
@@ -318,6 +318,6 @@ The bench was also run from random and all-ones start states of the design with 
 
 With Verilator's line coverage at commit b474a51, the twelve runs together reach 853 of the 877 line and branch points of the RTL (97%). Of the 24 points missed, 8 are in the SRAM models, 5 in the collector and 4 in the clock and reset muxes, and 7 are spread over five other modules. They were not examined further, and coverage was not measured again with the ``exponent_step`` carrier.
 
-With the clock gates, every bench run passes in Verilator, unchanged, and the bench's carrier figure is the same (952,138 cycles). The RTL reset simulations of the three levels pass, and the latency check reads 292 cycles for one step and 564 for two. The netlist reset simulations and the netlist MBIST runs read the kit's model of the ICG cell as well as ``rtl/models/ICGx1_ASAP7_75t_R.sv``. The simulator warns about the second definition, and the scripts refuse the warning as an unread line, so the tile's netlist reset simulation at the synthesis stage fails on it. Those runs were not made past that point.
+With the clock gates, every bench run passes in Verilator, unchanged, and the bench's carrier figure is the same (952,138 cycles). The RTL reset simulations of the three levels pass, and the latency check reads 292 cycles for one step and 564 for two. The results of the netlist reset simulations and netlist MBIST runs on the final netlists are in the record of the project's checks (``runs/final-checks.rst``).
 
 Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block, outside the repository, that treated such a write during a core reset as a start. The ``mbist_fault`` run fails on fault text that selects no macro. Earlier, one data bit of word 500 of the ``short`` vectors was inverted in a copy outside the repository, and the ``backpressure`` run then failed on that word and on no other. Gate-level runs were not made.
