@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A start write waits with ``apb_pready`` low, changing nothing, until the APB domain has seen the core reset released.
      - Bench run ``resets``: start writes during the core reset and just after its release.
+   * - DR-11
+     - The tree builder hung the SRAM macros' clock pins on leaf buffers behind a collar's clock gate, so a macro saw no edge while its collar was idle: the tile's gate-level simulation and equivalence in the whole sign-off failed on the macros' read data.
+     - high
+     - Macro clock buffers are fed only from leaves of the free clock (specification, section "Clock gating", last sentence). The layout flow's clock tree stage excludes gated leaves when it hangs the macros.
+     - Whole sign-off of each partition (``equiv``, ``gatesim``, ``rtl``); the netlist MBIST simulation on the final netlists, which fails if any macro misses its clock.
+   * - DR-12
+     - The verification document described the cell models as one module a file in ``rtl/models``, while the clock gate's model stands with the test-mode cells in ``rtl/models/kit_cells.v``.
+     - low
+     - The verification document names ``rtl/models/kit_cells.v`` and the cells it holds.
+     - Text only; the simulators read the file named there.
+   * - DR-13
+     - Three partition inputs drive a clock gate's enable, which breaks the rule that a partition port meets nothing but buffers before its register, so the port budgets would not cover those paths.
+     - medium
+     - The interface document (section "Partition ports") and the specification (section "Partition budgets") name the three inputs and count the gate's enable latch in the register's place.
+     - Each partition's whole sign-off times the port to the enable under the port budget; flat timing times the top register to the enable with both levels' parasitics.
+   * - DR-14
+     - The AO22 that forms each clock mux and reset bypass can pulse low while ``test_mode`` changes with both data inputs high, giving a false clock edge or a reset pulse.
+     - medium
+     - The interface document (section "Test-mode sequencing") has ``test_mode`` change only with both clocks stopped low and the resets held after leaving test mode.
+     - A rule for the tester and the chip; no simulation covers a change of ``test_mode`` while clocks run.
+   * - DR-15
+     - The narrowed reset bounds might leave the raw reset to some registers unconstrained in the scan modes, or bound it in the functional modes only to the core synchronizer.
+     - medium
+     - The functional bound of one core period covers all four synchronizers fed by the resets (the core and APB synchronizers and the west and east gate copies); the scan modes keep the scan_clk period from both reset ports to every endpoint.
+     - Whole sign-off of the top (``constrained``, ``exceptions``, ``crossings``); ``make reset-paths`` lists every endpoint of each reset port in each mode.
+   * - DR-16
+     - Workload power was not measured before and after the gates, so the change had no figure to justify it.
+     - low
+     - Power of each level at the workload, before and after the gates, is in the run record of the clock gates.
+     - The power check of each level's whole sign-off, before (without gates) and after.
+   * - DR-17
+     - In ``scan_shift`` at FF, a chain passing from a free register to a gated one (or back) sees the gate's delay as extra skew, which can break hold.
+     - medium
+     - Chains are stitched by location with lockup latches between levels; hold repair in the flow runs with ``scan_en`` free, so shift paths get hold buffers.
+     - Flat timing across both levels in ``scan_shift``, hold at FF; each level's whole sign-off in ``scan_shift``.
+   * - DR-18
+     - ``scan_en`` to the scan flops' SE pins and the gates' test enables is held constant in every sign-off mode, so its tree is never timed.
+     - low
+     - The interface document (section "Test-mode sequencing") gives the tester's rule: ``scan_en`` changes with ``scan_clk`` low, at least half a period before the next edge.
+     - Not timed by a check; the rule stands as the budget. Listed among the open items of the README.

@@ -240,10 +240,17 @@ Test ports
 
 In functional use ``test_mode`` and ``scan_en`` are 0. The chains are stitched after synthesis, so the RTL ties ``scan_out`` low.
 
+Test-mode sequencing
+~~~~~~~~~~~~~~~~~~~~
+
+The clock muxes and reset bypasses are single AO22 cells selected by ``test_mode`` (see the specification, section "Scan"). An AO22 whose select changes while both data inputs are high can pulse low, so ``test_mode`` changes only while ``core_clk`` and ``scan_clk`` are stopped low, and after ``test_mode`` returns to 0 both resets are held for their minimum length before the first functional access. A pulse then reaches no register edge, and the reset clears whatever state a pulse on a reset net left.
+
+``scan_en`` changes only while ``scan_clk`` is low, at least half a ``scan_clk`` period (5 ns) before the next rising edge. The sign-off modes hold ``scan_en`` constant by case analysis, so its nets to the scan flops' SE pins and the clock gates' test enables are not timed in them; the half period is the budget that the tester keeps for that tree. The layout flow leaves ``scan_en`` free, so that its nets are buffered like any other.
+
 Partition ports
 ---------------
 
-Every partition input and output is registered at the partition boundary, with nothing but buffers between the port and its register. Each crossing is therefore a flop-to-flop wire of one cycle. The only clock port of a partition is ``core_clk``, which the top drives from ``core_clk`` in functional and MBIST modes and from ``scan_clk`` in the scan modes. ``core_rst_n`` of a partition is a synchronous, active-low reset, driven by a register at the top.
+Every partition input and output is registered at the partition boundary, with nothing but buffers between the port and its register. Each crossing is therefore a flop-to-flop wire of one cycle. Three inputs also drive a clock gate's enable: the tile's ``gram_in_valid`` and ``anchor_in_valid`` and the seed's ``gram_in_valid`` open the gate of the input registers that they qualify (see the specification, section "Clock gating"). The gate latches its enable while the clock is low, so that path too is a register-to-latch wire of one cycle, timed against the port's budget with the gate's setup in place of a flop's. The only clock port of a partition is ``core_clk``, which the top drives from ``core_clk`` in functional and MBIST modes and from ``scan_clk`` in the scan modes. ``core_rst_n`` of a partition is a synchronous, active-low reset, driven by a register at the top.
 
 inverse_tile
 ~~~~~~~~~~~~

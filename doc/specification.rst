@@ -296,7 +296,7 @@ Both halves of the start and done toggle pair are reset by either reset, the oth
 Clock gating
 ------------
 
-Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function.
+Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function. The SRAM macros are never behind a gate: their clock pins hang on leaves of the free clock, and only their collars' registers are gated.
 
 Where a group holds registers with a synchronous reset, its enable includes the reset (the tile's and seed's registered ``core_rst_n``, and the seed's clear at a rising ``cfg_run``), so the reset reaches them while the group is idle. No register's value at a port or at a consumer changes: a gated register is either not read while its group is idle, or holds a value that the ungated design would also hold.
 
@@ -482,7 +482,7 @@ Tiles 2 and 3 are mirrored about x so that every tile's port edge faces the spin
 Partition budgets
 -----------------
 
-Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The crossing has the period less the setup uncertainty, 904.2 - 27 = 877.2 ps at SS with 5% derates. We split it at the partition pin and give each side half of the period.
+Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The three valid inputs that open an input clock gate (see "Clock gating") end on that gate's enable latch, which takes the register's place in the budget. The crossing has the period less the setup uncertainty, 904.2 - 27 = 877.2 ps at SS with 5% derates. We split it at the partition pin and give each side half of the period.
 
 .. list-table:: Port budgets of ``inverse_tile`` and ``seed_engine``
    :header-rows: 1

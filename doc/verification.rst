@@ -284,6 +284,40 @@ With the clock gates in the RTL we ran ``signoff run signoff/LEVEL.toml --only l
 
 Each survivor of these runs is one of those above. Some were drawn under a new number: top 20 is top 19 above, tile 105 is tile 106, and seed 100 and 107 are seed 99 and 106. The draw also took mutants in the cell model, and the bench caught every one of them. Seed 30, the collar of the anchor queue, was caught by the ``mbist_fault`` run with the new fault name. The other numbers that these runs share with the table above name other mutants, because the draw moved with the RTL.
 
+The cell models then moved out of the design descriptions into ``rtl/models/kit_cells.v``, which the simulators read as a model, so the draw no longer takes mutants in them. The closure runs at commit 83d0b6b (``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage`` at the tile and the top, and the whole sign-off of the seed) caught these:
+
+.. list-table:: Caught mutants at commit 83d0b6b
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+   * - ``inverse_engine``
+     - 28 of 30
+     - 17 of 20
+   * - ``inverse_tile``
+     - 30 of 30
+     - 17 of 20
+   * - ``seed_engine``
+     - 26 of 30
+     - 17 of 20
+
+Most survivors are those of the first table under new numbers: top 20 is top 19, top 105 is top 104, tile 109 is tile 106, seed 96 is seed 95, seed 102 is seed 99 and seed 110 is seed 106; top 3 and 95, tile 92 and seed 0, 2, 20 and 21 kept theirs. Two are new, and both change a lane gate's enable. Neither has a better test yet, and both stand as misses:
+
+.. list-table:: New survivors at commit 83d0b6b
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 97
+     - ``inverse_tile.v:260`` in ``u_tile3``: the lane gate's enable is ``running | reset_n``, so the lanes are clocked in every cycle once the reset is released, and not during a reset outside a slot.
+     - Survives every bench run. From a start of zeros the lanes' registers hold their reset values, and the gates then only stop saving power. The tile's four-state reset simulation (``make reset-sim-rtl-inverse_tile``) also passed with this change in a scratch copy of the RTL, since it reads no lane. No port shows the change; only the power check would.
+   * - tile 98
+     - ``inverse_tile.v:260``: the lane gate's enable is ``running`` alone, so a reset outside a slot does not reach the lanes.
+     - Survives every bench run, the ``resets`` run with its core resets during and between carriers among them. Whether a lane register that a reset missed can reach a port has not been analysed.
+
 Readings of the specification
 -----------------------------
 
