@@ -34,6 +34,22 @@ if {$mode eq "flow"} {
     set_clock_groups -physically_exclusive -group apb_clk -group scan_clk
 }
 
+# The one chain that holds APB registers returns to the core domain through a lockup
+# latch on the APB clock, which feeds only the scan input of the next register. That
+# input is read only while scan_en is 1, in scan shift, where test_mode gives both
+# domains scan_clk and the path is timed from scan_clk to scan_clk (in the flow mode
+# too). From apb_clk to core_clk the path is never read: in func and mbist scan_en
+# holds every scan flop on its D input. It is bounded like the other crossings, by one
+# core period and without a hold check, since the two clocks have no common edge.
+if {!$scan_mode} {
+    set domain_lockups [get_cells -quiet scan_lockup_*_domain]
+    if {[llength $domain_lockups]} {
+        # Latch to scan input across the functional domains, bounded as a crossing.
+        set_max_delay 904.2 -ignore_clock_latency -from $domain_lockups -to [get_clocks core_clk]
+        set_false_path -hold -from $domain_lockups -to [get_clocks core_clk]
+    }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

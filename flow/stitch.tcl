@@ -482,8 +482,11 @@ if {$design in $partition_levels} {
     }
 
     # OTHER CLOCK DOMAINS
-    # Registers of another clock root (the APB domain) fill the ends of the chains whose
-    # lockup points lie nearest to them, so that a chain crosses domains at most once.
+    # Registers of another clock root (the APB domain) follow the lockup latch of the
+    # chains whose lockup points lie nearest to them, so that a chain crosses domains at
+    # most once. Each such chain returns to the primary domain before its scan output,
+    # which the constraints time against the core clock: a chain that ended on an APB
+    # register would add a crossing from that register to the port.
     set ::free_units $units
     set other_roots {}
     dict for {unit entry} $units {
@@ -534,9 +537,15 @@ if {$design in $partition_levels} {
     }
 
     # PRIMARY DOMAIN
-    # Every chain with room left takes in turn the free register nearest to its end.
+    # Every chain with room left takes in turn the free register nearest to its end,
+    # which is the lockup point or the last register of its other domain.
     dict for {index info} $chain_info {
-        set end($index) [list [dict get $info x] [dict get $info y]]
+        set tail [dict get $info tail]
+        if {$tail eq ""} {
+            set end($index) [list [dict get $info x] [dict get $info y]]
+        } else {
+            set end($index) [instance_center [lindex $tail end]]
+        }
     }
     while {[dict size $::free_units] > 0} {
         set taken 0
@@ -575,26 +584,27 @@ if {$design in $partition_levels} {
         incr lockups
         set elements [list [list segment [$inst getName] [dict get $info bit] [dict get $info segment]] \
             [list lockup [$latch getName]]]
-        if {$tail eq ""} {
-            set head [settle_end $head]
-        } else {
-            set tail [settle_end $tail]
+        if {$tail ne "" && $head eq ""} {
+            error "chain $index would end on a register of another clock domain"
         }
-        set net [stitch_cells [output_net $latch Q] $head]
-        foreach inst $head {
+        set head [settle_end $head]
+        set net [stitch_cells [output_net $latch Q] $tail]
+        foreach inst $tail {
             lappend elements [list flop [$inst getName]]
         }
-        if {$head ne "" && $tail ne ""} {
+        if {$tail ne ""} {
             # The chain changes clock domain here, so a second latch on the launching
-            # clock holds the value for half a period.
-            lassign [instance_center [lindex $head end]] x y
-            set latch [lockup_latch scan_lockup_${index}_domain $net [dict get $info clock] $x $y]
+            # clock, that of the last register of the other domain, holds the value
+            # for half a period.
+            set last [lindex $tail end]
+            lassign [instance_center $last] x y
+            set latch [lockup_latch scan_lockup_${index}_domain $net [[$last findITerm CLK] getNet] $x $y]
             incr lockups
             lappend elements [list lockup [$latch getName]]
             set net [output_net $latch Q]
         }
-        set net [stitch_cells $net $tail]
-        foreach inst $tail {
+        set net [stitch_cells $net $head]
+        foreach inst $head {
             lappend elements [list flop [$inst getName]]
         }
         drive_port $output $net
