@@ -12,7 +12,7 @@ MODES = ["func", "mbist", "scan_shift", "scan_capture"]
 CORNERS = ["SS", "FF"]
 KEYS = {"mode", "corner", "netlists", "parasitics", "clocks", "cells", "setup_slack_ps", "setup_tns_ps",
         "hold_slack_ps", "hold_tns_ps", "unconstrained_endpoints", "end"}
-REPEATED = {"port_reference", "endpoint"}
+REPEATED = {"port_reference", "endpoint", "bounded", "unread"}
 
 
 def partition_instances(top_netlist, partitions):
@@ -61,11 +61,17 @@ def read_allowed(path):
     return allowed
 
 
-def endpoint_problems(mode, lines, allowed):
-    """Unconstrained endpoints that the list does not allow, and listed ones that are not unconstrained."""
+def endpoint_problems(mode, lines, allowed, unread):
+    """Unconstrained endpoints that the list does not allow, and listed ones that are not unconstrained.
+
+    An input port without a load is no endpoint. Each one must be listed, whether or not
+    check_setup names it, and a listed port must still be without a load."""
     problems = []
     stale = []
     found = {}
+    for name in sorted(unread):
+        if name not in allowed[mode]:
+            problems.append(f"unlisted input without a load {name}")
     for line in lines:
         name, kind, *rest = line.split(" ", 2)
         found[name] = (kind, rest[0] if rest else "")
@@ -80,7 +86,7 @@ def endpoint_problems(mode, lines, allowed):
             problems.append(f"{name} is listed but is an output port, which always has a load")
         elif kind not in ("loads", "from"):
             problems.append(f"unread endpoint line {line}")
-    for name in sorted(set(allowed[mode]) - set(found)):
+    for name in sorted(set(allowed[mode]) - set(found) - set(unread)):
         stale.append(f"listed endpoint {name} is not unconstrained in {mode}")
     return problems, stale
 
@@ -200,7 +206,7 @@ def main():
         # The list is written for the routed levels. Earlier netlists have other
         # port buffers and scan chains, so there a listed endpoint that is not
         # unconstrained is only reported.
-        problems, stale = endpoint_problems(mode, values["endpoint"], allowed)
+        problems, stale = endpoint_problems(mode, values["endpoint"], allowed, set(values["unread"]))
         if arguments.stage == "final":
             problems += stale
         else:
@@ -212,6 +218,15 @@ def main():
         print(f"{mode:<14} {corner:<7} {values['clocks']:<11} "
               f"{'' if setup is None else f'{setup:.1f}':>9} {values.get('setup_tns_ps', ''):>10} "
               f"{hold:>8.1f} {values['hold_tns_ps']:>9} {unconstrained:>14} {len(allowed[mode]):>8}")
+        for line in values["bounded"]:
+            fields = line.split()
+            if len(fields) != 2 or not re.fullmatch(r"-?\d+(\.\d+)?", fields[1]):
+                problems.append(f"unread bounded endpoint line {line}")
+                continue
+            name, slack = fields[0], float(fields[1])
+            notes.append(f"{mode}/{corner}: {name} is bounded only by a path delay, slack {slack:.1f} ps")
+            if slack < 0:
+                problems.append(f"{name} misses its path delay bound by {-slack:.1f} ps")
         for reference in values["port_reference"]:
             clock, pin, mean = reference.split()
             notes.append(f"{mode}/{corner}: ports of {clock} count from {pin}, mean arrival {mean} ps")

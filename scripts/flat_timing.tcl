@@ -161,8 +161,26 @@ if {$unconstrained < 0} {
     error "$folder/unconstrained.txt counts $unconstrained endpoints and names [llength $endpoints]"
 }
 
+# An endpoint that check_setup counts because no clock reaches it may still be bounded
+# by a path delay (the reset ports' set_max_delay in the scan modes). Such an endpoint is
+# constrained: it is written with its worst slack and judged by it, not counted.
 set endpoint_lines {}
+set bounded_lines {}
+set counted_endpoints {}
 foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set bounded [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $bounded] && ![[lindex $bounded 0] is_unconstrained]} {
+            set slack [expr {1e12 * [[lindex $bounded 0] slack]}]
+            lappend bounded_lines [format "%s %.1f" $name $slack]
+            continue
+        }
+    }
+    lappend counted_endpoints $name
+}
+set unconstrained [llength $counted_endpoints]
+foreach name $counted_endpoints {
     set port [get_ports -quiet $name]
     if {[llength $port]} {
         if {[get_property $port direction] eq "input"} {
@@ -207,6 +225,17 @@ foreach line $port_references {
 puts $result "unconstrained_endpoints $unconstrained"
 foreach line $endpoint_lines {
     puts $result $line
+}
+foreach line $bounded_lines {
+    puts $result "bounded $line"
+}
+# Every input port without a load, whether check_setup names it or not: such an input
+# is no endpoint, and the list of allowed endpoints must name each one.
+foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} {
+        puts $result "unread [get_full_name $port]"
+    }
 }
 puts $result "end"
 close $result
