@@ -57,6 +57,13 @@ Results
      - +8.1 (scan modes +6.9)
      - 60 (scan modes 28), all listed
      - PASS
+   * - final, closure layout of commit fb206ab
+     - sign-off's extraction
+     - +26.9
+     - +23.1
+     - +7.0
+     - 32 and 28 unread inputs (scan modes 28), all listed
+     - PASS
 
 The slacks are those of ``func``, which ``mbist`` matches at this stage. In the scan modes setup has 4,455 ps or more.
 
@@ -135,8 +142,42 @@ The allowed list holds 60 endpoints:
 
 Every session confirmed the reasons: the 28 ports had no load pin, and each of the 32 pins was fed from the ``scan_in`` bit that its line names.
 
+Final netlists of the closure layout
+------------------------------------
+
+The closure layout (clock gates, the new top grid, the test-mode cells and the chain order of ``doc/scan``) was timed flat from the whole sign-off runs of its levels at commit fb206ab, with ``make flat-timing VERIFY_STAGE=final THREADS=4``. Every mode and corner passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Unconstrained, all listed
+   * - func, mbist
+     - +26.9
+     - +23.1
+     - +7.0
+     - 32 first scan flops, and the 28 unread APB inputs
+   * - scan_shift, scan_capture
+     - +4,318.3
+     - +23.1
+     - +7.0
+     - 28 unread APB inputs
+
+Three things changed in the check and its inputs on the way:
+
+- The chains were stitched again, so the first scan flop of each partition chain has another name. The allowed list now names the new ones, each with the ``scan_in`` bit that feeds it, which every session confirmed.
+- With the AO22 reset bypass, ``u_clock_reset.partition_reset_n`` takes only the raw ``core_rst_n`` in the scan modes, since case analysis now cuts the synchronized path. No clock reaches that D pin, so ``check_setup`` counted it as unconstrained, although the 10 ns ``set_max_delay`` from the reset ports bounds it. The script now asks the timer for the constrained paths of every endpoint that ``check_setup`` names: one bounded by a path delay is written with its slack and fails if that slack is negative. Here it has +9,361.1 ps at SS and +9,683.9 ps at FF. This answers review finding DR-15 in the flat design: the pin is bounded in both scan modes.
+- In func and mbist ``check_setup`` no longer names the 28 unread APB inputs, while the scan modes still do. An input without a load is no endpoint, so the script now lists every input port without a load in each session, whether ``check_setup`` names it or not, and each one must be in the allowed list. A listed port that gains a load fails as before.
+
 Failures seen
 -------------
+
+- The closure layout with the old allowed list failed func and mbist on the 32 new first scan flops (``unlisted unconstrained endpoint u_tile0/gram_data_q[32]$_DFF_P_/SI (from scan_in[0])`` and so on) and on the 32 old names, and the scan modes on ``u_clock_reset.partition_reset_n$_DFF_P_/D (from core_rst_n)``.
+- A copy of the allowed list without ``apb_pwdata[31]`` (``FLAT_ALLOWED`` pointing at it, outside the repository) failed all eight sessions with ``unlisted input without a load apb_pwdata[31]``.
+- A copy of the top's constraints with the reset ports' scan-mode bound cut from 10,000 ps to 100 ps failed the four scan sessions with ``u_clock_reset.partition_reset_n$_DFF_P_/D misses its path delay bound by 216.1 ps`` (538.9 ps at SS), and with setup -5,581.7 ps at SS on the other reset endpoints.
 
 - A synthesized top older than its partitions (6 against 7 scan segments per tile) stopped every session on the port width warnings.
 - Negative slack and unconstrained endpoints, as in the table.
@@ -147,7 +188,7 @@ Failures seen
 Not checked
 -----------
 
-- The runs read the layout of commit a024469. The layout will be redone, and the figures and the allowed list must be read again on it.
+- The allowed list names the first scan flops of one stitching. A layout that stitches the chains again must be timed again, and the list then fails until it is renewed.
 - The reference register was checked to be one of the top's own, and its slack against the top's own run, but the top's sign-off does not write its reference register, so the two were not compared by name.
 - At the synthesized and placed stages the listed endpoints that are not unconstrained are only reported, since those netlists have other port buffers and scan chains.
 - The flow writes one SPEF for a level, so the trial read the same file at SS and FF. The final runs read the sign-off SPEF of each corner.

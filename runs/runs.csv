@@ -20,3 +20,9 @@ layout-7-signoff,455b568,inverse_engine,final,0.0,0.0,8.8,0,0,11405,1586.1
 signoff-whole,a024469,inverse_tile,final,0.0,0.0,6.4,0,0,24722,5943.0
 signoff-whole,a024469,seed_engine,final,0.0,0.0,4.6,0,0,12498,4310.0
 signoff-whole,a024469,inverse_engine,final,0.0,0.0,8.8,0,0,11405,1586.1
+top-buffering,60d7278,inverse_engine,final,0.0,0.0,3.8,0,0,8771,1376.8
+top-spine-stages,656ee94,inverse_engine,final,0.0,0.0,5.0,0,0,7918,1312.0
+top-ir-grid,83d0b6b,inverse_engine,final,0.0,0.0,4.8,0,0,8258,1347.9
+closure-signoff,83d0b6b,inverse_tile,final,0.0,0.0,6.9,0,0,25026,3810.3
+closure-signoff,83d0b6b,seed_engine,final,0.0,0.0,10.4,0,0,12959,1854.8
+closure-signoff,fb206ab,inverse_engine,final,0.0,0.0,9.2,0,0,8309,1350.0

@@ -63,3 +63,5 @@ Checks
 ------
 
 The map was made once, from the ``7_cts.def`` of the last sign-off build, which this change leaves as it was. Its values were not exported as a table, because the OpenROAD heat map was not filled with data until the picture was drawn. The router's own congestion was not drawn, because it writes no map.
+
+The committed picture was drawn again from the closure layout of commit fb206ab (the top grid of 83d0b6b and the chain order of df01675), whose global route also has no overflow.
