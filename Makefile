@@ -16,7 +16,7 @@ help:
 	@echo "make synth           synthesis of every level"
 	@echo "make gds             every level to GDS, partitions and their views first"
 	@echo "make signoff         make gds, the whole sign-off of each level, then the final-netlist checks"
-	@echo "                     (SIGNOFF_JOBS=N, SIGNOFF_RECORD=1)"
+	@echo "                     (SIGNOFF_JOBS=N, SIGNOFF_RECORD=1, SIGNOFF_RELEASE=1 for the release bars)"
 	@echo "make handoff         the integrator's views of every level into $(BUILD_DIR)/handoff/LEVEL/"
 	@echo "make eqcheck-inverse_tile"
 	@echo "                     equivalence of the placed tile with its RTL"
@@ -200,13 +200,14 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # empty, and the checks then fail on the missing files.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level) clock-report-$(level)) scan verify latency
 SIGNOFF_TABLES := $(if $(wildcard mk/tables.mk),pin-tables mbist-map scan-docs)
 
 define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_RECORD), --record)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_RECORD), --record)$(if $(SIGNOFF_RELEASE), --release)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
