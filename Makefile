@@ -18,7 +18,7 @@ help:
 	@echo "make signoff         make gds, the whole sign-off of each level, then the final-netlist checks"
 	@echo "                     (SIGNOFF_JOBS=N, SIGNOFF_RECORD=1, SIGNOFF_RELEASE=1 for the release bars)"
 	@echo "make handoff         the integrator's views of every level into $(BUILD_DIR)/handoff/LEVEL/"
-	@echo "make eqcheck-inverse_tile"
+	@echo "make equivalence-inverse_tile"
 	@echo "                     equivalence of the placed tile with its RTL"
 	@echo "make model | bench | early | ci-flow"
 
@@ -165,8 +165,8 @@ $(BUILD_DIR)/inverse_tile/equivalence.pass: $(BUILD_DIR)/inverse_tile/equivalenc
 	$(call run_equivalence,inverse_tile,$(BUILD_DIR)/inverse_tile/6_place.odb,$(BUILD_DIR)/inverse_tile/synth_stages,$(RTL_inverse_tile),$(BUILD_DIR)/inverse_tile/equivalence)
 	@touch $@
 
-.PHONY: eqcheck-inverse_tile
-eqcheck-inverse_tile: $(BUILD_DIR)/inverse_tile/equivalence.pass
+.PHONY: equivalence-inverse_tile
+equivalence-inverse_tile: $(BUILD_DIR)/inverse_tile/equivalence.pass
 
 # MODEL AND BENCH
 model:
@@ -225,7 +225,7 @@ signoff: gds
 # Synthesis and placement of the tile, the placement checks, then equivalence.
 ci-flow: $(BUILD_DIR)/inverse_tile/6_place.odb
 	$(call run_placement_checks,inverse_tile,$(BUILD_DIR)/inverse_tile/6_place.odb,constraints/inverse_tile.sdc,$(BUILD_DIR)/inverse_tile/reports/checks)
-	$(MAKE) eqcheck-inverse_tile
+	$(MAKE) equivalence-inverse_tile
 
 # CONTINUOUS INTEGRATION
 # The steps and their summary line are in .ci/steps.

@@ -6,10 +6,7 @@ The top was placed with 11,405 cells against 5,985 from synthesis, and 5,403 of 
 Cause
 -----
 
-Before that repair the design met every limit. On the global routes of ``7_cts`` there were no slew, capacitance or fanout violations, setup had +56 ps at SS and hold +3.7 ps at FF. The router's ``repair_design`` buffered anyway, because on a design with hardened blocks it also sharpens the edges of long nets for noise, and it counts every long net in the spine as a net into or over a block::
-
-    [INFO RSZ-9972] Found 2683 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 2614 buffers in 2572 nets.
+Before that repair the design met every limit. On the global routes of ``7_cts`` there were no slew, capacitance or fanout violations, setup had +56 ps at SS and hold +3.7 ps at FF. The router's ``repair_design`` buffered anyway, because on a design with hardened blocks it also sharpens the edges of long nets for noise, and it counts every long net in the spine as a net into or over a block. Its log counted 2,683 nets into or over blocks that need sharper edges, and 2,614 buffers inserted in 2,572 nets (the lines are quoted in ``tools/logs/router.txt``).
 
 None of these nets runs over a partition. The partitions' abstracts block M1 to M6 over their whole outline, and in the global routes of that stage only 2 of the 2,414 buffered nets had a guide over a partition (on M7). In the detailed routes no signal wire crosses a partition. What the buffered nets share is length: every net with a half perimeter over 60 um got a buffer, and most nets between 20 and 60 um did. The buffers cost setup (+56 ps before the repair, -23 ps after it), so the setup repair that followed had to win the time back.
 
@@ -118,7 +115,7 @@ Power is the sign-off power check on the routed top (``signoff run signoff/inver
 Open items
 ----------
 
-- Without the edge repair the router warns at 474 partition input pins, the worst of them at 151 ps against its 113 ps noise threshold (``RSZ-9976``, ``u_tile0/gram_in_data[23]``). The views allow 320 ps at these pins, and the ECO found no slew miss on the extracted layout. Crosstalk is not checked by sign-off, so this stays unverified. If it has to be cured, a buffer at the spine register's output on the long spine nets does it with far fewer cells than the blanket repair.
+- Without the edge repair the router warns at 474 partition input pins, the worst of them at 151 ps against its 113 ps noise threshold (``u_tile0/gram_in_data[23]``; the warning's form is quoted in ``tools/logs/router.txt``). The views allow 320 ps at these pins, and the ECO found no slew miss on the extracted layout. Crosstalk is not checked by sign-off, so this stays unverified. If it has to be cured, a buffer at the spine register's output on the long spine nets does it with far fewer cells than the blanket repair.
 - The hold repair on global routes still adds 603 buffers for 17 ends that miss the 5 ps margin, mostly at the collector's landing registers and behind the ``gram_*`` ports. A repair of the missing ends alone, as the ECO stage does, should take a few dozen.
 - The column 1 spine stage (``u_spine_column1``) was placed beside tile column 0, a median 134 um from the tile 1 and 3 pins it drives. The section below holds both spine stages beside their tile columns.
 - The partitions were not laid out again with the new ``flow/route.tcl``, and no other sign-off check was run on the new top.
@@ -255,7 +252,7 @@ Both runs were made with ``make THREADS=4`` on the top alone (``-o`` on the part
      - 0, 0
      - 0, 0
      - 0, 0
-   * - partition pins over the router's noise threshold (``RSZ-9976``)
+   * - partition pins over the router's noise threshold
      - 474
      - 740
      - 292
