@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Figures that depend on the layout are taken from the layouts and records of the whole sign-off at commit a024469. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+Figures that depend on the layout are taken from the layouts and records of the release run at commit 21ba60c (``runs/release-1.0.rst``), a whole sign-off of every level from an empty build folder. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
 -----------------------
@@ -16,7 +16,7 @@ Outline and orientation
      - Source
    * - die
      - 392.256 x 196.020 um
-     - ``build/inverse_engine/final.def``, a024469
+     - ``build/inverse_engine/final.def``, 21ba60c
    * - core inset from the die edge
      - 4.32 um on every side
      - ``flow/settings.tcl`` (``top_core_margin``)
@@ -29,7 +29,7 @@ Data flows from west to east. Gram matrices enter on the west edge, inverses lea
 Pins and layers
 ---------------
 
-.. list-table:: Signal pins of the a024469 layout (``build/inverse_engine/final.def``)
+.. list-table:: Signal pins of the 21ba60c layout (``build/inverse_engine/final.def``)
    :header-rows: 1
 
    * - Edge
@@ -56,9 +56,9 @@ Pins and layers
      - M5
      - ``core_rst_n``, ``core_clk``
      - 2
-     - x 231.468 to 231.660
+     - x 230.604 to 230.796
 
-The supply pins ``VDD`` and ``VSS`` are on M9, 18 stripes each in the a024469 layout. The west and east pins sit level with the spine, so a chip bus to the neighbouring blocks should arrive at those heights.
+The supply pins ``VDD`` and ``VSS`` are on M9, 70 stripes of ``VDD`` and 71 of ``VSS`` in the 21ba60c layout, each 1.66 um wide at a pitch of 5.4 um for its net. The west and east pins sit level with the spine, so a chip bus to the neighbouring blocks should arrive at those heights.
 
 The engine routes signals on M2 to M7 and carries its power mesh on M8 and M9. The chip may not route signals over the block on any layer. Over the block it may only continue its power mesh on M8 and M9, on top of the engine's own straps and net for net. M7 belongs to the engine's top level, for signals and for the straps that feed the partitions.
 
@@ -74,22 +74,22 @@ The chip connects to the engine's M9 straps. For the static IR analysis of sign-
      - Value
      - Source
    * - power of one engine
-     - 203.75 mW, of it 198.9 mW in the partitions
-     - whole sign-off of the top, a024469 (``runs/signoff-top.rst``, ``runs/signoff.csv``)
+     - 175.85 mW, of it 171.35 mW in the partitions
+     - whole sign-off of the top, 21ba60c (``runs/release-1.0.rst``, ``runs/signoff.csv``)
    * - power of each partition
-     - tile 41.5 mW, seed 32.8 mW
-     - whole sign-off of the partitions, a024469 (``runs/signoff-partitions.rst``)
+     - tile 35.0 mW, seed 31.3 mW
+     - whole sign-off of the partitions, 21ba60c (``runs/release-1.0.rst``)
    * - current of each rail, ``VDD`` and ``VSS``
-     - about 291 mA per engine, 582 mA for both (estimate)
+     - about 251 mA per engine, 502 mA for both (estimate)
      - the power above at the nominal 0.7 V
    * - current per bump
-     - about 8.1 mA (estimate)
-     - 291 mA over 36 bumps, evenly shared
+     - about 7.0 mA (estimate)
+     - 251 mA over 36 bumps, evenly shared
    * - static IR drop at the top
-     - 6.65% on ``VDD``, 4.80% on ``VSS``, against the 2% share of the top
-     - whole sign-off of the top, a024469
+     - 1.45% on ``VDD``, 1.26% on ``VSS``, against the 2% share of the top
+     - whole sign-off of the top, 21ba60c
 
-The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The IR drop at the top is an open item of the engine, because the partitions draw their current through the top's M7 and M8 straps. The top's mesh will be widened in the next layout, and the drop must then be read again from its sign-off.
+The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The partitions draw their current through the top's M7 straps, which are sized over each partition from its current and joined to every M6 pin row by via arrays (``runs/top-ir.rst``). Each partition's own drop comes on top, within its 1% share.
 
 Clocks
 ------
@@ -121,13 +121,13 @@ The port budgets below count from the mean clock arrival at the engine's registe
      - Insertion
      - Source
    * - every register of the top level (2,093)
-     - 302.5 to 307.4 ps, mean 304.8 ps
-     - ``make clock-report-inverse_engine`` on the a024469 layout (``build/inverse_engine/clock_report_SS.txt``)
-   * - port registers of the top level (626)
-     - within 2.2 ps of that mean
+     - 295.9 to 312.9 ps, mean 300.1 ps
+     - ``make clock-report-inverse_engine`` on the 21ba60c layout (``build/inverse_engine/clock_report_SS.txt``)
+   * - port registers of the top level (185)
+     - within 2.7 ps of that mean
      - same report
    * - east output registers (87)
-     - at most 329.9 ps, limit 345 ps
+     - at most 325.3 ps, limit 345 ps
      - same report
 
 The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. The registers of ``apb_clk`` have no such report, and their insertion was not measured. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
@@ -135,7 +135,7 @@ The range over the registers is midway between early and late arrival, and the e
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 44 ``core_clk`` periods. The constraints bound the path from each reset pin to its registers by 10 ns and leave out its hold check. In test mode the reset pins bypass the synchronizers and reset every register directly, so the tester drives them.
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 44 ``core_clk`` periods. In the functional modes the constraints bound the path from each reset pin to the four reset synchronizers that it feeds by one core period (904.2 ps), and leave out its hold check. In test mode the reset pins bypass the synchronizers and reset every register directly, so the tester drives them, and the bound is one ``scan_clk`` period (10 ns).
 
 For chip-level simulation, note that the assertions in the engine's RTL are armed only after sixteen reset cycles in a row. An engine whose first reset is shorter runs unchecked until its next reset.
 
@@ -173,7 +173,7 @@ Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded with 10 
      - ``scan_clk``
    * - south
      - ``core_clk``, ``core_rst_n``
-     - reset asynchronous, 10 ns bound
+     - reset asynchronous, 904.2 ps bound (10 ns in the scan modes)
      - none
 
 A west input must reach its pin 362 ps after the mean clock arrival at the engine's registers at the latest, which leaves the chip about 240 ps of wire after a launch register's clock to output of about 120 ps (the estimate of the specification, section "Partition budgets"). An east output gives the chip 452 ps, less its capture register's setup, from the engine's pin to that register. In the scan modes every port is timed against ``scan_clk`` with the same delays.
@@ -181,7 +181,7 @@ A west input must reach its pin 362 ps after the mean clock arrival at the engin
 Test
 ----
 
-``test_mode`` at 1 hands both domains to ``scan_clk`` and bypasses the reset synchronizers. It must be 0 in functional use and during MBIST, and must not change while the clocks run.
+``test_mode`` at 1 hands both domains to ``scan_clk`` and bypasses the reset synchronizers. It must be 0 in functional use and during MBIST. It changes only with ``core_clk`` and ``scan_clk`` stopped low, and both resets are held for their minimum length after it returns to 0, since the clock muxes and reset bypasses are AO22 cells that can pulse while their select changes. ``scan_en`` changes only with ``scan_clk`` low, at least 5 ns before the next rising edge; no sign-off mode times its tree (interface specification, section "Test-mode sequencing").
 
 Scan
 ~~~~
@@ -196,12 +196,12 @@ The engine has 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, with one 
      - Source
    * - chain length
      - 659 to 660 flops
-     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the a024469 sign-off netlists
+     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the 21ba60c sign-off netlists
    * - polarity
      - chains of 660 flops deliver ``scan_in`` unchanged, chains of 659 inverted
      - same
    * - ``scan_en`` tree
-     - 328 buffers and inverters, 21 deep
+     - 144 buffers and inverters, 14 deep, at most 30 loads a net
      - same
    * - shift simulation
      - 2,095 bits through all 32 chains, no mismatch
@@ -220,7 +220,7 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 
 A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports, although the power of an MBIST run was not analysed.
 
-The final netlists of a024469 were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
+The final netlists of 21ba60c were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
 Hand-off views
 --------------
@@ -272,8 +272,9 @@ Not checked
 -----------
 
 - The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
-- The static IR drop at the top (6.65% against 2%) fails its share, so the engine is not signed off.
-- Flat timing across the levels misses hold by 1.6 ps at FF in the scan modes, from ``apb_penable`` (``runs/final-checks.rst``).
+- The ``scan_en`` tree is timed by no sign-off mode; the tester's half period is its budget.
+- No simulation changes ``test_mode`` while the clocks run; the sequencing above is a rule, not a tested case.
+- Two mutants that change a tile's lane gate enable survive every bench run (``doc/verification.rst``).
 - The currents above are estimates, and the power of MBIST and of scan shift was not analysed.
 - The insertion of ``apb_clk`` was not measured.
 - Only orientation R0 was signed off.

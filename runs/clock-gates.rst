@@ -19,7 +19,7 @@ The gates moved the top's registers, and the chain that holds the APB domain cam
     fail synchroniser/u_registers.start_toggle: u_registers.start_toggle reaches scan_out[31], which is no flip-flop
     fail static/u_registers.apb_prdata*: u_registers.apb_prdata*, scan_out: matches no crossing that an earlier entry has not taken
 
-A chain that ends on an APB register adds a crossing from that register to ``scan_out``, which the constraints time against the core clock. The earlier layout had ended on an ``apb_prdata`` register by chance, and a static crossing entry covered it. The stitching now puts the APB registers right after the chain's lockup latch and returns to core registers before the scan output, with the domain's second lockup latch on the APB clock; a chain that would end in another domain stops the stage. The static entry is gone.
+A chain that ends on an APB register adds a crossing from that register to ``scan_out``, which the constraints time against the core clock. The earlier layout had ended on an ``apb_prdata`` register by chance, and a static crossing entry covered it. The stitching now puts the APB registers right after the chain's lockup latch and returns to core registers before the scan output, with the domain's second lockup latch on the APB clock; a chain that would end in another domain stops the stage. With a deliberate fault in a scratch copy of the stitching (every chain that holds APB registers lost its core registers), the place stage of the top stopped with ``chain 31 would end on a register of another clock domain``. The static entry is gone.
 
 That latch feeds the scan input of a core register, a path from ``apb_clk`` to ``core_clk`` that is read only in scan shift, where both domains run on ``scan_clk``. The flow mode timed it between the two functional clocks, over an edge pair 3.4 ps apart, and the hold repair could not meet it (-118.5 ps after the ECO). The sign-off then failed ``slack`` in func and mbist (-137.9 ps at SS), and with a false path it failed ``constrained``, which wants every crossing bounded. The constraints now bound it like the other crossings, one core period with ``-ignore_clock_latency`` and no hold check, and the reason stands above the lines. The layout of the top came out identical to the one with the false path.
 

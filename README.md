@@ -4,42 +4,48 @@ The inverse engine is the frequency-recursive precoder inverse of a massive-MIMO
 
 ![Routed top level: seed south-west, tiles 0 and 1 north and tiles 2 and 3 mirrored south of the spine, collector column east](runs/inverse_engine.png)
 
-The specification is `doc/specification.rst`, and what is seen at the ports and registers is in `doc/interface.rst`. The design review's findings and the tests that cover them are in `doc/design_review.rst`, the testbench in `doc/verification.rst`, and the scan chains in `doc/scan/`.
+The specification is `doc/specification.rst`, and what is seen at the ports and registers is in `doc/interface.rst`. The design review's findings and the tests that cover them are in `doc/design_review.rst`, the testbench in `doc/verification.rst`, the scan chains in `doc/scan/`, and what a chip integrator needs in `doc/integration.rst`, with the pin tables in `doc/pins/` and the MBIST map in `doc/mbist_map.rst`.
 
 ## Status
 
-The design is not signed off. Both partitions give SIGNOFF PASS. The top passes every check of the sign-off command but the static IR drop (6.65% against its 2% share), which stands in `signoff/pending`. RTL freeze is declared at commit a024469: a later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Release 1.0 is tag `v1.0`, commit 21ba60c. Its figures come from one run: from a clean checkout of commit 21ba60c with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars and then the project's own checks on the final netlists (`runs/release-1.0.rst`). The commits after 21ba60c change only documents and records, no input of the build.
 
-Open items:
+Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine` and `inverse_engine` in that run, with nothing in `signoff/pending`. The project's own checks passed on the same netlists: flat timing across the levels in all four modes, the four-state reset simulation, the netlist MBIST runs, the scan shift through every chain, the SLVT share, the floorplan targets, the clock reports and the latency. RTL freeze stands at commit a024469; the RTL changes after it (clock gates, test-mode cells) name their reason in their commits.
 
-- Static IR drop at the top (`signoff/pending`): the partitions' 199 mW flows through the top's M7 and M8 straps to their M6 pins. Twice the bump density only brought it to 5.59%. The mesh above the partitions must be widened (`runs/signoff-top.rst`).
-- Flat timing across the levels (`signoff/pending`, key `flat-timing`): setup and hold are met in the functional and MBIST modes, but the scan modes miss hold by 1.6 ps at FF on `apb_penable`, and the project's script counts 28 unread APB inputs and 32 partition scan inputs as unconstrained endpoints (`runs/final-checks.rst`).
+Known weaknesses, none of them a failing check:
+
+- Two mutants of the tiles' lane gate enable (top 97, tile 98) survive every bench run and have no better test yet (`doc/verification.rst`). Only power would show the first; whether the second can reach a port has not been analysed.
+- The sequencing of `test_mode` (clocks stopped while it changes) and the budget of the `scan_en` tree are rules for the tester, not checked by any run (design review DR-14 and DR-18).
+- The SRAM macros have a typical Liberty only, so every SS and FF figure through a macro is an estimate; power comes from a zero-delay simulation. Noise and crosstalk are not analysed: the router warns at 540 partition input pins over its noise threshold, which no check judges.
+- Hold margins are thin: +9.2 ps at the top in its own sign-off and +7.0 ps at FF in flat timing.
 - Assertions in the RTL are armed only after sixteen reset cycles in a row. A unit whose first reset is shorter runs unchecked until its next reset.
+- The allowed list of flat timing names the first scan flops of one stitching, and the top's pin table in `doc/integration.rst` is copied from the DEF, not generated; both must be renewed with a new layout. Only orientation R0 was signed off.
 
 ## Targets and measured results
 
-Sign-off figures come from whole runs of the sign-off command at commit a024469 (`runs/signoff-partitions.rst`, `runs/signoff-top.rst`, recorded in `runs/signoff.csv`). The other figures name their own script and record.
+Every figure below is from the release run at commit 21ba60c (`runs/release-1.0.rst`; sign-off figures also in `runs/signoff.csv`), unless its source names another run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 904.2 ps, setup at SS with 5% OCV and 27 ps uncertainty | slack +36.6 ps tile, +33.0 ps seed, +110.6 ps top (partitions by their views) | whole sign-off, a024469 |
-| Hold at SS and FF, 8 ps uncertainty | slack +6.4 ps tile, +4.6 ps seed, +8.8 ps top | whole sign-off, a024469 |
-| Flat timing across both levels, every mode | func and MBIST: setup +32.7 ps at SS, hold +8.1 ps at FF; scan modes: hold -1.6 ps at FF (open) | `make flat-timing VERIFY_STAGE=final`, `runs/final-checks.rst` |
-| A carrier in under 0.9 ms (995,328 cycles) | 952,138 cycles (861.0 us), N = 12 | bench `workload`, whole sign-off |
-| MBIST result over APB within 4,000 cycles | 2,720 cycles, all 30 macros, a stuck bit named as macro 9 | bench `mbist`, `mbist_fault` |
-| East-port latency at most 1,250 cycles | 564 (two steps), 292 (one step), fixed | `make latency`, a024469 |
+| Core clock 904.2 ps, setup at SS with 5% OCV and 27 ps uncertainty | slack +27.3 ps tile, +33.6 ps seed, +155.4 ps top (partitions by their views) | whole sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack +6.9 ps tile, +10.4 ps seed, +9.2 ps top | whole sign-off |
+| Flat timing across both levels, every mode | func and MBIST: setup +26.9 ps at SS, hold +23.1 ps at SS and +7.0 ps at FF; scan modes: setup +4,318.3 ps, hold +7.0 ps at FF | `make flat-timing VERIFY_STAGE=final` (`runs/flat-timing.rst`) |
+| A carrier in under 0.9 ms (995,328 cycles) | 952,138 cycles (860.9 us at 904.2 ps), N = 12 | bench `workload`, whole sign-off |
+| MBIST result over APB within 4,000 cycles | 2,720 cycles, all 30 macros; on the final netlists stuck bits in five fault runs named exactly their macros | bench `mbist`, `make mbist-netlist-sim VERIFY_STAGE=final` |
+| East-port latency at most 1,250 cycles | 564 (two steps), 292 (one step), fixed | `make latency` |
 | Product turnaround at most 14 cycles | 12 cycles, asserted in every bench run | tile assertion `product_loop_length` |
-| Static IR drop at most 3% (2% top, 1% each partition) | tile 0.30%, seed 0.27%, top 6.65% (open) | whole sign-off, a024469 |
-| SLVT at most 25% of cells | tile 15.5%, seed 7.6%, top 6.2% | `make vt-share VERIFY_STAGE=final` |
+| Static IR drop at most 3% (2% top, 1% each partition) | tile 0.26% and 0.25%, seed 0.31% and 0.25%, top 1.45% and 1.26% (VDD and VSS) | whole sign-off |
+| Workload power with clock gates (no target) | 175.85 mW per engine (tile 35.0, seed 31.3, top's own cells 4.5), 13.7% below the ungated a024469 | whole sign-off (`runs/clock-gates.rst`) |
+| SLVT at most 25% of cells | tile 13.46%, seed 5.80%, top 1.71% | `make vt-share VERIFY_STAGE=final` |
 | 32 scan chains within 5% of the longest | 659 to 660 flops (99.8%), 33 lockup latches, shift simulation clean through every chain | `make scan SCAN_STAGE=10_final` |
 | Top outline about 2:1 | 392.26 x 196.02 um (2.00) | `make check-floorplan-inverse_engine` |
-| Partitions start at 54% utilization | 55.3% tile, 55.9% seed of the rows after placement | `make check-floorplan-LEVEL` |
+| Partitions start at 54% utilization | 55.7% tile, 56.3% seed of the rows at the final layout | `make check-floorplan-LEVEL` |
 | Plain channels at most 12 um | 8.64 um | `make check-floorplan-inverse_engine` |
 | Layers: partitions to M6, top to M7, power M8 and M9 | as specified | sign-off routing check, floorplan check |
-| East output registers' clock insertion under about 345 ps at SS | 329.9 ps | `make clock-report-inverse_engine` |
-| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 106,820 synthesized over all levels (22,543 per tile, 10,739 seed, 5,985 top) | whole sign-off, a024469 |
-| Coverage of lines and branches at least 90% | top 99.4% and 97.7%, tile 99.0% and 98.3%, seed 98.9% and 97.6% | whole sign-off, a024469 |
-| Mutants caught (all, control) | top 90% and 85%, tile 100% and 90%, seed 86.7% and 85% | whole sign-off, a024469 |
+| East output registers' clock insertion under about 345 ps at SS | 325.3 ps; skew at SS 18.4 ps tile, 14.7 ps seed, 17.0 ps top | `make clock-report-LEVEL` |
+| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 105,670 synthesized over all levels (22,294 per tile, 10,720 seed, 5,850 top); 121,372 placed (25,026 per tile, 12,959 seed, 8,309 top) | whole sign-off, flow's final reports |
+| Coverage of lines and branches at least 90% | top 99.4% and 98.3%, tile 99.0% and 98.8%, seed 98.9% and 98.0% | whole sign-off |
+| Mutants caught (all, control) | top 93.3% and 85%, tile 100% and 85%, seed 86.7% and 85% | whole sign-off |
 
 ## Using the repository
 
