@@ -9,6 +9,8 @@ EQUIV := eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
 
 # KIT
+# The installed flow's folder, where the environment does not name it.
+FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
 KIT_LEF_DIR := $(KIT_DIR)/lef
