@@ -11,6 +11,7 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; e
 # KIT
 # The installed flow's folder, where the environment does not name it.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
 KIT_LEF_DIR := $(KIT_DIR)/lef
