@@ -5,7 +5,7 @@ Release 1.0 of the inverse engine is the tag ``v1.0``, on commit 21ba60c. Its ru
 
     make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1
 
-That one command synthesized and laid out every level to GDS, the partitions and their timing views before the top, ran the whole sign-off of ``inverse_tile``, ``seed_engine`` and ``inverse_engine`` in that order with ``--release``, then the project's own checks on the final netlists and the generated tables. It ended with ``make signoff: every sign-off run and check passed`` and exit 0 after 2,216 s on the 15 cores of this machine. The run left the clone unchanged: ``git status`` showed no file, so the regenerated pin tables, MBIST map and scan chain descriptions equal the committed ones, and the run recorded nothing (it ran without ``--record``, so the ``record`` check compared its figures with ``runs/signoff.csv``). The commits after 21ba60c change only documents and records.
+That one command synthesized and laid out every level to GDS, the partitions and their timing views before the top, ran the whole sign-off of ``inverse_tile``, ``seed_engine`` and ``inverse_engine`` in that order with ``--release``, then the project's own checks on the final netlists and the generated tables. It ended with ``make signoff: every sign-off run and check passed`` and exit 0 after 2,216 s on the 15 cores of this machine. The run left the clone unchanged: ``git status`` showed no file, so the regenerated pin tables, MBIST map and scan chain descriptions equal the committed ones, and the run recorded nothing (it ran without ``--record``, so the ``record`` check compared its figures with ``runs/signoff.csv``). The commits after 21ba60c change documents and records, and give the kit's folder a default for an environment that names no ``FLOW_HOME`` (commits 5116e85 and 8c8a7bf); where the environment names it, as in this run, every input of the build stays as it was.
 
 Verdicts
 --------

@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, and what is seen at the ports and 
 
 ## Status
 
-Release 1.0 is tag `v1.0`, commit 21ba60c. Its figures come from one run: from a clean checkout of commit 21ba60c with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars and then the project's own checks on the final netlists (`runs/release-1.0.rst`). The commits after 21ba60c change only documents and records, no input of the build.
+Release 1.0 is tag `v1.0`, commit 21ba60c. Its figures come from one run: from a clean checkout of commit 21ba60c with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars and then the project's own checks on the final netlists (`runs/release-1.0.rst`). The commits after 21ba60c change documents and records, and give the kit's folder a default for an environment that names no `FLOW_HOME` (commits 5116e85 and 8c8a7bf); on this machine every input of the build stays as it was.
 
 Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine` and `inverse_engine` in that run, with nothing in `signoff/pending`. The project's own checks passed on the same netlists: flat timing across the levels in all four modes, the four-state reset simulation, the netlist MBIST runs, the scan shift through every chain, the SLVT share, the floorplan targets, the clock reports and the latency. RTL freeze stands at commit a024469; the RTL changes after it (clock gates, test-mode cells) name their reason in their commits.
 
@@ -51,7 +51,7 @@ Every figure below is from the release run at commit 21ba60c (`runs/release-1.0.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` |
+| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (12 passed in 1,078 s, `.ci/run` on a clean clone of commit 8c8a7bf with an empty HOME) |
 | `make model` | Reference model self-test, test vectors into `tests/cases/`, accuracy check |
 | `make bench` | Design and bench checks of the top level |
 | `make synth-LEVEL`, `make place-LEVEL`, `make gds-LEVEL` | Synthesis, placement or the whole layout of one level, into `build/LEVEL/` |
