@@ -105,3 +105,54 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 $(foreach partition,$(PARTITIONS),$(eval $(call handoff_partition_views,$(partition))))
 $(eval $(call handoff_top_views,$(lastword $(LEVELS))))
+
+# HAND-OFF TIMING
+# The top's abstract and timing models are read as a chip reads them, one instance in a
+# wrapper with the port budgets of the specification, and each port's slack is compared
+# with flat timing of the final netlists. The target names no layout file, so it never
+# starts a layout stage: missing views or netlists fail the script.
+HANDOFF_TIMING_FOLDER ?= $(HANDOFF_DIR)/$(lastword $(LEVELS))
+HANDOFF_TIMING_DEF ?= $(SIGNOFF_DIR)/$(lastword $(LEVELS))/layout/final.def
+HANDOFF_TIMING_LIMITS ?= signoff/$(lastword $(LEVELS)).limits.toml
+HANDOFF_TIMING_OUT ?= $(HANDOFF_DIR)/timing
+HANDOFF_TIMING_SESSION := tools/handoff_session.sh
+# A port fails where the model's slack exceeds the flat slack by more than this many ps.
+# A chip that spends that excess fails flat timing, so it must stay well inside the 8 ps
+# of hold uncertainty that sign-off holds back.
+HANDOFF_TIMING_TOLERANCE ?= 5
+
+.PHONY: handoff-timing
+handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING_OUT)
+	@env HANDOFF_SESSION='$(HANDOFF_TIMING_SESSION)' HANDOFF_TECH_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)' \
+	    HANDOFF_LIBS_SS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' HANDOFF_LIBS_FF='$(KIT_LIBS_FF) $(KIT_MACRO_LIBS)' \
+	    python3 scripts/handoff_timing.py --top $(lastword $(LEVELS)) --handoff $(HANDOFF_TIMING_FOLDER) \
+	    --limits $(HANDOFF_TIMING_LIMITS) --def $(HANDOFF_TIMING_DEF) --sdc $(FLAT_SDC) --allowed $(FLAT_ALLOWED) \
+	    $(foreach level,$(LEVELS),--netlist $(level)=$(call verify_netlist_final,$(level)) --spef $(level)=$(subst %,$(level),$(FLAT_SPEF))) \
+	    --tolerance $(HANDOFF_TIMING_TOLERANCE) --out $(HANDOFF_TIMING_OUT) --jobs $(THREADS) \
+	    > $(HANDOFF_TIMING_OUT)/summary.txt 2>&1; \
+	    status=$$?; cat $(HANDOFF_TIMING_OUT)/summary.txt; exit $$status
+
+# SELF-TEST
+# The check must fail on a copy of the SS model without gram_valid, and on limits that
+# cut the west input budget to 262 ps, which the model then meets 100 ps too easily.
+HANDOFF_TIMING_SELFTEST_DIR = $(HANDOFF_TIMING_OUT)_selftest
+HANDOFF_TIMING_TOP := $(lastword $(LEVELS))
+
+.PHONY: handoff-timing-selftest
+handoff-timing-selftest:
+	@mkdir -p $(HANDOFF_TIMING_SELFTEST_DIR)/views
+	cp $(addprefix $(HANDOFF_TIMING_FOLDER)/$(HANDOFF_TIMING_TOP),.v .lef _FF.lib) $(HANDOFF_TIMING_SELFTEST_DIR)/views/
+	sed -e '/^    pin("gram_valid") {$$/,/^    }$$/d' $(HANDOFF_TIMING_FOLDER)/$(HANDOFF_TIMING_TOP)_SS.lib \
+	    > $(HANDOFF_TIMING_SELFTEST_DIR)/views/$(HANDOFF_TIMING_TOP)_SS.lib
+	$(MAKE) --no-print-directory handoff-timing HANDOFF_TIMING_FOLDER=$(HANDOFF_TIMING_SELFTEST_DIR)/views \
+	    HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_SELFTEST_DIR)/liberty > $(HANDOFF_TIMING_SELFTEST_DIR)/liberty.log 2>&1; test $$? -ne 0
+	grep '^hand-off timing: model session func/SS failed' $(HANDOFF_TIMING_SELFTEST_DIR)/liberty.log
+	grep -q 'gram_valid' $(HANDOFF_TIMING_SELFTEST_DIR)/liberty/model_func_SS/session.log.issues
+	sed -e 's/^input_ns = \[0.0, 0.362\]$$/input_ns = [0.0, 0.262]/' $(HANDOFF_TIMING_LIMITS) \
+	    > $(HANDOFF_TIMING_SELFTEST_DIR)/budget.limits.toml
+	$(MAKE) --no-print-directory handoff-timing HANDOFF_TIMING_LIMITS=$(HANDOFF_TIMING_SELFTEST_DIR)/budget.limits.toml \
+	    HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_SELFTEST_DIR)/budget > $(HANDOFF_TIMING_SELFTEST_DIR)/budget.log 2>&1; test $$? -ne 0
+	grep -m 3 '^    gram_[a-z_]*\(\[[0-9]*\]\)\?: setup at SS is [0-9.]* ps more optimistic by the model' \
+	    $(HANDOFF_TIMING_SELFTEST_DIR)/budget.log
+	@echo "hand-off timing self-test: the check failed on the model without a pin and on the cut budget"

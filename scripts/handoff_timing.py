@@ -1,0 +1,380 @@
+#!/usr/bin/env -S python3 -u
+import argparse
+import fnmatch
+import os
+import re
+import shlex
+import subprocess
+import sys
+import tomllib
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from flat_timing import partition_instances
+
+CORNERS = ["SS", "FF"]
+
+# Each group is timed in the mode where its budget holds, against the clock that the
+# top's constraints give it there.
+GROUPS = [
+    ("gram", ["gram_*"], "core_clk", "func"),
+    ("inv", ["inv_*"], "core_clk", "func"),
+    ("apb", ["apb_p*"], "apb_clk", "func"),
+    ("scan", ["scan_in*", "scan_out*"], "scan_clk", "scan_shift"),
+]
+MODES = list(dict.fromkeys(mode for *_, mode in GROUPS))
+NOT_COMPARED = [
+    (["core_clk", "apb_clk", "scan_clk"], "clock"),
+    (["core_rst_n", "apb_rst_n"], "reset, bounded by a path delay, which the model leaves out"),
+    (["scan_en", "test_mode"], "held by case analysis in every sign-off mode, so flat timing has no figure"),
+]
+
+# Setup is judged at SS, hold at SS and FF, as in the sign-off.
+CHECKS = [("setup", "SS", 1), ("hold", "SS", 2), ("hold", "FF", 2)]
+
+
+def fail(message):
+    sys.exit(f"hand-off timing: {message}")
+
+
+# NETLIST
+def netlist_ports(path, top):
+    text = Path(path).read_text()
+    module = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        fail(f"{path} has no module {top}")
+    names = [name.strip() for name in module.group(1).split(",")]
+    declared = {}
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;",
+                                                module.group(2), re.M):
+        declared[name] = (direction, msb, lsb)
+    if sorted(declared) != sorted(names):
+        fail(f"{path}: the port list of {top} and its declarations differ")
+    ports = {}
+    for name in names:
+        direction, msb, lsb = declared[name]
+        if msb == "":
+            ports[name] = direction
+        else:
+            step = 1 if int(lsb) >= int(msb) else -1
+            for bit in range(int(msb), int(lsb) + step, step):
+                ports[f"{name}[{bit}]"] = direction
+    return names, declared, ports
+
+
+def write_wrapper(path, top, names, declared):
+    lines = [f"module chip ({', '.join(names)});"]
+    for name in names:
+        direction, msb, lsb = declared[name]
+        lines.append(f"  {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};")
+    lines.append(f"  {top} u_engine ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def die_outline(path):
+    with open(path) as stream:
+        units = None
+        for line in stream:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) / units for value in match.groups())
+                return x1 - x0, y1 - y0
+            if line.startswith("COMPONENTS"):
+                break
+    fail(f"{path} has no DIEAREA")
+
+
+# LIMITS
+def read_limits(path, ports):
+    limits = tomllib.loads(Path(path).read_text())
+    timing = limits.get("timing", {})
+
+    def first(entries, name, mode):
+        named = [entry for entry in entries if entry.get("name") not in (["*"], "*")]
+        for entry in named + [entry for entry in entries if entry not in named]:
+            patterns = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) \
+                    and mode in entry.get("modes", [mode]):
+                yield entry
+
+    clocks = {}
+    for _, _, clock, mode in GROUPS:
+        entry = next((entry for entry in first(timing.get("clock", []), clock, mode) if "period_ns" in entry), None)
+        if entry is None or "uncertainty_ns" not in entry:
+            fail(f"{path} gives {clock} no period and uncertainty in {mode}")
+        hold, setup = entry["uncertainty_ns"]
+        clocks[clock, mode] = (entry["period_ns"] * 1000, setup * 1000, hold * 1000)
+
+    budgets = {}
+    for port, direction in ports.items():
+        group = group_of(port)
+        if group is None:
+            continue
+        _, _, clock, mode = group
+        key = "input_ns" if direction == "input" else "output_ns"
+        entry = next((entry for entry in first(timing.get("port", []), port, mode) if key in entry), None)
+        if entry is None:
+            fail(f"{path} gives {port} ({direction}) no budget in {mode}")
+        minimum, maximum = entry[key]
+        budgets[port] = (clock, mode, maximum * 1000, minimum * 1000)
+
+    common = [entry for entry in timing.get("port", []) if entry.get("name") in (["*"], "*")]
+    driver = next((entry["driver"] for entry in common if "driver" in entry), None)
+    load = next((entry["load_ff"] for entry in common if "load_ff" in entry), None)
+    if driver is None or load is None:
+        fail(f"{path} names no driver or load for every port")
+    return clocks, budgets, driver, load
+
+
+def group_of(port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    found = [group for group in GROUPS if any(fnmatch.fnmatchcase(base, pattern) for pattern in group[1])]
+    return found[0] if found else None
+
+
+def reason_not_compared(port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    return next((reason for names, reason in NOT_COMPARED if base in names), None)
+
+
+# SESSION RESULTS
+def read_ports(path):
+    values = {"port": {}, "reference": {}, "lef_pin": {}, "lib_pin": {}}
+    for line in path.read_text().splitlines():
+        key, *fields = line.split()
+        if key in ("kind", "mode", "corner") and len(fields) == 1:
+            values[key] = fields[0]
+        elif key == "port" and len(fields) == 4:
+            name, direction, setup, hold = fields
+            values["port"][name] = (direction, *(None if value == "none" else float(value) for value in (setup, hold)))
+        elif key == "reference" and len(fields) == 4:
+            values["reference"][fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
+        elif key == "lef_outline" and len(fields) == 3:
+            values["lef_outline"] = (fields[0], float(fields[1]), float(fields[2]))
+        elif key == "lef_pin" and len(fields) == 3:
+            values["lef_pin"][fields[0]] = (fields[1], fields[2])
+        elif key == "lib_pin" and len(fields) == 2:
+            values["lib_pin"][fields[0]] = fields[1]
+        elif key == "end" and not fields:
+            values["end"] = True
+        else:
+            raise ValueError(f"unparsed line in {path}: {line}")
+    if "end" not in values:
+        raise ValueError(f"{path} stops before its end")
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--handoff", required=True, help="the top's hand-off folder")
+    parser.add_argument("--limits", required=True, help="the specification's limits of the top")
+    parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF, for the outline")
+    parser.add_argument("--netlist", action="append", required=True, metavar="LEVEL=FILE")
+    parser.add_argument("--spef", action="append", required=True, metavar="LEVEL=PATTERN",
+                        help="parasitics of a level, {corner} standing for SS or FF")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--allowed", required=True)
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="ps by which the model's slack may exceed the flat slack at a port")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=1)
+    arguments = parser.parse_args()
+
+    session = os.environ.get("HANDOFF_SESSION")
+    tech_lefs = os.environ.get("HANDOFF_TECH_LEFS")
+    libraries = {corner: os.environ.get(f"HANDOFF_LIBS_{corner}") for corner in CORNERS}
+    if not session or not tech_lefs or not all(libraries.values()):
+        fail("HANDOFF_SESSION, HANDOFF_TECH_LEFS, HANDOFF_LIBS_SS and HANDOFF_LIBS_FF must be set")
+
+    top = arguments.top
+    handoff = Path(arguments.handoff)
+    model_netlist = handoff / f"{top}.v"
+    abstract = handoff / f"{top}.lef"
+    models = {corner: handoff / f"{top}_{corner}.lib" for corner in CORNERS}
+    netlists = dict(item.split("=", 1) for item in arguments.netlist)
+    spef_patterns = dict(item.split("=", 1) for item in arguments.spef)
+    if set(spef_patterns) != set(netlists) or top not in netlists:
+        fail(f"netlists for {sorted(netlists)} and parasitics for {sorted(spef_patterns)} must name the same levels")
+    partitions = [level for level in netlists if level != top]
+    instances = partition_instances(netlists[top], partitions)
+    if sorted({level for _, level in instances}) != sorted(partitions):
+        fail(f"the top netlist does not instantiate every partition: {instances}")
+
+    def parasitics(corner):
+        pairs = [("-", spef_patterns[top].format(corner=corner))]
+        return pairs + [(name, spef_patterns[level].format(corner=corner)) for name, level in instances]
+
+    needed = [model_netlist, abstract, *models.values(), arguments.limits, arguments.def_file, arguments.sdc,
+              arguments.allowed, *netlists.values(), *(spef for corner in CORNERS for _, spef in parasitics(corner)),
+              *tech_lefs.split(), *(lib for value in libraries.values() for lib in value.split())]
+    missing = sorted({str(path) for path in needed if not Path(path).is_file()})
+    if missing:
+        fail(f"missing files: {', '.join(missing)}")
+
+    # PORTS AND BUDGETS
+    names, declared, ports = netlist_ports(model_netlist, top)
+    unplaced = [port for port in ports if group_of(port) is None and reason_not_compared(port) is None]
+    if unplaced:
+        fail(f"ports in no group: {', '.join(unplaced)}")
+    clocks, budgets, driver, load = read_limits(arguments.limits, ports)
+
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    wrapper = folder / "chip.v"
+    write_wrapper(wrapper, top, names, declared)
+    for mode in MODES:
+        lines = [f"clock {clock} {period:g} {setup:g} {hold:g}"
+                 for (clock, clock_mode), (period, setup, hold) in clocks.items() if clock_mode == mode]
+        lines += [f"driver {driver}", f"load {load:g}"]
+        lines += [f"port {port} {ports[port]} {clock} {maximum:g} {minimum:g}"
+                  for port, (clock, port_mode, maximum, minimum) in budgets.items() if port_mode == mode]
+        (folder / f"budgets_{mode}.txt").write_text("\n".join(dict.fromkeys(lines)) + "\n")
+
+    # SESSIONS
+    def run(kind, mode, corner, references=None):
+        out = folder / f"{kind}_{mode}_{corner}"
+        out.mkdir(parents=True, exist_ok=True)
+        result = out / "ports.txt"
+        result.unlink(missing_ok=True)
+        environment = dict(os.environ, HANDOFF_KIND=kind, HANDOFF_MODE=mode, HANDOFF_CORNER=corner,
+                           HANDOFF_OUT=str(out), HANDOFF_TOP=top, HANDOFF_BUDGETS=str(folder / f"budgets_{mode}.txt"))
+        if kind == "flat":
+            order = partitions + [top]
+            environment.update(FLAT_NETLISTS=" ".join(netlists[level] for level in order),
+                               FLAT_LIBS=libraries[corner], FLAT_SDC=arguments.sdc,
+                               FLAT_PARASITICS=" ".join(f"{path} {spef}" for path, spef in parasitics(corner)))
+        else:
+            environment.update(HANDOFF_TECH_LEFS=tech_lefs, HANDOFF_LEF=str(abstract), HANDOFF_LIBS=libraries[corner],
+                               HANDOFF_LIBERTY=str(models[corner]), HANDOFF_WRAPPER=str(wrapper),
+                               HANDOFF_REFERENCES=" ".join(f"{clock} {{{early} {late} {pin}}}"
+                                                           for clock, (early, late, pin) in references.items()))
+        status = subprocess.run(shlex.split(session) + [str(out / "session.log")], env=environment).returncode
+        if status != 0 or not result.is_file():
+            fail(f"{kind} session {mode}/{corner} failed (exit {status}), see {out / 'session.log'}")
+        try:
+            values = read_ports(result)
+        except ValueError as error:
+            fail(str(error))
+        if (values.get("kind"), values.get("mode"), values.get("corner")) != (kind, mode, corner):
+            fail(f"{result} is not the {kind} session of {mode}/{corner}")
+        return (kind, mode, corner), values
+
+    pairs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    results = {}
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results.update(pool.map(lambda pair: run("flat", *pair), pairs))
+        for mode, corner in pairs:
+            wanted = {clock for clock, clock_mode in clocks if clock_mode == mode}
+            found = results["flat", mode, corner]["reference"]
+            if set(found) != wanted:
+                fail(f"flat {mode}/{corner} gives references for {sorted(found)}, not {sorted(wanted)}")
+        results.update(pool.map(lambda pair: run("model", *pair, results["flat", *pair]["reference"]), pairs))
+
+    # ABSTRACT AND MODEL PINS
+    problems = []
+    width, height = die_outline(arguments.def_file)
+    for mode, corner in pairs:
+        values = results["model", mode, corner]
+        kind, lef_width, lef_height = values.get("lef_outline", ("none", 0, 0))
+        if kind != "BLOCK" or abs(lef_width - width) > 0.0005 or abs(lef_height - height) > 0.0005:
+            problems.append(f"the abstract is {kind} {lef_width:.3f} x {lef_height:.3f} um, "
+                            f"the die {width:.3f} x {height:.3f} um")
+        signal = {name: entry[0] for name, entry in values["lef_pin"].items() if entry[1] == "signal"}
+        supply = {name: entry[1] for name, entry in values["lef_pin"].items() if entry[1] != "signal"}
+        for label, found in (("abstract", signal), (f"{corner} model", values["lib_pin"])):
+            for port in sorted(set(ports) - set(found)):
+                problems.append(f"{port} is missing from the {label}")
+            for port in sorted(set(found) - set(ports)):
+                problems.append(f"the {label} has {port}, which the netlist has not")
+            for port in sorted(set(found) & set(ports)):
+                if found[port] != ports[port]:
+                    problems.append(f"{port} is {found[port]} in the {label}, {ports[port]} in the netlist")
+        if sorted(supply.values()) != ["ground", "power"]:
+            problems.append(f"the abstract's supply pins are {supply}, not one power and one ground")
+    problems = list(dict.fromkeys(problems))
+
+    # COMPARISON
+    print(f"hand-off timing of {top}: the views of {handoff} against flat timing of the final netlists")
+    first = results["model", *pairs[0]]
+    print(f"    abstract {abstract}: {len(first['lef_pin'])} pins, outline {first['lef_outline'][1]:.3f} x "
+          f"{first['lef_outline'][2]:.3f} um, die {width:.3f} x {height:.3f} um")
+    for mode, corner in pairs:
+        for clock, (early, late, pin) in results["flat", mode, corner]["reference"].items():
+            model_reference = results["model", mode, corner]["reference"].get(clock)
+            if model_reference != (early, late, pin):
+                problems.append(f"the model session of {mode}/{corner} counts {clock} from {model_reference}")
+            print(f"    {mode}/{corner}: {clock} budgets count from {pin}, early {early:.1f} ps, late {late:.1f} ps")
+    print(f"    acceptance: the model's slack at no port exceeds the flat slack by more than {arguments.tolerance:g} ps, "
+          f"and no port misses its budget in either")
+
+    table = ["port group check corner model_ps flat_ps model_minus_flat_ps"]
+    print(f"{'group':<6} {'check':<6} {'corner':<7} {'ports':>5} {'untimed':>8} {'model worst':>12} {'flat worst':>11} "
+          f"{'most optimistic':>32} {'most pessimistic':>32} {'over':>5}")
+    for group, patterns, clock, mode in GROUPS:
+        members = [port for port in ports if group_of(port) and group_of(port)[0] == group]
+        if not members:
+            problems.append(f"no port of the group {group}")
+        for check, corner, index in CHECKS:
+            model = results["model", mode, corner]["port"]
+            flat = results["flat", mode, corner]["port"]
+            deviations = []
+            untimed = 0
+            for port in members:
+                if port not in model or port not in flat:
+                    problems.append(f"{port} is missing from the {'model' if port not in model else 'flat'} "
+                                    f"session of {mode}/{corner}")
+                    continue
+                model_slack, flat_slack = model[port][index], flat[port][index]
+                table.append(f"{port} {group} {check} {corner} {model_slack} {flat_slack} "
+                             f"{'' if None in (model_slack, flat_slack) else f'{model_slack - flat_slack:.2f}'}")
+                if model_slack is None and flat_slack is None:
+                    untimed += 1
+                    continue
+                if model_slack is None:
+                    problems.append(f"{port}: the model times no {check} path at {corner}, flat timing gives {flat_slack:.1f} ps")
+                    continue
+                if model_slack < 0:
+                    problems.append(f"{port}: {check} slack {model_slack:.1f} ps at {corner} by the model")
+                if flat_slack is None:
+                    problems.append(f"{port}: flat timing times no {check} path at {corner}, the model gives {model_slack:.1f} ps")
+                    continue
+                if flat_slack < 0:
+                    problems.append(f"{port}: {check} slack {flat_slack:.1f} ps at {corner} in flat timing")
+                deviation = model_slack - flat_slack
+                deviations.append((deviation, port, model_slack, flat_slack))
+                if deviation > arguments.tolerance:
+                    problems.append(f"{port}: {check} at {corner} is {deviation:.1f} ps more optimistic by the model "
+                                    f"({model_slack:.1f} against {flat_slack:.1f} ps)")
+            if not deviations:
+                print(f"{group:<6} {check:<6} {corner:<7} {len(members):>5} {untimed:>8}  no port timed by both")
+                problems.append(f"group {group}: no {check} figure at {corner} to compare")
+                continue
+            high = max(deviations)
+            low = min(deviations)
+            over = sum(1 for entry in deviations if entry[0] > arguments.tolerance)
+            print(f"{group:<6} {check:<6} {corner:<7} {len(members):>5} {untimed:>8} "
+                  f"{min(entry[2] for entry in deviations):>12.1f} {min(entry[3] for entry in deviations):>11.1f} "
+                  f"{f'{high[0]:+.1f} {high[1]}':>32} {f'{low[0]:+.1f} {low[1]}':>32} {over:>5}")
+    (folder / "ports.txt").write_text("\n".join(table) + "\n")
+
+    others = sorted(port for port in ports if group_of(port) is None)
+    print(f"not compared: {', '.join(others)}")
+    for names_of, reason in NOT_COMPARED:
+        print(f"    {', '.join(names_of)}: {reason}")
+    for problem in problems[:40]:
+        print(f"    {problem}")
+    if len(problems) > 40:
+        print(f"    and {len(problems) - 40} more")
+    if problems:
+        print(f"HANDOFF-TIMING FAIL: {len(problems)} problems")
+        sys.exit(1)
+    print("HANDOFF-TIMING PASS")
+
+
+if __name__ == "__main__":
+    main()
