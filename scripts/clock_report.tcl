@@ -122,16 +122,27 @@ proc port_registers {arrivals patterns} {
 }
 
 # CLOCKS
-set clock [lindex $report_clocks($design) 0]
-set arrivals [register_arrivals $clock]
-if {[dict size $arrivals] == 0} {
-    error "no register of $clock"
+# The APB registers stand at the top alone, so apb_clk is reported there as well. The
+# port registers and the east outputs below are those of the first clock.
+set clocks $report_clocks($design)
+if {$design eq $top_level && "apb_clk" ni $clocks} {
+    lappend clocks apb_clk
 }
-lassign [spread $arrivals [dict keys $arrivals]] low high mean
 set limit $clock_skew_limit($corner)
-result "$clock skew" [expr {$high - $low <= $limit}] \
-    [format "%d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f, limit %.1f" \
-        [dict size $arrivals] $low $high $mean [expr {$high - $low}] $limit]
+foreach clock $clocks {
+    set clock_arrivals [register_arrivals $clock]
+    if {[dict size $clock_arrivals] == 0} {
+        error "no register of $clock"
+    }
+    lassign [spread $clock_arrivals [dict keys $clock_arrivals]] low high clock_mean
+    result "$clock skew" [expr {$high - $low <= $limit}] \
+        [format "%d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f, limit %.1f" \
+            [dict size $clock_arrivals] $low $high $clock_mean [expr {$high - $low}] $limit]
+    if {$clock eq [lindex $clocks 0]} {
+        set arrivals $clock_arrivals
+        set mean $clock_mean
+    }
+}
 
 # REGISTERS ON PORT PATHS
 set port_names [port_registers $arrivals *]
