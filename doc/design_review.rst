@@ -80,8 +80,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-14
      - The AO22 that forms each clock mux and reset bypass can pulse low while ``test_mode`` changes with both data inputs high, giving a false clock edge or a reset pulse.
      - medium
-     - The interface document (section "Test-mode sequencing") has ``test_mode`` change only with both clocks stopped low and the resets held after leaving test mode.
-     - A rule for the tester and the chip; no simulation covers a change of ``test_mode`` while clocks run.
+     - The interface document (section "Test-mode sequencing") has ``test_mode`` change only with ``core_clk``, ``apb_clk`` and ``scan_clk`` stopped low, and both resets asserted before it returns to 0 and held for their minimum length once the clocks run again.
+     - ``make test-mode-sim VERIFY_STAGE=final`` runs the sequence from a half-finished MBIST run through two shifts of 700 cycles around a capture, with unknown inputs, on the RTL and on the release 1.0 netlists (commit 21ba60c): ID, STATUS, CONFIG and MBIST_RESULT read their reset values, the control outputs stay known, a new MBIST run passes, and every edge at a clock mux output is one of the selected clock. ``make test-mode-selftest``: without the reset the state is wrong (unknown on the netlist), and with the functional clocks running the muxes pass false edges (run record of the test-mode sequencing). The pulse with both inputs high needs cell delays, which no simulation models.
    * - DR-15
      - The narrowed reset bounds might leave the raw reset to some registers unconstrained in the scan modes, or bound it in the functional modes only to the core synchronizer.
      - medium
@@ -100,5 +100,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-18
      - ``scan_en`` to the scan flops' SE pins and the gates' test enables is held constant in every sign-off mode, so its tree is never timed.
      - low
-     - The interface document (section "Test-mode sequencing") gives the tester's rule: ``scan_en`` changes with ``scan_clk`` low, at least half a period before the next edge.
-     - Not timed by a check; the rule stands as the budget. Listed among the open items of the README.
+     - The interface document (section "Test-mode sequencing") gives the tester's rule: ``scan_en`` changes with ``scan_clk`` low, at least half a period before the next edge. That half period is the budget of the tree, timed in a run of its own with ``scan_en`` freed.
+     - ``make scan-enable-timing VERIFY_STAGE=final`` on the release 1.0 build (commit 21ba60c): all 21,176 SE pins of flops and clock gates reached from ``scan_en`` alone, at most 1,071.9 ps from the port at SS, worst setup slack +3,747.3 ps at SS and hold slack +5,082.5 ps at FF (scan chain notes, section "scan_en timing").

@@ -181,7 +181,7 @@ A west input must reach its pin 362 ps after the mean clock arrival at the engin
 Test
 ----
 
-``test_mode`` at 1 hands both domains to ``scan_clk`` and bypasses the reset synchronizers. It must be 0 in functional use and during MBIST. It changes only with ``core_clk`` and ``scan_clk`` stopped low, and both resets are held for their minimum length after it returns to 0, since the clock muxes and reset bypasses are AO22 cells that can pulse while their select changes. ``scan_en`` changes only with ``scan_clk`` low, at least 5 ns before the next rising edge; no sign-off mode times its tree (interface specification, section "Test-mode sequencing").
+``test_mode`` at 1 hands both domains to ``scan_clk`` and bypasses the reset synchronizers. It must be 0 in functional use and during MBIST. It changes only with ``core_clk``, ``apb_clk`` and ``scan_clk`` stopped low, and both resets are asserted before it returns to 0 and held for their minimum length once the clocks run again, since the clock muxes and reset bypasses are AO22 cells that can pulse while their select changes. ``scan_en`` changes only with ``scan_clk`` low, at least 5 ns before the next rising edge, which is the budget of its tree (interface specification, section "Test-mode sequencing").
 
 Scan
 ~~~~
@@ -272,8 +272,8 @@ Not checked
 -----------
 
 - The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
-- The ``scan_en`` tree is timed by no sign-off mode; the tester's half period is its budget.
-- No simulation changes ``test_mode`` while the clocks run; the sequencing above is a rule, not a tested case.
+- The ``scan_en`` tree is timed by no sign-off mode, only by a run of its own against the tester's half period (scan chain notes, section "scan_en timing").
+- The sequencing above is simulated without cell delays (design review DR-14), so the pulse of an AO22 whose select changes with both data inputs high is not seen.
 - Two mutants that change a tile's lane gate enable survive every bench run (``doc/verification.rst``).
 - The currents above are estimates, and the power of MBIST and of scan shift was not analysed.
 - The insertion of ``apb_clk`` was not measured.

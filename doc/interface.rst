@@ -243,9 +243,16 @@ In functional use ``test_mode`` and ``scan_en`` are 0. The chains are stitched a
 Test-mode sequencing
 ~~~~~~~~~~~~~~~~~~~~
 
-The clock muxes and reset bypasses are single AO22 cells selected by ``test_mode`` (see the specification, section "Scan"). An AO22 whose select changes while both data inputs are high can pulse low, so ``test_mode`` changes only while ``core_clk`` and ``scan_clk`` are stopped low, and after ``test_mode`` returns to 0 both resets are held for their minimum length before the first functional access. A pulse then reaches no register edge, and the reset clears whatever state a pulse on a reset net left.
+The two test clock muxes and the three reset bypasses are each an inverter and an AO22 selected by ``test_mode`` (see the specification, section "Clocks, resets and crossings"). While the select changes, an AO22 with both data inputs high can pulse low, and one with a single data input high switches, which at a clock mux is an edge of neither clock. ``test_mode`` therefore changes only while ``core_clk``, ``apb_clk`` and ``scan_clk`` are all stopped low, since the APB domain has a mux of its own. Leaving test mode takes these steps:
 
-``scan_en`` changes only while ``scan_clk`` is low, at least half a ``scan_clk`` period (5 ns) before the next rising edge. The sign-off modes hold ``scan_en`` constant by case analysis, so its nets to the scan flops' SE pins and the clock gates' test enables are not timed in them; the half period is the budget that the tester keeps for that tree. The layout flow leaves ``scan_en`` free, so that its nets are buffered like any other.
+1. Stop ``scan_clk`` low after its last edge, with ``scan_en`` at 0. ``core_clk`` and ``apb_clk`` are already low, as in every scan mode.
+2. Assert ``core_rst_n`` and ``apb_rst_n``. With the raw resets low and the synchronizers cleared, the reset bypasses hold their outputs low through the change.
+3. Set ``test_mode`` to 0.
+4. Start ``core_clk`` and ``apb_clk`` and hold both resets for their minimum length (40 ns) with the clocks running, then release them.
+
+The reset is needed because a scan pattern leaves every register in an arbitrary state, the synchronizers and the start and done toggles included. Entering test mode needs no reset, because the scan load overwrites every register: ``core_clk`` and ``apb_clk`` are stopped low, ``test_mode`` is set to 1, and only then does ``scan_clk`` start.
+
+``scan_en`` changes only while ``scan_clk`` is low and at least half a ``scan_clk`` period (5 ns) before the next rising edge, which for the 50% scan clock means at its falling edge. The half period is the budget of the tree from the port to the scan flops' SE pins and the clock gates' test enables. The sign-off modes hold ``scan_en`` constant by case analysis, so that tree is timed by a run of its own against this budget, described in the scan chain notes (section "scan_en timing"). The layout flow leaves ``scan_en`` free, so that its nets are buffered like any other.
 
 Partition ports
 ---------------
