@@ -97,6 +97,14 @@ module inverse_tile #(
         reset_n <= core_rst_n;
     end
 
+    wire checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (core_clk),
+        .rst_n (reset_n),
+        .armed (checks_armed)
+    );
+
     // The input registers take no reset, so that nothing but buffers stands between a port
     // and its register. The top drives every control input low during reset.
     always @(posedge core_clk) begin
@@ -258,6 +266,30 @@ module inverse_tile #(
     // the slot holds running until its last result word is written. The enable takes in
     // the reset, so that the lanes' control registers still see it.
     wire lane_clock_enable = running | ~reset_n;
+
+    // The enable is checked against the busy window of the specification's "Clock gating"
+    // section: high in every reset cycle and for 556 cycles from a two-step slot start (284
+    // with one step and four lanes), low otherwise. The window count is read by the checks alone.
+    localparam [10:0] WINDOW_ONE_STEP = PERIOD + SLOT_TAIL;
+    localparam [10:0] WINDOW_TWO_STEPS = 3 * PERIOD + SLOT_TAIL;
+
+    reg [10:0] lane_window_left;
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            lane_window_left <= 11'd0;
+        end else if (slot_start_q) begin
+            lane_window_left <= steps_q ? WINDOW_TWO_STEPS : WINDOW_ONE_STEP;
+        end else if (lane_window_left != 11'd0) begin
+            lane_window_left <= lane_window_left - 11'd1;
+        end
+    end
+
+    // The reset check is not armed, because checks_armed is low in every reset cycle.
+    lane_gate_reset: assert property (@(posedge core_clk) !reset_n |-> lane_clock_enable);
+    lane_gate_window: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1)
+        lane_clock_enable == (!reset_n || (lane_window_left != 11'd0)));
+
     wire operand_clk;
     wire result_clk;
     wire write_clk;
@@ -1010,14 +1042,6 @@ module inverse_tile #(
             loop_age <= loop_age + 5'd1;
         end
     end
-
-    wire checks_armed;
-
-    check_arm u_check_arm (
-        .clk   (core_clk),
-        .rst_n (reset_n),
-        .armed (checks_armed)
-    );
 
     product_loop_read: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) loop_close_read |-> (loop_age != 5'd0));
     product_loop_length: assert property (@(posedge core_clk) disable iff (checks_armed !== 1'b1) loop_age <= 5'd14);
