@@ -15,3 +15,13 @@ dict set router_options eco_hold {-hold_missed_only}
 proc hook_wire_values {} {
     set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
+
+# ECO REPAIR
+# Among hardened blocks laypnr's repair_design also buffers long nets for sharper edges,
+# which took about 2,600 buffers at the top. The top's constraints give every net a slew
+# limit at the noise threshold in the ECO, so its repair buffers only the nets over it.
+proc hook_eco_repair {} {
+    if {$::design eq $::top_level} {
+        set_signoff_parts -noise_cures 0
+    }
+}
