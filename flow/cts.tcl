@@ -154,7 +154,7 @@ proc behind_clock_gate {net} {
 
 proc leaf_drivers {} {
     set drivers {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock_pins -clock [all_clocks]] {
         set iterm [[block] findITerm [get_full_name $pin]]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
             continue

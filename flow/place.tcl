@@ -68,6 +68,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # CORE CLOCK ROOT
 # The test clock mux of the core domain, the one cell that both the core and the scan
 # clock ports drive, is moved to the clock root of the floorplan before legalization.

@@ -130,6 +130,41 @@ set clock_wire_layer M5
 set setup_goal_ps -45.0                   ;# worst setup slack allowed at placement
 set report_paths 10
 
+# SPARE CELLS
+# Each group holds the functions that synthesis uses most in these levels, and one flop
+# of each kind: a scan flop as the levels' own, and one with asynchronous set and reset.
+# All inputs are tied, and the outputs stay open for a metal-only change.
+set spare_cells {
+    INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+    AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R AO32x1_ASAP7_75t_R
+    AOI22x1_ASAP7_75t_R FAx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_high_pins {SETN RESETN}         ;# inactive levels of the set and reset flop
+set spare_share 0.01                      ;# spare cells over placed cells, aimed at
+# Groups beside the control logic, where a late change is likeliest: name patterns of
+# its registers, and the number of groups that each set gets.
+set spare_focus(inverse_tile) {
+    sequencer {{running* product* timer* slot_* anchor_slot* two_steps* chain_bank* next_slot_bank* term_*} 2}
+    renormalize {{u_renormalize0.* u_renormalize1.* x_exponent* residual_shift* output_shift*} 2}
+}
+set spare_focus(seed_engine) {
+    sequencer {{u_sequencer.*} 2}
+    reciprocal {{u_reciprocal.*} 2}
+}
+set spare_focus(inverse_engine) {
+    schedule {{u_schedule.*} 1}
+    collector {{u_collect.*} 1}
+    registers {{u_registers.*} 1}
+    mbist {{u_mbist.*} 1}
+}
+# Farthest a standard cell may stand from the nearest group's centre.
+set spare_reach_um(inverse_tile) 35.0
+set spare_reach_um(seed_engine) 35.0
+set spare_reach_um(inverse_engine) 110.0
+
 # CLOCK TREE
 set clock_max_skew 20.0                   ;# ps, against 30 ps for port registers at sign-off
 set clock_sink_slew 45.0                  ;# ps at register pins, against 60 ps at TT
