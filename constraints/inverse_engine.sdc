@@ -99,6 +99,17 @@ if {!$view_only} {
 }
 set_load 10 [all_outputs]
 
+# EDGES AMONG THE PARTITIONS
+# The top's nets run in the channels between the hardened partitions and end on their
+# pins, where a switching neighbour can couple onto a slow edge. Every net is held under
+# the router's noise threshold of 113.2 ps at SS. The flow sets the limit in the ECO on
+# the extracted routes (sdc_edge_limit), since the estimates of placement and global
+# routing overstate the long spine nets, and a repair on them buffered several times as
+# many nets as the extracted routes need.
+if {$mode ne "flow" || ([info exists ::sdc_edge_limit] && $::sdc_edge_limit)} {
+    set_max_transition 113 [current_design]
+}
+
 # PORT BUDGETS
 # In the scan modes every port counts against scan_clk, with the same delays.
 source /opt/signoff/sdc.tcl

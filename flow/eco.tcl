@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set ::sdc_edge_limit 1
 load_stage_corners 8_route {SS FF}
 extract_stage_parasitics 9_eco_before
 
@@ -34,6 +35,7 @@ foreach key {setup hold slew capacitance fanout} {
     incr misses [dict get $flow_before $key]
 }
 if {$misses > 0 || [dict get $flow_before setup_worst] < $setup_floor} {
+    router_hook eco_repair
     repair_design
     repair_timing -setup -setup_margin [expr {max($setup_margin, $setup_floor)}]
     repair_timing -hold -hold_margin $hold_margin

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set ::sdc_edge_limit 1
 load_stage_corners 9_eco {SS FF}
 
 # FILLERS
