@@ -29,7 +29,10 @@ Data flows from west to east. Gram matrices enter on the west edge, inverses lea
 Pins and layers
 ---------------
 
-.. list-table:: Signal pins of the 21ba60c layout (``build/inverse_engine/final.def``)
+.. begin generated top pins: scripts/pin_table.py (make pin-tables) writes the table and the paragraph below
+   from build/inverse_engine/final.def. Do not edit them.
+
+.. list-table:: Signal pins of ``inverse_engine`` (``build/inverse_engine/final.def``)
    :header-rows: 1
 
    * - Edge
@@ -49,16 +52,20 @@ Pins and layers
      - y 89.868 to 106.188
    * - north
      - M5
-     - ``apb_*`` (``apb_clk`` and ``apb_rst_n`` included), ``test_mode``, ``scan_*`` (``scan_clk`` included)
+     - ``apb_*`` (``apb_clk`` and ``apb_rst_n`` included), ``scan_*`` (``scan_clk`` included), ``test_mode``
      - 150
      - x 4.620 to 90.444
    * - south
      - M5
-     - ``core_rst_n``, ``core_clk``
+     - ``core_clk``, ``core_rst_n``
      - 2
      - x 230.604 to 230.796
 
-The supply pins ``VDD`` and ``VSS`` are on M9, 70 stripes of ``VDD`` and 71 of ``VSS`` in the 21ba60c layout, each 1.66 um wide at a pitch of 5.4 um for its net. The west and east pins sit level with the spine, so a chip bus to the neighbouring blocks should arrive at those heights.
+The supply pins ``VDD`` and ``VSS`` are on M9, 70 stripes of ``VDD`` and 71 of ``VSS``, each 1.66 um wide at a pitch of 5.4 um for its net.
+
+.. end generated top pins
+
+The west and east pins sit level with the spine, so a chip bus to the neighbouring blocks should arrive at those heights.
 
 The engine routes signals on M2 to M7 and carries its power mesh on M8 and M9. The chip may not route signals over the block on any layer. Over the block it may only continue its power mesh on M8 and M9, on top of the engine's own straps and net for net. M7 belongs to the engine's top level, for signals and for the straps that feed the partitions.
 

@@ -20,8 +20,14 @@ MBIST_MAP_ARGUMENTS = --spec doc/specification.rst --rtl $(RTL_inverse_engine) \
 
 .PHONY: pin-tables mbist-map scan-docs tables tables-selftest
 
+# The pin tables are compared with the committed files in a release run and in make
+# tables: a table that the layout changes is written and then fails the target.
+TABLES_COMPARE ?= $(SIGNOFF_RELEASE)
+tables: TABLES_COMPARE = yes
+
 pin-tables:
-	python3 scripts/pin_table.py $(PIN_TABLE_ARGUMENTS) --out doc/pins
+	python3 scripts/pin_table.py $(PIN_TABLE_ARGUMENTS) --out doc/pins --integration doc/integration.rst \
+	    $(if $(TABLES_COMPARE),--compare)
 
 mbist-map:
 	python3 scripts/mbist_map.py $(MBIST_MAP_ARGUMENTS) --out doc/mbist_map.rst
@@ -33,8 +39,9 @@ tables: pin-tables mbist-map scan-docs
 
 # SELF-TEST
 # Each check must fail on a bad copy of its input, for the reason named in the grep:
-# a tile pin moved to the west edge, a seed pin made bidirectional (no budget), and
-# the tile's Gram banks swapped in a copy of its RTL.
+# a tile pin moved to the west edge, a seed pin made bidirectional (no budget), a top
+# pin moved off the die's edge, a top pin count edited in a copy of the integration
+# notes, and the tile's Gram banks swapped in a copy of its RTL.
 tables-selftest:
 	@mkdir -p $(TABLES_SELFTEST_DIR)
 	sed -e '/^    - core_rst_n /,/FIXED/s/FIXED ( -*[0-9]* -*[0-9]* )/FIXED ( 12 30000 )/' \
@@ -47,10 +54,24 @@ tables-selftest:
 	    --out $(TABLES_SELFTEST_DIR)/pins > $(TABLES_SELFTEST_DIR)/pins.log 2>&1; test $$? -eq 1
 	grep '^    core_rst_n is on the west side, and the port edge of inverse_tile is south$$' $(TABLES_SELFTEST_DIR)/pins.log
 	grep '^    cfg_run (inout) has no budget$$' $(TABLES_SELFTEST_DIR)/pins.log
+	sed -e '/^    - gram_valid /,/FIXED/s/FIXED ( -*[0-9]* /FIXED ( 5000 /' \
+	    $(call tables_def,$(TABLES_TOP)) > $(TABLES_SELFTEST_DIR)/$(TABLES_TOP).def
+	rm -rf $(TABLES_SELFTEST_DIR)/top_pins && cp -r doc/pins $(TABLES_SELFTEST_DIR)/top_pins
+	cp doc/integration.rst $(TABLES_SELFTEST_DIR)/integration.rst
+	python3 scripts/pin_table.py $(subst $(call tables_def,$(TABLES_TOP)),$(TABLES_SELFTEST_DIR)/$(TABLES_TOP).def,$(PIN_TABLE_ARGUMENTS)) \
+	    --out $(TABLES_SELFTEST_DIR)/top_pins --integration $(TABLES_SELFTEST_DIR)/integration.rst \
+	    > $(TABLES_SELFTEST_DIR)/top_pins.log 2>&1; test $$? -eq 1
+	grep '^    gram_valid does not lie on exactly one edge of the die$$' $(TABLES_SELFTEST_DIR)/top_pins.log
+	rm -rf $(TABLES_SELFTEST_DIR)/compare_pins && cp -r doc/pins $(TABLES_SELFTEST_DIR)/compare_pins
+	sed -e '/^.. begin generated top pins/,/^.. end generated top pins/s/^     - 88$$/     - 87/' doc/integration.rst \
+	    > $(TABLES_SELFTEST_DIR)/integration.rst
+	python3 scripts/pin_table.py $(PIN_TABLE_ARGUMENTS) --out $(TABLES_SELFTEST_DIR)/compare_pins \
+	    --integration $(TABLES_SELFTEST_DIR)/integration.rst --compare > $(TABLES_SELFTEST_DIR)/compare.log 2>&1; test $$? -eq 1
+	grep '^pin table: differs from the layout: $(TABLES_SELFTEST_DIR)/integration.rst$$' $(TABLES_SELFTEST_DIR)/compare.log
 	sed -e 's/localparam GRAM0 = 0;/localparam GRAM0 = 1;/' -e 's/localparam GRAM1 = 1;/localparam GRAM1 = 0;/' \
 	    rtl/tile/inverse_tile.v > $(TABLES_SELFTEST_DIR)/inverse_tile.v
 	python3 scripts/mbist_map.py $(subst rtl/tile/inverse_tile.v,$(TABLES_SELFTEST_DIR)/inverse_tile.v,$(MBIST_MAP_ARGUMENTS)) \
 	    --out $(TABLES_SELFTEST_DIR)/mbist_map.rst > $(TABLES_SELFTEST_DIR)/mbist_map.log 2>&1; test $$? -eq 1
 	grep '^    MBIST number 0: RTL has u_tile0.u_gram_bank1, the specification u_tile0.u_gram_bank0$$' \
 	    $(TABLES_SELFTEST_DIR)/mbist_map.log
-	@echo "tables self-test: the pin table and the MBIST map failed on the bad copies"
+	@echo "tables self-test: the pin tables, their comparison and the MBIST map failed on the bad copies"

@@ -13,6 +13,14 @@ PORT_EDGE = {"inverse_tile": "south", "seed_engine": "north"}
 TOP_SIGNAL_LAYER = 6
 SUPPLY_LAYER = "M6"
 
+# The top routes signals up to M7 and has its supply pins on M9. Its table in the
+# integration notes stands between these two comments, edges in the order of the data.
+TOP_LEVEL_SIGNAL_LAYER = 7
+TOP_SUPPLY_LAYER = "M9"
+TOP_EDGES = ("west", "east", "north", "south")
+TOP_BEGIN = ".. begin generated top pins"
+TOP_END = ".. end generated top pins"
+
 # DEF orientations as (mirror x, mirror y) of the placed box: FS is MX, FN is MY.
 FLIPS = {"N": (False, False), "S": (True, True), "FS": (False, True), "FN": (True, False)}
 
@@ -255,7 +263,7 @@ def budget_cell(budgets, clock):
     return f"{rule['max']:,g} / {rule['min']:,g} / {rule['inside']:,g}"
 
 
-def write_table(path, level, def_path, spec_path, layout, rows, supplies, placements, rules):
+def partition_table(level, def_path, spec_path, layout, rows, supplies, placements, rules):
     clocks = list(dict.fromkeys(rule["clock"] for rule in rules))
     die = layout["die"]
     per_side = {}
@@ -297,8 +305,139 @@ def write_table(path, level, def_path, spec_path, layout, rows, supplies, placem
     table_rows = [(f"``{row['name']}``", row["direction"], row["side"], row["layer"], f"{row['x']:.3f}", f"{row['y']:.3f}",
                    *[budget_cell(row["budgets"], clock) for clock in clocks]) for row in rows]
     lines += simple_table(header, table_rows)
-    Path(path).parent.mkdir(parents=True, exist_ok=True)
-    Path(path).write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
+
+
+# TOP
+def check_top(layout, clocks):
+    problems = []
+    groups = {}
+    supplies = []
+    for pin in layout["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            layers = sorted({shape[0] for shape in pin["shapes"]})
+            if layers != [TOP_SUPPLY_LAYER]:
+                problems.append(f"supply pin {pin['name']} on {', '.join(layers)}, not {TOP_SUPPLY_LAYER}")
+            supplies.append((pin["name"], layers, *stripes(pin, layout["units"])))
+            continue
+        if len(pin["shapes"]) != 1:
+            problems.append(f"{pin['name']} has {len(pin['shapes'])} shapes")
+        box = pin_box(pin, layout["units"])
+        side = side_of(box, layout["die"])
+        if side is None:
+            problems.append(f"{pin['name']} does not lie on exactly one edge of the die")
+            continue
+        number = layer_number(box[0])
+        if number is None or number > TOP_LEVEL_SIGNAL_LAYER:
+            problems.append(f"{pin['name']} is on {box[0]}, above M{TOP_LEVEL_SIGNAL_LAYER}")
+        along = (box[1] + box[3]) / 2 if side in ("south", "north") else (box[2] + box[4]) / 2
+        groups.setdefault((side, box[0]), []).append((pin["name"], along))
+    families = {}
+    for (side, layer), pins in groups.items():
+        for name, _ in pins:
+            families.setdefault(name.split("_")[0], set()).add((side, layer))
+    for family, places in sorted(families.items()):
+        if len(places) > 1:
+            problems.append(f"the ports {family}_* lie on {', '.join(f'{side} {layer}' for side, layer in sorted(places))}")
+    unknown = sorted({side for side, _ in groups} - set(TOP_EDGES))
+    rows = []
+    for (side, layer), pins in sorted(groups.items(), key=lambda item: (TOP_EDGES.index(item[0][0]), item[0][1])):
+        positions = sorted(along for _, along in pins)
+        if len(set(round(along, 3) for along in positions)) != len(positions):
+            problems.append(f"two pins share a position on the {side} edge on {layer}")
+        rows.append((side, layer, port_families([name for name, _ in pins], clocks), len(pins),
+                     f"{'x' if side in ('south', 'north') else 'y'} {positions[0]:.3f} to {positions[-1]:.3f}"))
+    if unknown:
+        problems.append(f"pins on unknown edges {unknown}")
+    return rows, supplies, problems
+
+
+# Ports named by their prefix, with the clocks and active-low resets among them. A prefix
+# of one or two ports names them all.
+def port_families(names, clocks):
+    families = {}
+    for name in names:
+        families.setdefault(name.split("_")[0], set()).add(re.sub(r"\[\d+\]$", "", name))
+    cells = []
+    for family, members in sorted(families.items()):
+        if len(members) <= 2:
+            cells += [f"``{member}``" for member in sorted(members)]
+            continue
+        inside = sorted(member for member in members if member in clocks or member.endswith("_rst_n"))
+        cells.append(f"``{family}_*``" + (f" ({' and '.join(f'``{member}``' for member in inside)} included)"
+                                             if inside else ""))
+    return ", ".join(cells)
+
+
+# Width of each stripe of a supply pin and the pitch between them.
+def stripes(pin, units):
+    spans = []
+    for _, left, bottom, right, top in pin["shapes"]:
+        upright = top - bottom > right - left
+        spans.append(((left + right) / 2 if upright else (bottom + top) / 2,
+                      (right - left if upright else top - bottom)))
+    centres = sorted(centre for centre, _ in spans)
+    pitches = sorted({round((later - earlier) / units, 3) for earlier, later in zip(centres, centres[1:])})
+    widths = sorted({round(width / units, 3) for _, width in spans})
+    return len(spans), widths, pitches
+
+
+def value_range(values):
+    return f"{values[0]:g}" if len(values) == 1 else f"{values[0]:g} to {values[-1]:g}"
+
+
+def top_section(def_path, layout, rows, supplies):
+    design = layout["design"]
+    lines = [
+        f"{TOP_BEGIN}: scripts/pin_table.py (make pin-tables) writes the table and the paragraph below",
+        f"   from {def_path}. Do not edit them.",
+        "",
+        f".. list-table:: Signal pins of ``{design}`` (``{def_path}``)",
+        "   :header-rows: 1",
+        "",
+        "   * - Edge",
+        "     - Layer",
+        "     - Ports",
+        "     - Pins",
+        "     - Span along the edge (um)",
+    ]
+    for side, layer, ports, count, span in rows:
+        lines += [f"   * - {side}", f"     - {layer}", f"     - {ports}", f"     - {count}", f"     - {span}"]
+    layers = sorted({layer for _, found, *_ in supplies for layer in found})
+    names = " and ".join(f"``{name}``" for name, *_ in supplies)
+    counts = " and ".join(f"{count}{' stripes' if number == 0 else ''} of ``{name}``"
+                          for number, (name, _, count, _, _) in enumerate(supplies))
+    widths = sorted({width for *_, values, _ in supplies for width in values})
+    pitches = sorted({pitch for *_, values in supplies for pitch in values})
+    lines += [
+        "",
+        f"The supply pins {names} are on {', '.join(layers)}, {counts}, "
+        f"each {value_range(widths)} um wide at a pitch of {value_range(pitches)} um for its net.",
+        "",
+        TOP_END,
+    ]
+    return "\n".join(lines)
+
+
+def with_top_section(document, section):
+    text = Path(document).read_text()
+    begin = text.find(TOP_BEGIN)
+    end = text.find(TOP_END)
+    if begin < 0 or end < begin:
+        fail(f"{document} has no lines '{TOP_BEGIN}' and '{TOP_END}' in that order")
+    return text[:begin] + section + text[end + len(TOP_END):]
+
+
+# Each file is written only where its text changes. With compare, a change fails.
+def write_output(path, text, changed):
+    path = Path(path)
+    if path.is_file() and path.read_text() == text:
+        print(f"    {path} unchanged")
+        return
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    print(f"    {path} rewritten")
+    changed.append(str(path))
 
 
 def main():
@@ -307,6 +446,8 @@ def main():
     parser.add_argument("--top", required=True, help="the top's final DEF")
     parser.add_argument("--partition", action="append", required=True, metavar="LEVEL=DEF")
     parser.add_argument("--out", required=True, help="folder of the tables")
+    parser.add_argument("--integration", help="document that holds the top's table between its markers")
+    parser.add_argument("--compare", action="store_true", help="fail where a table differs from the file")
     arguments = parser.parse_args()
 
     rules = read_budgets(arguments.spec)
@@ -322,22 +463,40 @@ def main():
                for level, (_, layout) in layouts.items()}
 
     failed = False
+    changed = []
     for level, (path, layout) in layouts.items():
         if layout["design"] != level:
             fail(f"{path} holds {layout['design']}, not {level}")
         rows, supplies, problems = check_partition(level, layout, rules, clocks)
         placements, placement_problems = check_placements(level, top, masters)
         problems += placement_problems
-        write_table(Path(arguments.out) / f"{level}.rst", level, path, arguments.spec, layout, rows, supplies,
-                    placements, rules)
         print(f"pin table of {level}: {len(rows)} signal pins, {len(supplies)} supply pins, "
               f"{len(placements)} placements, {len(problems)} problems")
-        for problem in problems[:20]:
-            print(f"    {problem}")
-        if len(problems) > 20:
-            print(f"    and {len(problems) - 20} more")
+        report(problems)
+        write_output(Path(arguments.out) / f"{level}.rst",
+                     partition_table(level, path, arguments.spec, layout, rows, supplies, placements, rules), changed)
         failed = failed or bool(problems)
+
+    if arguments.integration:
+        rows, supplies, problems = check_top(top, clocks)
+        print(f"pin table of {top['design']}: {sum(row[3] for row in rows)} signal pins on {len(rows)} edges, "
+              f"{len(supplies)} supply pins, {len(problems)} problems")
+        report(problems)
+        write_output(arguments.integration,
+                     with_top_section(arguments.integration, top_section(arguments.top, top, rows, supplies)), changed)
+        failed = failed or bool(problems)
+
+    if arguments.compare and changed:
+        print(f"pin table: differs from the layout: {', '.join(changed)}")
+        failed = True
     sys.exit(1 if failed else 0)
+
+
+def report(problems):
+    for problem in problems[:20]:
+        print(f"    {problem}")
+    if len(problems) > 20:
+        print(f"    and {len(problems) - 20} more")
 
 
 if __name__ == "__main__":
