@@ -137,7 +137,7 @@ The port budgets below count from the mean clock arrival at the engine's registe
      - at most 325.3 ps, limit 345 ps
      - same report
 
-The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. The registers of ``apb_clk`` have no such report, and their insertion was not measured. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
+The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. The 119 registers of ``apb_clk`` at the top have an insertion of 128.1 to 130.2 ps at SS (mean 129.1 ps) and 72.0 to 74.2 ps at FF (mean 73.7 ps), from the same report on the same layout (``runs/handoff-readback.rst``), and the APB budgets count from that mean. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
 
 Resets
 ------
@@ -283,6 +283,5 @@ Not checked
 - The sequencing above is simulated without cell delays (design review DR-14), so the pulse of an AO22 whose select changes with both data inputs high is not seen.
 - Two mutants that change a tile's lane gate enable survive every bench run (``doc/verification.rst``).
 - The currents above are estimates, and the power of MBIST and of scan shift was not analysed.
-- The insertion of ``apb_clk`` was not measured.
 - Only orientation R0 was signed off.
 - The hand-off views of ``make handoff`` were not read by any tool of the chip flow for these notes.
