@@ -339,7 +339,6 @@ def check_top(layout, clocks):
     for family, places in sorted(families.items()):
         if len(places) > 1:
             problems.append(f"the ports {family}_* lie on {', '.join(f'{side} {layer}' for side, layer in sorted(places))}")
-    unknown = sorted({side for side, _ in groups} - set(TOP_EDGES))
     rows = []
     for (side, layer), pins in sorted(groups.items(), key=lambda item: (TOP_EDGES.index(item[0][0]), item[0][1])):
         positions = sorted(along for _, along in pins)
@@ -347,8 +346,6 @@ def check_top(layout, clocks):
             problems.append(f"two pins share a position on the {side} edge on {layer}")
         rows.append((side, layer, port_families([name for name, _ in pins], clocks), len(pins),
                      f"{'x' if side in ('south', 'north') else 'y'} {positions[0]:.3f} to {positions[-1]:.3f}"))
-    if unknown:
-        problems.append(f"pins on unknown edges {unknown}")
     return rows, supplies, problems
 
 
