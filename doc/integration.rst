@@ -254,6 +254,28 @@ Hand-off views
 
 The Liberty views are the quicker way to time the interface. For a flat timing of the engine inside the chip, the netlists and SPEF of all three levels must be read together, the top's with the partitions' under their instances.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells for a functional change after tape-out that leaves the base layers as they are. ``doc/spare_map.rst`` gives each group's place and the cells in it. A group holds sixteen cells of the functions that synthesis uses most (inverters, a buffer, NAND2, NOR2, AND2, OR2, XOR2, AO21, OA21, AO22, AO32, AOI22, a full adder), one scan flop (SDFHx1) and one flop with asynchronous set and reset (DFFASRHQNx1), and its own TIELO and TIEHI cells. Every input is tied, every output is open, and the combinational cells are kept through every repair of the flow.
+
+The groups stand beside the control logic where a late change is likeliest, and a grid covers the rest:
+
+- ``inverse_tile``: the sequencer (slot and timer registers) and the renormalize control.
+- ``seed_engine``: the sequencer and the reciprocal unit.
+- ``inverse_engine``: the schedule, the collector, the APB registers and the MBIST controller.
+
+No logic cell lies further from a group than 35 um in a partition and 110 um at the top. About 1% of each level's cells are spares.
+
+A metal-only change follows these steps:
+
+#. Make the change in the RTL and synthesize it. The registers keep their names, so the changed cones can be found by comparing the new netlist with the final one.
+#. Pick spare cells from the nearest groups for the changed cones. A new register takes the group's SDFHx1 with its SE pin on ``scan_en`` and its SI and SO spliced into a chain beside it, or the DFFASRHQNx1 where the register has an asynchronous reset.
+#. Disconnect the chosen inputs from their tie nets and connect them, and the outputs, to the design's nets in the database. A spare flop's clock pin is joined to the nearest leaf net of the clock tree.
+#. Route the changed nets again with every other wire held, check that only metal and via layers differ from the released GDS, and run the sign-off again on the changed database against its released one.
+
+The spare flops stand on no scan chain and on no clock, so they hold an unknown value. No check reads them. The scan chain trace lists them apart.
+
 Generated tables
 ----------------
 
@@ -272,6 +294,9 @@ Generated tables
    * - ``doc/scan/*.txt``
      - every chain of every level, flop by flop
      - ``make scan-docs``
+   * - ``doc/spare_map.rst``
+     - every spare cell group by level, with its place and purpose, and the farthest logic cell from a group
+     - ``make spare-map``
 
 Each script fails when the layout disagrees with the specification: a partition pin without a budget or off its port edge, a port edge that does not face the spine, an MBIST number that differs between the RTL and the specification, a macro without a number, and a chain out of balance or one that does not shift. ``make tables-selftest`` shows the first two scripts failing on bad copies of their inputs.
 

@@ -56,7 +56,8 @@ foreach {label entry} $spare_focus($design) {
 # GRID BY FARTHEST CELL
 # The remaining groups go, one at a time, to the logic cell that stands farthest from every
 # group so far, which spreads them evenly over the logic and leaves out macros and blocks.
-# Groups are added beyond the share until no logic cell is further than the stated reach.
+# Groups are added beyond the share until no logic cell is further than nine tenths of the
+# stated reach, which leaves room for legalization to move cells and groups apart.
 set nearest {}
 foreach inst $logic_cells {
     lassign [$inst getLocation] x y
@@ -66,7 +67,7 @@ foreach inst $logic_cells {
     }
     lappend nearest $best
 }
-set reach_dbu [dbu $spare_reach_um($design)]
+set reach_dbu [dbu [expr {0.9 * $spare_reach_um($design)}]]
 while 1 {
     set far_index 0
     set far_distance -1

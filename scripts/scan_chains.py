@@ -8,6 +8,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_cells import expression, read_cells
 
+SPARE_CELL = re.compile(r"^spare_\d+_\d+$")
+
 SUMMARY = re.compile(r"^\s*(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(inverted|same)\s+(\d+)\b")
 ITEM = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|[{},]")
 
@@ -380,8 +382,14 @@ def main():
         tree = enable_tree(design, roles, arguments.enable)
         reached = tree[0]
         problems = []
-        flops = [name for name, master in design.masters.items() if roles.get(master, ("",))[0] == "flop"]
+        # Spare flops of the metal-only changes are scan cells with every input tied, on no chain.
+        all_flops = [name for name, master in design.masters.items() if roles.get(master, ("",))[0] == "flop"]
+        spares = [name for name in all_flops if SPARE_CELL.match(name)]
+        flops = [name for name in all_flops if not SPARE_CELL.match(name)]
         on_chains = {element[1] for chain in chains for element in chain["elements"] if element[0] == "flop"}
+        for name in spares:
+            if name in on_chains or name in reached:
+                problems.append(f"spare scan cell {name} is on a chain or on the scan_en tree")
         for name in flops:
             if name not in on_chains:
                 problems.append(f"scan cell {name} is on no chain")
@@ -402,6 +410,8 @@ def main():
     lengths = [chain["length"] for chain in chains]
     print(f"{arguments.top}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops,"
           f" {sum(chain['lockups'] for chain in chains)} lockup latches, written to {arguments.out}")
+    if spares:
+        print(f"{len(spares)} spare scan cells, on no chain")
     if missing:
         print(f"cells without a Liberty function, not traced: {', '.join(missing)}")
 
