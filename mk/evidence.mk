@@ -1,0 +1,25 @@
+# VERIFICATION EVIDENCE
+# Tests and probes that the bench can't hold, because they read inside the design or
+# start it from random states. Each writes into $(EVIDENCE_DIR) and fails on a miss.
+EVIDENCE_DIR = $(BUILD_DIR)/evidence
+EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
+EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
+
+.PHONY: evidence lane-reset lane-reset-faults
+
+evidence: lane-reset lane-reset-faults
+
+# LANE RESET
+# The tile from eight random two-state starts, with its assertions, through a reset
+# outside a slot, a reset inside a slot and a reset after one. The faults are the
+# two surviving lane gate mutants, each patched into a copy of the RTL, which the
+# lane test and every run of the top-level bench must catch.
+LANE_FAULTS := tb/faults/lane_enable_running.patch tb/faults/lane_enable_inverted_reset.patch
+
+lane-reset:
+	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/lane_reset.py --out $(EVIDENCE_DIR)/lane_reset \
+	    $(RTL_inverse_tile) $(EVIDENCE_MODELS)
+
+lane-reset-faults:
+	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/lane_reset.py --out $(EVIDENCE_DIR)/lane_reset_faults \
+	    $(addprefix --fault ,$(LANE_FAULTS)) $(RTL_inverse_tile) $(EVIDENCE_MODELS)
