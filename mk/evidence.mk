@@ -5,9 +5,9 @@ EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault
 
-evidence: lane-reset lane-reset-faults
+evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault
 
 # LANE RESET
 # The tile from eight random two-state starts, with its assertions, through a reset
@@ -23,3 +23,24 @@ lane-reset:
 lane-reset-faults:
 	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/lane_reset.py --out $(EVIDENCE_DIR)/lane_reset_faults \
 	    $(addprefix --fault ,$(LANE_FAULTS)) $(RTL_inverse_tile) $(EVIDENCE_MODELS)
+
+# ANCHOR MARGIN
+# Whole carriers of the workload run at N = 12 and 15, the source never pausing. The
+# fault holds every anchor request back until the round before the anchor's own.
+ANCHOR_FAULT := tb/faults/anchor_request_late.patch
+
+anchor-margin:
+	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/anchor_margin.py --out $(EVIDENCE_DIR)/anchor_margin \
+	    $(EVIDENCE_MODELS)
+
+anchor-margin-fault:
+	@rm -rf $(EVIDENCE_DIR)/anchor_margin_fault
+	@mkdir -p $(EVIDENCE_DIR)/anchor_margin_fault
+	@cp -r rtl $(EVIDENCE_DIR)/anchor_margin_fault/
+	@patch -s -p1 -d $(EVIDENCE_DIR)/anchor_margin_fault -i $(CURDIR)/$(ANCHOR_FAULT)
+	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/anchor_margin.py --out $(EVIDENCE_DIR)/anchor_margin_fault \
+	    --rtl $(EVIDENCE_DIR)/anchor_margin_fault --iterations 15 $(EVIDENCE_MODELS) \
+	    > $(EVIDENCE_DIR)/anchor_margin_fault/summary.txt 2>&1; \
+	    status=$$?; cat $(EVIDENCE_DIR)/anchor_margin_fault/summary.txt; \
+	    test $$status -ne 0 && grep -q "complete only [0-9]* cycles before its slot" $(EVIDENCE_DIR)/anchor_margin_fault/summary.txt
+	@echo "anchor margin fault: caught"
