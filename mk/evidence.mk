@@ -5,9 +5,9 @@ EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault
 
-evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault
+evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault
 
 # LANE RESET
 # The tile from eight random two-state starts, with its assertions, through a reset
@@ -44,3 +44,24 @@ anchor-margin-fault:
 	    status=$$?; cat $(EVIDENCE_DIR)/anchor_margin_fault/summary.txt; \
 	    test $$status -ne 0 && grep -q "complete only [0-9]* cycles before its slot" $(EVIDENCE_DIR)/anchor_margin_fault/summary.txt
 	@echo "anchor margin fault: caught"
+
+# IDLE SHARE
+# The share of the workload run's core cycles in which each clock gate's enable is low.
+idle-share:
+	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/idle_share.py --out $(EVIDENCE_DIR)/idle_share $(EVIDENCE_MODELS)
+
+# The fault clocks the lanes in every cycle after the reset, which the lane gate
+# assertions stop and which shows as no idle share of the lanes.
+IDLE_FAULT := tb/faults/lane_enable_inverted_reset.patch
+
+idle-share-fault:
+	@rm -rf $(EVIDENCE_DIR)/idle_share_fault
+	@mkdir -p $(EVIDENCE_DIR)/idle_share_fault
+	@cp -r rtl $(EVIDENCE_DIR)/idle_share_fault/
+	@patch -s -p1 -d $(EVIDENCE_DIR)/idle_share_fault -i $(CURDIR)/$(IDLE_FAULT)
+	@SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/idle_share.py --out $(EVIDENCE_DIR)/idle_share_fault \
+	    --rtl $(EVIDENCE_DIR)/idle_share_fault $(EVIDENCE_MODELS) > $(EVIDENCE_DIR)/idle_share_fault/summary.txt 2>&1; \
+	    status=$$?; cat $(EVIDENCE_DIR)/idle_share_fault/summary.txt; \
+	    test $$status -ne 0 && grep -q "tile lanes, operands and results *0.00%" $(EVIDENCE_DIR)/idle_share_fault/summary.txt \
+	    && grep -q "assertion failed: .*lane_gate_" $(EVIDENCE_DIR)/idle_share_fault/summary.txt
+	@echo "idle share fault: caught"
