@@ -5,9 +5,9 @@ EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults
 
-evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault
+evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults
 
 # LANE RESET
 # The tile from eight random two-state starts, with its assertions, through a reset
@@ -65,3 +65,16 @@ idle-share-fault:
 	    test $$status -ne 0 && grep -q "tile lanes, operands and results *0.00%" $(EVIDENCE_DIR)/idle_share_fault/summary.txt \
 	    && grep -q "assertion failed: .*lane_gate_" $(EVIDENCE_DIR)/idle_share_fault/summary.txt
 	@echo "idle share fault: caught"
+
+# BENCH FAULTS
+# A copy of the RTL or of the vectors with one deliberate fault, under the bench run
+# that must fail on it: one inverted bit of the expected words fails that word alone,
+# and a register block that starts on a CONTROL write with both start bits during a
+# core reset fails the check of that write.
+BENCH_FAULT = SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/bench_fault.py --out $(EVIDENCE_DIR)/bench_faults
+
+bench-faults:
+	@$(BENCH_FAULT) --patch tb/faults/short_word500.patch --run +test=backpressure \
+	    --expect 'east word 500 \(tone 2460\)' --failures 1 $(EVIDENCE_MODELS)
+	@$(BENCH_FAULT) --patch tb/faults/control_both_starts.patch --run +test=resets \
+	    --expect 'CONTROL with both start bits during a core reset' $(EVIDENCE_MODELS)
