@@ -13,7 +13,8 @@ evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-sh
 # The tile from eight random two-state starts, with its assertions, through a reset
 # outside a slot, a reset inside a slot and a reset after one. The faults are the
 # two surviving lane gate mutants, each patched into a copy of the RTL, which the
-# lane test and every run of the top-level bench must catch.
+# lane test and every run of the top-level bench must catch. With the assertions
+# dropped, every bench run from random starts must still pass: no port shows them.
 LANE_FAULTS := tb/faults/lane_enable_running.patch tb/faults/lane_enable_inverted_reset.patch
 
 lane-reset:

@@ -13,6 +13,7 @@ BENCH = Path("tb/lane_reset_tb.sv")
 TOP = "lane_reset_tb"
 MODULE = "inverse_tile"
 LANE_ASSERTIONS = {"lane_gate_reset", "lane_gate_window"}
+PORT_SEEDS = (1, 2, 3)
 
 BENCH_LINES = [
     r"power-up reset outside a slot, \d+ core cycles",
@@ -137,9 +138,30 @@ def check_fault(simulate_command, files, folder, seeds, patch):
               f"assertions {', '.join(sorted(names)) or 'none'}")
     passed &= bench_caught == len(design["bench"]["plusargs"])
 
+    # The reason the mutants survive the sign-off: with the assertions dropped no port shows
+    # them, so every bench run passes from random starts of the tiles.
+    port_runs = 0
+    port_passes = 0
+    for seed in PORT_SEEDS:
+        for index, plusargs in enumerate(design["bench"]["plusargs"]):
+            log = copy / f"ports{index}_seed{seed}.log"
+            transcript = copy / f"ports{index}_seed{seed}.txt"
+            transcript.unlink(missing_ok=True)
+            command = shlex.split(simulate_command) + [str(file_list), design["bench"]["top"], str(log),
+                                                       str(transcript), "random", str(seed), MODULE, "no-assertions"]
+            status = subprocess.run(command + plusargs.split() + [period]).returncode
+            lines = transcript.read_text().splitlines() if transcript.is_file() else []
+            clean = status == 0 and "BENCH PASS" in lines and not any(line.startswith("BENCH FAIL") for line in lines)
+            port_runs += 1
+            port_passes += clean
+            if not clean:
+                print(f"fault {name} bench {plusargs} from random start {seed} without assertions: FAILED at the ports")
+    passed &= port_passes == port_runs
+
     print(f"fault {name}: {'caught' if passed else 'NOT CAUGHT AS EXPECTED'}; without assertions the lane "
           f"registers caught seeds {', '.join(map(str, caught_seeds)) or 'none'}; "
-          f"{bench_caught} of {len(design['bench']['plusargs'])} bench runs stopped on a lane gate assertion")
+          f"{bench_caught} of {len(design['bench']['plusargs'])} bench runs stopped on a lane gate assertion; "
+          f"without assertions {port_passes} of {port_runs} bench runs from random starts passed")
     return passed
 
 
