@@ -1,11 +1,14 @@
 # VERIFICATION EVIDENCE
 # Tests and probes that the bench can't hold, because they read inside the design or
-# start it from random states. Each writes into $(EVIDENCE_DIR) and fails on a miss.
+# start it from random states, and deliberate faults that each check must fail on.
+# Each writes into $(EVIDENCE_DIR) and fails on a miss. make evidence needs only the
+# sources; flat-timing-faults needs the netlists of make flat-timing, and
+# floorplan-chain-fault the placed tile.
 EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults flat-timing-faults floorplan-chain-fault
 
 evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults
 
@@ -79,3 +82,49 @@ bench-faults:
 	    --expect 'east word 500 \(tone 2460\)' --failures 1 $(EVIDENCE_MODELS)
 	@$(BENCH_FAULT) --patch tb/faults/control_both_starts.patch --run +test=resets \
 	    --expect 'CONTROL with both start bits during a core reset' $(EVIDENCE_MODELS)
+
+# FLAT TIMING FAULTS
+# Two inputs of the flat timing check with one entry taken out: the allowed list
+# without apb_pwdata[31], and the top's constraints without the output delays of
+# gram_ready. Every session must fail on the missing entry. The netlists are those
+# that make flat-timing reads with the same VERIFY_STAGE and SIGNOFF_DIR.
+FLAT_FAULT_DIR = $(EVIDENCE_DIR)/flat_timing_faults
+
+flat-timing-faults:
+	@rm -rf $(FLAT_FAULT_DIR)
+	@mkdir -p $(FLAT_FAULT_DIR)
+	@grep -v '^all  *apb_pwdata\[31\] ' $(FLAT_ALLOWED) > $(FLAT_FAULT_DIR)/allowed.txt
+	@grep -v 'get_ports gram_ready\]$$' $(FLAT_SDC) > $(FLAT_FAULT_DIR)/$(notdir $(FLAT_SDC))
+	@test $$(diff $(FLAT_ALLOWED) $(FLAT_FAULT_DIR)/allowed.txt | grep -c '^<') -eq 1
+	@test $$(diff $(FLAT_SDC) $(FLAT_FAULT_DIR)/$(notdir $(FLAT_SDC)) | grep -c '^<') -eq 2
+	@$(MAKE) --no-print-directory flat-timing VERIFY_DIR=$(FLAT_FAULT_DIR)/allowed \
+	    FLAT_ALLOWED=$(FLAT_FAULT_DIR)/allowed.txt > $(FLAT_FAULT_DIR)/allowed.log 2>&1; \
+	    status=$$?; sessions=$$(grep -c 'unlisted input without a load apb_pwdata\[31\]$$' $(FLAT_FAULT_DIR)/allowed.log); \
+	    echo "flat timing without apb_pwdata[31] in the allowed list: exit $$status, $$sessions sessions name it"; \
+	    test $$status -ne 0 && test $$sessions -eq 8
+	@$(MAKE) --no-print-directory flat-timing VERIFY_DIR=$(FLAT_FAULT_DIR)/sdc \
+	    FLAT_SDC=$(FLAT_FAULT_DIR)/$(notdir $(FLAT_SDC)) > $(FLAT_FAULT_DIR)/sdc.log 2>&1; \
+	    status=$$?; sessions=$$(grep -c 'unlisted unconstrained endpoint gram_ready (output)$$' $(FLAT_FAULT_DIR)/sdc.log); \
+	    echo "flat timing without the output delays of gram_ready: exit $$status, $$sessions sessions name it"; \
+	    test $$status -ne 0 && test $$sessions -eq 8
+	@echo "flat timing faults: caught"
+
+# FLOORPLAN CHAIN FAULT
+# The tile's placed DEF with the SI pin of the 300th flop of chain 0 taken off its
+# net, which the floorplan check must fail as a chain without a single path.
+FLOORPLAN_FAULT_DIR = $(EVIDENCE_DIR)/floorplan_fault
+FLOORPLAN_FAULT_PIN := ( g_four_lanes.g_lane\[1\].u_mac.imag_real_low\[22\]$$_DFF_P_ SI )
+
+floorplan-chain-fault:
+	@test -f $(BUILD_DIR)/inverse_tile/6_place.def || { echo "$(BUILD_DIR)/inverse_tile/6_place.def is missing"; exit 1; }
+	@rm -rf $(FLOORPLAN_FAULT_DIR)
+	@mkdir -p $(FLOORPLAN_FAULT_DIR)/inverse_tile
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); pin = sys.argv[2] + " "; \
+	    assert text.count(pin) == 1, "the pin is not on exactly one net"; \
+	    open(sys.argv[3], "w").write(text.replace(pin, ""))' \
+	    $(BUILD_DIR)/inverse_tile/6_place.def '$(FLOORPLAN_FAULT_PIN)' $(FLOORPLAN_FAULT_DIR)/inverse_tile/6_place.def
+	@$(MAKE) --no-print-directory -o $(FLOORPLAN_FAULT_DIR)/inverse_tile/6_place.odb check-floorplan-inverse_tile \
+	    BUILD_DIR=$(FLOORPLAN_FAULT_DIR) > $(FLOORPLAN_FAULT_DIR)/check.log 2>&1; \
+	    status=$$?; cat $(FLOORPLAN_FAULT_DIR)/check.log; \
+	    test $$status -ne 0 && grep -q '^FAIL  chains  *no single path to the scan output from scan_in\[0\]' $(FLOORPLAN_FAULT_DIR)/check.log
+	@echo "floorplan chain fault: caught"
