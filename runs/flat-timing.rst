@@ -185,6 +185,8 @@ Failures seen
 - A copy without the false path from ``scan_in`` failed func and mbist with ``listed endpoint u_tile0/gram_data_q[56]$_DFF_P_/SI is not unconstrained in func`` for each of the 32 scan inputs, and on the now timed scan paths (setup -4,692.6 ps at SS).
 - With ``SIGNOFF_DIR``, ``FLAT_SPEF`` or ``FLAT_ALLOWED`` pointing at missing files, the target stopped before any session with ``missing files`` or ``missing parasitics`` and make's exit 2.
 
+The allowed list without ``apb_pwdata[31]`` and the constraints without the output delays of ``gram_ready`` were first made by hand in copies outside the repository. ``make flat-timing-faults`` now writes both copies into the build folder and fails unless every session of each names the missing entry. On the final netlists of the release 1.0 build, without parasitics (``make flat-timing-faults VERIFY_STAGE=final FLAT_PARASITICS=no`` at commit 6333757, ``SIGNOFF_DIR`` naming that build's sign-off folder), both failed all eight sessions with the messages above, and ``make flat-timing`` with the committed inputs passed on the same netlists. The other bad inputs of the list were made by hand in scratch copies, and no target repeats them.
+
 Not checked
 -----------
 

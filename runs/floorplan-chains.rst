@@ -40,6 +40,8 @@ A copy of the tile's ``6_place.def`` with the ``SI`` pin of one scan cell taken 
     FAIL  chains                 no single path to the scan output from scan_in[0]
     12 passed, 1 failed
 
+That copy was made by hand. ``make floorplan-chain-fault`` now repeats it: it takes the same ``SI`` pin off its net in a copy of ``BUILD_DIR/inverse_tile/6_place.def`` and fails unless the check fails on ``chains`` with the message above. At commit 6333757, on a copy of the release 1.0 build's ``6_place.def``, it did, and the unchanged copy passed all 13 checks.
+
 Not checked
 -----------
 
