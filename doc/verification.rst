@@ -146,7 +146,7 @@ The failed MBIST must run with the fault plusargs, which the SRAM model reads at
 Late anchors
 ------------
 
-We found no input sequence that the specification allows which makes an anchor late, so ANCHOR_LATE is only checked to stay 0 at every DONE. The argument holds for any timing of the source, and uses the seed's time of about 1,100 N + 100 cycles an anchor from the specification's section "Seed engine".
+By the argument below, no input sequence that the specification allows makes an anchor late, so ANCHOR_LATE is only checked to stay 0 at every DONE. The argument holds for any timing of the source, and uses the seed's time of about 1,100 N + 100 cycles an anchor from the specification's section "Seed engine".
 
 - Slot 0 waits for the four anchors of round 0, so these are never late.
 - The seed computes the group S(r + 64) once it holds the group and has finished S(r). The stream places S(r + 64) before R(r), and the slot of R(r) in tile 0 cannot start before that Gram is complete, so the group is held before that slot starts, however the source pauses. If the anchors of round r were in time, S(r) was finished before the slot of R(r) in tile 3. The seed therefore starts S(r + 64) no later than that slot.
@@ -155,21 +155,77 @@ We found no input sequence that the specification allows which makes an anchor l
 
 A pause of the source moves every later slot by the same amount and can only delay the seed's input as well. By induction over the anchor rounds, no anchor is late at any N from 6 to 15.
 
-We measured the margin on the RTL with a copy of the bench outside the repository that watched the scheduler, over a whole carrier with the source never pausing. At N = 15 the closest anchor after round 0 was tile 3's of round 64, complete 7,898 cycles before its slot, and at N = 12 the closest was 13,245 cycles. ANCHOR_LATE never rose.
+The margin is measured by ``make anchor-margin`` (``scripts/anchor_margin.py``). Its probe module instances the bench, runs ``+test=workload`` over a whole carrier with the source never pausing, and takes each anchor's margin from the cycle in which the scheduler marks it complete (its last word landed) to the start of its tile's slot in the anchor round. N = 12 runs the committed ``carrier`` case, and N = 15 the same carrier written by the model with 15 seed iterations into the build folder. The target fails on a late or missing anchor, on a bench run that does not pass, and on a margin after round 0 below 3,950 cycles, which is the bound above less about 50 cycles for the transfer. Slot 0 waits for all four anchors of round 0, so their margins only show the seed's order.
+
+.. list-table:: Anchor margins, ``make anchor-margin`` at commit 6333757
+   :header-rows: 1
+
+   * - N
+     - Closest after round 0
+     - Round 0, tiles 0 to 3
+     - Carrier
+   * - 12
+     - 20,449 cycles, tile 3, round 64
+     - 38,082, 25,663, 13,244, 825
+     - 952,138 cycles
+   * - 15
+     - 7,897 cycles, tile 3, round 64
+     - 47,496, 31,939, 16,382, 825
+     - 964,690 cycles
+
+All 52 anchors of each carrier were complete before their slots, and both runs passed with STATUS DONE and no error bits, so ANCHOR_LATE stayed 0. An earlier measurement, made with a copy of the bench that was not kept, gave 7,898 cycles at N = 15 and 13,245 cycles at N = 12. It can't be repeated as it was made. Its N = 12 figure lies one cycle from tile 2's anchor of round 0 in this run, not near any anchor after round 0.
+
+``make anchor-margin-fault`` sets the scheduler's ``BANK_OPEN_ROUNDS`` to 0 in a copy of the RTL (``tb/faults/anchor_request_late.patch``), so that each anchor is requested only once its tile has started the slot of the round before. The probe then fails at N = 15 with tile 0's anchor of round 64 complete only 1,060 cycles before its slot.
 
 Clock gates
 -----------
 
 The clock gates of the specification's "Clock gating" section change no port, so the bench was not extended for them, and all twelve runs pass on the gated RTL without a change. The latency check and the RTL reset simulations need models of the kit cells that the RTL places (the ICG cell, and the inverter and AO22 cells of the test-mode muxes). They read ``rtl/models/kit_cells.v``, written from the cells' Liberty functions. The sign-off command makes its own models of kit cells, so that file is not listed in the design descriptions, and the netlist simulations read the kit's models.
 
-The idle shares in the specification were measured with a probe module outside the repository. It instanced the bench, ran ``+test=workload`` in Verilator and counted, at every core clock edge after the core reset, the cycles in which each enable was high.
+The idle shares in the specification come from ``make idle-share`` (``scripts/idle_share.py``). Its probe module instances the bench, runs ``+test=workload`` in the simulator and counts, at every core clock edge after the core reset, the cycles in which the enable of each of the 51 clock gates is high. It reads each gate's own enable, where the specification's input gates were counted on the registered strobe one cycle later, which changes no share at the precision shown. It fails on a bench run that does not pass, a gate that was not counted over the whole run, and an unknown enable. At commit 6333757 it counted 952,620 cycles:
 
-An enable that leaves out the reset lets a gated register skip its reset. The four-state reset simulation can't show this: the enable starts unknown, and the gate passes unknown edges in the first cycles, which load the reset values. We checked it instead from random two-state start states of the tile (``--two-state-module inverse_tile``), reading the lanes' ``first_stage``, ``last_stage`` and ``sum_valid`` after the reset bench. With the enable as written they were 0 for seeds 1 to 3. With ``running`` alone as the enable, in a copy outside the repository, they were not at seeds 1 and 3. With the four-state simulator, the same probe found no unknown in the reset registers of the lanes, collars, reciprocal unit, writer and MBIST controller after each level's reset bench.
+.. list-table:: Idle shares, ``make idle-share`` at commit 6333757
+   :header-rows: 1
+
+   * - Gate
+     - Idle share
+   * - tile lanes, operands and results
+     - 52.20%, all four tiles
+   * - tile write register
+     - 89.00%
+   * - tile collars: Gram banks, inverse banks, product bank, anchor bank
+     - 88.98 to 89.01%, 86.24 to 86.46%, 94.50%, 99.78%
+   * - tile Gram input, anchor input
+     - 97.25%, 99.96%
+   * - seed lane and results
+     - 31.61%
+   * - seed reciprocal
+     - 99.60%
+   * - seed collars: work bank 0 and anchor queue, work banks 1 to 4
+     - 99.83%, 66.46%
+   * - seed Gram input
+     - 99.83%
+   * - MBIST controller
+     - 100.00% (enabled for 2 cycles)
+
+``make idle-share-fault`` runs the probe on a copy of the RTL whose lane gate enable is ``running | reset_n`` (``tb/faults/lane_enable_inverted_reset.patch``). The lanes then show no idle share, and the probe fails on the lane gate assertions below.
+
+Lane gates and reset
+~~~~~~~~~~~~~~~~~~~~
+
+An enable that leaves out the reset lets a gated register skip its reset. The four-state reset simulation can't show this: the enable starts unknown, and the gate passes unknown edges in the first cycles, which load the reset values. Two checks cover the tile's lane gates.
+
+- The assertions ``lane_gate_reset`` and ``lane_gate_window`` stand next to the enable in ``rtl/tile/inverse_tile.v``. The enable must be high in every reset cycle, high for the busy window of the specification's "Clock gating" section from each slot start (556 cycles with two steps and 284 with one, four lanes), and low in every other cycle. The window count is read by the assertions alone: ``make synth-inverse_tile`` at commit 36ab41f wrote a netlist equal to the release build's, 22,300 cells. The reset assertion is not armed by ``check_arm``, because the armed signal is low in every reset cycle.
+- ``make lane-reset`` (``tb/lane_reset_tb.sv``, ``scripts/lane_reset.py``) starts the tile from eight random two-state states, with its assertions, and holds the reset for 44 core cycles with no slot running. It then reads every lane's ``first_stage``, ``last_stage`` and ``sum_valid``, which must be 0 after that reset, after a reset 300 cycles into a two-step slot, after a whole slot, and after a reset that follows it.
+
+``make lane-reset-faults`` patches each of the two surviving lane gate mutants into a copy of the RTL (``tb/faults/lane_enable_running.patch`` and ``lane_enable_inverted_reset.patch``). At commit 6333757 every random start and all twelve runs of the top-level bench stopped on the lane gate assertions for both. With the assertions dropped, the lane registers alone caught both at starts 1, 3, 5, 6 and 7. Starts 2, 4 and 8 begin with ``running`` high (read from a waveform of those starts, made by hand), so the lanes take the reset at the first edge in any case. The target also runs the twelve bench runs from random starts 1 to 3 of the tiles with the assertions dropped, and all 36 must pass, because no port shows either change (see "Lane gate mutants after release 1.0").
+
+A probe that is not kept also found no unknown in the reset registers of the lanes, collars, reciprocal unit, writer and MBIST controller after each level's four-state reset bench. It can't be repeated as it was made, and only the lanes are covered by a committed test.
 
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules of a level and 20 more in its control logic, and the bench must catch 26 and 14 of them. At the partition levels only the partition's own instance (``u_tile0`` or ``u_seed``) is mutated. We ran ``signoff run signoff/LEVEL.toml --only mutants -j 4`` at each level before the ``exponent_step`` carrier (RTL of commit 5e3b564) and after it (RTL of commit 06f2bec, which adds only simulation checks and the SRAM model's name rule). The draw was the same both times. Mutants are numbered as in each run's ``mutants.csv``.
+Sign-off draws 30 mutants over all modules of a level and 20 more in its control logic, and the bench must catch 26 and 14 of them. At the partition levels only the partition's own instance (``u_tile0`` or ``u_seed``) is mutated. The check mutates the RTL as it reads it without assertions, so the RTL's assertions catch no mutant there. ``signoff run signoff/LEVEL.toml --only mutants -j 4`` ran at each level before the ``exponent_step`` carrier (RTL of commit 5e3b564) and after it (RTL of commit 06f2bec, which adds only simulation checks and the SRAM model's name rule). The draw was the same both times. Mutants are numbered as in each run's ``mutants.csv``.
 
 .. list-table:: Caught mutants
    :header-rows: 1
@@ -262,9 +318,9 @@ The ``exponent_step`` carrier of the ``exponent`` run caught the two mutants tha
      - ``seed_engine.v:81``: the seed's macros are never read during MBIST.
      - Observable only with a stuck bit in a seed macro, as seed 30. With ``+sram_fault=u_seed.u_anchor_queue`` the run caught it.
 
-The ``seed_engine`` level stays below its bar of 26. Three survivors at the partition levels need a fault in the mutated partition, and the runs' plusargs sit in the design descriptions of the levels. With ``+sram_fault=u_tile0.u_anchor_bank`` for ``inverse_tile`` and ``+sram_fault=u_seed.u_anchor_queue`` for ``seed_engine`` in the ``mbist_fault`` entry, each level still names one macro alone, and ``seed_engine`` would reach 26 of 30 and 17 of 20. We checked this by running those mutants by hand with the changed plusargs, not by a sign-off run.
+The ``seed_engine`` level stays below its bar of 26. Three survivors at the partition levels need a fault in the mutated partition, and the runs' plusargs sit in the design descriptions of the levels. With ``+sram_fault=u_tile0.u_anchor_bank`` for ``inverse_tile`` and ``+sram_fault=u_seed.u_anchor_queue`` for ``seed_engine`` in the ``mbist_fault`` entry, each level still names one macro alone, and ``seed_engine`` would reach 26 of 30 and 17 of 20. This was first seen in runs of those mutants made by hand with the changed plusargs, which can't be repeated as they were made. The changed plusargs then went into the design descriptions, where the sign-off's own check repeats them (next paragraph).
 
-With the clock gates in the RTL we ran ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`` at each level. The ``mbist_fault`` entries of the partitions now name ``u_tile0.u_anchor_bank`` and ``u_seed.u_anchor_queue``. Every check passed.
+With the clock gates in the RTL, ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`` ran at each level. The ``mbist_fault`` entries of the partitions now name ``u_tile0.u_anchor_bank`` and ``u_seed.u_anchor_queue``. Every check passed.
 
 .. list-table:: Caught mutants with the clock gates
    :header-rows: 1
@@ -302,7 +358,7 @@ The cell models then moved out of the design descriptions into ``rtl/models/kit_
      - 26 of 30
      - 17 of 20
 
-Most survivors are those of the first table under new numbers: top 20 is top 19, top 105 is top 104, tile 109 is tile 106, seed 96 is seed 95, seed 102 is seed 99 and seed 110 is seed 106; top 3 and 95, tile 92 and seed 0, 2, 20 and 21 kept theirs. Two are new, and both change a lane gate's enable. Neither has a better test yet, and both stand as misses:
+Most survivors are those of the first table under new numbers: top 20 is top 19, top 105 is top 104, tile 109 is tile 106, seed 96 is seed 95, seed 102 is seed 99 and seed 110 is seed 106; top 3 and 95, tile 92 and seed 0, 2, 20 and 21 kept theirs. Two are new, and both change a lane gate's enable. Neither had a better test at release 1.0:
 
 .. list-table:: New survivors at commit 83d0b6b
    :header-rows: 1
@@ -313,10 +369,33 @@ Most survivors are those of the first table under new numbers: top 20 is top 19,
      - Outcome
    * - top 97
      - ``inverse_tile.v:260`` in ``u_tile3``: the lane gate's enable is ``running | reset_n``, so the lanes are clocked in every cycle once the reset is released, and not during a reset outside a slot.
-     - Survives every bench run. From a start of zeros the lanes' registers hold their reset values, and the gates then only stop saving power. The tile's four-state reset simulation (``make reset-sim-rtl-inverse_tile``) also passed with this change in a scratch copy of the RTL, since it reads no lane. No port shows the change; only the power check would.
+     - Survived every bench run. From a start of zeros the lanes' registers hold their reset values, and the gates then only stop saving power. The tile's four-state reset simulation passed with this change in a copy of the RTL made by hand, since it read no lane and the RTL had no lane gate assertion yet.
    * - tile 98
      - ``inverse_tile.v:260``: the lane gate's enable is ``running`` alone, so a reset outside a slot does not reach the lanes.
-     - Survives every bench run, the ``resets`` run with its core resets during and between carriers among them. Whether a lane register that a reset missed can reach a port has not been analysed.
+     - Survived every bench run, the ``resets`` run with its core resets during and between carriers among them. Whether a lane register that a reset missed can reach a port had not been analysed.
+
+Lane gate mutants after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane gate assertions and the lane reset test (see "Lane gates and reset") are the better tests of top 97 and tile 98. The runs ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants -j 2`` on the RTL of commit 36ab41f, which adds the assertions, drew the same mutants as at commit 83d0b6b and caught the same counts: top 28 of 30 and 17 of 20 (survivors 3, 20, 95, 97 and 105), tile 30 of 30 and 17 of 20 (survivors 92, 98 and 109). At the tile, the ``mbist_fault`` run with ``u_tile0.u_anchor_bank`` caught mutant 30 in the anchor bank's collar, so the sign-off's own check now repeats what the runs made by hand had shown for such mutants.
+
+Both lane gate mutants still survive the sign-off's check. They stand as listed misses of that check:
+
+.. list-table:: Lane gate survivors after release 1.0
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why the sign-off's check misses it, and what catches it
+   * - top 97
+     - ``inverse_tile.v:268`` in ``u_tile3``: the enable is ``running | reset_n``.
+     - The check mutates the RTL without its assertions, and no port shows the change. The lanes are clocked in every idle cycle after a reset, which costs power only. A reset with no slot running misses the lanes' control registers, which then hold a value other than 0 only from a power-up state. ``first_stage`` and ``last_stage`` shift it out in the first three cycles of the next slot, before its first term reaches them, and the lanes' ``sum_valid`` drives nothing. ``make lane-reset-faults`` catches the change: the lane gate assertions stop every random start of the lane test and all twelve bench runs, and the lane registers alone show it at five of the eight starts. With the assertions dropped, all twelve bench runs pass from random starts 1 to 3 of the tiles.
+   * - tile 98
+     - ``inverse_tile.v:268``: the enable is ``running`` alone.
+     - As top 97, without the idle clocking. A reset that starts while a slot runs still reaches the lanes in its first cycle, and after a slot their control registers are already 0, so only a power-up state with no slot running leaves them uncleared. ``make lane-reset-faults`` catches it in the same way as top 97.
+
+The tile's four-state reset simulation now also stops on both changes, on ``lane_gate_reset``. This was seen by running ``scripts/reset_sim.py`` by hand on the patched copies that ``make lane-reset-faults`` leaves in the build folder, and no target repeats it.
 
 Readings of the specification
 -----------------------------
@@ -354,4 +433,34 @@ With Verilator's line coverage at commit b474a51, the twelve runs together reach
 
 With the clock gates, every bench run passes in Verilator, unchanged, and the bench's carrier figure is the same (952,138 cycles). The RTL reset simulations of the three levels pass, and the latency check reads 292 cycles for one step and 564 for two. The results of the netlist reset simulations and netlist MBIST runs on the final netlists are in the record of the project's checks (``runs/final-checks.rst``).
 
-Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block, outside the repository, that treated such a write during a core reset as a start. The ``mbist_fault`` run fails on fault text that selects no macro. Earlier, one data bit of word 500 of the ``short`` vectors was inverted in a copy outside the repository, and the ``backpressure`` run then failed on that word and on no other. Gate-level runs were not made.
+At commit 6333757 all twelve runs also pass in the four-state simulator with exit status 0, the lane gate assertions included. These runs were made by hand from a clean export of that commit, with the plusargs of the design description, and no target repeats them.
+
+Every check that the repository adds outside the bench has a target that must fail on a deliberate fault, and ``make evidence`` runs those that need only the sources. ``make evidence`` passed at commit 6333757 in a clean export of that commit with an empty build folder, and the two layout faults passed there on the netlists and the placed tile of the release 1.0 build.
+
+.. list-table:: Tests and probes outside the bench
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Target
+     - What it runs
+     - Deliberate fault
+   * - ``make lane-reset``
+     - the tile from eight random two-state starts through resets outside, inside and after a slot, lane registers read
+     - ``make lane-reset-faults``
+   * - ``make anchor-margin``
+     - whole carriers at N = 12 and 15, each anchor's margin to its slot
+     - ``make anchor-margin-fault``
+   * - ``make idle-share``
+     - the idle share of every clock gate over the workload run
+     - ``make idle-share-fault``
+   * - ``make bench-faults``
+     - the ``backpressure`` and ``resets`` runs on a patched copy of the vectors or the register block
+     - the patches themselves
+   * - ``make flat-timing-faults``
+     - flat timing with one entry taken out of the allowed list or of the top's constraints (needs the netlists of ``make flat-timing``)
+     - the copies themselves
+   * - ``make floorplan-chain-fault``
+     - the floorplan check on a placed tile with one scan input cut (needs ``BUILD_DIR/inverse_tile/6_place.def``)
+     - the copy itself
+
+Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block that treated such a write during a core reset as a start, and the ``backpressure`` run failed on word 500 of the ``short`` vectors, and on no other, with one data bit of that word inverted. Both were first made in copies outside the repository. ``make bench-faults`` repeats them from ``tb/faults/control_both_starts.patch`` and ``short_word500.patch`` in the simulator, with the ``resets`` and ``backpressure`` runs, and fails unless each run fails on the named check. The ``mbist_fault`` run fails on fault text that selects no macro. Gate-level runs were not made.
