@@ -46,6 +46,12 @@ output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# The power check's mode and bench run, which make mbist-power sets for the MBIST run.
+[vars]
+power_mode = "func"
+power_workload = "test=workload"
+
 [power]
 # The partition is fed over its supply pins on M6, where the top's M7 straps join it.
-mode = "func"
+mode = "$power_mode"
+workload = "$power_workload"
