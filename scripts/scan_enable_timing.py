@@ -14,6 +14,8 @@ CORNERS = ["SS", "FF"]
 KEYS = {"corner", "mode", "netlists", "parasitics", "period_ps", "budget_ps", "port_reference", "launch", "end"}
 REPEATED = {"startpoint", "pin"}
 
+SPARE_CELL = re.compile(r"^spare_\d+_\d+$")
+
 
 def partition_instances(top_netlist, partitions):
     text = Path(top_netlist).read_text()
@@ -194,7 +196,8 @@ def main():
                      f"the {arguments.clock} edge at {reference}, mean arrival {float(mean):.1f} ps")
 
         problems = []
-        starts = sorted(values["startpoint"])
+        starts = sorted(start for start in values["startpoint"]
+                        if "/" not in start or not SPARE_CELL.match(start.rsplit("/", 2)[-2]))
         if starts != [arguments.port]:
             problems.append(f"the pins are reached from {', '.join(starts[:5])} and not from {arguments.port} alone")
         found = {}
@@ -204,8 +207,14 @@ def main():
               f"{'slew ps':>8} {'setup ps':>9} {'hold ps':>8}")
         for name, _ in groups:
             members = found.get(name, [])
-            unreached = [pin for pin in members if None in (pin["late"], pin["early"], pin["setup"], pin["hold"])]
-            reached = [pin for pin in members if pin not in unreached]
+            # Spare scan flops of the metal-only changes have SE tied low, off the tree.
+            spares = [pin for pin in members if SPARE_CELL.match(pin["name"].rsplit("/", 2)[-2])]
+            for pin in spares:
+                if pin["late"] is not None or pin["early"] is not None:
+                    problems.append(f"spare {pin['name']} is reached from {arguments.port}")
+            unreached = [pin for pin in members if pin not in spares
+                         and None in (pin["late"], pin["early"], pin["setup"], pin["hold"])]
+            reached = [pin for pin in members if pin not in unreached and pin not in spares]
             for pin in unreached[:3]:
                 problems.append(f"{pin['name']} ({pin['cell']}) is not reached from {arguments.port}")
             if len(unreached) > 3:
