@@ -201,8 +201,9 @@ early: $(foreach level,$(LEVELS),early-$(level))
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
-SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level) clock-report-$(level)) scan verify latency
-SIGNOFF_TABLES := $(if $(wildcard mk/tables.mk),pin-tables mbist-map scan-docs)
+SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-$(level) clock-report-$(level)) scan verify latency \
+    scan-enable-timing test-mode-sim lane-reset anchor-margin idle-share mbist-power shift-power handoff handoff-timing
+SIGNOFF_TABLES := $(if $(wildcard mk/tables.mk),pin-tables mbist-map scan-docs spare-map)
 
 define signoff_rules
 .PHONY: signoff-$(1)
