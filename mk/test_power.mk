@@ -44,6 +44,17 @@ shift_netlists = $(foreach block,$(SCAN_BLOCKS_$(1)),$(call shift_scan_folder,$(
 SHIFT_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(BLOCK_LEFS_$(1))
 SHIFT_VIEW_LIBS = $(call BLOCK_LIBS_$(1),TT)
 
+# shift_session LEVEL,FOLDER,SAIF,SPEF
+define shift_session
+	@rm -f $(2)/result.txt
+	env SHIFT_LEVEL=$(1) SHIFT_OUT=$(2) SHIFT_SETTINGS=$(call shift_folder,$(1))/settings.tcl \
+	    SHIFT_LEFS='$(call SHIFT_LEFS,$(1))' SHIFT_LIBS='$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)' SHIFT_VIEW_LIBS='$(call SHIFT_VIEW_LIBS,$(1))' \
+	    SHIFT_DEF=$(BUILD_DIR)/$(1)/final.def SHIFT_SDC=constraints/$(1).sdc SHIFT_SPEF=$(4) \
+	    SHIFT_SAIF=$(3) SHIFT_SCOPE=scan_shift_tb/dut \
+	    $(OPENROAD) -no_init -no_splash -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl \
+	    > $(2)/power.log 2>&1 || { tail -n 20 $(2)/power.log; exit 1; }
+endef
+
 define shift_power_rules
 .PHONY: shift-power-$(1)
 shift-power-$(1): $(SCAN_MODELS) $(foreach block,$(SCAN_BLOCKS_$(1)),shift-power-$(block))
@@ -64,13 +75,7 @@ shift-power-$(1): $(SCAN_MODELS) $(foreach block,$(SCAN_BLOCKS_$(1)),shift-power
 	    $(foreach block,$(SCAN_BLOCKS_$(1)),--block $(block)=$(call shift_folder,$(block))/result.txt) \
 	    --out $(call shift_folder,$(1))/settings.tcl
 	@rm -f $(call shift_folder,$(1))/result.txt
-	env SHIFT_LEVEL=$(1) SHIFT_OUT=$(call shift_folder,$(1)) SHIFT_SETTINGS=$(call shift_folder,$(1))/settings.tcl \
-	    SHIFT_LEFS='$(call SHIFT_LEFS,$(1))' SHIFT_LIBS='$(KIT_LIBS_TT) $(KIT_MACRO_LIBS)' SHIFT_VIEW_LIBS='$(call SHIFT_VIEW_LIBS,$(1))' \
-	    SHIFT_DEF=$(BUILD_DIR)/$(1)/final.def SHIFT_SDC=constraints/$(1).sdc \
-	    SHIFT_SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/TT.spef \
-	    SHIFT_SAIF=$(call shift_folder,$(1))/shift.saif SHIFT_SCOPE=scan_shift_tb/dut \
-	    $(OPENROAD) -no_init -no_splash -threads $(SHIFT_THREADS) -exit scripts/shift_power.tcl \
-	    > $(call shift_folder,$(1))/power.log 2>&1 || { tail -n 20 $(call shift_folder,$(1))/power.log; exit 1; }
+	$$(call shift_session,$(1),$(call shift_folder,$(1)),$(call shift_folder,$(1))/shift.saif,$(SIGNOFF_DIR)/$(1)/parasitics/TT.spef)
 	python3 scripts/test_power.py judge --config signoff/$(1).toml --result $(call shift_folder,$(1))/result.txt \
 	    --saif $(call shift_folder,$(1))/shift.saif
 endef
@@ -78,3 +83,29 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call shift_power_rules,$(level))))
 
 shift-power: shift-power-inverse_engine
+
+# SELF-TEST
+# Each bad input must stop the check of the tile for its own reason: the simulator's SAIF
+# before its names are mended (too few pins annotated), a missing parasitics file, and a
+# copy of the configuration that tightens the drop limit below the measured drop.
+SHIFT_SELFTEST := $(call shift_folder,inverse_tile)/selftest
+
+.PHONY: shift-power-selftest
+shift-power-selftest: shift-power-inverse_tile
+	@mkdir -p $(SHIFT_SELFTEST)
+	$(call shift_session,inverse_tile,$(SHIFT_SELFTEST),$(call shift_folder,inverse_tile)/simulator.saif,$(SIGNOFF_DIR)/inverse_tile/parasitics/TT.spef)
+	python3 scripts/test_power.py judge --config signoff/inverse_tile.toml --result $(SHIFT_SELFTEST)/result.txt \
+	    --saif $(call shift_folder,inverse_tile)/simulator.saif > $(SHIFT_SELFTEST)/annotation.log 2>&1; test $$? -eq 1
+	grep '^test power: activity on .* of the pins$$' $(SHIFT_SELFTEST)/annotation.log
+	$(MAKE) --no-print-directory shift-power-selftest-session SHIFT_SELFTEST_SPEF=$(SHIFT_SELFTEST)/missing.spef \
+	    > $(SHIFT_SELFTEST)/missing.log 2>&1; test $$? -ne 0
+	grep 'missing or empty input $(SHIFT_SELFTEST)/missing.spef' $(SHIFT_SELFTEST)/missing.log
+	printf '%s\n' 'include = "signoff/inverse_tile.toml"' '' '[limits]' 'ir_drop_pct = 0.1' > $(SHIFT_SELFTEST)/tight.toml
+	python3 scripts/test_power.py judge --config $(SHIFT_SELFTEST)/tight.toml --result $(call shift_folder,inverse_tile)/result.txt \
+	    --saif $(call shift_folder,inverse_tile)/shift.saif > $(SHIFT_SELFTEST)/limit.log 2>&1; test $$? -eq 1
+	grep '^test power: VDD drop .* over 0.1%' $(SHIFT_SELFTEST)/limit.log
+	@echo "shift power self-test: the check failed on each bad input"
+
+.PHONY: shift-power-selftest-session
+shift-power-selftest-session:
+	$(call shift_session,inverse_tile,$(SHIFT_SELFTEST),$(call shift_folder,inverse_tile)/shift.saif,$(SHIFT_SELFTEST_SPEF))

@@ -18,10 +18,13 @@ class PowerError(Exception):
     pass
 
 
-def merge(into, other, path):
+def merge(into, other, path, section=""):
     for key, value in other.items():
-        if isinstance(value, dict) and isinstance(into.get(key), dict):
-            merge(into[key], value, path)
+        if section == "limits" and key == "ir_drop_pct" and key in into:
+            # A configuration may tighten a limit, never loosen it.
+            into[key] = min(number(into[key], key), number(value, key))
+        elif isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value, path, key)
         elif isinstance(value, list) and isinstance(into.get(key), list):
             into[key] = into[key] + value
         elif key in into:
