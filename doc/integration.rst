@@ -225,7 +225,7 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 #. Poll STATUS (0x008) until DONE (bit 1) is set. KIND (bit 3) reads 1 for an MBIST run.
 #. Read MBIST_FAIL (STATUS bit 11) and MBIST_RESULT (0x010). Bit n of MBIST_RESULT is the macro with MBIST number n in ``doc/mbist_map.rst``, which also gives each macro's placement in the engine's coordinates.
 
-A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports, although the power of an MBIST run was not analysed.
+A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. An MBIST run draws less power than the functional workload, and its static drop stays within each level's limit (``runs/test-mode-power.rst``).
 
 The final netlists of 21ba60c were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
@@ -304,9 +304,10 @@ Not checked
 -----------
 
 - The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
-- The ``scan_en`` tree is timed by no sign-off mode, only by a run of its own against the tester's half period (scan chain notes, section "scan_en timing").
+- The ``scan_en`` tree is timed by no sign-off mode, only by a run of its own against the tester's half period (``make scan-enable-timing``, scan chain notes, section "scan_en timing").
 - The sequencing above is simulated without cell delays (design review DR-14), so the pulse of an AO22 whose select changes with both data inputs high is not seen.
-- Two mutants that change a tile's lane gate enable survive every bench run (``doc/verification.rst``).
-- The currents above are estimates, and the power of MBIST and of scan shift was not analysed.
+- Two mutants that change a tile's lane gate enable survive the sign-off's mutant check, since no port shows them. The RTL assertions on the lane gate and ``make lane-reset-faults`` catch both (``doc/verification.rst``).
+- The currents above are estimates. MBIST and scan shift power rest on the typical SRAM views and on zero-delay activity, so glitches are not counted.
+- Crosstalk is not analysed. The top's nets are held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``).
 - Only orientation R0 was signed off.
-- The hand-off views of ``make handoff`` were not read by any tool of the chip flow for these notes.
+- The top's timing models were read back with ``make handoff-timing``. They are more than 5 ps more optimistic than flat timing at 75 port checks, 14.0 ps at most (``runs/handoff-readback.rst``). For hold-critical chip paths through the engine's ports, time the engine flat.

@@ -26,3 +26,7 @@ top-ir-grid,83d0b6b,inverse_engine,final,0.0,0.0,4.8,0,0,8258,1347.9
 closure-signoff,83d0b6b,inverse_tile,final,0.0,0.0,6.9,0,0,25026,3810.3
 closure-signoff,83d0b6b,seed_engine,final,0.0,0.0,10.4,0,0,12959,1854.8
 closure-signoff,fb206ab,inverse_engine,final,0.0,0.0,9.2,0,0,8309,1350.0
+edge-limit-from-placement,none,inverse_engine,final,0.0,0.0,5.5,,,10540,
+edge-limit-from-cts,none,inverse_engine,final,0.0,0.0,6.7,,,9279,
+edge-limit-from-route,none,inverse_engine,final,0.0,0.0,6.0,,,9413,
+edge-limit-in-eco,ee520fa,inverse_engine,final,0.0,0.0,8.3,0,0,8841,1404.3
