@@ -8,43 +8,62 @@ The specification is `doc/specification.rst`, and what is seen at the ports and 
 
 ## Status
 
-Release 1.0 is tag `v1.0`, commit 21ba60c. Its figures come from one run: from a clean checkout of commit 21ba60c with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars and then the project's own checks on the final netlists (`runs/release-1.0.rst`). The commits after 21ba60c change documents and records, and give the kit's folder a default for an environment that names no `FLOW_HOME` (commits 5116e85 and 8c8a7bf); on this machine every input of the build stays as it was.
+Release 1.1 is tag `v1.1`, commit 0c8a893. Its figures come from one run: from a clean clone of commit 0c8a893 with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars and then the project's own checks on the final netlists (`runs/release-1.1.rst`). Release 1.0 (tag `v1.0`, commit 21ba60c, `runs/release-1.0.rst`) still builds from its tag: a clean clone of it gave final DEF and GDS files equal to its release run's at every level.
 
-Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine` and `inverse_engine` in that run, with nothing in `signoff/pending`. The project's own checks passed on the same netlists: flat timing across the levels in all four modes, the four-state reset simulation, the netlist MBIST runs, the scan shift through every chain, the SLVT share, the floorplan targets, the clock reports and the latency. RTL freeze stands at commit a024469; the RTL changes after it (clock gates, test-mode cells) name their reason in their commits.
+Release 1.1 adds, against the findings of the release 1.0 review:
+
+- spare cell groups at every level for a change in the metal layers only, mapped in `doc/spare_map.rst` (`runs/spare-cells.rst`);
+- every net of the top held under the router's noise threshold of 113 ps at SS, judged by the sign-off's slew check (`runs/partition-edges.rst`);
+- power and static IR drop of the MBIST run and of scan shift at every level (`runs/test-mode-power.rst`);
+- runs of the `scan_en` tree's timing and of the `test_mode` sequencing (`runs/scan-enable-tree.rst`, `runs/test-mode-sequencing.rst`);
+- the top's hand-off abstract and timing models read back and compared with flat timing, the top's pin table generated, and the `apb_clk` insertion measured (`runs/handoff-readback.rst`);
+- assertions on the lane gate enable and a lane reset test from random starts, and the probes of the verification notes as make targets (`make evidence`, `doc/verification.rst`);
+- CI that installs a missing make, Tcl, Verilator or NumPy before it runs.
+
+Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine` and `inverse_engine` with `--release` in that run. The project's own checks passed on the same netlists, but one: flat timing in all four modes, the four-state reset simulation, the netlist MBIST runs, the scan shift through every chain, the `scan_en` tree timing, the test-mode sequencing, the lane reset test, the anchor margin, the idle shares, the test-mode power and IR drop, the SLVT share, the floorplan targets, the clock reports, the latency and the spare map. RTL freeze stands at commit a024469; the RTL changes after it (clock gates, test-mode cells, lane gate assertions) name their reason in their commits.
+
+Open, and listed in `signoff/pending`:
+
+- `make handoff-timing` fails. The top's SS and FF timing models are more than 5 ps more optimistic than flat timing at 75 port checks, by 14.0 ps at most (`apb_pready`, setup at SS). The models are written from the flow's extraction with the partitions as views, while flat timing reads the sign-off's parasitics of every level (`runs/handoff-readback.rst`). An integrator who needs the last picoseconds at the engine's ports must time it flat.
 
 Known weaknesses, none of them a failing check:
 
-- Two mutants of the tiles' lane gate enable (top 97, tile 98) survive every bench run and have no better test yet (`doc/verification.rst`). Only power would show the first; whether the second can reach a port has not been analysed.
-- The sequencing of `test_mode` (clocks stopped while it changes) and the budget of the `scan_en` tree are rules for the tester, not checked by any run (design review DR-14 and DR-18).
-- The SRAM macros have a typical Liberty only, so every SS and FF figure through a macro is an estimate; power comes from a zero-delay simulation. Noise and crosstalk are not analysed: the router warns at 540 partition input pins over its noise threshold, which no check judges.
-- Hold margins are thin: +9.2 ps at the top in its own sign-off and +7.0 ps at FF in flat timing.
+- Two mutants of the tiles' lane gate enable (top 97, tile 98) survive the sign-off's mutant check, because no port shows them. The lane gate assertions and `make lane-reset-faults` catch both (`doc/verification.rst`).
+- The SRAM macros have a typical Liberty only, so every SS and FF figure through a macro is an estimate; power comes from a zero-delay simulation, and the MBIST power is averaged over the whole MBIST bench run.
+- Crosstalk is not analysed. The top's slew limit of 113 ps stands in for it, and its worst net is 0.1 ps under that limit. Inside the partitions no such limit is set.
+- Hold margins are thin: +6.0 ps in the tile's own sign-off and +7.9 ps at FF in flat timing.
 - Assertions in the RTL are armed only after sixteen reset cycles in a row. A unit whose first reset is shorter runs unchecked until its next reset.
-- The allowed list of flat timing names the first scan flops of one stitching, and the top's pin table in `doc/integration.rst` is copied from the DEF, not generated; both must be renewed with a new layout. Only orientation R0 was signed off.
+- The allowed list of flat timing names the first scan flops of one stitching, and must be renewed with a new layout. Only orientation R0 was signed off. No metal-only change has been tried on the spare cells.
 
 ## Targets and measured results
 
-Every figure below is from the release run at commit 21ba60c (`runs/release-1.0.rst`; sign-off figures also in `runs/signoff.csv`), unless its source names another run.
+Every figure below is from the release run at commit 0c8a893 (`runs/release-1.1.rst`; sign-off figures also in `runs/signoff.csv`), unless its source names another run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 904.2 ps, setup at SS with 5% OCV and 27 ps uncertainty | slack +27.3 ps tile, +33.6 ps seed, +155.4 ps top (partitions by their views) | whole sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack +6.9 ps tile, +10.4 ps seed, +9.2 ps top | whole sign-off |
-| Flat timing across both levels, every mode | func and MBIST: setup +26.9 ps at SS, hold +23.1 ps at SS and +7.0 ps at FF; scan modes: setup +4,318.3 ps, hold +7.0 ps at FF | `make flat-timing VERIFY_STAGE=final` (`runs/flat-timing.rst`) |
+| Core clock 904.2 ps, setup at SS with 5% OCV and 27 ps uncertainty | slack +33.0 ps tile, +32.3 ps seed, +168.7 ps top (partitions by their views) | whole sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack +6.0 ps tile, +9.4 ps seed, +7.8 ps top | whole sign-off |
+| Flat timing across both levels, every mode | func and MBIST: setup +32.2 ps at SS, hold +20.5 ps at SS and +7.9 ps at FF; scan modes: setup +4,407.8 ps, hold +7.9 ps at FF | `make flat-timing VERIFY_STAGE=final` |
 | A carrier in under 0.9 ms (995,328 cycles) | 952,138 cycles (860.9 us at 904.2 ps), N = 12 | bench `workload`, whole sign-off |
 | MBIST result over APB within 4,000 cycles | 2,720 cycles, all 30 macros; on the final netlists stuck bits in five fault runs named exactly their macros | bench `mbist`, `make mbist-netlist-sim VERIFY_STAGE=final` |
 | East-port latency at most 1,250 cycles | 564 (two steps), 292 (one step), fixed | `make latency` |
 | Product turnaround at most 14 cycles | 12 cycles, asserted in every bench run | tile assertion `product_loop_length` |
-| Static IR drop at most 3% (2% top, 1% each partition) | tile 0.26% and 0.25%, seed 0.31% and 0.25%, top 1.45% and 1.26% (VDD and VSS) | whole sign-off |
-| Workload power with clock gates (no target) | 175.85 mW per engine (tile 35.0, seed 31.3, top's own cells 4.5), 13.7% below the ungated a024469 | whole sign-off (`runs/clock-gates.rst`) |
-| SLVT at most 25% of cells | tile 13.46%, seed 5.80%, top 1.71% | `make vt-share VERIFY_STAGE=final` |
+| Static IR drop at most 3% (2% top, 1% each partition), functional workload | tile 0.26% and 0.25%, seed 0.28% and 0.25%, top 1.45% and 1.26% (VDD and VSS) | whole sign-off |
+| The same limits in the MBIST run | tile 0.26% and 0.26% (28.6 mW), seed 0.30% and 0.25% (29.9 mW), top 1.18% and 1.20% | `make mbist-power` (`runs/test-mode-power.rst`) |
+| The same limits in scan shift at 100 MHz | tile 0.12% and 0.12% (11.8 mW), seed 0.12% and 0.11% (11.5 mW), top 0.49% and 0.46% | `make shift-power` (`runs/test-mode-power.rst`) |
+| Workload power with clock gates (no target) | 175.92 mW per engine (tile 35.0, seed 31.4, top's own cells 4.5); MBIST 149.7 mW, scan shift 59.8 mW | whole sign-off, `make mbist-power`, `make shift-power` |
+| SLVT at most 25% of cells | tile 11.62%, seed 7.82%, top 1.59% | `make vt-share VERIFY_STAGE=final` |
 | 32 scan chains within 5% of the longest | 659 to 660 flops (99.8%), 33 lockup latches, shift simulation clean through every chain | `make scan SCAN_STAGE=10_final` |
+| `scan_en` settles within half a `scan_clk` period (5,000 ps) | 21,176 SE pins of scan flops and clock gates reached from the port alone, the latest 1,355.7 ps after it at SS, worst setup slack +3,500.8 ps; the 66 spare flops' SE pins stay tied | `make scan-enable-timing VERIFY_STAGE=final` |
 | Top outline about 2:1 | 392.26 x 196.02 um (2.00) | `make check-floorplan-inverse_engine` |
-| Partitions start at 54% utilization | 55.7% tile, 56.3% seed of the rows at the final layout | `make check-floorplan-LEVEL` |
+| Partitions start at 54% utilization | 56.1% tile, 56.9% seed of the rows at placement | `make check-floorplan-LEVEL` |
 | Plain channels at most 12 um | 8.64 um | `make check-floorplan-inverse_engine` |
 | Layers: partitions to M6, top to M7, power M8 and M9 | as specified | sign-off routing check, floorplan check |
-| East output registers' clock insertion under about 345 ps at SS | 325.3 ps; skew at SS 18.4 ps tile, 14.7 ps seed, 17.0 ps top | `make clock-report-LEVEL` |
-| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 105,670 synthesized over all levels (22,294 per tile, 10,720 seed, 5,850 top); 121,372 placed (25,026 per tile, 12,959 seed, 8,309 top) | whole sign-off, flow's final reports |
-| Coverage of lines and branches at least 90% | top 99.4% and 98.3%, tile 99.0% and 98.8%, seed 98.9% and 98.0% | whole sign-off |
+| East output registers' clock insertion under about 345 ps at SS | 336.3 ps; skew at SS 17.4 ps tile, 15.1 ps seed, 9.7 ps top; `apb_clk` at the top 124.5 to 126.5 ps (skew 2.1 ps) | `make clock-report-LEVEL` |
+| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 105,668 synthesized over all levels (22,294 per tile, 10,720 seed, 5,848 top); 123,814 placed (25,465 per tile, 13,113 seed, 8,841 top) | whole sign-off, flow's final reports |
+| Spare cells, about 1% of each level, no logic cell far from a group | tile 13 groups (234 cells, 22.1 um at most, limit 35), seed 8 (144, 28.1 um, limit 35), top 6 (108, 95.5 um, limit 110) | `make spare-map` (`doc/spare_map.rst`) |
+| Top nets under the noise threshold of 113 ps at SS (release 1.1 review) | 0 pins over, worst 112.9 ps | whole sign-off, slew check |
+| Coverage of lines and branches at least 90% | top 99.4% and 98.3%, tile 99.0% and 98.9%, seed 98.9% and 98.0% | whole sign-off |
 | Mutants caught (all, control) | top 93.3% and 85%, tile 100% and 85%, seed 86.7% and 85% | whole sign-off |
 
 ## Using the repository
@@ -60,6 +79,11 @@ Every figure below is from the release run at commit 21ba60c (`runs/release-1.0.
 | `make handoff` | GDS, abstract, SS and FF timing models, netlist, SPEF and the SDC of each mode for every level, into `build/handoff/LEVEL/` |
 | `make early` | Early sign-off of the constraints of every level |
 | `make scan`, `make verify`, `make latency` | Scan balance and shift, reset simulation, SLVT share, flat timing, netlist MBIST, latency |
+| `make scan-enable-timing`, `make test-mode-sim` | `scan_en` timed flat from its port to every SE pin; the `test_mode` sequence simulated on the RTL and the top's netlist |
+| `make mbist-power`, `make shift-power` | Power and static IR drop of every level in the MBIST run (through the sign-off's checks) and in scan shift |
+| `make handoff-timing` | The top's hand-off abstract and timing models timed with the port budgets and compared with flat timing |
+| `make spare-map` | The spare cell map `doc/spare_map.rst`, with its checks |
+| `make evidence` | Lane reset test from random starts, anchor margin, idle shares and the deliberate faults that each must catch |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level (partitions first, then the top) |
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only its verdict SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` with their versions, OpenROAD and KLayout for pictures and the GDS stream, Verilator, GNU make, Tcl and Python 3 with NumPy. The ASAP7 kit is read from the installed flow's platform folder (`$FLOW_HOME/platforms/asap7`). `build/` holds every generated file and is never committed.
@@ -74,7 +98,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `tests/cases/` | Test vectors written by the model |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | Layout scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks (floorplan targets, scan, reset, SLVT, flat timing, netlist MBIST, latency, clock report, pictures) |
+| `scripts/` | The project's own checks (floorplan targets, scan, reset, SLVT, flat timing, `scan_en` timing, test-mode power, hand-off timing, spare map, netlist MBIST, latency, clock report, pictures) and probes |
 | `mk/` | Make targets of the back end, scan, checks and latency |
 | `tools/` | Tool commands, the synthesis script and tool notes |
 | `signoff/` | Sign-off configuration and locked limits of each level, and the pending list |
