@@ -30,3 +30,6 @@ edge-limit-from-placement,none,inverse_engine,final,0.0,0.0,5.5,,,10540,
 edge-limit-from-cts,none,inverse_engine,final,0.0,0.0,6.7,,,9279,
 edge-limit-from-route,none,inverse_engine,final,0.0,0.0,6.0,,,9413,
 edge-limit-in-eco,ee520fa,inverse_engine,final,0.0,0.0,8.3,0,0,8841,1404.3
+release-1.1,0c8a893,inverse_tile,final,0.0,0.0,6.0,0,0,25465,3854.3
+release-1.1,0c8a893,seed_engine,final,0.0,0.0,9.4,0,0,13113,1872.6
+release-1.1,0c8a893,inverse_engine,final,0.0,0.0,7.8,0,0,8841,1404.3

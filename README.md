@@ -70,7 +70,7 @@ Every figure below is from the release run at commit 0c8a893 (`runs/release-1.1.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (12 passed in 1,078 s, `.ci/run` on a clean clone of commit 8c8a7bf with an empty HOME) |
+| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (12 passed in 1,195 s, `.ci/run` on a clean clone of commit ca3a1b3 with an empty HOME and no other environment) |
 | `make model` | Reference model self-test, test vectors into `tests/cases/`, accuracy check |
 | `make bench` | Design and bench checks of the top level |
 | `make synth-LEVEL`, `make place-LEVEL`, `make gds-LEVEL` | Synthesis, placement or the whole layout of one level, into `build/LEVEL/` |
