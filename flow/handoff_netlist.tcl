@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set netlist [required_env HANDOFF_NETLIST]
 
-read_db $results/10_final.odb
+read_db [required_env HANDOFF_SOURCE]/final.odb
 
 # PHYSICAL CELLS
 # Fillers, taps and decaps have no signal pin and no timing, so they are left out.

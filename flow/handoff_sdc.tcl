@@ -7,7 +7,7 @@ set sdc_file [required_env HANDOFF_SDC]
 # extraction that goes into the handoff.
 set ::clock_tree_built 1
 read_libraries
-read_db $results/10_final.odb
+read_db [required_env HANDOFF_SOURCE]/final.odb
 read_sdc [required_env SDC]
 read_spef [required_env HANDOFF_SPEF]
 

@@ -4,7 +4,7 @@ set spef [required_env HANDOFF_SPEF]
 
 read_libraries
 read_physical_libraries
-read_def $results/final.def
+read_def [required_env HANDOFF_SOURCE]/final.def
 
 # EXTRACTION
 # The kit's rules hold one process corner, so one extraction serves SS, TT and FF.

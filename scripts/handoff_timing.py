@@ -15,19 +15,31 @@ from flat_timing import partition_instances
 CORNERS = ["SS", "FF"]
 
 # Each group is timed in the mode where its budget holds, against the clock that the
-# top's constraints give it there.
-GROUPS = [
-    ("gram", ["gram_*"], "core_clk", "func"),
-    ("inv", ["inv_*"], "core_clk", "func"),
-    ("apb", ["apb_p*"], "apb_clk", "func"),
-    ("scan", ["scan_in*", "scan_out*"], "scan_clk", "scan_shift"),
-]
-MODES = list(dict.fromkeys(mode for *_, mode in GROUPS))
-NOT_COMPARED = [
-    (["core_clk", "apb_clk", "scan_clk"], "clock"),
-    (["core_rst_n", "apb_rst_n"], "reset, bounded by a path delay, which the model leaves out"),
-    (["scan_en", "test_mode"], "held by case analysis in every sign-off mode, so flat timing has no figure"),
-]
+# level's constraints give it there. A port takes the first group that names it.
+GROUPS = {
+    "top": [
+        ("gram", ["gram_*"], "core_clk", "func"),
+        ("inv", ["inv_*"], "core_clk", "func"),
+        ("apb", ["apb_p*"], "apb_clk", "func"),
+        ("scan", ["scan_in*", "scan_out*"], "scan_clk", "scan_shift"),
+    ],
+    "partition": [
+        ("bist", ["bist_*"], "core_clk", "mbist"),
+        ("scan", ["scan_in", "scan_out"], "scan_clk", "scan_shift"),
+        ("data", ["*"], "core_clk", "func"),
+    ],
+}
+NOT_COMPARED = {
+    "top": [
+        (["core_clk", "apb_clk", "scan_clk"], "clock"),
+        (["core_rst_n", "apb_rst_n"], "reset, bounded by a path delay, which the model leaves out"),
+        (["scan_en", "test_mode"], "held by case analysis in every sign-off mode, so flat timing has no figure"),
+    ],
+    "partition": [
+        (["core_clk"], "clock"),
+        (["scan_en", "bist_enable"], "held by case analysis in every sign-off mode, so flat timing has no figure"),
+    ],
+}
 
 # Setup is judged at SS, hold at SS and FF, as in the sign-off.
 CHECKS = [("setup", "SS", 1), ("hold", "SS", 2), ("hold", "FF", 2)]
@@ -89,7 +101,7 @@ def die_outline(path):
 
 
 # LIMITS
-def read_limits(path, ports):
+def read_limits(path, ports, kind, sdc_pattern):
     limits = tomllib.loads(Path(path).read_text())
     timing = limits.get("timing", {})
 
@@ -101,44 +113,109 @@ def read_limits(path, ports):
                     and mode in entry.get("modes", [mode]):
                 yield entry
 
-    clocks = {}
-    for _, _, clock, mode in GROUPS:
+    periods = {}
+    for _, _, clock, mode in GROUPS[kind]:
         entry = next((entry for entry in first(timing.get("clock", []), clock, mode) if "period_ns" in entry), None)
         if entry is None or "uncertainty_ns" not in entry:
             fail(f"{path} gives {clock} no period and uncertainty in {mode}")
         hold, setup = entry["uncertainty_ns"]
-        clocks[clock, mode] = (entry["period_ns"] * 1000, setup * 1000, hold * 1000)
+        periods[clock, mode] = (entry["period_ns"] * 1000, setup * 1000, hold * 1000)
 
-    budgets = {}
-    for port, direction in ports.items():
-        group = group_of(port)
-        if group is None:
-            continue
-        _, _, clock, mode = group
-        key = "input_ns" if direction == "input" else "output_ns"
-        entry = next((entry for entry in first(timing.get("port", []), port, mode) if key in entry), None)
-        if entry is None:
-            fail(f"{path} gives {port} ({direction}) no budget in {mode}")
-        minimum, maximum = entry[key]
-        budgets[port] = (clock, mode, maximum * 1000, minimum * 1000)
+    # The top's budgets are the specification's, in its limits, each clock on the port of
+    # its name. A partition's limits give none: its budgets follow from the layout and
+    # stand in the hand-off SDC of each mode.
+    if timing.get("port"):
+        clock_ports = {key: key[0] for key in periods}
+        budgets = {}
+        for port, direction in ports.items():
+            group = group_of(port, kind)
+            if group is None:
+                continue
+            _, _, clock, mode = group
+            key = "input_ns" if direction == "input" else "output_ns"
+            entry = next((entry for entry in first(timing.get("port", []), port, mode) if key in entry), None)
+            if entry is None:
+                fail(f"{path} gives {port} ({direction}) no budget in {mode}")
+            minimum, maximum = entry[key]
+            budgets[port] = (clock, mode, maximum * 1000, minimum * 1000)
 
-    common = [entry for entry in timing.get("port", []) if entry.get("name") in (["*"], "*")]
-    driver = next((entry["driver"] for entry in common if "driver" in entry), None)
-    load = next((entry["load_ff"] for entry in common if "load_ff" in entry), None)
-    if driver is None or load is None:
-        fail(f"{path} names no driver or load for every port")
+        common = [entry for entry in timing.get("port", []) if entry.get("name") in (["*"], "*")]
+        driver = next((entry["driver"] for entry in common if "driver" in entry), None)
+        load = next((entry["load_ff"] for entry in common if "load_ff" in entry), None)
+        if driver is None or load is None:
+            fail(f"{path} names no driver or load for every port")
+    else:
+        clock_ports, budgets, driver, load = read_sdc_budgets(sdc_pattern, ports, kind, periods)
+    clocks = {key: (clock_ports[key], *values) for key, values in periods.items()}
     return clocks, budgets, driver, load
 
 
-def group_of(port):
+def read_sdc_budgets(pattern, ports, kind, periods):
+    sdc = {}
+    for mode in dict.fromkeys(mode for *_, mode in GROUPS[kind]):
+        path = Path(pattern.format(mode=mode))
+        if not path.is_file():
+            fail(f"missing files: {path}")
+        sdc[mode] = read_mode_sdc(path)
+
+    clock_ports = {}
+    for clock, mode in periods:
+        port = sdc[mode]["clocks"].get(clock)
+        if port is None:
+            fail(f"{pattern.format(mode=mode)} creates no clock {clock}")
+        clock_ports[clock, mode] = port
+
+    budgets = {}
+    drivers = set()
+    loads = set()
+    for port, direction in ports.items():
+        group = group_of(port, kind)
+        if group is None:
+            continue
+        _, _, clock, mode = group
+        found = sdc[mode]
+        delays = found["delays"].get(port, {})
+        if sorted(delays) != ["max", "min"] or {entry[0] for entry in delays.values()} != {clock}:
+            fail(f"{pattern.format(mode=mode)} gives {port} no minimum and maximum delay against {clock}: {delays}")
+        budgets[port] = (clock, mode, delays["max"][1], delays["min"][1])
+        if direction == "input":
+            drivers.add(found["drivers"].get(port))
+        else:
+            loads.add(found["loads"].get(port))
+    if len(drivers) != 1 or None in drivers or len(loads) != 1 or None in loads:
+        fail(f"{pattern} must give every input one driver and every output one load, not {drivers} and {loads}")
+    return clock_ports, budgets, drivers.pop(), loads.pop()
+
+
+def read_mode_sdc(path):
+    found = {"clocks": {}, "delays": {}, "drivers": {}, "loads": {}}
+    for line in path.read_text().splitlines():
+        if match := re.match(r"create_clock -name (\S+) -period \S+ \[get_ports \{(\S+)\}\]$", line):
+            found["clocks"][match[1]] = match[2]
+        elif match := re.match(r"set_(?:input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{(\S+)\}\]$",
+                               line):
+            value, clock, flags, port = match.groups()
+            sides = [side for side in ("min", "max") if f"-{side}" in flags.split()] or ["min", "max"]
+            for side in sides:
+                found["delays"].setdefault(port, {})[side] = (clock, float(value))
+        elif match := re.match(r"set_driving_cell -lib_cell (\S+) .*\[get_ports \{(\S+)\}\]$", line):
+            found["drivers"][match[2]] = match[1]
+        elif match := re.match(r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$", line):
+            found["loads"][match[2]] = float(match[1])
+    return found
+
+
+def group_of(port, kind):
+    if reason_not_compared(port, kind) is not None:
+        return None
     base = re.sub(r"\[\d+\]$", "", port)
-    found = [group for group in GROUPS if any(fnmatch.fnmatchcase(base, pattern) for pattern in group[1])]
+    found = [group for group in GROUPS[kind] if any(fnmatch.fnmatchcase(base, pattern) for pattern in group[1])]
     return found[0] if found else None
 
 
-def reason_not_compared(port):
+def reason_not_compared(port, kind):
     base = re.sub(r"\[\d+\]$", "", port)
-    return next((reason for names, reason in NOT_COMPARED if base in names), None)
+    return next((reason for names, reason in NOT_COMPARED[kind] if base in names), None)
 
 
 # SESSION RESULTS
@@ -170,14 +247,15 @@ def read_ports(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--handoff", required=True, help="the top's hand-off folder")
-    parser.add_argument("--limits", required=True, help="the specification's limits of the top")
-    parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF, for the outline")
+    parser.add_argument("--top", required=True, help="the level whose models are judged")
+    parser.add_argument("--level-kind", choices=sorted(GROUPS), required=True)
+    parser.add_argument("--handoff", required=True, help="the level's hand-off folder")
+    parser.add_argument("--limits", required=True, help="the level's limits")
+    parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for the outline")
     parser.add_argument("--netlist", action="append", required=True, metavar="LEVEL=FILE")
     parser.add_argument("--spef", action="append", required=True, metavar="LEVEL=PATTERN",
                         help="parasitics of a level, {corner} standing for SS or FF")
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", required=True, help="the level's constraints, for flat timing")
     parser.add_argument("--allowed", required=True)
     parser.add_argument("--tolerance", type=float, required=True,
                         help="ps by which the model's slack may exceed the flat slack at a port")
@@ -192,6 +270,7 @@ def main():
         fail("HANDOFF_SESSION, HANDOFF_TECH_LEFS, HANDOFF_LIBS_SS and HANDOFF_LIBS_FF must be set")
 
     top = arguments.top
+    level_kind = arguments.level_kind
     handoff = Path(arguments.handoff)
     model_netlist = handoff / f"{top}.v"
     abstract = handoff / f"{top}.lef"
@@ -218,18 +297,20 @@ def main():
 
     # PORTS AND BUDGETS
     names, declared, ports = netlist_ports(model_netlist, top)
-    unplaced = [port for port in ports if group_of(port) is None and reason_not_compared(port) is None]
+    unplaced = [port for port in ports
+                if group_of(port, level_kind) is None and reason_not_compared(port, level_kind) is None]
     if unplaced:
         fail(f"ports in no group: {', '.join(unplaced)}")
-    clocks, budgets, driver, load = read_limits(arguments.limits, ports)
+    clocks, budgets, driver, load = read_limits(arguments.limits, ports, level_kind, str(handoff / f"{top}_{{mode}}.sdc"))
+    modes = list(dict.fromkeys(mode for *_, mode in GROUPS[level_kind]))
 
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     wrapper = folder / "chip.v"
     write_wrapper(wrapper, top, names, declared)
-    for mode in MODES:
-        lines = [f"clock {clock} {period:g} {setup:g} {hold:g}"
-                 for (clock, clock_mode), (period, setup, hold) in clocks.items() if clock_mode == mode]
+    for mode in modes:
+        lines = [f"clock {clock} {port} {period:g} {setup:g} {hold:g}"
+                 for (clock, clock_mode), (port, period, setup, hold) in clocks.items() if clock_mode == mode]
         lines += [f"driver {driver}", f"load {load:g}"]
         lines += [f"port {port} {ports[port]} {clock} {maximum:g} {minimum:g}"
                   for port, (clock, port_mode, maximum, minimum) in budgets.items() if port_mode == mode]
@@ -264,7 +345,7 @@ def main():
             fail(f"{result} is not the {kind} session of {mode}/{corner}")
         return (kind, mode, corner), values
 
-    pairs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    pairs = [(mode, corner) for mode in modes for corner in CORNERS]
     results = {}
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results.update(pool.map(lambda pair: run("flat", *pair), pairs))
@@ -315,8 +396,8 @@ def main():
     table = ["port group check corner model_ps flat_ps model_minus_flat_ps"]
     print(f"{'group':<6} {'check':<6} {'corner':<7} {'ports':>5} {'untimed':>8} {'model worst':>12} {'flat worst':>11} "
           f"{'most optimistic':>32} {'most pessimistic':>32} {'over':>5}")
-    for group, patterns, clock, mode in GROUPS:
-        members = [port for port in ports if group_of(port) and group_of(port)[0] == group]
+    for group, patterns, clock, mode in GROUPS[level_kind]:
+        members = [port for port in ports if group_of(port, level_kind) and group_of(port, level_kind)[0] == group]
         if not members:
             problems.append(f"no port of the group {group}")
         for check, corner, index in CHECKS:
@@ -362,9 +443,9 @@ def main():
                   f"{f'{high[0]:+.1f} {high[1]}':>32} {f'{low[0]:+.1f} {low[1]}':>32} {over:>5}")
     (folder / "ports.txt").write_text("\n".join(table) + "\n")
 
-    others = sorted(port for port in ports if group_of(port) is None)
+    others = sorted(port for port in ports if group_of(port, level_kind) is None)
     print(f"not compared: {', '.join(others)}")
-    for names_of, reason in NOT_COMPARED:
+    for names_of, reason in NOT_COMPARED[level_kind]:
         print(f"    {', '.join(names_of)}: {reason}")
     for problem in problems[:40]:
         print(f"    {problem}")

@@ -72,9 +72,9 @@ foreach path [concat $budget_file $::env(HANDOFF_TECH_LEFS) $::env(HANDOFF_LEF) 
 }
 
 # BUDGETS
-# Written by scripts/handoff_timing.py from the limits of the specification: the clocks
-# of the mode with their periods and uncertainties, the driver and the load of every
-# port, and each budgeted port with its clock and its delays outside the engine.
+# Written by scripts/handoff_timing.py from the level's limits and budgets: the clocks of
+# the mode with their ports, periods and uncertainties, the driver and the load of every
+# port, and each budgeted port with its clock and its delays outside the level.
 set clocks {}
 set budgets {}
 set stream [open $budget_file]
@@ -126,7 +126,7 @@ foreach pin [get_lib_pins $top/*] {
     puts $stream "lib_pin [get_name $pin] [get_property $pin direction]"
 }
 
-# The chip's side is a wrapper with one instance of the engine, every pin on a port of
+# The chip's side is a wrapper with one instance of the level, every pin on a port of
 # its own name.
 read_verilog $::env(HANDOFF_WRAPPER)
 link_design chip
@@ -139,11 +139,11 @@ link_design chip
 # take for the mean, early and late, which a virtual clock of the same period carries.
 set references $::env(HANDOFF_REFERENCES)
 foreach clock $clocks {
-    lassign $clock name period setup_uncertainty hold_uncertainty
+    lassign $clock name clock_port period setup_uncertainty hold_uncertainty
     if {![dict exists $references $name] || [llength [dict get $references $name]] != 3} {
         error "no reference arrival given for $name"
     }
-    create_clock -name $name -period $period [get_ports $name]
+    create_clock -name $name -period $period [get_ports $clock_port]
     set_propagated_clock [get_clocks $name]
     create_clock -name ${name}_outside -period $period
     lassign [dict get $references $name] early late pin
@@ -152,7 +152,7 @@ foreach clock $clocks {
     puts $stream [format "reference %s %.2f %.2f %s" $name $early $late $pin]
 }
 foreach clock $clocks {
-    lassign $clock name period setup_uncertainty hold_uncertainty
+    lassign $clock name clock_port period setup_uncertainty hold_uncertainty
     set_clock_uncertainty -setup $setup_uncertainty [get_clocks [list $name ${name}_outside]]
     set_clock_uncertainty -hold $hold_uncertainty [get_clocks [list $name ${name}_outside]]
 }
