@@ -3,6 +3,8 @@ Hand-off views read back
 
 Until now no tool had read the top's abstract and timing models. ``make handoff-timing`` reads them as a chip reads them, with one instance of ``inverse_engine`` in a wrapper whose ports carry the port budgets of the specification, and compares every port's slack with flat timing of the final netlists. The same work made the top's pin table in the integration notes a generated table and added ``apb_clk`` to the clock report.
 
+The causes of the check's failure were traced and mended for release 1.2, and the check now covers the partitions' own models too (``runs/handoff-timing-1.2.rst``).
+
 All runs below were made on the release 1.0 build (commit 21ba60c) from a clean export of commit 53a44ec, with ``THREADS=2``. The hand-off views are the 1.0 build's own: their stamp names the same ``final.def`` and ``final.gds`` hashes as the release run's layout, and they were copied before the build folder could change. The flat sessions read the sign-off netlists and parasitics of the release run (``SIGNOFF_DIR``) and the top's constraints as of 21ba60c (``FLAT_SDC``), since a later commit added a slew limit to that file::
 
     make handoff-timing SIGNOFF_DIR=<release build>/signoff HANDOFF_TIMING_FOLDER=<copy of its handoff/inverse_engine> \
