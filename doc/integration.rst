@@ -244,7 +244,7 @@ Hand-off views
    * - abstract LEF
      - outline, pins and blockages for the chip's placement and routing
    * - Liberty at SS and FF
-     - timing of the block's ports for setup and hold
+     - timing of the block's ports for setup and hold, with the sign-off's derates in the delay arcs
    * - final netlist
      - the netlist of the last whole sign-off, partitions as instances of their own modules
    * - SPEF
@@ -252,7 +252,11 @@ Hand-off views
    * - SDC
      - one set each for the modes ``func``, ``mbist``, ``scan_shift`` and ``scan_capture``
 
-The Liberty views are the quicker way to time the interface. For a flat timing of the engine inside the chip, the netlists and SPEF of all three levels must be read together, the top's with the partitions' under their instances.
+The Liberty views are the quicker way to time the interface. They are written from the sign-off's extraction, and their clock to output and input to output arcs already carry the engine's 5% OCV (early arcs at 0.95, late ones at 1.05 of the nominal delay). A chip that derates its own cells must leave the engine's cell out, for example with ``set_timing_derate -early 1.0`` and ``-late 1.0`` on its library cell, or the engine's paths are derated twice.
+
+``make handoff-timing`` reads the views of every level as a chip would, one instance in a wrapper with the level's port budgets, and compares each port's setup slack at SS and hold slack at SS and FF with flat timing of the final netlists. No port check may be more than 5 ps more optimistic than flat timing. On the release 1.1 layouts the views are at most 2.1 ps more optimistic at the top and 1.4 ps in a partition, and up to 36.2 ps more pessimistic at the top's outputs, where flat timing credits the clock path that the output register shares with the reference register (``runs/handoff-timing-1.2.rst``). Only the ``func``, ``mbist`` (partitions) and ``scan_shift`` modes are compared, not setup at FF, and at the top neither the reset ports nor ``scan_en`` and ``test_mode``.
+
+For a flat timing of the engine inside the chip, the netlists and SPEF of all three levels must be read together, the top's with the partitions' under their instances.
 
 Spare cells
 -----------
@@ -310,4 +314,4 @@ Not checked
 - The currents above are estimates. MBIST and scan shift power rest on the typical SRAM views and on zero-delay activity, so glitches are not counted.
 - Crosstalk is not analysed. The top's nets are held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``).
 - Only orientation R0 was signed off.
-- The top's timing models were read back with ``make handoff-timing``. They are more than 5 ps more optimistic than flat timing at 75 port checks, 14.0 ps at most (``runs/handoff-readback.rst``). For hold-critical chip paths through the engine's ports, time the engine flat.
+- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 36.2 ps pessimistic at the top's outputs. Derates on single cells, such as the SRAMs' 10%, are not carried into the models (section "Hand-off views").

@@ -81,7 +81,7 @@ Every figure below is from the release run at commit 0c8a893 (`runs/release-1.1.
 | `make scan`, `make verify`, `make latency` | Scan balance and shift, reset simulation, SLVT share, flat timing, netlist MBIST, latency |
 | `make scan-enable-timing`, `make test-mode-sim` | `scan_en` timed flat from its port to every SE pin; the `test_mode` sequence simulated on the RTL and the top's netlist |
 | `make mbist-power`, `make shift-power` | Power and static IR drop of every level in the MBIST run (through the sign-off's checks) and in scan shift |
-| `make handoff-timing` | The top's hand-off abstract and timing models timed with the port budgets and compared with flat timing |
+| `make handoff-timing` | Every level's hand-off abstract and timing models timed with its port budgets and compared with flat timing (`make handoff-timing-LEVEL` for one) |
 | `make spare-map` | The spare cell map `doc/spare_map.rst`, with its checks |
 | `make evidence` | Lane reset test from random starts, anchor margin, idle shares and the deliberate faults that each must catch |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level (partitions first, then the top) |
