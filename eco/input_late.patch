@@ -109,7 +109,7 @@ index fe08471..dbf57d8 100644
      // Each tile's anchors leave the seed in round order, so the round of the next one is counted
      // here. An anchor whose slot has already started is requested and dropped. Otherwise it is
 diff --git a/tb/inverse_engine_tb.sv b/tb/inverse_engine_tb.sv
-index eb5f050..9684b3d 100644
+index eb5f050..f7e0f55 100644
 --- a/tb/inverse_engine_tb.sv
 +++ b/tb/inverse_engine_tb.sv
 @@ -36,6 +36,7 @@ module inverse_engine_tb;
@@ -262,7 +262,7 @@ index eb5f050..9684b3d 100644
      expect_done_status(params[3] << 8, "workload");
      wait_cycles(200);
      end_check();
-@@ -983,6 +1058,120 @@ module inverse_engine_tb;
+@@ -983,6 +1058,121 @@ module inverse_engine_tb;
      end_check();
    endtask
  
@@ -313,7 +313,8 @@ index eb5f050..9684b3d 100644
 +      if (paced_inverse[i] > 0) begin
 +        integer n;
 +        n = paced_inverse[i];
-+        begin_check($sformatf("%s: Gram %0d complete %0d cycles after its slot was due", what, n, paced_offset[i]));
++        begin_check($sformatf("%s: Gram %0d complete %s its slot's due cycle", what, n,
++                              paced_offset[i] == 0 ? "in" : "one cycle after"));
 +        $display("Gram %0d taken in cycle %0d, inverses %0d and %0d end %0d cycles apart", n,
 +                 gram_complete_cycle[n], n - 1, n, inverse_end_cycle[n] - inverse_end_cycle[n - 1]);
 +        if (inverse_end_cycle[n] - gram_complete_cycle[n] != gram_lag)
@@ -383,7 +384,7 @@ index eb5f050..9684b3d 100644
    task automatic test_registers();
      logic [31:0] data;
      logic [31:0] values [0:7];
-@@ -1509,6 +1698,7 @@ module inverse_engine_tb;
+@@ -1509,6 +1699,7 @@ module inverse_engine_tb;
      end
      corrupt_beat = -1;
      corrupt_tone = 0;
@@ -391,7 +392,7 @@ index eb5f050..9684b3d 100644
      beat_limit = 0;
      words_due_total = 0;
      case_beats = 0;
-@@ -1556,6 +1746,7 @@ module inverse_engine_tb;
+@@ -1556,6 +1747,7 @@ module inverse_engine_tb;
        "order_error": limit = 1_300_000;
        "resets":      limit = 400_000;
        "resets_apb":  limit = 300_000;
@@ -399,7 +400,7 @@ index eb5f050..9684b3d 100644
        default:       limit = 120_000;
      endcase
      if ($value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-@@ -1588,6 +1779,7 @@ module inverse_engine_tb;
+@@ -1588,6 +1780,7 @@ module inverse_engine_tb;
        "registers":     test_registers();
        "resets":        test_resets();
        "resets_apb":    test_resets_apb();
