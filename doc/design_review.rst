@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the check of the ECO's bench that tests it. That bench is the one of ``eco/input_late.patch``, run from the ECO's design description (verification document, section "INPUT_LATE").
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The interface document (section "Test-mode sequencing") gives the tester's rule: ``scan_en`` changes with ``scan_clk`` low, at least half a period before the next edge. That half period is the budget of the tree, timed in a run of its own with ``scan_en`` freed.
      - ``make scan-enable-timing VERIFY_STAGE=final`` on the release 1.0 build (commit 21ba60c): all 21,176 SE pins of flops and clock gates reached from ``scan_en`` alone, at most 1,071.9 ps from the port at SS, worst setup slack +3,747.3 ps at SS and hold slack +5,082.5 ps at FF (scan chain notes, section "scan_en timing").
+   * - DR-19
+     - The Gram of a slot is complete in the tile in exactly the cycle in which the slot is due, 275 cycles after the slot before it started. A check made one cycle late, or on the Gram's arrival instead of the due cycle, reports a wait that did not happen.
+     - medium
+     - The slot starts in its due cycle and INPUT_LATE stays 0. The specification says that a Gram complete in the due cycle leaves the bit at 0.
+     - Run ``input_late``, "INPUT_LATE cleared by a carrier start, ...: Gram 21 complete in its slot's due cycle" and its "INPUT_LATE at DONE", which must read 0. The one-step carrier repeats the timing at slot 10 and checks the 275-cycle gap.
+   * - DR-20
+     - The Gram is complete one cycle after the due cycle. The slot starts one cycle late and every later slot moves by one cycle, a move that software would not see without the bit.
+     - medium
+     - INPUT_LATE is set in the due cycle, and the east port shows one gap of 276 cycles.
+     - Run ``input_late``, "INPUT_LATE two steps, Gram one cycle after the due cycle: Gram 14 complete one cycle after its slot's due cycle", with the gap of 276 cycles before inverse 14 alone, and "INPUT_LATE at DONE", which must read 1.
+   * - DR-21
+     - The source pauses before slot 0, so slot 0 waits for its Gram after the four anchors are ready. Slot 0 has no slot before it, and counting its wait would report every carrier whose input starts late.
+     - low
+     - Slot 0 never sets INPUT_LATE.
+     - Run ``input_late``: every paced carrier holds the last beat of the slot 0 Gram until well after the anchors ("slot 0 waited for its Gram alone"), and the second one must read INPUT_LATE 0 at DONE.
+   * - DR-22
+     - The source pauses in the seed copies alone, in S(128) between R(63) and R(64). The stream is then behind, but every Gram can still be complete by its slot's due cycle.
+     - low
+     - Only a slot that starts late sets the bit. A pause that delays no slot leaves it at 0, and one long enough to delay a Gram sets it as any other pause does.
+     - Run ``input_late``, "INPUT_LATE pause in S(128): R(64) still complete before its slots": a 1,000-cycle pause inside S(128) in the carrier that must read INPUT_LATE 0, every gap exactly 275 cycles.
+   * - DR-23
+     - One and two Newton-Schulz steps give latencies of 292 and 564 cycles. A detector written against the tile's busy window instead of the slot spacing would work in one configuration only.
+     - low
+     - The bit depends on the slot start alone, whatever STEPS holds.
+     - Run ``input_late``: the threshold carriers with two steps ("INPUT_LATE two steps, ...") and with one step ("INPUT_LATE one step, Grams in and one cycle after the due cycle"), each with its own measured Gram-to-word lag.
+   * - DR-24
+     - A core reset arrives while a slot waits for its Gram and INPUT_LATE is already set in the core domain.
+     - low
+     - The core reset clears the bit, and the aborted run reads no status bit because DONE is 0.
+     - Run ``input_late``, "INPUT_LATE core reset while a slot waits for its Gram": STATUS reads BUSY alone during the wait and ABORTED alone after the reset, and the MBIST run that follows reads INPUT_LATE 0. At the ports the reset's clear can't be told from the next run start's.
+   * - DR-25
+     - A carrier sets INPUT_LATE and the next carrier has no wait. A bit that is not cleared at the start reports the old carrier's wait.
+     - medium
+     - INPUT_LATE is cleared at every run start.
+     - Run ``input_late``: the carrier after the one that set the bit must read it as 0 at DONE ("INPUT_LATE cleared by a carrier start, ...: INPUT_LATE at DONE"). STATUS reads BUSY alone after each paced inverse, so the bit is never seen while DONE is 0.
+   * - DR-26
+     - The workload carrier, whose source never pauses. A detector that fires on the slot after the last one, or on slot 0, would set the bit in every carrier.
+     - medium
+     - Only a slot that waited for its Gram sets the bit, so the workload reads it as 0.
+     - Run ``workload``, "workload STATUS DONE without errors or INPUT_LATE, no ready after R(818)". Every other run that reaches DONE checks the bit against its east-port gaps in the same way.
+   * - DR-27
+     - An MBIST run follows a carrier that set INPUT_LATE. The MBIST run has no slots, and a bit left over from the carrier would read as a fault of the MBIST run.
+     - low
+     - The MBIST start clears the bit, and it stays 0 through the MBIST run.
+     - Run ``input_late``, "INPUT_LATE 0 in an MBIST run after a carrier that set it", followed by the whole ``mbist`` test, each comparing the whole of STATUS at DONE.

@@ -132,7 +132,7 @@ East port: inverse output
 
 An inverse leaves as 32 words in column-pair order, the order in which the last product writes it. Word n (0 to 31) holds row ``i = n % 8`` and columns ``2p`` and ``2p+1`` with ``p = 3 - n / 8``. With two lanes per tile the words leave every eighth cycle, so one inverse spans 249 cycles (every fourth cycle and 125 cycles with four lanes). ``inv_valid`` is 0 between the words.
 
-The latency from a tile's slot start to the last word of its inverse is fixed for a given step count, and at most 1,250 cycles (section "Slot schedule" of the specification gives its value). Consecutive inverses leave in slot order: tile 0, 1, 2, 3 of round r, then tile 0 of round r + 1, and so on. Their last words are exactly 275 cycles apart while the input keeps up, and never closer.
+The latency from a tile's slot start to the last word of its inverse is fixed for a given step count, and at most 1,250 cycles (section "Slot schedule" of the specification gives its value). Consecutive inverses leave in slot order: tile 0, 1, 2, 3 of round r, then tile 0 of round r + 1, and so on. Their last words are exactly 275 cycles apart while the input keeps up, and never closer. A longer gap means that the later slot waited for its Gram, which sets INPUT_LATE (see "Status").
 
 The inverse exponent is clamped at the port. An internal exponent E above 127 leaves as 127, with each mantissa shifted left by E - 127 and saturated. An exponent below -128 leaves as -128, with each mantissa shifted right by -128 - E and rounded. Either case sets the sticky EXPONENT_RANGE status bit.
 
@@ -163,7 +163,7 @@ North port: APB3
      - STATUS
      - RO
      - 0
-     - [0] BUSY, [1] DONE, [2] ABORTED, [3] KIND (0 carrier, 1 MBIST), [8] ORDER_ERROR, [9] ANCHOR_LATE, [10] EXPONENT_RANGE, [11] MBIST_FAIL.
+     - [0] BUSY, [1] DONE, [2] ABORTED, [3] KIND (0 carrier, 1 MBIST), [8] ORDER_ERROR, [9] ANCHOR_LATE, [10] EXPONENT_RANGE, [11] MBIST_FAIL, [12] INPUT_LATE (from release 1.2).
    * - 0x00C
      - CONFIG
      - RW
@@ -213,7 +213,9 @@ Status
 
 BUSY and DONE live in the APB domain. A start write sets BUSY and clears DONE at once, so a status read in the next transfer never sees the previous run's DONE. The run's end returns to the APB domain as a toggle. DONE is set, and BUSY cleared, only when the returned toggle matches the one sent and BUSY is 1.
 
-ORDER_ERROR, ANCHOR_LATE, EXPONENT_RANGE, MBIST_FAIL and MBIST_RESULT are sticky in the core domain, cleared at the start of each run and by the core reset. They cross into the APB domain through two-stage synchronizers and read as 0 while DONE is 0. MBIST_FAIL is the OR of the 30 fail bits.
+ORDER_ERROR, ANCHOR_LATE, EXPONENT_RANGE, INPUT_LATE, MBIST_FAIL and MBIST_RESULT are sticky in the core domain, cleared at the start of each run and by the core reset. They cross into the APB domain through two-stage synchronizers and read as 0 while DONE is 0. MBIST_FAIL is the OR of the 30 fail bits.
+
+INPUT_LATE is set when a slot other than slot 0 starts more than 275 cycles after the slot before it, because its Gram was not complete in the tile when the slot was due (specification, section "Slot schedule"). The latency from a slot start to the last word is fixed, so after a carrier INPUT_LATE reads 1 exactly when the last words of two consecutive inverses were more than 275 cycles apart. A pause before slot 0 does not set it. It stays 0 in an MBIST run. The bit is added by the release 1.2 ECO to the release 1.1 top, and releases 1.0 and 1.1 read STATUS[12] as 0. The ID register is the same in all three releases.
 
 A carrier ends when the last word of the last inverse has left the east port. An MBIST run ends when the March C- sequence has finished and the fail bits of every macro have returned to the top. A core reset or APB reset during a run ends it without DONE, as described under "Clocks and resets".
 

@@ -140,6 +140,9 @@ Design review coverage
    * - DR-10
      - resets
      - "start write while the core reset is held waits and takes effect", "core reset in each core cycle of the start crossing", "start write in the first cycle after a core reset".
+   * - DR-19 to DR-27
+     - input_late, workload (ECO)
+     - The checks named in each row of the design review, in the ECO's description (see "INPUT_LATE").
 
 The failed MBIST must run with the fault plusargs, which the SRAM model reads at time 0 for the whole run. That case is therefore in ``mbist_fault`` and not in ``resets``.
 
@@ -176,6 +179,84 @@ The margin is measured by ``make anchor-margin`` (``scripts/anchor_margin.py``).
 All 52 anchors of each carrier were complete before their slots, and both runs passed with STATUS DONE and no error bits, so ANCHOR_LATE stayed 0. An earlier measurement, made with a copy of the bench that was not kept, gave 7,898 cycles at N = 15 and 13,245 cycles at N = 12. It can't be repeated as it was made. Its N = 12 figure lies one cycle from tile 2's anchor of round 0 in this run, not near any anchor after round 0.
 
 ``make anchor-margin-fault`` sets the scheduler's ``BANK_OPEN_ROUNDS`` to 0 in a copy of the RTL (``tb/faults/anchor_request_late.patch``), so that each anchor is requested only once its tile has started the slot of the round before. The probe then fails at N = 15 with tile 0's anchor of round 64 complete only 1,060 cycles before its slot.
+
+INPUT_LATE
+----------
+
+Release 1.2 adds the sticky status bit INPUT_LATE, STATUS[12] (specification, section "Slot schedule"). The RTL and bench changes form the patch ``eco/input_late.patch``, which ``make eco-src`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``design.json`` in ``build/eco/src``. The frozen sources and their twelve runs stay as they are, and the ECO's design description ``designs/inverse_engine_eco.json`` runs the patched bench on the patched RTL. The model and the vectors are unchanged.
+
+The patched bench adds two things:
+
+- Every run expects STATUS[12] from the east port. The latency from a slot start to the last word is fixed, so a gap of more than 275 cycles between the last words of two consecutive inverses shows a slot that started late, and only a slot whose Gram was not complete starts late. A carrier's DONE must therefore read INPUT_LATE exactly when the bench saw such a gap, and an MBIST run's DONE never. Every other STATUS read compares bit 12 with 0 as before, and a poll for DONE fails on bit 12 while DONE is 0.
+- The run ``+test=input_late`` holds the boundary cases DR-19 to DR-25 and DR-27 of the design review. DR-26 is the ``workload`` run. The sign-off takes at most twelve runs from a description, so in the ECO's description ``input_late`` takes the place of ``+test=mbist``, whose whole test it runs after its own MBIST check. ``bench_mbist_cycles`` comes from that test.
+
+Pacing a Gram to its due cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench can't see a slot start, so it paces a Gram from what the ports show. A slot that waits for its Gram starts a fixed number of cycles after the Gram's last beat is taken, and its last word leaves at the fixed latency after that. Its last word therefore follows the Gram's last beat by a fixed lag. The bench measures the lag on slot 0: it holds the last beat of R(0), tile 0 until 1.5 times the seed's time for four anchors (6 (1,100 N + 100) cycles) after the first beat, so that slot 0 waits for its Gram alone, and fails unless the lag exceeds the specification's latency by 1 to 40 cycles. Slot n is due 275 cycles after slot n - 1 started, so its last word is due 275 cycles after that of inverse n - 1, which the bench predicts from the latest inverse seen while every slot is on time. The last beat of a paced Gram is then taken in exactly the cycle that makes the Gram complete in its slot's due cycle, or one cycle later. The run checks each paced Gram twice: the inverse must end exactly one lag after the Gram's last beat, and 275 cycles (or 276) after the inverse before it. A lag taken from a slot 0 that had still waited for its anchors would place the Gram early and fail the first check.
+
+.. list-table:: Parts of the ``input_late`` run
+   :header-rows: 1
+   :widths: 14 22 44 20
+
+   * - Part
+     - Case
+     - Stimulus
+     - Expected
+   * - 1
+     - ``short``, two steps, N = 6, whole carrier
+     - Slot 0 held. Gram of slot 14 (round 3, tile 2) complete one cycle after its due cycle.
+     - One gap of 276 cycles, before inverse 14. INPUT_LATE 1 at DONE.
+   * - 2
+     - ``short``, whole carrier
+     - Slot 0 held. A 1,000-cycle pause after beat 16 of the second seed copy of S(128). Gram of slot 21 (round 5, tile 1) complete in its due cycle.
+     - Every gap 275 cycles. INPUT_LATE 0 at DONE, after part 1 had left it at 1.
+   * - 3
+     - ``exponent_step``, one step, N = 6, whole carrier
+     - Slot 0 held. Gram of slot 10 complete in its due cycle, Gram of slot 27 one cycle after.
+     - Gaps of 275 and 276 cycles. INPUT_LATE 1 at DONE.
+   * - 4
+     - none
+     - An MBIST run, then the whole ``mbist`` test.
+     - DONE and KIND alone at each DONE.
+   * - 5
+     - ``short``, prefix
+     - The carrier waits for R(8) after its prefix, and the core reset falls during the wait. An MBIST run follows.
+     - BUSY alone during the wait, ABORTED alone after the reset, INPUT_LATE 0 at the MBIST run's DONE.
+
+STATUS is also read after each paced inverse and must show BUSY alone. The words of the whole carriers beyond each case are checked for tone, ``inv_last`` and spacing, as in the ``exponent`` and ``order_error`` runs.
+
+In the sign-off run below (commit 35b4af2) the run printed a lag of 568 cycles with two steps and 296 with one, four cycles above the latencies of 564 and 292. After the pause in S(128) the Gram of R(64), tile 0 was still complete 168 cycles before its slot was due. The run takes 2,878,345 core cycles and 20.7 s in the sign-off's Verilator build. All twelve runs of the ECO's description took 48 s together there (55 s in an earlier run on a busier machine), against 31 s for the frozen description, and the sign-off notes that more than 40 s slows its gate-level and mutant checks. The three whole carriers of ``input_late`` make the difference.
+
+Coverage and mutants of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's function checks ran on the patched top with ``make eco-src && signoff run signoff/inverse_engine_eco.toml --only lock,design,bench,mutants,coverage -j 3`` at commit 35b4af2, and every check passed. Coverage reached 99.4% of lines (1,381 of 1,389) and 98.3% of branches (643 of 654), the same places missed as on the frozen top. Every arm of the new block in ``top_schedule.v`` was reached. The set arm was taken in 2,824 cycles of the ``input_late`` run (two single cycles of the paced Grams and the wait of part 5), and also in the runs whose source pauses or stops (``backpressure``, ``exponent``, ``one_step``, ``seed_n6``, ``seed_n15``, ``registers``, ``resets``, ``resets_apb``). It was never taken in ``workload``, ``order_error`` or ``mbist_fault``. These counts come from the run's coverage files, read with Verilator's coverage tool. The new lines of ``top_registers.v`` are continuous assignments without a branch, which this measure does not count. Their mutants below show that the runs read them.
+
+The sign-off's draw of 30 and 20 mutants is taken from each expression's text, so it drew the same mutants as on the frozen RTL and none in the new lines. It caught 28 of 30 and 17 of 20, and its survivors are top 3, 20, 95, 97 and 105 of the release 1.1 run, for the reasons given in "Mutants" and "Lane gate mutants after release 1.0".
+
+``make eco-mutants`` (``scripts/eco_mutants.py``) therefore plants every mutant of the new lines itself: each condition term stuck at 0 and at 1, the reset and the start clear lost or held, each assigned value inverted, each of the nine bits of the 275 in the due compare inverted, both bits of the tile index, the status bit stuck, its synchronizer left out, the DONE gate removed and the field moved to bit 13. That makes 35 mutants. Each is planted in a copy of ``build/eco/src`` and run in the simulator under the runs of the ECO's description, ``input_late`` and ``workload`` first, until one fails. The unmutated copy must pass all twelve runs. The target fails on an unlisted survivor and on a listed survivor that a run catches. At commit 7fefe09 (``make eco-mutants``, 65 s with three jobs) the unmutated runs passed, and 32 mutants were caught, all by ``input_late``. The three survivors are listed in the script with their reasons:
+
+.. list-table:: Survivors of ``make eco-mutants``
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - ``reset_lost``
+     - ``top_schedule.v:139``: the core reset no longer clears INPUT_LATE.
+     - Not observable. The bit is read only while DONE is 1, which needs a run start, and every run start clears it.
+   * - ``reset_value``
+     - ``top_schedule.v:140``: the core reset sets INPUT_LATE.
+     - Not observable, as ``reset_lost``. After a core reset DONE is 0 until the next run has started and ended.
+   * - ``carrier_run_1``
+     - ``top_schedule.v:143``: the ``carrier_run`` term is left out.
+     - Equivalent. ``slot_round`` is 819 whenever ``carrier_run`` is 0, because the reset sets it and the last slot of a carrier reaches it before the carrier ends.
+
+``make eco-mutants-fault`` runs the same mutants with ``eco/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still pass, but only 7 of the 35 mutants are caught (by the MBIST run's whole STATUS, the synchronizer's unknown read data and the position of the field), so 28 survive unlisted and the target must fail with ``set_value`` among them. It did at commit 7fefe09.
+
+CI runs ``make eco-function`` (the sign-off's design and bench checks of the patched top, 55 s) and ``make eco-mutants`` (65 s) as two steps after the function checks of the three levels. Both times were taken in a clone at commit 7fefe09 with an empty build folder, one after the other. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI leaves them out to stay near its 20 minutes.
 
 Clock gates
 -----------
@@ -412,13 +493,18 @@ Where the specification leaves a detail open, the bench takes the reading below.
 - A CONTROL write with both start bits during a core reset may wait like a start write. It must then complete with ``apb_pslverr`` 1 and start nothing.
 - The ``+sram_fault`` text selects macros by the SRAM model's rule: each dotted part must end one of consecutive elements of the macro's path. The bench knows each path down to the names of the specification's MBIST table (``inverse_engine_tb.dut.u_tile1.u_inverse_bank1``) but not the names inside the SRAM wrappers, so text that names those selects nothing here. Text that selects no macro fails the ``mbist_fault`` run.
 - The exponents of neighbouring tones may differ by any amount, since the interface limits each matrix and not the step between them. The inverses after such a step are far from accurate, but the model still defines every bit of them.
+- The delay from a Gram's last beat at the west port to the Gram being complete in the tile is not given by the specification. The ECO's bench takes it to be fixed, as every stage on that path is a register, and measures it on slot 0 together with the latency (see "Pacing a Gram to its due cycle").
+- INPUT_LATE is expected after a carrier exactly when two consecutive inverses end more than 275 cycles apart. The gap before inverse 0 is not counted, because slot 0 has no slot before it.
 
 Not covered
 -----------
 
 - ANCHOR_LATE set: no allowed input reaches it (see "Late anchors"), so the bit is only checked to stay 0.
 - Scan and ``test_mode``: the bench runs in functional mode only.
-- The data of the inverses that extend the ``exponent`` and ``order_error`` runs to a whole carrier.
+- The data of the inverses that extend the ``exponent`` and ``order_error`` runs to a whole carrier, and of those that extend the ``input_late`` carriers.
+- INPUT_LATE after a pause in the seed copies that is long enough to delay a Gram. The run covers only a pause that delays none, and a long pause sets the bit by the same rule as any other.
+- The clear of INPUT_LATE by the core reset: at the ports it can't be told apart from the clear at the next run start (``make eco-mutants``, survivors).
+- Gate-level runs of the ECO's bench: the sign-off's ``gatesim`` check of the patched top was not run here.
 
 Results
 -------
@@ -462,5 +548,8 @@ Every check that the repository adds outside the bench has a target that must fa
    * - ``make floorplan-chain-fault``
      - the floorplan check on a placed tile with one scan input cut (needs ``BUILD_DIR/inverse_tile/6_place.def``)
      - the copy itself
+   * - ``make eco-mutants``
+     - the 35 mutants of the lines that the release 1.2 ECO adds, under the runs of the ECO's description (see "INPUT_LATE")
+     - ``make eco-mutants-fault``
 
 Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block that treated such a write during a core reset as a start, and the ``backpressure`` run failed on word 500 of the ``short`` vectors, and on no other, with one data bit of that word inverted. Both were first made in copies outside the repository. ``make bench-faults`` repeats them from ``tb/faults/control_both_starts.patch`` and ``short_word500.patch`` in the simulator, with the ``resets`` and ``backpressure`` runs, and fails unless each run fails on the named check. The ``mbist_fault`` run fails on fault text that selects no macro. Gate-level runs were not made.
