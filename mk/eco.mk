@@ -32,3 +32,46 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 	$(call run_synthesis,inverse_engine,$(ECO_DIR),$(ECO_RTL),$(BOXES_inverse_engine),constraints/inverse_engine.sdc,$(VIEWS_inverse_engine))
 
 eco-synth: $(ECO_DIR)/synth.v
+
+# NETS OF THE FROZEN TOP
+# The ECO taps existing nets by their function, found on the frozen final netlist.
+$(ECO_DIR)/nets.stamp: $(BUILD_DIR)/inverse_engine/final.v scripts/eco_nets.py scripts/eco_query.py FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),eco nets $(KIT_LIBS_SS))
+
+$(ECO_DIR)/nets.tcl: $(ECO_DIR)/nets.stamp
+	python3 scripts/eco_nets.py --frozen $(BUILD_DIR)/inverse_engine/final.v --liberty $(KIT_LIBS_SS) --out $@.next > $(ECO_DIR)/nets.log \
+	    || { cat $(ECO_DIR)/nets.log; exit 1; }
+	@mv -f $@.next $@
+	@cat $(ECO_DIR)/nets.log
+
+# METAL-ONLY CHANGE OF THE FROZEN TOP
+ECO_START = $(BUILD_DIR)/inverse_engine/final.odb
+
+$(ECO_DIR)/final.stamp: $(ECO_START) $(ECO_DIR)/nets.tcl flow/eco/input_late.tcl $(call flow_support,inverse_engine) $(LAYOUT_HOOKS) \
+        constraints/inverse_engine.sdc constraints/inverse_engine_eco.sdc $(BLOCK_LEFS_inverse_engine) $(call BLOCK_LIBS_inverse_engine,SS) $(call BLOCK_LIBS_inverse_engine,FF) FORCE
+	$(call write_stamp,$(BUILD_DIR)/inverse_engine/final.def $(filter-out FORCE $(ECO_START),$^),inverse_engine eco $(KIT_DONT_USE))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	@rm -f $(ECO_DIR)/final.def
+	$(call run_layout,flow/eco/input_late.tcl,$(ECO_DIR)/eco.log,$(call flow_environment,inverse_engine,eco,SS) \
+	    RESULTS='$(ECO_DIR)' ECO_START='$(ECO_START)' ECO_NETS='$(ECO_DIR)/nets.tcl' ECO_SDC=constraints/inverse_engine_eco.sdc)
+	@test -s $(ECO_DIR)/final.def || { echo "flow/eco/input_late.tcl wrote no final.def"; exit 1; }
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb flow/stream_gds.py $(GDS_BLOCKS_inverse_engine) $(BLOCK_LEFS_inverse_engine) FORCE
+	$(call write_stamp,$(ECO_DIR)/final.def $(filter-out FORCE $(ECO_DIR)/final.odb,$^),eco gds $(GDS_BLACK_BOXES))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp
+	@echo "flow/stream_gds.py into $@"
+	@rm -f $@
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ \
+	    -rd technology=$(KIT_TECHNOLOGY) \
+	    -rd lef_files='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(BLOCK_LEFS_inverse_engine)' \
+	    -rd cell_gds='$(KIT_GDS)' -rd block_gds='$(GDS_BLOCKS_inverse_engine)' -rd black_boxes='$(GDS_BLACK_BOXES)' \
+	    > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco gds-eco
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
+gds-eco: eco
