@@ -235,7 +235,7 @@ The sign-off's function checks ran on the patched top with ``make eco-src && sig
 
 The sign-off's draw of 30 and 20 mutants is taken from each expression's text, so it drew the same mutants as on the frozen RTL and none in the new lines. It caught 28 of 30 and 17 of 20, and its survivors are top 3, 20, 95, 97 and 105 of the release 1.1 run, for the reasons given in "Mutants" and "Lane gate mutants after release 1.0".
 
-``make eco-mutants`` (``scripts/eco_mutants.py``) therefore plants every mutant of the new lines itself: each condition term stuck at 0 and at 1, the reset and the start clear lost or held, each assigned value inverted, each of the nine bits of the 275 in the due compare inverted, both bits of the tile index, the status bit stuck, its synchronizer left out, the DONE gate removed and the field moved to bit 13. That makes 35 mutants. Each is planted in a copy of ``build/eco/src`` and run in the simulator under the runs of the ECO's description, ``input_late`` and ``workload`` first, until one fails. The unmutated copy must pass all twelve runs. The target fails on an unlisted survivor and on a listed survivor that a run catches. At commit 7fefe09 (``make eco-mutants``, 65 s with three jobs) the unmutated runs passed, and 32 mutants were caught, all by ``input_late``. The three survivors are listed in the script with their reasons:
+``make eco-mutants`` (``scripts/eco_mutants.py``) therefore plants every mutant of the new lines itself: each condition term stuck at 0 and at 1, the reset and the start clear lost or held, each assigned value inverted, each of the nine bits of the 275 in the due compare inverted, both bits of the tile index, the status bit stuck, its synchronizer left out, the DONE gate removed and the field moved to bit 13. That makes 35 mutants. Each is planted in a copy of ``build/eco/src`` and run in the simulator under the runs of the ECO's description, ``input_late`` and ``workload`` first, until one fails. The unmutated copy must pass all twelve runs. The target fails on an unlisted survivor and on a listed survivor that a run catches. In a clone of commit 4775500 with an empty build folder (``make eco-mutants``, 92 s with three jobs) the unmutated runs passed, and 32 mutants were caught, all by ``input_late``. The three survivors are listed in the script with their reasons:
 
 .. list-table:: Survivors of ``make eco-mutants``
    :header-rows: 1
@@ -254,9 +254,9 @@ The sign-off's draw of 30 and 20 mutants is taken from each expression's text, s
      - ``top_schedule.v:143``: the ``carrier_run`` term is left out.
      - Equivalent. ``slot_round`` is 819 whenever ``carrier_run`` is 0, because the reset sets it and the last slot of a carrier reaches it before the carrier ends.
 
-``make eco-mutants-fault`` runs the same mutants with ``eco/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still pass, but only 7 of the 35 mutants are caught (by the MBIST run's whole STATUS, the synchronizer's unknown read data and the position of the field), so 28 survive unlisted and the target must fail with ``set_value`` among them. It did at commit 7fefe09.
+``make eco-mutants-fault`` runs the same mutants with ``eco/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still pass, but only 7 of the 35 mutants are caught (by the MBIST run's whole STATUS, the STATUS reads while DONE is 0, the synchronizer's unknown read data and the position of the field), so 28 survive unlisted and the target must fail with ``set_value`` among them. It did in the same clone (``make eco-mutants-fault``, 211 s).
 
-CI runs ``make eco-function`` (the sign-off's design and bench checks of the patched top, 55 s) and ``make eco-mutants`` (65 s) as two steps after the function checks of the three levels. Both times were taken in a clone at commit 7fefe09 with an empty build folder, one after the other. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI leaves them out to stay near its 20 minutes.
+CI runs ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` as two steps after the function checks of the three levels. In the same clone they took 74 s and 92 s, one after the other while other jobs shared the machine, and 55 s and 65 s in an earlier trial, so CI takes about two to three minutes more than the 1,195 s of release 1.1. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI leaves them out to stay near its 20 minutes.
 
 Clock gates
 -----------
