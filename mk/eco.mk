@@ -75,3 +75,26 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp
 .PHONY: eco gds-eco
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 gds-eco: eco
+
+# FROZEN LEVELS
+# The 1.1 layout of every level must rebuild bit-equal from the frozen sources. The
+# self-test flips one byte of a copy of the top's DEF and must see the check fail.
+FROZEN_HASHES = runs/frozen-1.1.sha256
+FROZEN_FILES = $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
+
+.PHONY: frozen-check frozen-check-selftest
+
+frozen_compare = grep -v '^\#' $(FROZEN_HASHES) | sed 's| build/| $(1)/|' | sha256sum --check --strict -
+
+frozen-check: $(FROZEN_FILES)
+	@$(call frozen_compare,$(BUILD_DIR)) && echo "frozen-check: the 1.1 layouts of every level rebuilt bit-equal"
+
+frozen-check-selftest: $(FROZEN_FILES)
+	@rm -rf $(ECO_DIR)/frozen-selftest
+	@mkdir -p $(ECO_DIR)/frozen-selftest
+	@$(foreach level,$(LEVELS),mkdir -p $(ECO_DIR)/frozen-selftest/$(level) && cp $(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds $(ECO_DIR)/frozen-selftest/$(level)/;)
+	@printf 'X' | dd of=$(ECO_DIR)/frozen-selftest/inverse_engine/final.def bs=1 seek=100 conv=notrunc status=none
+	@if $(call frozen_compare,$(ECO_DIR)/frozen-selftest) > $(ECO_DIR)/frozen-selftest/check.log 2>&1; then \
+	    echo "frozen-check-selftest: a changed DEF passed"; exit 1; fi
+	@grep FAILED $(ECO_DIR)/frozen-selftest/check.log
+	@echo "frozen-check-selftest: the changed DEF fails, as it must"
