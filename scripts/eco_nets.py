@@ -161,6 +161,7 @@ def main():
             continue
         print("%-22s %-12s %-45s (%d nets, %d of %d patterns at 1)" % (name, nets[0], meaning, len(nets), ones, WIDTH))
         lines.append("set eco_net(%s) {%s}" % (name, nets[0]))
+        lines.append("set eco_candidates(%s) {%s}" % (name, " ".join(nets)))
 
     # TAPS BY NAME
     for name, flop, pin in [("prdata12_data", "u_registers.apb_prdata[12]$", "D"),

@@ -67,6 +67,32 @@ proc nearest_group {inst_name} {
     return $best
 }
 
+# Of the nets that carry a role, the one whose driver stands nearest the group is tapped,
+# since a long wire from a weak driver breaks the top's edge limit.
+proc nearest_candidate {role group} {
+    lassign [group_centre $group] centre_x centre_y
+    set best ""
+    set best_distance 0
+    foreach name $::eco_candidates($role) {
+        set net [find_net $name]
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no driven net carries $role"
+    }
+    puts [format "%s: %s, driver %.1f um from spare_%s" $role [$best getName] [microns [expr {round($best_distance)}]] $group]
+    return $best
+}
+
 # A spare is free while every input is on its group's tie cells and no output is wired.
 set taken {}
 proc free_spare {group master_pattern} {
@@ -103,6 +129,7 @@ proc compare_names {a b} {
 # CONNECTIONS
 # Every net whose pins change is listed, so that its wires can be routed again.
 set touched [dict create]
+set new_sinks [dict create]
 set used {}
 proc touch {net} {
     if {$net ne "NULL"} {
@@ -134,6 +161,9 @@ proc wire {inst pin net} {
         $old setDoNotTouch $old_keep
     }
     $iterm connect $net
+    if {[$iterm isInputSignal]} {
+        dict lappend ::new_sinks [$net getName] $inst
+    }
     $inst setDoNotTouch $keep
     touch $net
     lappend ::used [list [$inst getName] [[$inst getMaster] getName] $pin [$net getName]]
@@ -147,30 +177,36 @@ set late_due [free_spare $core_group NOR2x1_*]
 set late_true [free_spare $core_group INVx1_*]
 set late_set [free_spare $core_group AO32x1_*]
 set late_clear [free_spare $core_group AND2x2_*]
+set late_drive [free_spare $core_group BUFx2_*]
 
 set late_qn [new_net eco_input_late_qn]
 set late [new_net eco_input_late]
 set active_due [new_net eco_slot_due_active]
 set late_next [new_net eco_input_late_set]
 set late_d [new_net eco_input_late_d]
+set late_cross [new_net eco_input_late_cross]
 
-wire $late_due A [find_net $eco_net(not_active)]
-wire $late_due B [find_net $eco_net(not_due)]
+wire $late_due A [nearest_candidate not_active $core_group]
+wire $late_due B [nearest_candidate not_due $core_group]
 wire $late_due Y $active_due
 wire $late_true A $late_qn
 wire $late_true Y $late
 wire $late_set A1 $active_due
-wire $late_set A2 [find_net $eco_net(not_first)]
-wire $late_set A3 [find_net $eco_net(not_gram)]
+wire $late_set A2 [nearest_candidate not_first $core_group]
+wire $late_set A3 [nearest_candidate not_gram $core_group]
 wire $late_set B1 $late
 wire $late_set B2 $late
 wire $late_set Y $late_next
 wire $late_clear A $late_next
-wire $late_clear B [find_net $eco_net(reset_or_start_n)]
+wire $late_clear B [nearest_candidate reset_or_start_n $core_group]
 wire $late_clear Y $late_d
 wire $late_flop D $late_d
 wire $late_flop CLK [find_net $eco_net(core_clock)]
 wire $late_flop QN $late_qn
+
+# The flop's QN is weak, so a buffer of the group drives the crossing to the APB group.
+wire $late_drive A $late_qn
+wire $late_drive Y $late_cross
 
 # SYNCHRONIZER AND READ DATA IN THE APB DOMAIN
 # Each stage takes the synchronous APB reset like the other status synchronizers, and
@@ -183,6 +219,7 @@ set stage2_gate [free_spare $apb_group AOI22x1_*]
 set read_true [free_spare $apb_group INVx1_*]
 set sync_true [free_spare $apb_group INVx1_*]
 set read_gate [free_spare $apb_group AO21x1_*]
+set reset_drive [free_spare $apb_group BUFx2_*]
 
 set stage1_d [new_net eco_late_stage1_d]
 set stage1_qn [new_net eco_late_stage1_qn]
@@ -191,10 +228,14 @@ set stage2_qn [new_net eco_late_sync_qn]
 set late_sync [new_net eco_late_sync]
 set read_done [new_net eco_status_read_done]
 set prdata12_d [new_net eco_prdata12_d]
-set apb_reset [find_net $eco_net(apb_reset)]
+set apb_reset_tap [nearest_candidate apb_reset $apb_group]
+set apb_reset [new_net eco_apb_reset]
 set apb_clock [find_net $eco_net(apb_clock)]
 
-wire $stage1_gate A $late_qn
+# The reset reaches three inputs, so the group's buffer takes it from the tap.
+wire $reset_drive A $apb_reset_tap
+wire $reset_drive Y $apb_reset
+wire $stage1_gate A $late_cross
 wire $stage1_gate B $apb_reset
 wire $stage1_gate Y $stage1_d
 wire $stage1_flop D $stage1_d
@@ -210,13 +251,44 @@ wire $stage2_flop CLK $apb_clock
 wire $stage2_flop QN $stage2_qn
 wire $sync_true A $stage2_qn
 wire $sync_true Y $late_sync
-wire $read_true A [find_net $eco_net(not_status_read_done)]
+wire $read_true A [nearest_candidate not_status_read_done $apb_group]
 wire $read_true Y $read_done
 wire $read_gate A1 $read_done
 wire $read_gate A2 $late_sync
 wire $read_gate B [find_net $eco_net(prdata12_data)]
 wire $read_gate Y $prdata12_d
 wire [[block] findInst $eco_reference(prdata12_data)] D $prdata12_d
+
+# LONG NETS
+# A net that gains an input more than 20 um from its driver is routed at twice the width
+# and spacing, which lowers its capacitance and keeps its edges under the limit.
+create_ndr -name eco_long -width *2 -spacing *2
+set long_nets {}
+dict for {name sinks} $new_sinks {
+    set net [find_net $name]
+    if {[$net getSigType] ne "SIGNAL" || [string match clknet* $name]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "net $name has no driver"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 20]} {
+            assign_ndr -ndr eco_long -net $name
+            lappend long_nets $name
+            break
+        }
+    }
+}
+puts "nets at double width and spacing: [lsort $long_nets]"
 
 # ROUTING OF THE CHANGED NETS
 # Only the touched nets lose their wires; cells and the wiring of every other net stay.
@@ -242,6 +314,7 @@ foreach entry $used {
 foreach name [lsort [dict keys $touched]] {
     puts $stream "net $name"
 }
+puts $stream "long [lsort $long_nets]"
 puts $stream "drc $violations"
 close $stream
 puts "ECO: [llength $taken] spare cells used, [dict size $touched] nets routed again, $violations routing violations"
