@@ -98,3 +98,25 @@ frozen-check-selftest: $(FROZEN_FILES)
 	    echo "frozen-check-selftest: a changed DEF passed"; exit 1; fi
 	@grep FAILED $(ECO_DIR)/frozen-selftest/check.log
 	@echo "frozen-check-selftest: the changed DEF fails, as it must"
+
+# SIGN-OFF OF THE ECO
+# make signoff builds the ECO after the frozen levels, signs it off after them and
+# checks that the frozen layouts are still those of 1.1.
+ECO_BUILD = eco
+ECO_SIGNOFF = signoff-eco frozen-check
+ECO_CHECKS ?=
+
+.PHONY: signoff-eco
+signoff-eco: eco
+	signoff run signoff/inverse_engine_eco.toml -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_RECORD), --record)$(if $(SIGNOFF_RELEASE), --release)
+
+# The integrator's views of the top are those of the ECO'd top.
+HANDOFF_SOURCE_inverse_engine = $(ECO_DIR)
+HANDOFF_TIMING_SIGNOFF_inverse_engine = $(SIGNOFF_DIR)/inverse_engine_eco
+HANDOFF_CONSTRAINTS_inverse_engine = $(ECO_DIR)/inverse_engine.sdc
+HANDOFF_TIMING_SDC_inverse_engine = $(ECO_DIR)/inverse_engine.sdc
+
+# The top's constraints and the ECO's in one file, for sessions that read one SDC.
+$(ECO_DIR)/inverse_engine.sdc: constraints/inverse_engine.sdc constraints/inverse_engine_eco.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@

@@ -23,7 +23,7 @@ HANDOFF_VIEWS_seed_engine = $(BUILD_DIR)/seed_engine/seed_engine.lef
 
 define handoff_rules
 $(HANDOFF_DIR)/$(1)/handoff.stamp: $$(HANDOFF_SOURCE_$(1))/final.odb $$(HANDOFF_SOURCE_$(1))/final.gds $$(HANDOFF_VIEWS_$(1)) \
-        $(HANDOFF_SCRIPTS) $$(call flow_support,$(1)) $(LAYOUT_HOOKS) constraints/$(1).sdc \
+        $(HANDOFF_SCRIPTS) $$(call flow_support,$(1)) $(LAYOUT_HOOKS) constraints/$(1).sdc $$(HANDOFF_CONSTRAINTS_$(1)) \
         $$(BLOCK_LEFS_$(1)) $$(call BLOCK_LIBS_$(1),SS) $$(call BLOCK_LIBS_$(1),FF) FORCE
 	$$(call write_stamp,$$(HANDOFF_SOURCE_$(1))/final.def $$(filter-out FORCE,$$^),$(1) handoff $(HANDOFF_MODES))
 
@@ -94,7 +94,8 @@ handoff: handoff-$(1)
 endef
 
 # handoff_environment LEVEL,CORNER
-handoff_environment = $(call flow_environment,$(1),handoff,$(2)) HANDOFF_SOURCE='$(HANDOFF_SOURCE_$(1))'
+handoff_environment = $(call flow_environment,$(1),handoff,$(2)) HANDOFF_SOURCE='$(HANDOFF_SOURCE_$(1))' \
+    $(if $(HANDOFF_CONSTRAINTS_$(1)),SDC='$(HANDOFF_CONSTRAINTS_$(1))')
 
 # The top's models are written on the partitions' nominal models of the same corner, and
 # its abstract in the session of the slow one.
