@@ -122,13 +122,17 @@ flat-timing: $(VERIFY_NETLIST_INPUTS)
 # Every MBIST_RESULT read must name exactly the macros that the map in
 # MBIST_MAP gives for the fault. The faults below take a mirrored tile, the
 # seed's 256-word queue, bit 0 of the result, and with "bank1" nine macros of
-# both partitions at once. MBIST_PLUSARGS adds plusargs to every run.
+# both partitions at once. MBIST_PLUSARGS adds plusargs to every run. MBIST_DESIGN
+# names the design description whose bench runs, and MBIST_RUNS adds MBIST runs
+# that its list lacks.
 MBIST_PLUSARGS ?=
+MBIST_DESIGN ?= design.json
+MBIST_RUNS ?=
 MBIST_MAP ?= doc/mbist_map.rst
 MBIST_FAULTS ?= u_tile2.u_product_bank:17:0 u_seed.u_anchor_queue:63:1 u_tile0.u_gram_bank0:0:1 bank1:40:0
 
 mbist-netlist-sim: $(VERIFY_CELL_MODELS) $(VERIFY_NETLIST_INPUTS) $(MBIST_MAP)
-	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_netlist_sim.py --design design.json --label $(VERIFY_STAGE) \
+	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_netlist_sim.py --design $(MBIST_DESIGN) --label $(VERIFY_STAGE) \
 	    --out $(VERIFY_DIR)/mbist_sim --extra '$(MBIST_PLUSARGS)' --map $(MBIST_MAP) \
-	    $(addprefix --fault ,$(MBIST_FAULTS)) \
+	    $(addprefix --fault ,$(MBIST_FAULTS)) $(addprefix --run ,$(MBIST_RUNS)) \
 	    $(VERIFY_CELL_MODELS) $(VERIFY_MACRO_MODELS) $(call verify_level_netlists,$(VERIFY_TOP))

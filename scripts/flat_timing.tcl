@@ -239,3 +239,8 @@ foreach port [all_inputs] {
 }
 puts $result "end"
 close $result
+
+# A caller's further reports, in the same session and with the same constraints.
+if {[info exists ::env(FLAT_EXTRA_REPORT)] && $::env(FLAT_EXTRA_REPORT) ne ""} {
+    source $::env(FLAT_EXTRA_REPORT)
+}

@@ -108,6 +108,8 @@ def main():
     parser.add_argument("--map", required=True, help="the MBIST map, doc/mbist_map.rst")
     parser.add_argument("--fault", action="append", default=[], metavar="NAME:BIT:VALUE",
                         help="a further fault run with this stuck bit")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
+                        help="a further MBIST run of the bench, such as +test=mbist")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
 
@@ -120,7 +122,10 @@ def main():
     # --fault, with the first clock's period added as sign-off adds it.
     design = json.loads(Path(arguments.design).read_text())
     bench = design["bench"]
-    runs = [entry for entry in bench["plusargs"] if re.match(r"\+test=mbist(_\w+)?(\s|$)", entry)]
+    for entry in arguments.run:
+        if not re.match(r"\+test=mbist(_\w+)?(\s|$)", entry):
+            sys.exit(f"--run {entry} is no MBIST run")
+    runs = arguments.run + [entry for entry in bench["plusargs"] if re.match(r"\+test=mbist(_\w+)?(\s|$)", entry)]
     if not runs:
         sys.exit(f"{arguments.design} lists no +test=mbist run")
     period = design["clocks"][0]["period_ns"]
