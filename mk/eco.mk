@@ -120,3 +120,15 @@ HANDOFF_TIMING_SDC_inverse_engine = $(ECO_DIR)/inverse_engine.sdc
 $(ECO_DIR)/inverse_engine.sdc: constraints/inverse_engine.sdc constraints/inverse_engine_eco.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@
+
+# LAYERS THAT THE ECO CHANGED
+# The self-test moves one spare by a site in a copy of the ECO's DEF, which must stop it.
+.PHONY: eco-layers eco-layers-selftest
+eco-layers: $(ECO_DIR)/final.def
+	python3 scripts/eco_layers.py --before $(BUILD_DIR)/inverse_engine/final.def --after $< | tee $(ECO_DIR)/layers.txt
+
+eco-layers-selftest: $(ECO_DIR)/final.def
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); open(sys.argv[2], 'w').write(re.sub(r'(- spare_2_6 [^(]*[(] )([0-9]+)', lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1))" $< $(ECO_DIR)/moved.def
+	@if python3 scripts/eco_layers.py --before $(BUILD_DIR)/inverse_engine/final.def --after $(ECO_DIR)/moved.def; then \
+	    echo "eco-layers-selftest: a moved spare passed"; exit 1; fi
+	@echo "eco-layers-selftest: the moved spare stops the comparison, as it must"
