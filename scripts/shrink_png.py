@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 
+import argparse
 import struct
-import sys
 import zlib
 
 import numpy
@@ -101,15 +101,46 @@ def reduce(pixels, factor):
     return blocks.mean(axis=(1, 3)).round().astype(numpy.uint8)
 
 
+def ring(pixels, x, y, radius, width, colour):
+    height, columns, _ = pixels.shape
+    rows, cols = numpy.ogrid[:height, :columns]
+    distance = numpy.hypot(cols - x, rows - y)
+    pixels[(distance >= radius - width) & (distance <= radius)] = colour
+
+
+def read_marks(path, factor):
+    marks = []
+    for line in open(path):
+        words = line.split()
+        if len(words) != 3:
+            raise SystemExit(f"{path}: unread line: {line.rstrip()}")
+        marks.append((float(words[1]) / factor, float(words[2]) / factor))
+    return marks
+
+
 # The viewer leaves out cells drawn smaller than a few pixels, so a level is drawn large,
 # averaged over blocks of FACTOR x FACTOR pixels and written with a palette.
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: shrink_png.py INPUT.png OUTPUT.png [FACTOR]")
-    pixels = read_png(sys.argv[1])
-    if len(sys.argv) == 4:
-        pixels = reduce(pixels, int(sys.argv[3]))
-    write_indexed(sys.argv[2], pixels)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("factor", nargs="?", type=int, default=1)
+    parser.add_argument("--marks", help="cells to ring, a line NAME X Y each in pixels of INPUT")
+    parser.add_argument("--limit-kb", type=float, help="fail if OUTPUT is larger")
+    args = parser.parse_args()
+
+    pixels = read_png(args.input)
+    if args.factor > 1:
+        pixels = reduce(pixels, args.factor)
+    if args.marks:
+        for x, y in read_marks(args.marks, args.factor):
+            ring(pixels, x, y, 9, 2, (255, 255, 0))
+    write_indexed(args.output, pixels)
+
+    size = len(open(args.output, "rb").read()) / 1000.0
+    print(f"{args.output}: {pixels.shape[1]} x {pixels.shape[0]} pixels, {size:.1f} kB")
+    if args.limit_kb is not None and size > args.limit_kb:
+        raise SystemExit(f"{args.output}: {size:.1f} kB, over the limit of {args.limit_kb:.0f} kB")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,9 @@
 
 The inverse engine is the frequency-recursive precoder inverse of a massive-MIMO downlink radio. For each of the 3,276 tones of a 100 MHz carrier it inverts the regularized 8x8 complex Gram matrix of eight layers, starting from its lower neighbour's inverse and taking one or two Newton-Schulz steps. Four identical tiles each own a quarter of the band, and a seed engine restarts every tile's chain each 64 tones from a scaled identity. The block is built in ASAP7 at 1.10592 GHz, as a top level (`inverse_engine`) with four hardened tiles (`inverse_tile`, four complex MAC lanes each) and a hardened seed engine (`seed_engine`), 30 SRAM macros, memory BIST and 32 scan chains.
 
-![Routed top level: seed south-west, tiles 0 and 1 north and tiles 2 and 3 mirrored south of the spine, collector column east](runs/inverse_engine.png)
+![Routed top level after the release 1.2 ECO: seed south-west, tiles 0 and 1 north and tiles 2 and 3 mirrored south of the spine, collector column east, the used spare cells ringed in yellow](runs/inverse_engine.png)
+
+*The top as released in 1.2, the ECO on 0c8a893, drawn by `make pictures` from `build/eco/final.def` (`PICTURE_SOURCE_inverse_engine`). The spare cells that the ECO uses are ringed in yellow. The partitions' pictures are in `runs/layout-pictures-1.2.rst`.*
 
 The specification is `doc/specification.rst`, and what is seen at the ports and registers is in `doc/interface.rst`. The design review's findings and the tests that cover them are in `doc/design_review.rst`, the testbench in `doc/verification.rst`, the scan chains in `doc/scan/`, and what a chip integrator needs in `doc/integration.rst`, with the pin tables in `doc/pins/` and the MBIST map in `doc/mbist_map.rst`.
 
