@@ -14,6 +14,21 @@ inverse_engine,setup_slack_ns,0.168653
 inverse_engine,synth_cells,5848
 inverse_engine,timed_endpoints,21824
 inverse_engine,wire_length_um,144276
+inverse_engine_eco,bench_carrier_cycles,952138
+inverse_engine_eco,bench_mbist_cycles,2720
+inverse_engine_eco,cell_area_um2,1404.26
+inverse_engine_eco,core_area_um2,71882
+inverse_engine_eco,die_area_um2,76890
+inverse_engine_eco,excepted_endpoints,2664
+inverse_engine_eco,exceptions,28
+inverse_engine_eco,hold_slack_ns,0.004128
+inverse_engine_eco,max_delays_ns,10.9042
+inverse_engine_eco,period_ns,0.9042
+inverse_engine_eco,power_mw,175.92
+inverse_engine_eco,setup_slack_ns,0.16866
+inverse_engine_eco,synth_cells,5898
+inverse_engine_eco,timed_endpoints,21836
+inverse_engine_eco,wire_length_um,144520
 inverse_tile,bench_carrier_cycles,952138
 inverse_tile,bench_mbist_cycles,2720
 inverse_tile,cell_area_um2,3854.34
