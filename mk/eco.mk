@@ -104,7 +104,7 @@ frozen-check-selftest: $(FROZEN_FILES)
 # checks that the frozen layouts are still those of 1.1.
 ECO_BUILD = eco
 ECO_SIGNOFF = signoff-eco frozen-check
-ECO_CHECKS ?=
+ECO_CHECKS = eco-layers eco-spare-ties eco-scan eco-flat-timing eco-reset-sim eco-mbist-sim
 
 .PHONY: signoff-eco
 signoff-eco: eco

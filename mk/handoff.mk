@@ -113,7 +113,7 @@ handoff_source = $(strip \
     $(if $(filter %.lib,$(2)),flow/handoff_views.tcl) \
     $(if $(filter %.v,$(2)),flow/handoff_netlist.tcl) \
     $(if $(filter %.spef,$(2)),flow/handoff_spef.tcl) \
-    $(if $(filter %.sdc,$(2)),flow/handoff_sdc.tcl from constraints/$(1).sdc))
+    $(if $(filter %.sdc,$(2)),flow/handoff_sdc.tcl from $(or $(HANDOFF_CONSTRAINTS_$(1)),constraints/$(1).sdc)))
 
 # ABSTRACTS
 define handoff_partition_abstract
