@@ -215,7 +215,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 .PHONY: signoff
-signoff: gds $(ECO_BUILD)
+signoff: gds
 	@failed=; \
 	for target in $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(SIGNOFF_TABLES); do \
 	    $(MAKE) --no-print-directory $$target VERIFY_STAGE=final SCAN_STAGE=10_final || failed="$$failed $$target"; \

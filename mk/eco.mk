@@ -102,8 +102,8 @@ frozen-check-selftest: $(FROZEN_FILES)
 # SIGN-OFF OF THE ECO
 # make signoff builds the ECO after the frozen levels, signs it off after them and
 # checks that the frozen layouts are still those of 1.1.
-ECO_BUILD = eco
 ECO_SIGNOFF = signoff-eco frozen-check
+signoff: eco
 ECO_CHECKS = eco-layers eco-spare-ties eco-scan eco-flat-timing eco-reset-sim eco-mbist-sim
 
 .PHONY: signoff-eco
