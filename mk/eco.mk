@@ -35,8 +35,8 @@ eco-synth: $(ECO_DIR)/synth.v
 
 # NETS OF THE FROZEN TOP
 # The ECO taps existing nets by their function, found on the frozen final netlist.
-$(ECO_DIR)/nets.stamp: $(BUILD_DIR)/inverse_engine/final.v scripts/eco_nets.py scripts/eco_query.py FORCE
-	$(call write_stamp,$(filter-out FORCE,$^),eco nets $(KIT_LIBS_SS))
+$(ECO_DIR)/nets.stamp: $(BUILD_DIR)/inverse_engine/10_final.odb scripts/eco_nets.py scripts/eco_query.py FORCE
+	$(call write_stamp,$(BUILD_DIR)/inverse_engine/final.v $(filter-out FORCE $(BUILD_DIR)/inverse_engine/10_final.odb,$^),eco nets $(KIT_LIBS_SS))
 
 $(ECO_DIR)/nets.tcl: $(ECO_DIR)/nets.stamp
 	python3 scripts/eco_nets.py --frozen $(BUILD_DIR)/inverse_engine/final.v --liberty $(KIT_LIBS_SS) --out $@.next > $(ECO_DIR)/nets.log \
@@ -46,6 +46,9 @@ $(ECO_DIR)/nets.tcl: $(ECO_DIR)/nets.stamp
 
 # METAL-ONLY CHANGE OF THE FROZEN TOP
 ECO_START = $(BUILD_DIR)/inverse_engine/final.odb
+
+# The frozen top's final stage writes final.odb, final.def and final.v beside 10_final.odb.
+$(ECO_START): $(BUILD_DIR)/inverse_engine/10_final.odb
 
 $(ECO_DIR)/final.stamp: $(ECO_START) $(ECO_DIR)/nets.tcl flow/eco/input_late.tcl $(call flow_support,inverse_engine) $(LAYOUT_HOOKS) \
         constraints/inverse_engine.sdc constraints/inverse_engine_eco.sdc $(BLOCK_LEFS_inverse_engine) $(call BLOCK_LIBS_inverse_engine,SS) $(call BLOCK_LIBS_inverse_engine,FF) FORCE
@@ -86,10 +89,10 @@ FROZEN_FILES = $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD
 
 frozen_compare = grep -v '^\#' $(FROZEN_HASHES) | sed 's| build/| $(1)/|' | sha256sum --check --strict -
 
-frozen-check: $(FROZEN_FILES)
+frozen-check: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.gds)
 	@$(call frozen_compare,$(BUILD_DIR)) && echo "frozen-check: the 1.1 layouts of every level rebuilt bit-equal"
 
-frozen-check-selftest: $(FROZEN_FILES)
+frozen-check-selftest: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.gds)
 	@rm -rf $(ECO_DIR)/frozen-selftest
 	@mkdir -p $(ECO_DIR)/frozen-selftest
 	@$(foreach level,$(LEVELS),mkdir -p $(ECO_DIR)/frozen-selftest/$(level) && cp $(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds $(ECO_DIR)/frozen-selftest/$(level)/;)
