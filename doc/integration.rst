@@ -271,14 +271,16 @@ The groups stand beside the control logic where a late change is likeliest, and 
 
 No logic cell lies further from a group than 35 um in a partition and 110 um at the top. About 1% of each level's cells are spares.
 
-A metal-only change follows these steps:
+A metal-only change follows these steps, as the release 1.2 ECO did (``runs/eco-input-late.rst``):
 
-#. Make the change in the RTL and synthesize it. The registers keep their names, so the changed cones can be found by comparing the new netlist with the final one.
-#. Pick spare cells from the nearest groups for the changed cones. A new register takes the group's SDFHx1 with its SE pin on ``scan_en`` and its SI and SO spliced into a chain beside it, or the DFFASRHQNx1 where the register has an asynchronous reset.
-#. Disconnect the chosen inputs from their tie nets and connect them, and the outputs, to the design's nets in the database. A spare flop's clock pin is joined to the nearest leaf net of the clock tree.
-#. Route the changed nets again with every other wire held, check that only metal and via layers differ from the released GDS, and run the sign-off again on the changed database against its released one.
+#. Make the change in the RTL as a patch on a copy of the sources and synthesize the patched copy. The registers keep their names, so the changed cones can be found by comparing the new netlist with the final one.
+#. Find the nets of the final netlist that the changed cones need by their function, and pick spare cells from the nearest groups, taking each input from the copy of a signal whose driver stands nearest the group. A long connection from a weak driver breaks the top's 113 ps edge limit: give it a spare buffer or route it at double width and spacing.
+#. Disconnect the chosen inputs from their tie nets and connect them, and the outputs, to the design's nets in the database. A spare flop's clock pin is joined to the nearest leaf net of the clock tree of its domain.
+#. Route only the changed nets again, check that no cell moved and only metal and via layers differ from the released layout, and run the sign-off again with the released database as the frozen start.
 
-The spare flops stand on no scan chain and on no clock, so they hold an unknown value. No check reads them. The scan chain trace lists them apart.
+Release 1.2 adds STATUS[12] INPUT_LATE in this way on 14 spares of the top's groups ``spare_3`` (beside the MBIST controller and the scheduler) and ``spare_2`` (the APB registers). Its three flops join the leaf nets of ``core_clk`` and ``apb_clk`` and stand on no scan chain: their SE and SI pins stay tied low, so scan neither loads nor observes them. The 32 chains and their length are those of 1.1.
+
+The unused spare flops stand on no scan chain and on no clock, so they hold an unknown value. No check reads them. The scan chain trace lists them apart.
 
 Generated tables
 ----------------
@@ -299,7 +301,7 @@ Generated tables
      - every chain of every level, flop by flop
      - ``make scan-docs``
    * - ``doc/spare_map.rst``
-     - every spare cell group by level, with its place and purpose, and the farthest logic cell from a group
+     - every spare cell group by level, with its place and purpose, the farthest logic cell from a group, and at the top the spares that the release 1.2 ECO uses
      - ``make spare-map``
 
 Each script fails when the layout disagrees with the specification: a partition pin without a budget or off its port edge, a port edge that does not face the spine, an MBIST number that differs between the RTL and the specification, a macro without a number, and a chain out of balance or one that does not shift. ``make tables-selftest`` shows the first two scripts failing on bad copies of their inputs.
