@@ -77,7 +77,7 @@ Every figure below is from the release run at commit 0c8a893 (`runs/release-1.1.
 | `make bench` | Design and bench checks of the top level |
 | `make synth-LEVEL`, `make place-LEVEL`, `make gds-LEVEL` | Synthesis, placement or the whole layout of one level, into `build/LEVEL/` |
 | `make gds` | Every level to GDS in one pass, the partitions and their views before the top |
-| `make signoff` | Every level to GDS, the whole sign-off of each level in order, then the final-netlist checks and tables (`SIGNOFF_JOBS=N`, `SIGNOFF_RECORD=1` to append to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` for the release bars) |
+| `make signoff` | Every level to GDS and the ECO, the whole sign-off of each level in order and of the ECO, the frozen-layout check, then the final-netlist checks and tables (`SIGNOFF_JOBS=N`, `SIGNOFF_RECORD=1` to append to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` for the release bars) |
 | `make handoff` | GDS, abstract, SS and FF timing models, netlist, SPEF and the SDC of each mode for every level, into `build/handoff/LEVEL/` |
 | `make early` | Early sign-off of the constraints of every level |
 | `make scan`, `make verify`, `make latency` | Scan balance and shift, reset simulation, SLVT share, flat timing, netlist MBIST, latency |
@@ -85,6 +85,12 @@ Every figure below is from the release run at commit 0c8a893 (`runs/release-1.1.
 | `make mbist-power`, `make shift-power` | Power and static IR drop of every level in the MBIST run (through the sign-off's checks) and in scan shift |
 | `make handoff-timing` | Every level's hand-off abstract and timing models timed with its port budgets and compared with flat timing (`make handoff-timing-LEVEL` for one) |
 | `make spare-map` | The spare cell map `doc/spare_map.rst`, with its checks |
+| `make eco-src`, `make eco-synth`, `make eco` | The release 1.2 ECO: the patch `eco/input_late.patch` applied to a copy of the sources in `build/eco/src`, the patched top synthesized, and the metal-only change of the frozen top to GDS in `build/eco/` |
+| `make eco-function`, `make eco-mutants` | The sign-off's design and bench checks of the patched top, and every mutant of the lines that the ECO adds under its bench |
+| `make eco-checks`, `make eco-layers` | The own checks of the ECO'd top (spare ties, scan, flat timing, reset and netlist MBIST), and the routing layers and nets that the ECO changed |
+| `make frozen-check` | The final DEF and GDS of every level against the release 1.1 hashes in `runs/frozen-1.1.sha256` |
+| `make pictures` | The layout pictures in `runs/`, the top after the ECO with its used spares ringed |
+| `signoff run signoff/inverse_engine_eco.toml` | The whole sign-off of the ECO'd top, with the frozen 1.1 top as its start |
 | `make evidence` | Lane reset test from random starts, anchor margin, idle shares and the deliberate faults that each must catch |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level (partitions first, then the top) |
 
@@ -96,6 +102,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `rtl/` | RTL: `top/`, `tile/`, `seed/`, `common/` (SRAM wrappers with BIST collars, synchronizers), `models/` (macro simulation models) |
 | `tb/` | Self-checking top-level testbench, reset benches |
+| `eco/` | The release 1.2 change of the RTL, bench and model as a patch on the frozen sources, and its bench faults |
 | `model/` | Bit-exact reference model, vector generator and accuracy check |
 | `tests/cases/` | Test vectors written by the model |
 | `constraints/` | SDC of each level, by mode |
