@@ -33,3 +33,7 @@ edge-limit-in-eco,ee520fa,inverse_engine,final,0.0,0.0,8.3,0,0,8841,1404.3
 release-1.1,0c8a893,inverse_tile,final,0.0,0.0,6.0,0,0,25465,3854.3
 release-1.1,0c8a893,seed_engine,final,0.0,0.0,9.4,0,0,13113,1872.6
 release-1.1,0c8a893,inverse_engine,final,0.0,0.0,7.8,0,0,8841,1404.3
+release-1.2,5f06009,inverse_tile,final,0.0,0.0,6.0,0,0,25465,3854.3
+release-1.2,5f06009,seed_engine,final,0.0,0.0,9.4,0,0,13113,1872.6
+release-1.2,5f06009,inverse_engine,final,0.0,0.0,7.8,0,0,8841,1404.3
+release-1.2,5f06009,inverse_engine_eco,eco,0.0,0.0,4.1,0,0,8841,1404.3
