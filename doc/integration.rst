@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Figures that depend on the layout are taken from the layouts and records of the release run at commit 0c8a893 (``runs/release-1.1.rst``), a whole sign-off of every level from an empty build folder. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+Figures that depend on the layout are taken from the layouts and records of the release 1.2 run at commit 5f06009 (``runs/release-1.2.rst``), a whole sign-off of every level and of the ECO'd top from an empty build folder. The partitions and the top's base layers are those of release 1.1 (commit 0c8a893), rebuilt bit-equal; the top that is handed off is the ECO'd one in ``build/eco``. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
 -----------------------
@@ -16,7 +16,7 @@ Outline and orientation
      - Source
    * - die
      - 392.256 x 196.020 um
-     - ``build/inverse_engine/final.def``, 0c8a893
+     - ``build/eco/final.def``, 5f06009
    * - core inset from the die edge
      - 4.32 um on every side
      - ``flow/settings.tcl`` (``top_core_margin``)
@@ -82,10 +82,10 @@ The chip connects to the engine's M9 straps. For the static IR analysis of sign-
      - Source
    * - power of one engine
      - 175.92 mW, of it 171.38 mW in the partitions
-     - whole sign-off of the top, 0c8a893 (``runs/release-1.1.rst``, ``runs/signoff.csv``)
+     - whole sign-off of the ECO'd top, 5f06009 (``runs/release-1.2.rst``, ``runs/signoff.csv``)
    * - power of each partition
      - tile 35.0 mW, seed 31.4 mW
-     - whole sign-off of the partitions, 0c8a893 (``runs/release-1.1.rst``)
+     - whole sign-off of the partitions, 5f06009 (``runs/release-1.2.rst``)
    * - current of each rail, ``VDD`` and ``VSS``
      - about 251 mA per engine, 502 mA for both (estimate)
      - the power above at the nominal 0.7 V
@@ -94,7 +94,7 @@ The chip connects to the engine's M9 straps. For the static IR analysis of sign-
      - 251 mA over 36 bumps, evenly shared
    * - static IR drop at the top
      - 1.45% on ``VDD``, 1.26% on ``VSS``, against the 2% share of the top
-     - whole sign-off of the top, 0c8a893
+     - whole sign-off of the ECO'd top, 5f06009
 
 The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The partitions draw their current through the top's M7 straps, which are sized over each partition from its current and joined to every M6 pin row by via arrays (``runs/top-ir.rst``). Each partition's own drop comes on top, within its 1% share.
 
@@ -129,7 +129,7 @@ The port budgets below count from the mean clock arrival at the engine's registe
      - Source
    * - every register of the top level (2,093)
      - 306.8 to 316.5 ps, mean 310.8 ps
-     - ``make clock-report-inverse_engine`` on the 0c8a893 layout (``build/inverse_engine/clock_report_SS.txt``)
+     - ``make clock-report-inverse_engine`` on the frozen top's layout of 5f06009 (``build/inverse_engine/clock_report_SS.txt``); the ECO adds two ``apb_clk`` sinks and one ``core_clk`` sink and moves no buffer
    * - port registers of the top level (185)
      - within 2.4 ps of that mean
      - same report
@@ -203,7 +203,7 @@ The engine has 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, with one 
      - Source
    * - chain length
      - 659 to 660 flops
-     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the 0c8a893 sign-off netlists
+     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the 5f06009 sign-off netlists; ``make eco-scan`` traced the same chains on the ECO'd top
    * - polarity
      - chains of 660 flops deliver ``scan_in`` unchanged, chains of 659 inverted
      - same
@@ -227,7 +227,7 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 
 A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. An MBIST run draws less power than the functional workload, and its static drop stays within each level's limit (``runs/test-mode-power.rst``).
 
-The final netlists of 0c8a893 were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
+The final netlists of 5f06009 (the frozen top's, and with ``make eco-mbist-sim`` the ECO'd top's) were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
 Hand-off views
 --------------
