@@ -161,6 +161,25 @@ The project's own checks
    * - tables (``pin-tables``, ``mbist-map``, ``scan-docs``, ``spare-map``)
      - regenerated equal to the committed files; spare map: 13, 8 and 6 groups, farthest logic cell 22.1, 28.1 and 95.5 um; 14 spares of the top used
 
+Hand-off views of the ECO'd top
+-------------------------------
+
+``make handoff`` wrote the top's views from ``build/eco`` and the joined constraints of the top and the ECO, and checked them (every port in the LEF and both models, the SPEF annotates every driver, each mode's constraints time the netlist). Its manifest in this run, file, SHA-256 and source::
+
+    # inverse_engine handoff, listed by mk/handoff.mk: file, SHA-256, source
+    inverse_engine.gds 67308e1d648629ad983964b2fd3c144dd66492cc0420dee30ab22b650210c843 build/eco/final.gds by flow/stream_gds.py
+    inverse_engine.lef bc8d66ff5162f90f90a0cdec279e57703938ffe5a5914e6b044ec2715215c5fd flow/handoff_views.tcl
+    inverse_engine.v 036d36ac482158c5199a8d5cec5497f3baf8e830d421cb35b500ff8bfa2022e5 flow/handoff_netlist.tcl
+    inverse_engine_SS.lib 3adab370b3ec8aae80f3173141da4b427f8ac2b089686ff176b31d702b2266a8 flow/handoff_views.tcl
+    inverse_engine_FF.lib 306be72384fb72c95a371ad6aa633c28d136748918c29db267ce17c5b425570b flow/handoff_views.tcl
+    inverse_engine_SS.spef d3ee23e297797be2184d6f4653bfe88b8be85ba029a915db13650d8b23aa06d7 flow/handoff_spef.tcl
+    inverse_engine_TT.spef d3ee23e297797be2184d6f4653bfe88b8be85ba029a915db13650d8b23aa06d7 flow/handoff_spef.tcl
+    inverse_engine_FF.spef d3ee23e297797be2184d6f4653bfe88b8be85ba029a915db13650d8b23aa06d7 flow/handoff_spef.tcl
+    inverse_engine_func.sdc fde35a907d93b3a39d13dca2ce2c5b3da5b2fb9cea8c14fec34ef9d8bbe1bccd flow/handoff_sdc.tcl from build/eco/inverse_engine.sdc
+    inverse_engine_mbist.sdc 00bef06a368df97cc97e44baa5c1ac331257219cd3af710ce946a67084b7f3ce flow/handoff_sdc.tcl from build/eco/inverse_engine.sdc
+    inverse_engine_scan_shift.sdc f116e1a2eff9f9340321a9b46e51de7b67b27c00662ab32f657595e1e97fc77a flow/handoff_sdc.tcl from build/eco/inverse_engine.sdc
+    inverse_engine_scan_capture.sdc efef33a41d966571394407741c1d9523e8787681ab1c023511a13ccec5696b85 flow/handoff_sdc.tcl from build/eco/inverse_engine.sdc
+
 Open items
 ----------
 
