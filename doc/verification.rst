@@ -256,7 +256,7 @@ The sign-off's draw of 30 and 20 mutants is taken from each expression's text, s
 
 ``make eco-mutants-fault`` runs the same mutants with ``eco/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still pass, but only 7 of the 35 mutants are caught (by the MBIST run's whole STATUS, the STATUS reads while DONE is 0, the synchronizer's unknown read data and the position of the field), so 28 survive unlisted and the target must fail with ``set_value`` among them. It did in the same clone (``make eco-mutants-fault``, 211 s).
 
-CI runs ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` as two steps after the function checks of the three levels. In the same clone they took 74 s and 92 s, one after the other while other jobs shared the machine, and 55 s and 65 s in an earlier trial, so CI takes about two to three minutes more than the 1,195 s of release 1.1. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI leaves them out to stay near its 20 minutes.
+CI runs ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. In its run on a clean clone of commit b9bf75f they took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI leaves them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
 
 Clock gates
 -----------

@@ -62,7 +62,7 @@ Every figure below is from the release run at commit 5f06009 (`runs/release-1.2.
 | Top nets under the noise threshold of 113 ps at SS (release 1.1 review) | 0 pins over, worst 112.9 ps | whole sign-off, slew check |
 | Coverage of lines and branches at least 90% | top and ECO'd top 99.4% and 98.3%, tile 99.0% and 98.9%, seed 98.9% and 98.0% | whole sign-off |
 | Mutants caught (all, control) | top and ECO'd top 93.3% and 85%, tile 100% and 85%, seed 86.7% and 85% | whole sign-off |
-| STATUS[12] INPUT_LATE (release 1.2 change request): set by a late Gram, each boundary case of the review tested | bench run `input_late` passes every case on the patched RTL and in the ECO's gate simulation; 32 of the 35 mutants of the ECO's lines caught, 3 listed | ECO's whole sign-off (bench, gatesim), `make eco-mutants` (CI run below) |
+| STATUS[12] INPUT_LATE (release 1.2 change request): set by a late Gram, each boundary case of the review tested | bench run `input_late` passes every case on the patched RTL and in the ECO's gate simulation; 32 of the 35 mutants of the ECO's lines caught, 3 listed | ECO's whole sign-off (bench, gatesim), `make eco-mutants` (CI run of b9bf75f) |
 | ECO in metal only: no cell added, removed, resized or moved | 0, 0, 0, 0; 14 spares used, 26 nets routed again on M1 to M7, ports, base layers, pins, outline and clock tree unchanged but the 3 listed sinks | ECO's whole sign-off (`frozen`, goals), `make eco-layers` |
 | Frozen levels rebuild bit-equal | final DEF and GDS of every level equal to the release 1.1 hashes | `make frozen-check` |
 | Hand-off models no more than 5 ps more optimistic than flat timing at any port check | top +2.1 ps (`scan_in[21]`, hold at SS), tile +0.3 ps, seed +1.4 ps | `make handoff-timing` |
@@ -71,7 +71,7 @@ Every figure below is from the release run at commit 5f06009 (`runs/release-1.2.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (12 passed in 1,195 s, `.ci/run` on a clean clone of commit ca3a1b3 with an empty HOME and no other environment) |
+| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (14 passed in 1,196 s, `.ci/run` on a clean clone of commit b9bf75f with an empty HOME and no other environment; its steps run in three lanes side by side) |
 | `make model` | Reference model self-test, test vectors into `tests/cases/`, accuracy check |
 | `make bench` | Design and bench checks of the top level |
 | `make synth-LEVEL`, `make place-LEVEL`, `make gds-LEVEL` | Synthesis, placement or the whole layout of one level, into `build/LEVEL/` |
