@@ -10,7 +10,7 @@ The specification is `doc/specification.rst`, and what is seen at the ports and 
 
 ## Status
 
-Release 1.2 is commit 5f06009 (clones carry no tags, so releases are named by commit). Its figures come from one run: from a clean clone of commit 5f06009 with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level of release 1.1 to GDS, made the ECO of release 1.2 on the frozen top, ran the whole sign-off of each level and of the ECO with the release bars, checked the frozen layouts against the release 1.1 hashes, then ran the project's own checks on the final netlists and on the ECO'd top, and ended with exit 0 (`runs/release-1.2.rst`). Release 1.1 is commit 0c8a893 (`runs/release-1.1.rst`), and its layouts rebuild bit-equal at every level. Release 1.0, commit 21ba60c (`runs/release-1.0.rst`), still builds from its commit; no hashes of its release run were committed, so the rebuild's own are now in `runs/rebuild-1.0.sha256`.
+Release 1.2 is commit 5f06009 (clones carry no tags, so releases are named by commit). Its figures come from one run: from a clean clone of commit 5f06009 with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level of release 1.1 to GDS, made the ECO of release 1.2 on the frozen top, ran the whole sign-off of each level and of the ECO with the release bars, checked the frozen layouts against the release 1.1 hashes, then ran the project's own checks on the final netlists and on the ECO'd top, and ended with exit 0 (`runs/release-1.2.rst`). The commits after 5f06009 add the release records and documents and run CI's steps in lanes side by side; none changes an input of the build. Release 1.1 is commit 0c8a893 (`runs/release-1.1.rst`), and its layouts rebuild bit-equal at every level. Release 1.0, commit 21ba60c (`runs/release-1.0.rst`), still builds from its commit; no hashes of its release run were committed, so the rebuild's own are now in `runs/rebuild-1.0.sha256`.
 
 Release 1.2 adds, on the frozen release 1.1 design:
 
