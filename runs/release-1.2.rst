@@ -180,6 +180,8 @@ Hand-off views of the ECO'd top
     inverse_engine_scan_shift.sdc f116e1a2eff9f9340321a9b46e51de7b67b27c00662ab32f657595e1e97fc77a flow/handoff_sdc.tcl from build/eco/inverse_engine.sdc
     inverse_engine_scan_capture.sdc efef33a41d966571394407741c1d9523e8787681ab1c023511a13ccec5696b85 flow/handoff_sdc.tcl from build/eco/inverse_engine.sdc
 
+After the run, ``make pictures THREADS=4`` in the same clone drew the three layout pictures from its build (the top from ``build/eco/final.def``), and ``git status`` again showed no file: the committed pictures are those of the released layouts.
+
 Open items
 ----------
 
