@@ -39,7 +39,7 @@ The planned sizes are estimates of 22,000 cells for a tile, 19,000 for the seed 
 Number formats
 --------------
 
-A matrix is held as 64 complex entries with 16-bit two's-complement real and imaginary mantissas and one shared exponent. We write ``m`` for a mantissa read as a signed integer. Three formats are used:
+A matrix is held as 64 complex entries with 16-bit two's-complement real and imaginary mantissas and one shared exponent. ``m`` stands for a mantissa read as a signed integer. Three formats are used:
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,7 @@ Tiles 2 and 3 are mirrored about x so that every tile's port edge faces the spin
 Partition budgets
 -----------------
 
-Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The three valid inputs that open an input clock gate (see "Clock gating") end on that gate's enable latch, which takes the register's place in the budget. The crossing has the period less the setup uncertainty, 904.2 - 27 = 877.2 ps at SS with 5% derates. We split it at the partition pin and give each side half of the period.
+Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The three valid inputs that open an input clock gate (see "Clock gating") end on that gate's enable latch, which takes the register's place in the budget. The crossing has the period less the setup uncertainty, 904.2 - 27 = 877.2 ps at SS with 5% derates. It is split at the partition pin, and each side gets half of the period.
 
 .. list-table:: Port budgets of ``inverse_tile`` and ``seed_engine``
    :header-rows: 1
@@ -515,7 +515,7 @@ Delays count from the mean clock arrival at the partition's registers. Inputs ar
 The split rests on these estimates at SS with RVT cells:
 
 - A DFFHQNx1 takes about 120 ps from clock to output into a buffered wire, and about 30 ps of setup.
-- A wire buffered every 100 um with BUFx8 to BUFx12f takes 0.6 to 0.9 ps per um with the kit's wire values, from M5 to the average layer. We plan with 0.95 ps per um, derate included.
+- A wire buffered every 100 um with BUFx8 to BUFx12f takes 0.6 to 0.9 ps per um with the kit's wire values, from M5 to the average layer. The plan uses 0.95 ps per um, derate included.
 - The longest wire between a partition pin and a top register is about 250 um: from the input distribution at the west end of the spine to the far end of tile 1's port edge, or from tile 0's port edge to the collector at the east end.
 - Inside a partition a port register can stand up to 100 um from its pin, behind one port buffer of about 30 ps.
 

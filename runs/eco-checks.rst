@@ -116,7 +116,7 @@ Failures seen
 - With the crossing timed from ``core_clk`` as a clock check in copies of the paths, the path check failed in ``func`` and ``mbist`` at both corners (``not the crossing's path delay``, ``where the crossing has none``).
 - On the ECO'd netlist, the scan self-test failed the balance on a chain 40 flops short (``chain 1 holds 620 flops, below 627.0``) and the shift on a chain cut before its last flop (``chain 1 first differs at cycle 661``).
 
-We also ran one flat session (``func`` at SS) on the netlist of the first ECO attempt with the top's constraints alone. The crossing into ``spare_2_15/D`` was then timed as a ``core_clk`` to ``apb_clk`` check with a slack of -426.7 ps, and the timer warned that the two clocks have no common period, which fails the session. The path check failed on it too.
+One more flat session ran (``func`` at SS) on the netlist of the first ECO attempt with the top's constraints alone. The crossing into ``spare_2_15/D`` was then timed as a ``core_clk`` to ``apb_clk`` check with a slack of -426.7 ps, and the timer warned that the two clocks have no common period, which fails the session. The path check failed on it too.
 
 Not checked
 -----------

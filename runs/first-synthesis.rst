@@ -1,7 +1,7 @@
 First synthesis
 ===============
 
-We synthesized every level at full size from commit 1200820, with the SS Liberty of the L, R and SL flavours, the flow-mode constraints and the settings in ``tools/``. The tile was built at its default ``LANES = 2`` and once more with ``LANES = 4`` set at synthesis. The top holds the five partitions as black boxes without views, so its paths into and out of them are not timed yet. Every run took under 5 s on 3 threads.
+Every level was synthesized at full size from commit 1200820, with the SS Liberty of the L, R and SL flavours, the flow-mode constraints and the settings in ``tools/``. The tile was built at its default ``LANES = 2`` and once more with ``LANES = 4`` set at synthesis. The top holds the five partitions as black boxes without views, so its paths into and out of them are not timed yet. Every run took under 5 s on 3 threads.
 
 Cell counts
 -----------
@@ -57,7 +57,7 @@ With the partitions the engine holds 74,059 cells at ``LANES = 2`` and 106,247 a
 Choice of LANES
 ---------------
 
-We choose ``LANES = 4``. At 22,390 cells the tile is 390 cells (1.8%) over the planned 22,000, where the two-lane tile is 7,657 cells under it. Its 3,252 um2 of standard cells also match the floorplan's estimate of about 3,100 um2 of cells in a 110 x 90 um tile. A hardened partition is instantiated without a parameter override, so the choice is the RTL's default, which is 4 from commit 6960c1c on.
+The choice is ``LANES = 4``. At 22,390 cells the tile is 390 cells (1.8%) over the planned 22,000, where the two-lane tile is 7,657 cells under it. Its 3,252 um2 of standard cells also match the floorplan's estimate of about 3,100 um2 of cells in a 110 x 90 um tile. A hardened partition is instantiated without a parameter override, so the choice is the RTL's default, which is 4 from commit 6960c1c on.
 
 Worst setup paths
 -----------------
@@ -98,7 +98,7 @@ In the partitions the worst path runs from the operand ring into the first multi
 
 Layout buffers these nets, which the estimate counts. If placement still misses here, a copy of the ring register for each pair of lanes in the RTL is the cheapest fix.
 
-Keeping ``complex_mac`` as a module of its own gave 22,980 cells, -69.8 ps by ideal clocks and +3 ps by the estimate, against 22,390, -104.8 and +4 flat. We keep the levels flat.
+Keeping ``complex_mac`` as a module of its own gave 22,980 cells, -69.8 ps by ideal clocks and +3 ps by the estimate, against 22,390, -104.8 and +4 flat. The levels stay flat.
 
 Not checked
 -----------

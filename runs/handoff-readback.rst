@@ -62,7 +62,7 @@ The abstract loaded clean with 328 pins (326 signal pins, ``VDD`` and ``VSS``) a
 
 No port misses its budget in either session. The worst model slacks are +185.8 ps setup and +24.7 ps hold at FF at the west inputs, against +191.8 and +20.7 ps flat. The largest optimism is at ``scan_in[29]`` (hold +172.0 ps by the model, +157.8 ps flat, at SS) and ``apb_prdata[2]`` (+191.6 against +180.2 ps).
 
-We traced three causes in path reports:
+Path reports show three causes:
 
 - ``scan_in[29]`` reaches a scan flop in the seed. The top's model composes the seed's own hold arc, 207.6 ps at the pin, where the flat path needs 218.7 ps, so the partition view alone is 11 ps optimistic here.
 - The model's early clock-to-output of ``apb_prdata[2]`` is 318.7 ps at the pin, against 296.6 ps flat, so hold at the APB outputs reads later data than flat timing does.

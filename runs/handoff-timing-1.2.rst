@@ -1,7 +1,7 @@
 Hand-off timing models, release 1.2
 ===================================
 
-The integrator times the engine by the Liberty models in ``build/handoff/LEVEL/``. On the release 1.1 views ``make handoff-timing`` failed at 75 port checks of the top, 14.0 ps at most (``apb_pready``, setup at SS), and the release record left it open (``runs/handoff-readback.rst`` describes the check). We traced three causes in the way the models were written, mended them in the hand-off flow, and extended the check to the partitions' own models. The flow's views, which the top's synthesis and layout read, are written as before.
+The integrator times the engine by the Liberty models in ``build/handoff/LEVEL/``. On the release 1.1 views ``make handoff-timing`` failed at 75 port checks of the top, 14.0 ps at most (``apb_pready``, setup at SS), and the release record left it open (``runs/handoff-readback.rst`` describes the check). Three causes lay in the way the models were written; they are mended in the hand-off flow, and the check is extended to the partitions' own models. The flow's views, which the top's synthesis and layout read, are written as before.
 
 All runs below were made on a copy of the release 1.1 build (the release run at commit 0c8a893, ``runs/release-1.1.rst``), from a clean export of commit 1dd957b with ``build`` pointing at that copy and ``THREADS=3``::
 

@@ -1,7 +1,7 @@
 Layout pictures of release 1.2
 ==============================
 
-The pictures in the README and in ``runs/`` were drawn from the closure layout before the spare cells were placed. Release 1.2 is the frozen 1.1 layout of every level with a metal-only change of the top, so we drew them again from the released DEFs: the partitions from their 1.1 final DEF, which release 1.2 keeps, and the top from the DEF after the ECO.
+The pictures in the README and in ``runs/`` were drawn from the closure layout before the spare cells were placed. Release 1.2 is the frozen 1.1 layout of every level with a metal-only change of the top, so they are drawn again from the released DEFs: the partitions from their 1.1 final DEF, which release 1.2 keeps, and the top from the DEF after the ECO.
 
 How they are drawn
 ------------------

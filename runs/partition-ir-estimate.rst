@@ -2,7 +2,7 @@ Partition IR estimate
 =====================
 
 The specification gives each partition 1% of static IR drop. Sign-off judges it on the
-power of its workload, which these runs did not produce, so we estimate the drop in the
+power of its workload, which these runs did not produce, so the drop is estimated in the
 flow: ``make ir-estimate-LEVEL`` times the routed partition at TT in the functional mode
 with an input activity of 0.1 a cycle, feeds each supply at points every 10 um along its
 M6 pins, and solves the grid for the static drop at every cell pin (``flow/ir_estimate.tcl``).
@@ -11,8 +11,8 @@ At that activity the tile draws 107 mW, 64.5 mW of it internal power of the cell
 
 The first routed tile dropped 18.0 mV on VDD and 18.8 mV on VSS, 2.6% and 2.7% of
 0.7 V. The drop was between 12 and 18 mV in every band of rows, not only at the edges,
-so it came from the path between the rails and the M6 pins, not from the feed. We set
-the partitions' M5 straps to half the pitch, 2.7 um, which joins the M1 and M2 rails to
+so it came from the path between the rails and the M6 pins, not from the feed. The
+partitions' M5 straps were set to half the pitch, 2.7 um, which joins the M1 and M2 rails to
 the straps at twice the places. The top keeps 5.4 um.
 
 .. list-table::

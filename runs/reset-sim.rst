@@ -57,7 +57,7 @@ The routed partitions were run with ``VERIFY_STAGE=final VERIFY_FINAL_NETLIST=bu
 Failure on a bad input
 ----------------------
 
-We made a copy of the synthesized tile in which the sticky fail flop of ``u_gram_bank0.u_collar`` had lost its reset. The AND gate that combined the reset with the clear was replaced, for this flop alone, by one whose reset input is tied to 1::
+A copy was made of the synthesized tile in which the sticky fail flop of ``u_gram_bank0.u_collar`` had lost its reset. The AND gate that combined the reset with the clear was replaced, for this flop alone, by one whose reset input is tied to 1::
 
     inverse_tile bad                         FAIL
         simulator exit 1

@@ -1,7 +1,7 @@
 Whole sign-off of the partitions
 ================================
 
-We ran the sign-off command whole on each partition, with ``--record``, at commit a024469, on the layouts that the flow builds there (the partition grid of commit 455b568). Both partitions are signed off.
+The sign-off command ran whole on each partition, with ``--record``, at commit a024469, on the layouts that the flow builds there (the partition grid of commit 455b568). Both partitions are signed off.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Whole sign-off of the top
 =========================
 
-We ran the sign-off command whole on the top, with ``--record``, at commit a024469, after both partitions had passed their own runs on the same GDS and RTL. Every check passes but the static IR drop, so the top is not signed off.
+The sign-off command ran whole on the top, with ``--record``, at commit a024469, after both partitions had passed their own runs on the same GDS and RTL. Every check passes but the static IR drop, so the top is not signed off.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Spare map after the release 1.2 ECO
 ===================================
 
-Release 1.2 adds STATUS[12] INPUT_LATE to the frozen 1.1 top by rewiring spare cells in the metal layers (``flow/eco/input_late.tcl``). The spare map in ``doc/spare_map.rst`` showed only free groups, and its check failed on any spare input off its tie net, so it could not be made from the top after the change. We extended ``scripts/spare_map.py`` to map the used and free spares of such a level, and left the partitions' maps and checks as they were.
+Release 1.2 adds STATUS[12] INPUT_LATE to the frozen 1.1 top by rewiring spare cells in the metal layers (``flow/eco/input_late.tcl``). The spare map in ``doc/spare_map.rst`` showed only free groups, and its check failed on any spare input off its tie net, so it could not be made from the top after the change. ``scripts/spare_map.py`` now maps the used and free spares of such a level, and the partitions' maps and checks stay as they were.
 
 Change
 ------

@@ -1,7 +1,7 @@
 Test-mode clock muxes and reset bypasses
 ========================================
 
-The top selects ``scan_clk`` for both domains and bypasses the three reset synchronizer outputs while ``test_mode`` is 1. These five selects were written as ``?:`` in the RTL, and synthesis built each as an OA222 with a consensus term. We replaced them with an inverter and an AO22 each, placed in the RTL, so that case analysis on ``test_mode`` cuts the unselected input.
+The top selects ``scan_clk`` for both domains and bypasses the three reset synchronizer outputs while ``test_mode`` is 1. These five selects were written as ``?:`` in the RTL, and synthesis built each as an OA222 with a consensus term. They are replaced by an inverter and an AO22 each, placed in the RTL, so that case analysis on ``test_mode`` cuts the unselected input.
 
 Cause
 -----
@@ -56,7 +56,7 @@ The same register path in the functional mode, before and after (SS, no wires)::
 
     No paths found.
 
-In a trial run without the case analysis on the clock ports, a probe clock on ``scan_clk`` in the functional modes, and on ``core_clk`` and ``apb_clk`` in the scan modes, reached no register through the AO22. We kept the case analysis on the clock ports all the same, because a port that is neither a clock nor held counts as an input without a delay.
+In a trial run without the case analysis on the clock ports, a probe clock on ``scan_clk`` in the functional modes, and on ``core_clk`` and ``apb_clk`` in the scan modes, reached no register through the AO22. The case analysis on the clock ports stays all the same, because a port that is neither a clock nor held counts as an input without a delay.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Test-mode power and IR drop
 ===========================
 
-The specification shares the static IR drop of each rail as 2% at the top and 1% in each partition, 3% summed, and these limits hold in every mode. Release 1.0 signed them off on the functional workload alone. In MBIST all 30 macros run at once on the core clock, and in scan shift every flop is clocked, since every clock gate opens on ``scan_en``. We measured both test modes at every level on the release 1.0 build of commit 21ba60c (a copy of its build folder, so that nothing was written into the build itself).
+The specification shares the static IR drop of each rail as 2% at the top and 1% in each partition, 3% summed, and these limits hold in every mode. Release 1.0 signed them off on the functional workload alone. In MBIST all 30 macros run at once on the core clock, and in scan shift every flop is clocked, since every clock gate opens on ``scan_en``. Both test modes were measured at every level on the release 1.0 build of commit 21ba60c (a copy of its build folder, so that nothing was written into the build itself).
 
 MBIST
 -----

@@ -49,7 +49,7 @@ The self-test::
         TEST-MODE FAIL 16727.164 ns: apb_pready 0, apb_pslverr 0, apb_prdata xxxxxxxx
     inverse_engine final sequence=clocks_running       failed as it must
 
-Without the reset the netlist comes out of test mode with unknown control outputs and register reads (STATUS 0x00000x0x). The RTL keeps the state from before test mode instead, BUSY of the interrupted run and the written CONFIG. We take that to be the RTL's ``if`` on an unknown reset or enable taking its else branch, which was not traced. With the functional clocks high at the change, the muxes turn the select into a falling edge on entry and a rising edge on exit, both of them edges of no clock. The reset then restores every register, so the monitor alone shows the fault. The RTL runs took under a second, the netlist runs about 3 s each.
+Without the reset the netlist comes out of test mode with unknown control outputs and register reads (STATUS 0x00000x0x). The RTL keeps the state from before test mode instead, BUSY of the interrupted run and the written CONFIG. That is taken to be the RTL's ``if`` on an unknown reset or enable taking its else branch, which was not traced. With the functional clocks high at the change, the muxes turn the select into a falling edge on entry and a rising edge on exit, both of them edges of no clock. The reset then restores every register, so the monitor alone shows the fault. The RTL runs took under a second, the netlist runs about 3 s each.
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,7 @@ for. At the same time the leaves were built from ``BUFx8`` and up, without ``BUF
      - 20 of 20
 
 The slacks are sign-off's. The first run was made on the stage scripts of commit 47b5237
-and the second on those of commit f8ffea9, where every layout check of sign-off that we
+and the second on those of commit f8ffea9, where every layout check of sign-off that
 ran passed::
 
     PASS  clocks       20 of 20 items passed, 590 s

@@ -1,7 +1,7 @@
 Buffers at the top
 ==================
 
-The top was placed with 11,405 cells against 5,985 from synthesis, and 5,403 of them were buffers. We traced every buffer of ``build/inverse_engine/10_final.odb`` back to the stage that added it and to the registers, ports and partition pins that it serves. The largest share came from the repair on global routes in the route stage, which added 2,614 buffers on nets that break no limit.
+The top was placed with 11,405 cells against 5,985 from synthesis, and 5,403 of them were buffers. Every buffer of ``build/inverse_engine/10_final.odb`` was traced back to the stage that added it and to the registers, ports and partition pins that it serves. The largest share came from the repair on global routes in the route stage, which added 2,614 buffers on nets that break no limit.
 
 Cause
 -----
@@ -123,7 +123,7 @@ Open items
 Spine stages
 ------------
 
-The two spine stages (``top_spine_stage``) each feed one tile column, and the collector lands the tiles' outputs at the east end. We measured where their registers stand against the pins they read and drive, by tracing each register's input and output through buffers and inverters to the next register, partition pin or port. The top's synthesis had rerun on the current RTL (5,893 cells against 5,985), so the top was laid out again with the committed flow first, and that run is the baseline below (``build/run-base``).
+The two spine stages (``top_spine_stage``) each feed one tile column, and the collector lands the tiles' outputs at the east end. The runs measured where their registers stand against the pins they read and drive, by tracing each register's input and output through buffers and inverters to the next register, partition pin or port. The top's synthesis had rerun on the current RTL (5,893 cells against 5,985), so the top was laid out again with the committed flow first, and that run is the baseline below (``build/run-base``).
 
 .. list-table:: Baseline at ``6_place``: register position, distance to the pins driven, wire and repeaters on the stage's nets
    :header-rows: 1
@@ -257,7 +257,7 @@ Both runs were made with ``make THREADS=4`` on the top alone (``-o`` on the part
      - 740
      - 292
 
-Most of the 412 cells saved come from the clock tree stage, not from placement. Its setup repair removed 382 buffers in the run with the stages held and none in the baseline, and its hold repair added 299 buffers against 337. We did not trace which nets those removed buffers were on. The route stage then added 44 hold buffers against 6.
+Most of the 412 cells saved come from the clock tree stage, not from placement. Its setup repair removed 382 buffers in the run with the stages held and none in the baseline, and its hold repair added 299 buffers against 337. Which nets those removed buffers were on was not traced. The route stage then added 44 hold buffers against 6.
 
 The worst setup path is now the reset synchronizer into ``u_spine_column0.control_out[7]`` (+156.4 ps), which the move of the stage to the east lengthened. Hold stays at the 5 ps margin or above.
 

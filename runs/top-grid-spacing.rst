@@ -14,8 +14,8 @@ M8 and M9 mesh, which ran the full width or height of the core::
 
 The straps were 1.6 um wide and 0.48 um apart. The spacing table of the technology LEF
 asks 1.0 um on M8 and M9 between wires 1.0 um wide or more that run side by side for
-1.8 um or more, so the pair under every strap pitch broke it. We set the spacing of both
-layers to 1.04 um, the next step on their 0.08 um pitch, and kept the width and the
+1.8 um or more, so the pair under every strap pitch broke it. The spacing of both
+layers is set to 1.04 um, the next step on their 0.08 um pitch, and kept the width and the
 21.6 um pitch. Signal routing did not change, since the top routes signals to M7 only.
 
 .. list-table::

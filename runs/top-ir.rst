@@ -2,7 +2,7 @@ Top IR drop
 ===========
 
 The whole sign-off of the top failed only its static IR drop, 6.65% on VDD and 4.80% on
-VSS against the top's 2% share (``runs/signoff-top.rst``). We rebuilt that result on the
+VSS against the top's 2% share (``runs/signoff-top.rst``). That result was rebuilt on the
 same final layout with ``--only power,ir`` (run ``build/so-ir-before-mw``)::
 
     fail drop/VDD: 6.6507 % (at most 2), 46.6 mV at u_tile0 (163.296, 151.017)
@@ -29,7 +29,7 @@ y = 147.2 um, while tiles 0 and 1 reach 191.7 um. The deepest band without VSS b
 24.3 um along the south edge.
 
 The router's own solver spreads a block's current along its pins, and read only 3.92% and
-2.37% on the same layout. We therefore wrote ``flow/top_ir_estimate.tcl``, which reads the
+2.37% on the same layout. ``flow/top_ir_estimate.tcl`` was therefore written; it reads the
 layout from its DEF and runs in OpenROAD. Each partition draws the power of its last
 recorded sign-off run (``runs/signoff.csv``), the feed points are those of
 ``flow/bump_sources.py`` and the resistances are the ones sign-off uses. On the old final
@@ -190,7 +190,7 @@ DEF and GDS.
 Not run
 -------
 
-- Sign-off was not run whole. We ran ``power,ir,grid`` and, on the committed configuration,
+- Sign-off was not run whole. The runs made were ``power,ir,grid`` and, on the committed configuration,
   ``drc,routing,slack,electrical`` (run ``build/so-ir-layout``, all passed). The DRC deck
   ran on 160 of the die's 800 windows. The V6 arrays keep the 0.078 um cut pitch of
   ``settings.tcl`` (46 nm between cuts, against the deck's 45 nm), which the last whole

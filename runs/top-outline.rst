@@ -7,7 +7,7 @@ height: its two macro columns held the 256x64 anchor queue (42.0 um) above two 1
 banks in the east column, 96.0 um with halos, so the seed was 67.82 x 98.28 um against
 the tiles' 77.76 um.
 
-We gave the seed three columns and both partitions the core height of the tile's macro
+The seed has three columns, and both partitions the core height of the tile's macro
 columns (75.6 um). Work banks 0 and 1 stand in the west column, banks 2 and 3 in a
 middle column and the queue with bank 4 in the east column, which at 70.08 um is the
 tallest. The middle column faces west, like the east one, and stands where it splits
