@@ -72,7 +72,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=input_late",
       "+test=mbist_fault +sram_fault=u_tile1.u_inverse_bank1 +sram_fault_bit=5 +sram_fault_value=1",
       "+test=one_step",
       "+test=seed_n6",

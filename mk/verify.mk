@@ -124,10 +124,11 @@ flat-timing: $(VERIFY_NETLIST_INPUTS)
 # seed's 256-word queue, bit 0 of the result, and with "bank1" nine macros of
 # both partitions at once. MBIST_PLUSARGS adds plusargs to every run. MBIST_DESIGN
 # names the design description whose bench runs, and MBIST_RUNS adds MBIST runs
-# that its list lacks.
+# that its list lacks. The sign-off's list holds twelve runs at most, and gives the
+# place of the whole MBIST run to input_late, so the MBIST run is added here.
 MBIST_PLUSARGS ?=
 MBIST_DESIGN ?= design.json
-MBIST_RUNS ?=
+MBIST_RUNS ?= +test=mbist
 MBIST_MAP ?= doc/mbist_map.rst
 MBIST_FAULTS ?= u_tile2.u_product_bank:17:0 u_seed.u_anchor_queue:63:1 u_tile0.u_gram_bank0:0:1 bank1:40:0
 

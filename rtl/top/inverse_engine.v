@@ -80,6 +80,7 @@ module inverse_engine (
     wire        mbist_end;
     wire        order_error;
     wire        anchor_late;
+    wire        input_late;
     wire        exponent_range;
     wire [29:0] mbist_result;
     wire        registers_pready;
@@ -108,6 +109,7 @@ module inverse_engine (
         .order_error       (order_error),
         .anchor_late       (anchor_late),
         .exponent_range    (exponent_range),
+        .input_late        (input_late),
         .mbist_result      (mbist_result)
     );
 
@@ -183,6 +185,7 @@ module inverse_engine (
         .slot_start           (slot_start),
         .slot_anchor          (slot_anchor),
         .anchor_late          (anchor_late),
+        .input_late           (input_late),
         .anchor_out_available (anchor_available),
         .anchor_out_request   (anchor_request),
         .anchor_out_select    (anchor_select),

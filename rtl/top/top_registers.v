@@ -26,6 +26,7 @@ module top_registers (
     input             order_error,
     input             anchor_late,
     input             exponent_range,
+    input             input_late,
     input      [29:0] mbist_result
 );
 
@@ -185,14 +186,14 @@ module top_registers (
     );
 
     // STATUS SYNCHRONIZERS
-    wire [32:0] status_core;
-    wire [32:0] status_apb;
+    wire [33:0] status_core;
+    wire [33:0] status_apb;
 
-    assign status_core = {mbist_result, exponent_range, anchor_late, order_error};
+    assign status_core = {input_late, mbist_result, exponent_range, anchor_late, order_error};
 
     genvar bit_index;
     generate
-        for (bit_index = 0; bit_index < 33; bit_index = bit_index + 1) begin : g_status_sync
+        for (bit_index = 0; bit_index < 34; bit_index = bit_index + 1) begin : g_status_sync
             sync_2ff u_sync (
                 .clk      (apb_clock),
                 .rst_n    (apb_reset_n),
@@ -205,13 +206,15 @@ module top_registers (
     // READ DATA
     wire [29:0] result_shown;
     wire [3:0]  errors_shown;
+    wire        late_shown;
     wire [31:0] status_value;
     wire [31:0] config_value;
     wire [31:0] read_value;
 
     assign result_shown = done ? status_apb[32:3] : 30'd0;
     assign errors_shown = done ? {|status_apb[32:3], status_apb[2:0]} : 4'd0;
-    assign status_value = {20'd0, errors_shown, 4'd0, kind, aborted, done, busy};
+    assign late_shown = done & status_apb[33];
+    assign status_value = {19'd0, late_shown, errors_shown, 4'd0, kind, aborted, done, busy};
     assign config_value = {20'd0, config_iterations, 7'd0, config_steps};
 
     assign read_value = select_id ? ID_VALUE :

@@ -11,6 +11,7 @@ module top_schedule (
     output reg [3:0]  slot_start,
     output reg        slot_anchor,
     output reg        anchor_late,
+    output reg        input_late,
 
     // SEED ANCHOR PORT
     input      [3:0]  anchor_out_available,
@@ -127,6 +128,21 @@ module top_schedule (
             anchor_late <= 1'b0;
         end else if (start_now && anchor_round && !anchor_full[slot_tile]) begin
             anchor_late <= 1'b1;
+        end
+    end
+
+    // INPUT LATE
+    // A slot other than slot 0 is due 275 cycles after the slot before it started. If its Gram is
+    // not complete in the tile in that cycle, the slot starts later and every later slot moves with
+    // it, so the bit is set in the first cycle of the wait.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            input_late <= 1'b0;
+        end else if (run_start) begin
+            input_late <= 1'b0;
+        end else if (carrier_run && (slot_round != ROUND_AFTER_LAST) && !first_slot &&
+                     (since_start == SLOT_SPACING) && !gram_loaded[slot_tile]) begin
+            input_late <= 1'b1;
         end
     end
 
