@@ -193,8 +193,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # SIGN-OFF
-# Every level to GDS, the whole sign-off of each level in order and of the release's
-# ECO (mk/eco.mk), then the project's
+# Every level to GDS, the whole sign-off of each level in order, then the project's
 # own checks on the final netlists and the tables. A level whose verdict is FAIL still
 # leaves the netlists and parasitics that the checks read, so every step runs and the
 # target fails at the end. A run that stopped before writing them leaves its folder
@@ -217,7 +216,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 .PHONY: signoff
 signoff: gds
 	@failed=; \
-	for target in $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(SIGNOFF_TABLES); do \
+	for target in $(foreach level,$(LEVELS),signoff-$(level)) $(SIGNOFF_CHECKS) $(SIGNOFF_TABLES); do \
 	    $(MAKE) --no-print-directory $$target VERIFY_STAGE=final SCAN_STAGE=10_final || failed="$$failed $$target"; \
 	done; \
 	test -z "$$failed" || { echo "make signoff failed at:$$failed"; exit 1; }

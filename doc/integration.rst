@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Figures that depend on the layout are taken from the layouts and records of the release 1.2 run at commit 5f06009 (``runs/release-1.2.rst``), a whole sign-off of every level and of the ECO'd top from an empty build folder. The partitions and the top's base layers are those of release 1.1 (commit 0c8a893), rebuilt bit-equal; the top that is handed off is the ECO'd one in ``build/eco``. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+Figures that depend on the layout are taken from the layouts and records of the release 1.2 run at commit 5f06009 (``runs/release-1.2.rst``), a whole sign-off of every level and of the ECO'd top from an empty build folder. The partitions and the top's base layers are those of release 1.1 (commit 0c8a893), rebuilt bit-equal; the top that release 1.2 hands off is the ECO'd one, which that commit builds in ``build/eco``. From release 1.3 on, every level, the top with STATUS[12] INPUT_LATE in its RTL, is built from ``rtl/`` and handed off from ``build/LEVEL``, and the figures are to be refreshed from its run. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
 -----------------------
@@ -203,7 +203,7 @@ The engine has 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, with one 
      - Source
    * - chain length
      - 659 to 660 flops
-     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the 5f06009 sign-off netlists; ``make eco-scan`` traced the same chains on the ECO'd top
+     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the 5f06009 sign-off netlists; ``make eco-scan`` of that commit traced the same chains on the ECO'd top
    * - polarity
      - chains of 660 flops deliver ``scan_in`` unchanged, chains of 659 inverted
      - same
@@ -227,7 +227,7 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 
 A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. An MBIST run draws less power than the functional workload, and its static drop stays within each level's limit (``runs/test-mode-power.rst``).
 
-The final netlists of 5f06009 (the frozen top's, and with ``make eco-mbist-sim`` the ECO'd top's) were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
+The final netlists of 5f06009 (the frozen top's, and with that commit's ``make eco-mbist-sim`` the ECO'd top's) were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
 Hand-off views
 --------------
@@ -271,14 +271,14 @@ The groups stand beside the control logic where a late change is likeliest, and 
 
 No logic cell lies further from a group than 35 um in a partition and 110 um at the top. About 1% of each level's cells are spares.
 
-A metal-only change follows these steps, as the release 1.2 ECO did (``runs/eco-input-late.rst``):
+A metal-only change follows these steps, as the release 1.2 ECO did (``runs/eco-input-late.rst``; its patch, scripts and make targets are kept at commit 5f06009):
 
 #. Make the change in the RTL as a patch on a copy of the sources and synthesize the patched copy. The registers keep their names, so the changed cones can be found by comparing the new netlist with the final one.
 #. Find the nets of the final netlist that the changed cones need by their function, and pick spare cells from the nearest groups, taking each input from the copy of a signal whose driver stands nearest the group. A long connection from a weak driver breaks the top's 113 ps edge limit: give it a spare buffer or route it at double width and spacing.
 #. Disconnect the chosen inputs from their tie nets and connect them, and the outputs, to the design's nets in the database. A spare flop's clock pin is joined to the nearest leaf net of the clock tree of its domain.
 #. Route only the changed nets again, check that no cell moved and only metal and via layers differ from the released layout, and run the sign-off again with the released database as the frozen start.
 
-Release 1.2 adds STATUS[12] INPUT_LATE in this way on 14 spares of the top's groups ``spare_3`` (beside the MBIST controller and the scheduler) and ``spare_2`` (the APB registers). Its three flops join the leaf nets of ``core_clk`` and ``apb_clk`` and stand on no scan chain: their SE and SI pins stay tied low, so scan neither loads nor observes them. The 32 chains and their length are those of 1.1.
+Release 1.2 added STATUS[12] INPUT_LATE in this way on 14 spares of the top's groups ``spare_3`` (beside the MBIST controller and the scheduler) and ``spare_2`` (the APB registers). Its three flops joined the leaf nets of ``core_clk`` and ``apb_clk`` and stand on no scan chain of that top: their SE and SI pins stay tied low, so scan neither loads nor observes them. The 32 chains and their length are those of 1.1. From release 1.3 on, INPUT_LATE is in the RTL and the top is laid out from it, so that top uses no spare.
 
 The unused spare flops stand on no scan chain and on no clock, so they hold an unknown value. No check reads them. The scan chain trace lists them apart.
 
@@ -301,7 +301,7 @@ Generated tables
      - every chain of every level, flop by flop
      - ``make scan-docs``
    * - ``doc/spare_map.rst``
-     - every spare cell group by level, with its place and purpose, the farthest logic cell from a group, and at the top the spares that the release 1.2 ECO uses
+     - every spare cell group by level, with its place and purpose, the farthest logic cell from a group, and, in a level that a metal-only change has touched, the spares that the change uses
      - ``make spare-map``
 
 Each script fails when the layout disagrees with the specification: a partition pin without a budget or off its port edge, a port edge that does not face the spine, an MBIST number that differs between the RTL and the specification, a macro without a number, and a chain out of balance or one that does not shift. ``make tables-selftest`` shows the first two scripts failing on bad copies of their inputs.

@@ -141,8 +141,8 @@ Design review coverage
      - resets
      - "start write while the core reset is held waits and takes effect", "core reset in each core cycle of the start crossing", "start write in the first cycle after a core reset".
    * - DR-19 to DR-27
-     - input_late, workload (ECO)
-     - The checks named in each row of the design review, in the ECO's description (see "INPUT_LATE").
+     - input_late, workload
+     - The checks named in each row of the design review (see "INPUT_LATE"). Release 1.2 ran them from the ECO's design description.
 
 The failed MBIST must run with the fault plusargs, which the SRAM model reads at time 0 for the whole run. That case is therefore in ``mbist_fault`` and not in ``resets``.
 
@@ -183,12 +183,12 @@ All 52 anchors of each carrier were complete before their slots, and both runs p
 INPUT_LATE
 ----------
 
-Release 1.2 adds the sticky status bit INPUT_LATE, STATUS[12] (specification, section "Slot schedule"). The RTL and bench changes form the patch ``eco/input_late.patch``, which ``make eco-src`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``design.json`` in ``build/eco/src``. The frozen sources and their twelve runs stay as they are, and the ECO's design description ``designs/inverse_engine_eco.json`` runs the patched bench on the patched RTL. The model and the vectors are unchanged.
+Release 1.2 added the sticky status bit INPUT_LATE, STATUS[12] (specification, section "Slot schedule"), as a metal-only ECO of the frozen 1.1 top (``runs/eco-input-late.rst``). There the RTL and bench change was a patch that make applied to a copy of the sources, run from a design description of the ECO's own. That machinery is kept at commit 5f06009 alone, from which release 1.2 is rebuilt. Since release 1.3 the bit is in the RTL (``rtl/top/``) and its checks are in the top bench ``tb/inverse_engine_tb.sv``, run ``input_late`` among them, so the top's own sign-off (``signoff/inverse_engine.toml``) checks it with the rest of the top: bench, gate-level simulation and mutants. The model and the vectors are unchanged.
 
-The patched bench adds two things:
+The bench adds two things for it:
 
 - Every run expects STATUS[12] from the east port. The latency from a slot start to the last word is fixed, so a gap of more than 275 cycles between the last words of two consecutive inverses shows a slot that started late, and only a slot whose Gram was not complete starts late. A carrier's DONE must therefore read INPUT_LATE exactly when the bench saw such a gap, and an MBIST run's DONE never. Every other STATUS read compares bit 12 with 0 as before, and a poll for DONE fails on bit 12 while DONE is 0.
-- The run ``+test=input_late`` holds the boundary cases DR-19 to DR-25 and DR-27 of the design review. DR-26 is the ``workload`` run. The sign-off takes at most twelve runs from a description, so in the ECO's description ``input_late`` takes the place of ``+test=mbist``, whose whole test it runs after its own MBIST check. ``bench_mbist_cycles`` comes from that test.
+- The run ``+test=input_late`` holds the boundary cases DR-19 to DR-25 and DR-27 of the design review. DR-26 is the ``workload`` run. The sign-off takes at most twelve runs from a description, so ``input_late`` takes the place of ``+test=mbist`` in the top's description ``design.json``, as it did in release 1.2's ECO description. It runs the whole MBIST test after its own MBIST check, and ``bench_mbist_cycles`` comes from that test. The netlist MBIST simulation adds ``+test=mbist`` back (``MBIST_RUNS``).
 
 Pacing a Gram to its due cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,18 +226,18 @@ The bench can't see a slot start, so it paces a Gram from what the ports show. A
 
 STATUS is also read after each paced inverse and must show BUSY alone. The words of the whole carriers beyond each case are checked for tone, ``inv_last`` and spacing, as in the ``exponent`` and ``order_error`` runs.
 
-In the sign-off run below (commit 35b4af2) the run printed a lag of 568 cycles with two steps and 296 with one, four cycles above the latencies of 564 and 292. After the pause in S(128) the Gram of R(64), tile 0 was still complete 168 cycles before its slot was due. The run takes 2,878,345 core cycles and 20.7 s in the sign-off's Verilator build. All twelve runs of the ECO's description took 48 s together there (55 s in an earlier run on a busier machine), against 31 s for the frozen description, and the sign-off notes that more than 40 s slows its gate-level and mutant checks. The three whole carriers of ``input_late`` make the difference.
+In release 1.2's sign-off run below (commit 35b4af2) the run printed a lag of 568 cycles with two steps and 296 with one, four cycles above the latencies of 564 and 292. After the pause in S(128) the Gram of R(64), tile 0 was still complete 168 cycles before its slot was due. The run takes 2,878,345 core cycles and 20.7 s in the sign-off's Verilator build. All twelve runs of the ECO's description took 48 s together there (55 s in an earlier run on a busier machine), against 31 s for the frozen description, and the sign-off notes that more than 40 s slows its gate-level and mutant checks. The three whole carriers of ``input_late`` make the difference.
 
 Coverage and mutants of the new lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's function checks ran on the patched top with ``make eco-src && signoff run signoff/inverse_engine_eco.toml --only lock,design,bench,mutants,coverage -j 3`` at commit 35b4af2, and every check passed. Coverage reached 99.4% of lines (1,381 of 1,389) and 98.3% of branches (643 of 654), the same places missed as on the frozen top. Every arm of the new block in ``top_schedule.v`` was reached. The set arm was taken in 2,824 cycles of the ``input_late`` run (two single cycles of the paced Grams and the wait of part 5), and also in the runs whose source pauses or stops (``backpressure``, ``exponent``, ``one_step``, ``seed_n6``, ``seed_n15``, ``registers``, ``resets``, ``resets_apb``). It was never taken in ``workload``, ``order_error`` or ``mbist_fault``. These counts come from the run's coverage files, read with Verilator's coverage tool. The new lines of ``top_registers.v`` are continuous assignments without a branch, which this measure does not count. Their mutants below show that the runs read them.
+This is the record of release 1.2. The sign-off's function checks ran on the patched top with the ECO's configuration (``signoff/inverse_engine_eco.toml --only lock,design,bench,mutants,coverage -j 3`` at commit 35b4af2), and every check passed. Coverage reached 99.4% of lines (1,381 of 1,389) and 98.3% of branches (643 of 654), the same places missed as on the frozen top. Every arm of the new block in ``top_schedule.v`` was reached. The set arm was taken in 2,824 cycles of the ``input_late`` run (two single cycles of the paced Grams and the wait of part 5), and also in the runs whose source pauses or stops (``backpressure``, ``exponent``, ``one_step``, ``seed_n6``, ``seed_n15``, ``registers``, ``resets``, ``resets_apb``). It was never taken in ``workload``, ``order_error`` or ``mbist_fault``. These counts come from the run's coverage files, read with Verilator's coverage tool. The new lines of ``top_registers.v`` are continuous assignments without a branch, which this measure does not count. Their mutants below show that the runs read them.
 
-The sign-off's draw of 30 and 20 mutants is taken from each expression's text, so it drew the same mutants as on the frozen RTL and none in the new lines. It caught 28 of 30 and 17 of 20, and its survivors are top 3, 20, 95, 97 and 105 of the release 1.1 run, for the reasons given in "Mutants" and "Lane gate mutants after release 1.0".
+The sign-off's draw of 30 and 20 mutants is taken from each expression's text, so it drew the same mutants as on the frozen RTL and none in the new lines. It caught 28 of 30 and 17 of 20, and its survivors are top 3, 20, 95, 97 and 105 of the release 1.1 run, for the reasons given in "Mutants" and "Lane gate mutants after release 1.0". Since release 1.3 the top's mutant check runs on the RTL that holds the new lines; whether its draw falls in them is known only from its run.
 
-``make eco-mutants`` (``scripts/eco_mutants.py``) therefore plants every mutant of the new lines itself: each condition term stuck at 0 and at 1, the reset and the start clear lost or held, each assigned value inverted, each of the nine bits of the 275 in the due compare inverted, both bits of the tile index, the status bit stuck, its synchronizer left out, the DONE gate removed and the field moved to bit 13. That makes 35 mutants. Each is planted in a copy of ``build/eco/src`` and run in the simulator under the runs of the ECO's description, ``input_late`` and ``workload`` first, until one fails. The unmutated copy must pass all twelve runs. The target fails on an unlisted survivor and on a listed survivor that a run catches. In a clone of commit 4775500 with an empty build folder (``make eco-mutants``, 92 s with three jobs) the unmutated runs passed, and 32 mutants were caught, all by ``input_late``. The three survivors are listed in the script with their reasons:
+Release 1.2's ``make eco-mutants`` (``scripts/eco_mutants.py``, both kept at commit 5f06009 alone) therefore planted every mutant of the new lines itself: each condition term stuck at 0 and at 1, the reset and the start clear lost or held, each assigned value inverted, each of the nine bits of the 275 in the due compare inverted, both bits of the tile index, the status bit stuck, its synchronizer left out, the DONE gate removed and the field moved to bit 13. That made 35 mutants. Each was planted in a copy of the patched sources and run in the simulator under the runs of the ECO's description, ``input_late`` and ``workload`` first, until one failed. The unmutated copy had to pass all twelve runs. The target failed on an unlisted survivor and on a listed survivor that a run caught. In a clone of commit 4775500 with an empty build folder (``make eco-mutants``, 92 s with three jobs) the unmutated runs passed, and 32 mutants were caught, all by ``input_late``. The three survivors were listed in the script with their reasons; the line numbers are those of ``rtl/top/top_schedule.v`` with the change:
 
-.. list-table:: Survivors of ``make eco-mutants``
+.. list-table:: Survivors of ``make eco-mutants`` in release 1.2 (clone of commit 4775500)
    :header-rows: 1
    :widths: 18 30 52
 
@@ -254,9 +254,9 @@ The sign-off's draw of 30 and 20 mutants is taken from each expression's text, s
      - ``top_schedule.v:143``: the ``carrier_run`` term is left out.
      - Equivalent. ``slot_round`` is 819 whenever ``carrier_run`` is 0, because the reset sets it and the last slot of a carrier reaches it before the carrier ends.
 
-``make eco-mutants-fault`` runs the same mutants with ``eco/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still pass, but only 7 of the 35 mutants are caught (by the MBIST run's whole STATUS, the STATUS reads while DONE is 0, the synchronizer's unknown read data and the position of the field), so 28 survive unlisted and the target must fail with ``set_value`` among them. It did in the same clone (``make eco-mutants-fault``, 211 s).
+``make eco-mutants-fault`` ran the same mutants with the bench fault that is now ``tb/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still passed, but only 7 of the 35 mutants were caught (by the MBIST run's whole STATUS, the STATUS reads while DONE is 0, the synchronizer's unknown read data and the position of the field), so 28 survived unlisted and the target had to fail with ``set_value`` among them. It did in the same clone (``make eco-mutants-fault``, 211 s).
 
-CI runs ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. In its run on a clean clone of commit b9bf75f they took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI leaves them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
+In release 1.2 CI ran ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. Since release 1.3 the top's function step checks STATUS[12] with the rest of the top, and CI runs ``make bench-faults`` after it in their place. In the CI run on a clean clone of commit b9bf75f the two ECO steps took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI left them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
 
 Clock gates
 -----------
@@ -493,7 +493,7 @@ Where the specification leaves a detail open, the bench takes the reading below.
 - A CONTROL write with both start bits during a core reset may wait like a start write. It must then complete with ``apb_pslverr`` 1 and start nothing.
 - The ``+sram_fault`` text selects macros by the SRAM model's rule: each dotted part must end one of consecutive elements of the macro's path. The bench knows each path down to the names of the specification's MBIST table (``inverse_engine_tb.dut.u_tile1.u_inverse_bank1``) but not the names inside the SRAM wrappers, so text that names those selects nothing here. Text that selects no macro fails the ``mbist_fault`` run.
 - The exponents of neighbouring tones may differ by any amount, since the interface limits each matrix and not the step between them. The inverses after such a step are far from accurate, but the model still defines every bit of them.
-- The delay from a Gram's last beat at the west port to the Gram being complete in the tile is not given by the specification. The ECO's bench takes it to be fixed, as every stage on that path is a register, and measures it on slot 0 together with the latency (see "Pacing a Gram to its due cycle").
+- The delay from a Gram's last beat at the west port to the Gram being complete in the tile is not given by the specification. The bench takes it to be fixed, as every stage on that path is a register, and measures it on slot 0 together with the latency (see "Pacing a Gram to its due cycle").
 - INPUT_LATE is expected after a carrier exactly when two consecutive inverses end more than 275 cycles apart. The gap before inverse 0 is not counted, because slot 0 has no slot before it.
 
 Not covered
@@ -503,8 +503,7 @@ Not covered
 - Scan and ``test_mode``: the bench runs in functional mode only.
 - The data of the inverses that extend the ``exponent`` and ``order_error`` runs to a whole carrier, and of those that extend the ``input_late`` carriers.
 - INPUT_LATE after a pause in the seed copies that is long enough to delay a Gram. The run covers only a pause that delays none, and a long pause sets the bit by the same rule as any other.
-- The clear of INPUT_LATE by the core reset: at the ports it can't be told apart from the clear at the next run start (``make eco-mutants``, survivors).
-- Gate-level runs of the ECO's bench: the sign-off's ``gatesim`` check of the patched top was not run here.
+- The clear of INPUT_LATE by the core reset: at the ports it can't be told apart from the clear at the next run start (survivors of release 1.2's ``make eco-mutants``).
 
 Results
 -------
@@ -548,8 +547,5 @@ Every check that the repository adds outside the bench has a target that must fa
    * - ``make floorplan-chain-fault``
      - the floorplan check on a placed tile with one scan input cut (needs ``BUILD_DIR/inverse_tile/6_place.def``)
      - the copy itself
-   * - ``make eco-mutants``
-     - the 35 mutants of the lines that the release 1.2 ECO adds, under the runs of the ECO's description (see "INPUT_LATE")
-     - ``make eco-mutants-fault``
 
 Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block that treated such a write during a core reset as a start, and the ``backpressure`` run failed on word 500 of the ``short`` vectors, and on no other, with one data bit of that word inverted. Both were first made in copies outside the repository. ``make bench-faults`` repeats them from ``tb/faults/control_both_starts.patch`` and ``short_word500.patch`` in the simulator, with the ``resets`` and ``backpressure`` runs, and fails unless each run fails on the named check. The ``mbist_fault`` run fails on fault text that selects no macro. Gate-level runs were not made.

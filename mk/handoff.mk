@@ -8,8 +8,7 @@ HANDOFF_MODES := func mbist scan_shift scan_capture
 HANDOFF_SCRIPTS := $(sort $(wildcard flow/handoff_*.tcl))
 
 # A level's hand-off is made from a folder that holds its final.odb, final.def and
-# final.gds, by default the level's own build folder. A metal-only change of the top
-# is handed off from its own folder: HANDOFF_SOURCE_inverse_engine=build/eco.
+# final.gds, by default the level's own build folder (HANDOFF_SOURCE_LEVEL).
 $(foreach level,$(LEVELS),$(eval HANDOFF_SOURCE_$(level) ?= $(BUILD_DIR)/$(level)))
 
 # The final stage writes final.odb beside 10_final.odb.

@@ -1,11 +1,12 @@
 # RELEASE PICTURES
 # The pictures in runs/ are drawn from the released layout of each level: the final DEF in
-# PICTURE_SOURCE_LEVEL, for the top by default the metal-only change in build/eco. The
-# used spare cells are ringed. Like the tables, the targets name no layout file as a
-# prerequisite, so that they never start a layout stage.
+# PICTURE_SOURCE_LEVEL, by default the level's own build folder. A spare cell is ringed
+# when the DEF shows it used (an input off its group's tie nets or an output wired), which
+# a level built from rtl/ has none of. Like the tables, the targets name no layout file as
+# a prerequisite, so that they never start a layout stage.
 PICTURE_SOURCE_inverse_tile ?= $(BUILD_DIR)/inverse_tile
 PICTURE_SOURCE_seed_engine ?= $(BUILD_DIR)/seed_engine
-PICTURE_SOURCE_inverse_engine ?= $(ECO_DIR)
+PICTURE_SOURCE_inverse_engine ?= $(BUILD_DIR)/inverse_engine
 PICTURE_DIR ?= $(BUILD_DIR)/pictures
 PICTURE_OUT ?= runs
 PICTURE_LIMIT_KB ?= 300

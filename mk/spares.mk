@@ -1,12 +1,13 @@
 # SPARE CELLS
 # The spare map in doc/ is generated from the final DEF of each level and the group lines
 # of its placement log. Like the other tables it names no layout file as a prerequisite.
-# The top is read by default after its metal-only change (SPARE_DEF_inverse_engine), where
-# its used spares are mapped, while a partition with a spare off its tie nets fails.
+# Every level is read from its own final DEF (SPARE_DEF_LEVEL) and none is mapped as changed,
+# so a level with a spare off its tie nets fails. SPARE_CHANGED_LEVELS names the levels that
+# a metal-only change has touched, whose used spares are then mapped.
 SPARE_DEF_inverse_tile ?= $(call tables_def,inverse_tile)
 SPARE_DEF_seed_engine ?= $(call tables_def,seed_engine)
-SPARE_DEF_inverse_engine ?= $(ECO_DIR)/final.def
-SPARE_CHANGED_LEVELS ?= inverse_engine
+SPARE_DEF_inverse_engine ?= $(call tables_def,inverse_engine)
+SPARE_CHANGED_LEVELS ?=
 SPARE_MAP ?= python3 scripts/spare_map.py
 SPARE_MAP_LEVELS = $(foreach level,$(LEVELS),--level $(level)=$(SPARE_DEF_$(level)),$(BUILD_DIR)/$(level)/6_place.log)
 SPARE_MAP_COMMON = --settings flow/settings.tcl --lef $(KIT_CELL_LEFS) $(foreach partition,$(PARTITIONS),--block $(partition)) \

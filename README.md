@@ -24,7 +24,7 @@ Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine`, `inverse_engine` and 
 Known weaknesses, none of them a failing check:
 
 - Hold margins are thin: +6.0 ps in the tile's own sign-off, +4.1 ps at the ECO'd top (scan modes at FF, on an APB synchronizer whose clock leaf gained two of the ECO's flops) and +4.2 ps at FF in the scan modes of flat timing (+7.9 ps in func and MBIST).
-- The INPUT_LATE bench runs on the RTL and, in the sign-off's gate simulation, on the ECO'd netlist without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested. The ID register is unchanged, so software can't tell from it whether STATUS[12] exists. Three of the ECO's mutants survive (`reset_lost`, `reset_value`, `carrier_run_1`), each reasoned in `doc/verification.rst`.
+- The INPUT_LATE bench runs on the RTL and, in the sign-off's gate simulation, on the ECO'd netlist without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested. The ID register is unchanged, so software can't tell from it whether STATUS[12] exists. The ECO's own mutant run of the INPUT_LATE lines (`make eco-mutants`, release 1.2) left the project with the ECO; its three survivors (`reset_lost`, `reset_value`, `carrier_run_1`) are reasoned in `doc/verification.rst`. The top's mutant check now runs on the RTL that holds these lines, but its draw is taken from each expression's text, and on the patched RTL of release 1.2 it drew none of them.
 - Hand-off timing compares only the `func`, `mbist` (partitions) and `scan_shift` modes, not setup at FF, and at the top neither the reset ports nor `scan_en` and `test_mode`. The derates of single cells (SRAMs 10%) are not in the hand-off models.
 - Two mutants of the tiles' lane gate enable (top 97, tile 98) survive the sign-off's mutant check, because no port shows them. The lane gate assertions and `make lane-reset-faults` catch both (`doc/verification.rst`).
 - The SRAM macros have a typical Liberty only, so every SS and FF figure through a macro is an estimate; power comes from a zero-delay simulation, and the MBIST power is averaged over the whole MBIST bench run.
@@ -76,7 +76,7 @@ Every figure below is from the release run at commit 5f06009 (`runs/release-1.2.
 | `make bench` | Design and bench checks of the top level |
 | `make synth-LEVEL`, `make place-LEVEL`, `make gds-LEVEL` | Synthesis, placement or the whole layout of one level, into `build/LEVEL/` |
 | `make gds` | Every level to GDS in one pass, the partitions and their views before the top |
-| `make signoff` | Every level to GDS and the ECO, the whole sign-off of each level in order and of the ECO, the frozen-layout check, then the final-netlist checks and tables (`SIGNOFF_JOBS=N`, `SIGNOFF_RECORD=1` to append to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` for the release bars) |
+| `make signoff` | Every level to GDS, the whole sign-off of each level in order, then the final-netlist checks and tables (`SIGNOFF_JOBS=N`, `SIGNOFF_RECORD=1` to append to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` for the release bars) |
 | `make handoff` | GDS, abstract, SS and FF timing models, netlist, SPEF and the SDC of each mode for every level, into `build/handoff/LEVEL/` |
 | `make early` | Early sign-off of the constraints of every level |
 | `make scan`, `make verify`, `make latency` | Scan balance and shift, reset simulation, SLVT share, flat timing, netlist MBIST, latency |
@@ -84,12 +84,7 @@ Every figure below is from the release run at commit 5f06009 (`runs/release-1.2.
 | `make mbist-power`, `make shift-power` | Power and static IR drop of every level in the MBIST run (through the sign-off's checks) and in scan shift |
 | `make handoff-timing` | Every level's hand-off abstract and timing models timed with its port budgets and compared with flat timing (`make handoff-timing-LEVEL` for one) |
 | `make spare-map` | The spare cell map `doc/spare_map.rst`, with its checks |
-| `make eco-src`, `make eco-synth`, `make eco` | The release 1.2 ECO: the patch `eco/input_late.patch` applied to a copy of the sources in `build/eco/src`, the patched top synthesized, and the metal-only change of the frozen top to GDS in `build/eco/` |
-| `make eco-function`, `make eco-mutants` | The sign-off's design and bench checks of the patched top, and every mutant of the lines that the ECO adds under its bench |
-| `make eco-checks`, `make eco-layers` | The own checks of the ECO'd top (spare ties, scan, flat timing, reset and netlist MBIST), and the routing layers and nets that the ECO changed |
-| `make frozen-check` | The final DEF and GDS of every level against the release 1.1 hashes in `runs/frozen-1.1.sha256` |
-| `make pictures` | The layout pictures in `runs/`, the top after the ECO with its used spares ringed |
-| `signoff run signoff/inverse_engine_eco.toml` | The whole sign-off of the ECO'd top, with the frozen 1.1 top as its start |
+| `make pictures` | The layout pictures in `runs/`, each level drawn from its own `build/LEVEL/final.def`, a used spare cell ringed |
 | `make evidence` | Lane reset test from random starts, anchor margin, idle shares and the deliberate faults that each must catch |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level (partitions first, then the top) |
 
@@ -101,7 +96,6 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `rtl/` | RTL: `top/`, `tile/`, `seed/`, `common/` (SRAM wrappers with BIST collars, synchronizers), `models/` (macro simulation models) |
 | `tb/` | Self-checking top-level testbench, reset benches |
-| `eco/` | The release 1.2 change of the RTL, bench and model as a patch on the frozen sources, and its bench faults |
 | `model/` | Bit-exact reference model, vector generator and accuracy check |
 | `tests/cases/` | Test vectors written by the model |
 | `constraints/` | SDC of each level, by mode |
