@@ -5,6 +5,7 @@
     "rtl/common/check_arm.v",
     "rtl/common/clock_gate.v",
     "rtl/common/clock_mux.v",
+    "rtl/common/macro_clock_gate.v",
     "rtl/common/reset_bypass.v",
     "rtl/common/reset_sync.v",
     "rtl/common/sram_128x64.v",

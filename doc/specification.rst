@@ -298,7 +298,7 @@ Both halves of the start and done toggle pair are reset by either reset, the oth
 Clock gating
 ------------
 
-Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function. The SRAM macros are never behind a gate: their clock pins hang on leaves of the free clock, and only their collars' registers are gated.
+Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function. Each SRAM macro has a gate of its own in its wrapper, ``u_BANK.u_macro_gate``, which drives the macro's clock pin and nothing else. It opens for every cycle in which the macro must see an edge: a functional read or write (``ce_in`` high at the edge), every cycle while ``bist_enable`` is 1, and every cycle of reset. The macro's read data stays on its outputs until its next edge, so the cycle in which the collar takes that data needs no edge of the macro, and the gate is closed in it unless another access follows. The layout's clock tree feeds each macro gate from the free clock beside a register leaf, so the macro is clocked at about the arrival of the registers that launch into it and capture from it.
 
 Where a group holds registers with a synchronous reset, its enable includes the reset (the tile's and seed's registered ``core_rst_n``, and the seed's clear at a rising ``cfg_run``), so the reset reaches them while the group is idle. No register's value at a port or at a consumer changes: a gated register is either not read while its group is idle, or holds a value that the ungated design would also hold.
 
@@ -338,6 +338,10 @@ Where a group holds registers with a synchronous reset, its enable includes the 
      - collar read data and compare registers
      - functional read issued, ``bist_enable``, ``bist_clear``, a compare in flight, or reset
      - 69 each
+   * - ``u_BANK.u_macro_gate``, one per macro
+     - the macro's clock pin
+     - macro access (``ce_in``), ``bist_enable``, or reset
+     - the macro
 
 ``running`` holds from the slot start until the last result word of the slot has been written, so the lanes and their operand and result stages run for 556 cycles of a two-step slot and 284 of a one-step slot (four lanes). With two lanes, ``g_two_lanes.u_lane0_gate`` and ``u_lane1_gate`` take the place of the four lane gates.
 
@@ -369,6 +373,10 @@ Where a group holds registers with a synchronous reset, its enable includes the 
      - collar read data and compare registers
      - as in the tile
      - 69 each
+   * - ``u_seed.u_BANK.u_macro_gate``, one per macro
+     - the macro's clock pin
+     - as in the tile
+     - the macro
    * - ``u_mbist.u_controller_gate``
      - MBIST controller
      - ``start``, result clear, a state other than idle, ``bist_enable``, ``done``, or reset
@@ -376,7 +384,7 @@ Where a group holds registers with a synchronous reset, its enable includes the 
 
 The top holds no macros, so its only gate is the MBIST controller's. The flop counts are those of synthesis. A tile has 3,857 of its 4,196 flops behind gates, the seed 1,334 of 2,119 and the top 123 of 2,212.
 
-The idle shares below were measured over the core cycles of the ``workload`` run after the core reset (952,621 cycles), as the share of cycles in which a gate's enable was low. The input gates were counted on the registered strobe, one cycle later than their enable.
+The idle shares below were measured over the core cycles of the ``workload`` run after the core reset (952,620 cycles), as the share of cycles in which a gate's enable was low. The input gates were counted on the registered strobe, one cycle later than their enable.
 
 .. list-table:: Idle share of the gates in the workload run
    :header-rows: 1
@@ -389,6 +397,8 @@ The idle shares below were measured over the core cycles of the ``workload`` run
      - 89.0%
    * - tile collars: Gram banks, inverse banks, product bank, anchor bank
      - 89.0%, 86.2 to 86.5%, 94.5%, 99.8%
+   * - tile macros: Gram banks, inverse banks, product bank, anchor bank
+     - 87.6%, 83.5 to 83.7%, 89.0%, 99.7%
    * - tile Gram input, anchor input
      - 97.2%, 99.96%
    * - seed lane and results
@@ -397,12 +407,14 @@ The idle shares below were measured over the core cycles of the ``workload`` run
      - 99.6%
    * - seed collars: work bank 0 and anchor queue, work banks 1 to 4
      - 99.8%, 66.5%
+   * - seed macros: work bank 0 and anchor queue, work banks 1 to 4
+     - 99.7%, 64.4 to 66.3%
    * - seed Gram input
      - 99.8%
    * - MBIST controller
      - 100% (enabled for 2 cycles)
 
-Weighted by flops, the gates stop the clock of 54% of a tile's flops, 35% of the seed's and 6% of the top's in an average workload cycle, or 47% of the engine's 21,105 flops.
+Weighted by flops, the gates stop the clock of 54% of a tile's flops, 35% of the seed's and 6% of the top's in an average workload cycle, or 47% of the engine's 21,105 flops. The macro gates stop a tile's six macros in 88.5% of their cycles on average and the seed's six in 76.8%, so together a tile's macros see 0.69 clock edges a cycle instead of 6, and the seed's 1.39.
 
 MBIST
 -----
@@ -462,6 +474,8 @@ Scan
 32 top-level chains run from ``scan_in[31:0]`` to ``scan_out[31:0]``, each within 5% of the longest. Each top chain is one partition segment followed by a top segment chosen to balance the lengths. Chain 7k + j holds segment j of tile k (j = 0 to 6), and chain 28 + j segment j of the seed (j = 0 to 3).
 
 The segment counts follow from the first synthesis. With four lanes a tile has 4,196 flops and the seed 2,119, and the top 2,202. The plan's six tile segments and five seed segments would make tile segments of 699 flops, and the five seed chains and three top-only chains would then need 3,470 top flops to come within 5% of that. Seven tile segments (about 600 flops) and four seed segments (about 530) balance with the top flops that exist: 21,105 flops over 32 chains is 660 a chain, made of a tile segment and about 60 top flops, or a seed segment and about 130. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Every clock gate opens while ``scan_en`` is 1 (see "Clock gating"), so gated registers shift at every scan clock. The gate cells themselves are not scanned. No chain ends on the first stage of a synchronizer.
+
+The macros are on no chain. In shift the macro gates are open, so each macro sees every scan clock edge with whatever its collar's pin mux presents while the chains shift, as it did before the macros were gated. In capture (``scan_en`` at 0) a macro sees the capture edge only if the shifted-in state asks for an access, ``bist_enable`` or reset, as in functional operation. Test patterns read no macro output, since the collar's read data register takes it only after a read that the pattern itself would have to issue, and the tester masks the macros as black boxes.
 
 Floorplan
 ---------

@@ -22,18 +22,34 @@ proc clock_buffer {master name feed x y} {
 
 # SRAM CLOCK PINS
 # The tree builder puts SRAMs on a branch of their own, clocked well ahead of the
-# registers, which then need many hold buffers. Their clock pins are taken off the net
-# here and fed again once the register tree is built.
+# registers, which then need many hold buffers. Each SRAM's clock gate drives its clock
+# pin alone, so the gate's clock input is taken off the net here and fed again once the
+# register tree is built. An SRAM without a gate has its own clock pin taken off.
+proc clock_pin_gate {iterm} {
+    foreach driver [[$iterm getNet] getITerms] {
+        set inst [$driver getInst]
+        if {[$driver isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
 set sram_clocks {}
 set partition_clocks {}
 foreach inst [macro_instances] {
     foreach iterm [macro_clock_pins $inst] {
         if {[[$inst getMaster] getName] in $partition_levels} {
             lappend partition_clocks $iterm
-        } else {
-            lappend sram_clocks $iterm
-            $iterm disconnect
+            continue
         }
+        set gate [clock_pin_gate $iterm]
+        set feed_pin $iterm
+        if {$gate ne ""} {
+            set feed_pin [$gate findITerm CLK]
+        }
+        lappend sram_clocks [list $iterm $gate $feed_pin]
+        $feed_pin disconnect
     }
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
@@ -174,7 +190,8 @@ proc leaf_drivers {} {
 
 set leaves [leaf_drivers]
 set index 0
-foreach iterm $sram_clocks {
+foreach sram_clock $sram_clocks {
+    lassign $sram_clock iterm gate feed_pin
     lassign [$iterm getAvgXY] - x y
     set nearest ""
     set best 1e12
@@ -198,6 +215,12 @@ foreach iterm $sram_clocks {
     set macro_box [[$iterm getInst] getBBox]
     set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
     set buffer_x [expr {$x + $outward * [dbu [expr {$macro_halo + $sram_clock_offset}]]}]
+    if {$gate ne ""} {
+        $gate setLocation $buffer_x $y
+        $feed_pin connect $feed
+        puts [format "%-32s gated by %s from %s, beside leaf %s" [[$iterm getInst] getName] [$gate getName] [$feed getName] [$nearest getName]]
+        continue
+    }
     lassign [clock_buffer [$nearest getMaster] sram_clock_buffer_$index $feed $buffer_x $y] buffer net
     $iterm connect $net
     puts [format "%-32s buffered from %s, beside leaf %s" [[$iterm getInst] getName] [$feed getName] [$nearest getName]]

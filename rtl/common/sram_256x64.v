@@ -54,8 +54,23 @@ module sram_256x64 (
         .scan_en          (scan_en)
     );
 
+    // MACRO CLOCK GATE
+    // The macro sees a clock edge only in a cycle that accesses it (a functional read or
+    // write, or a BIST operation in range), in every cycle of MBIST and during reset. Its
+    // read data stays on its outputs until its next edge, so the cycle in which the collar
+    // takes the data needs no edge. scan_en opens the gate for shift, as every gate's.
+    wire macro_clock_enable = macro_ce | bist_enable | ~rst_n;
+    wire macro_clk;
+
+    macro_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (macro_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (macro_ce),
         .we_in   (macro_we),
         .addr_in (macro_address),

@@ -52,3 +52,23 @@ module ICGx1_ASAP7_75t_R (
     assign GCLK = CLK & open;
 
 endmodule
+
+module ICGx5_ASAP7_75t_SL (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    // The latch follows ENA or SE while CLK is low and holds while it is high.
+    reg open;
+
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            open = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & open;
+
+endmodule
