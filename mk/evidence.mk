@@ -74,7 +74,13 @@ idle-share-fault:
 # A copy of the RTL or of the vectors with one deliberate fault, under the bench run
 # that must fail on it: one inverted bit of the expected words fails that word alone,
 # and a register block that starts on a CONTROL write with both start bits during a
-# core reset fails the check of that write.
+# core reset fails the check of that write. Two macro gates miss an edge that the
+# macro needs: a 128-word macro whose gate opens for a write but not for a read
+# leaves unknown data in the first east word, and macros whose gates leave out
+# bist_enable and the BIST side of ce_in are never clocked by MBIST, so the stuck bit
+# of the bench's faulty macro goes unseen. That fault needs the mbist_fault run: in
+# the mbist run the stale read data is unknown, which the collar's compare takes as
+# a match, and the run passes.
 BENCH_FAULT = SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/bench_fault.py --out $(EVIDENCE_DIR)/bench_faults
 
 bench-faults:
@@ -82,6 +88,11 @@ bench-faults:
 	    --expect 'east word 500 \(tone 2460\)' --failures 1 $(EVIDENCE_MODELS)
 	@$(BENCH_FAULT) --patch tb/faults/control_both_starts.patch --run +test=resets \
 	    --expect 'CONTROL with both start bits during a core reset' $(EVIDENCE_MODELS)
+	@$(BENCH_FAULT) --patch tb/faults/macro_gate_no_read.patch --run +test=backpressure \
+	    --expect '^BENCH FAIL [0-9.]+ ns: east word 0 has unknown bits' $(EVIDENCE_MODELS)
+	@$(BENCH_FAULT) --patch tb/faults/macro_gate_no_bist.patch \
+	    --run '+test=mbist_fault +sram_fault=u_tile1.u_inverse_bank1 +sram_fault_bit=5 +sram_fault_value=1' \
+	    --expect 'MBIST_RESULT 0x00000000, expected 0x00000200' $(EVIDENCE_MODELS)
 
 # FLAT TIMING FAULTS
 # Two inputs of the flat timing check with one entry taken out: the allowed list

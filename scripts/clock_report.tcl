@@ -37,6 +37,19 @@ set_wire_values
 read_spef $parasitics
 set report [open $report_file w]
 
+# DEBUG
+# CLOCK_REPORT_DEBUG_CUT names pins whose timing arcs this session cuts (set_disable_timing),
+# such as a macro gate's GCLK, to show that a macro without a clock arrival or without
+# launch or capture registers fails the report. The database is not changed.
+foreach name [optional_env CLOCK_REPORT_DEBUG_CUT ""] {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+        error "CLOCK_REPORT_DEBUG_CUT: no pin $name"
+    }
+    set_disable_timing $pins
+    puts $report "DEBUG $corner timing arcs of $name cut"
+}
+
 # Clock arrival at each register clock pin, midway between early and late, as the port
 # budgets count it. Macros and their pins are left out.
 proc register_arrivals {clock} {
@@ -183,6 +196,121 @@ if {$design eq $top_level && $corner eq "SS"} {
         result "east insertion" [expr {$latest <= $east_insertion_limit}] \
             [format "%d registers, latest %.1f ps (%s), limit %.1f" \
                 [llength $east_names] $latest $latest_name $east_insertion_limit]
+    }
+}
+
+# SRAM CLOCK ARRIVAL
+# Each SRAM macro's clock arrival, midway between early and late as for the registers,
+# against the registers that launch into its ce_in, we_in, addr_in and wd_in and those
+# that capture from its rd_out, all of the first clock. The macro gate in each wrapper
+# drives the pin alone, and the specification has the macro clocked at about the arrival
+# of these registers. No limit is set on the differences: a macro fails only without a
+# clock arrival at its pin or without a launch or a capture register.
+set sram_masters {fakeram7_128x64 fakeram_256x64}
+
+proc pin_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach value [list $early $late] {
+        if {![string is double -strict $value] || [string match -nocase *inf* $value] || abs($value) > 1e20} {
+            return {}
+        }
+    }
+    return [list $early $late [expr {($early + $late) / 2}]]
+}
+
+# Registers among the cells found, and the count of the other cells (ports, macros).
+proc register_group {arrivals cells} {
+    set names {}
+    set others 0
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $arrivals $name]} {
+            lappend names $name
+        } else {
+            incr others
+        }
+    }
+    return [list [lsort -unique $names] $others]
+}
+
+proc sram_line {name detail} {
+    set line [format "%-4s  %-3s %-26s %s" INFO $::corner $name $detail]
+    puts $::report $line
+    puts $line
+}
+
+proc sram_group {macro kind arrivals middle names others} {
+    if {[llength $names] == 0} {
+        sram_line $macro [format "%-7s no register" $kind]
+        return
+    }
+    lassign [spread $arrivals $names] low high group_mean
+    set other_text [expr {$others ? ", $others other startpoints" : ""}]
+    if {$kind eq "capture"} {
+        set other_text [expr {$others ? ", $others other endpoints" : ""}]
+    }
+    sram_line $macro [format "%-7s %4d registers %.1f / %.1f / %.1f ps, pin minus these %+.1f / %+.1f / %+.1f%s" \
+        $kind [llength $names] $low $group_mean $high \
+        [expr {$middle - $low}] [expr {$middle - $group_mean}] [expr {$middle - $high}] $other_text]
+}
+
+set srams {}
+foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        lappend srams $inst
+    }
+}
+if {[llength $srams] == 0} {
+    sram_line "sram clock arrival" "no SRAM macro in this level"
+} else {
+    sram_line "sram clock arrival" "$corner, midway early to late; launch and capture: min / mean / max, pin minus min / mean / max"
+    set sram_problems {}
+    set by_name [dict create]
+    foreach inst $srams {
+        dict set by_name [$inst getName] $inst
+    }
+    foreach macro [lsort [dict keys $by_name]] {
+        set inst [dict get $by_name $macro]
+        set cell [get_cells $macro]
+        set clock_pins [get_pins -of_objects $cell -filter "is_clock==1"]
+        set arrival {}
+        if {[llength $clock_pins] == 1} {
+            set arrival [pin_arrival [lindex $clock_pins 0]]
+        }
+        set inputs [get_pins [list $macro/ce_in $macro/we_in $macro/addr_in* $macro/wd_in*]]
+        lassign [register_group $arrivals [get_fanin -to $inputs -startpoints_only -only_cells]] launch launch_others
+        lassign [register_group $arrivals [get_fanout -from [get_pins $macro/rd_out*] -endpoints_only -only_cells]] \
+            capture capture_others
+        if {[llength $clock_pins] != 1} {
+            sram_line $macro "[llength $clock_pins] clock pins, [[$inst getMaster] getName]"
+            lappend sram_problems "$macro has [llength $clock_pins] clock pins"
+            continue
+        }
+        set pin_name [get_full_name [lindex $clock_pins 0]]
+        if {$arrival eq ""} {
+            sram_line $macro "clock pin [file tail $pin_name] has no clock arrival, [[$inst getMaster] getName]"
+            sram_line $macro [format "launch  %4d registers, capture %4d registers" [llength $launch] [llength $capture]]
+            lappend sram_problems "no clock arrival at $pin_name"
+        } else {
+            lassign $arrival early late middle
+            sram_line $macro [format "clock pin %s %.1f ps (early %.1f, late %.1f), %s" \
+                [file tail $pin_name] $middle $early $late [[$inst getMaster] getName]]
+            sram_group $macro launch $arrivals $middle $launch $launch_others
+            sram_group $macro capture $arrivals $middle $capture $capture_others
+        }
+        if {[llength $launch] == 0} {
+            lappend sram_problems "no register launches into $macro"
+        }
+        if {[llength $capture] == 0} {
+            lappend sram_problems "no register captures from $macro"
+        }
+    }
+    if {[llength $sram_problems] == 0} {
+        result "sram clock arrival" 1 "[llength $srams] macros, each with a clock arrival and launch and capture registers"
+    }
+    foreach problem $sram_problems {
+        result "sram clock arrival" 0 $problem
     }
 }
 

@@ -9,9 +9,11 @@ import sys
 from pathlib import Path
 
 GATE_LINE = re.compile(r"IDLE (\S+) high (\d+) unknown (\d+) of (\d+) cycles")
-GATES = 51
+# 51 register group gates and 30 SRAM macro gates (u_BANK.u_macro_gate).
+GATES = 81
 
-# Rows of the specification's table "Idle share of the gates in the workload run".
+# Rows of the specification's table "Idle share of the gates in the workload run", with the
+# SRAM macro gates grouped as the collars are.
 GROUPS = [
     ("tile lanes, operands and results", ["lanes"]),
     ("tile write register", ["write"]),
@@ -19,6 +21,10 @@ GROUPS = [
     ("tile inverse bank collars", ["inverse_bank0", "inverse_bank1"]),
     ("tile product bank collar", ["product_bank"]),
     ("tile anchor bank collar", ["anchor_bank"]),
+    ("tile Gram bank macros", ["gram_bank0.macro", "gram_bank1.macro"]),
+    ("tile inverse bank macros", ["inverse_bank0.macro", "inverse_bank1.macro"]),
+    ("tile product bank macro", ["product_bank.macro"]),
+    ("tile anchor bank macro", ["anchor_bank.macro"]),
     ("tile Gram input", ["gram_input"]),
     ("tile anchor input", ["anchor_input"]),
 ]
@@ -27,6 +33,9 @@ SEED_GROUPS = [
     ("seed reciprocal", ["seed.reciprocal"]),
     ("seed work bank 0 and anchor queue collars", ["seed.work_bank0", "seed.anchor_queue"]),
     ("seed work banks 1 to 4 collars", ["seed.work_bank1", "seed.work_bank2", "seed.work_bank3", "seed.work_bank4"]),
+    ("seed work bank 0 and anchor queue macros", ["seed.work_bank0.macro", "seed.anchor_queue.macro"]),
+    ("seed work banks 1 to 4 macros", ["seed.work_bank1.macro", "seed.work_bank2.macro", "seed.work_bank3.macro",
+                                       "seed.work_bank4.macro"]),
     ("seed Gram input", ["seed.gram_input"]),
     ("MBIST controller", ["top.mbist"]),
 ]
