@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE").
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The reviewer had no part in the change and was given the requirements, the specification and the change, and built and simulated both the release 1.2 sources and the changed ones. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The MBIST start clears the bit, and it stays 0 through the MBIST run.
      - Run ``input_late``, "INPUT_LATE 0 in an MBIST run after a carrier that set it", followed by the whole ``mbist`` test, each comparing the whole of STATUS at DONE.
+   * - DR-28
+     - The macro gate was first the x1 gate cell of the register groups. Driving the macro's 25 fF clock pin alone, it clocked the tile's macros 375 to 387 ps after the start of the tree at SS, 180 ps behind their registers, with a slew of about 290 ps at the pin and 380 to 399 ps at the gate's output, over the cell's limit of 320 ps. Hold repair then added about 1,400 buffers at the macro inputs of each tile and 2,100 in the seed.
+     - high
+     - The macro gate is the x5 SLVT cell in a wrapper of its own (``macro_clock_gate``), and the specification names it. The clock tree stage feeds its clock input beside a register leaf.
+     - ``make clock-report-LEVEL``, section ``sram clock arrival``: each macro's clock arrival against its launch and capture registers at SS and FF. The first build with the x1 cell (placed cells 27,395 in the tile and 15,362 in the seed) against the x5 cell (25,412 and 12,986) is in the run record of the power recovery. The sign-off's ``electrical`` check holds the slew limits.
+   * - DR-29
+     - The specification said that test patterns read no macro output because the collar's read data register takes it only after a read that the pattern issues. ``read_issued`` is a scan flop, so a pattern that loads it with 1 makes the capture edge take the macro's outputs, which hold whatever the last shift edge's access left.
+     - low
+     - The specification (section "Scan") says that ``read_issued`` is scanned and that test generation must treat the macro outputs as unknown and mask those captures.
+     - Text only. A capture simulation of the wrapper in the review took a stale word where the ungated wrapper took an unknown one. The project runs no test generation.
+   * - DR-30
+     - The enable terms ``bist_enable`` and reset are not needed for any access: a wrapper with the enable cut to ``ce_in`` gave the same read data and BIST results as the ungated wrapper over 378,386 cycles of reads, writes, two March C- runs and resets. A mutant that removes them survives every test.
+     - low
+     - The terms are kept on purpose, and the specification gives the reasons: MBIST runs at the full clock load of the macros, so its power and IR drop stay the worst case, and the reset term gives the macros a known clock while the banks' enables are unknown after power-up. Such a mutant shows only in power, like the lane gate survivors.
+     - The ``mbist-power`` check measures the MBIST run with every macro clocked. The survivor is listed in the verification document.
+   * - DR-31
+     - A macro without an edge that it needs. The reviewer traced back-to-back reads, a read after a write, a read followed by idle cycles, each March C- read and write pair up and down, and a 128-word macro at BIST addresses 128 to 255, and found none. A wrong enable would leave the collar with unknown or stale data.
+     - high
+     - The gate opens for every cycle in which ``ce_in`` is high at the edge, as the macro samples it, and in MBIST and reset.
+     - ``make bench-faults``: ``tb/faults/macro_gate_no_read.patch`` (no edge for a functional read) fails the ``backpressure`` run on unknown east words, and ``macro_gate_no_bist.patch`` (no edge in MBIST) fails the ``mbist_fault`` run. The whole ``mbist`` run passes on the second fault, because the collar's compare treats the unknown read data as a match (listed in the verification document). The sign-off's ``equiv`` and ``gatesim`` and the netlist MBIST simulation run on the final netlists, after the clock tree stage has rewired the gates.
+   * - DR-32
+     - The gate's enable joins the tile's 14-cycle product loop, through the bank enable, the collar's pin multiplexer and the gate's latch.
+     - medium
+     - No stage is added: the gate latches the same ``ce_in`` in the cycle in which the macro samples it. The turnaround assertion stays at 12 measured against 14.
+     - The product loop assertion holds in every bench run. The enable path ends on the gate's latch, which the whole sign-off times at every corner.
+   * - DR-33
+     - MBIST tests all 30 macros at once at the core clock.
+     - medium
+     - Unchanged: ``bist_enable`` opens every macro gate for the whole run.
+     - ``bench_mbist_cycles`` = 2,720 in the sign-off's bench check; the netlist MBIST simulation with faults in five single macros and nine ``bank1`` macros.
+   * - DR-34
+     - What each macro sees in scan shift and capture, and the shift power and IR drop with the gates.
+     - low
+     - Shift opens every gate through ``scan_en``; capture clocks a macro only if the loaded state asks for it (specification, section "Scan").
+     - ``make shift-power`` measures shift power and IR drop again on the new netlists.
+   * - DR-35
+     - The ``test_mode`` sequence and the resets with the gated macros. While ``test_mode`` changes the clocks are stopped low, the gate's latch is transparent and follows its enable, and in reset the gate is open from the second edge.
+     - low
+     - None needed.
+     - ``make test-mode-sim`` and the four-state reset simulation on the RTL and the final netlists of the release run.

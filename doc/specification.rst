@@ -298,7 +298,7 @@ Both halves of the start and done toggle pair are reset by either reset, the oth
 Clock gating
 ------------
 
-Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function. Each SRAM macro has a gate of its own in its wrapper, ``u_BANK.u_macro_gate``, which drives the macro's clock pin and nothing else. It opens for every cycle in which the macro must see an edge: a functional read or write (``ce_in`` high at the edge), every cycle while ``bist_enable`` is 1, and every cycle of reset. The macro's read data stays on its outputs until its next edge, so the cycle in which the collar takes that data needs no edge of the macro, and the gate is closed in it unless another access follows. The layout's clock tree feeds each macro gate from the free clock beside a register leaf, so the macro is clocked at about the arrival of the registers that launch into it and capture from it.
+Register groups that are idle for long stretches are clocked through ``clock_gate`` (``rtl/common/clock_gate.v``), which instances the kit's integrated clock gate ICGx1_ASAP7_75t_R. The cell latches its enable while the clock is low, so a gated register takes a new value at an edge only if the enable was high in the cycle before that edge, as with a register enable. Every gate has its test enable on the level's ``scan_en``, so gated registers shift with their chain. The gates are instanced by hand in the RTL, and synthesis adds none of its own. The RTL simulations read a model of the cell from ``rtl/models``, written from the cell's Liberty function. Each SRAM macro has a gate of its own in its wrapper, ``u_BANK.u_macro_gate``, which drives the macro's clock pin and nothing else. It opens for a functional read or write (``ce_in`` high at the edge), in every cycle while ``bist_enable`` is 1, and in every cycle of reset. The macro's read data stays on its outputs until its next edge, so the cycle in which the collar takes that data needs no edge of the macro, and the gate is closed in it unless another access follows. Only the access needs the edge. The other two terms are kept on purpose: MBIST clocks every macro in every cycle as before the gates, so the March test runs at the full clock load and its power and IR drop stay the worst case, and the reset term gives the macros a known clock while the banks' enables are still unknown after power-up. The gate is the x5 SLVT cell (``macro_clock_gate``), because the 25 fF clock pin would hold the x1 cell of the register groups about 170 ps behind the registers at SS. The layout's clock tree feeds each macro gate from the free clock beside a register leaf, so the macro is clocked a few tens of picoseconds after the registers that launch into it and capture from it (``make clock-report-LEVEL``, section ``sram clock arrival``).
 
 Where a group holds registers with a synchronous reset, its enable includes the reset (the tile's and seed's registered ``core_rst_n``, and the seed's clear at a rising ``cfg_run``), so the reset reaches them while the group is idle. No register's value at a port or at a consumer changes: a gated register is either not read while its group is idle, or holds a value that the ungated design would also hold.
 
@@ -475,7 +475,7 @@ Scan
 
 The segment counts follow from the first synthesis. With four lanes a tile has 4,196 flops and the seed 2,119, and the top 2,202. The plan's six tile segments and five seed segments would make tile segments of 699 flops, and the five seed chains and three top-only chains would then need 3,470 top flops to come within 5% of that. Seven tile segments (about 600 flops) and four seed segments (about 530) balance with the top flops that exist: 21,105 flops over 32 chains is 660 a chain, made of a tile segment and about 60 top flops, or a seed segment and about 130. Scan flops are ASAP7 SDFH cells, which have only a QN output, so chains invert. Lockup latches sit where a chain passes between levels. Every clock gate opens while ``scan_en`` is 1 (see "Clock gating"), so gated registers shift at every scan clock. The gate cells themselves are not scanned. No chain ends on the first stage of a synchronizer.
 
-The macros are on no chain. In shift the macro gates are open, so each macro sees every scan clock edge with whatever its collar's pin mux presents while the chains shift, as it did before the macros were gated. In capture (``scan_en`` at 0) a macro sees the capture edge only if the shifted-in state asks for an access, ``bist_enable`` or reset, as in functional operation. Test patterns read no macro output, since the collar's read data register takes it only after a read that the pattern itself would have to issue, and the tester masks the macros as black boxes.
+The macros are on no chain. In shift the macro gates are open, so each macro sees every scan clock edge with whatever its collar's pin mux presents while the chains shift, as it did before the macros were gated. In capture (``scan_en`` at 0) a macro sees the capture edge only if the shifted-in state asks for an access, ``bist_enable`` or reset, as in functional operation. ``read_issued`` of each collar is a scan flop, so a pattern that loads it with 1 makes the capture edge load the collar's read data register from the macro's outputs, whose value comes from whatever access the last shift edge made. Test generation must therefore treat the macro outputs as unknown and mask those captures.
 
 Floorplan
 ---------
