@@ -291,6 +291,30 @@ The idle shares in the specification come from ``make idle-share`` (``scripts/id
 
 ``make idle-share-fault`` runs the probe on a copy of the RTL whose lane gate enable is ``running | reset_n`` (``tb/faults/lane_enable_inverted_reset.patch``). The lanes then show no idle share, and the probe fails on the lane gate assertions below.
 
+Macro gates
+~~~~~~~~~~~
+
+Release 1.3 clocks every macro through a gate of its own (specification, section "Clock gating"). No port changes, so the bench was not extended, and its twelve runs pass on the gated RTL. The probe of ``make idle-share`` counts the macro gates too. In the same workload run as above (952,620 core cycles, commit 87e5a8d) their idle shares were:
+
+.. list-table:: Idle shares of the macro gates, ``make idle-share`` at commit 87e5a8d
+   :header-rows: 1
+
+   * - Macros
+     - Idle share
+   * - tile Gram banks, inverse banks, product bank, anchor bank
+     - 87.60 to 87.63%, 83.49 to 83.71%, 88.99 to 89.00%, 99.74%, all four tiles
+   * - seed work bank 0 and anchor queue, work banks 1 to 4
+     - 99.65%, 64.37 to 66.29%
+
+A macro that misses an edge it needs leaves the collar with unknown or stale read data. ``make bench-faults`` plants two such faults:
+
+- ``tb/faults/macro_gate_no_read.patch`` opens the 128-word macros' gates for writes but not for reads. The ``backpressure`` run must fail on an east word with unknown bits, and it does from word 0.
+- ``tb/faults/macro_gate_no_bist.patch`` leaves ``bist_enable`` and the BIST side of ``ce_in`` out of both wrappers' enables, so MBIST never clocks a macro. The ``mbist_fault`` run must fail because the stuck bit of ``u_tile1.u_inverse_bank1`` is not reported (``MBIST_RESULT 0x00000000, expected 0x00000200``), and it does.
+
+The whole ``mbist`` run passes on the second fault. The never-clocked macros leave the collars' read data unknown, and the collar's compare ``read_data != expected`` is then unknown too, which does not set the fail bit in simulation. The locked bench reads only MBIST_RESULT, so a design whose macros get no edge in MBIST passes the fault-free MBIST run in the simulators and is caught only by the run with a planted fault. The netlist MBIST simulation runs such fault runs on the final netlists.
+
+Removing ``bist_enable`` or the reset term from the macro gate's enable changes no port or register (design review, DR-30), so a mutant that does so survives every bench run, as the lane gate mutants do. It shows only in power.
+
 Lane gates and reset
 ~~~~~~~~~~~~~~~~~~~~
 
