@@ -32,8 +32,12 @@ pin-tables:
 mbist-map:
 	python3 scripts/mbist_map.py $(MBIST_MAP_ARGUMENTS) --out doc/mbist_map.rst
 
+# The flat timing allowed list names the first scan flop of each partition chain, which
+# the stitching of a new layout changes, so it is rewritten from the descriptions.
 scan-docs:
 	$(MAKE) --no-print-directory scan-doc SCAN_STAGE=$(TABLES_SCAN_STAGE)
+	python3 scripts/flat_allowed.py --tile doc/scan/inverse_tile.txt --seed doc/scan/seed_engine.txt \
+	    --allowed constraints/flat_unconstrained.txt
 
 tables: pin-tables mbist-map scan-docs
 
