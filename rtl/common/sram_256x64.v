@@ -55,10 +55,10 @@ module sram_256x64 (
     );
 
     // MACRO CLOCK GATE
-    // The macro sees a clock edge only in a cycle that accesses it (a functional read or
-    // write, or a BIST operation in range), in every cycle of MBIST and during reset. Its
-    // read data stays on its outputs until its next edge, so the cycle in which the collar
-    // takes the data needs no edge. scan_en opens the gate for shift, as every gate's.
+    // Only an access needs the edge, since the read data stays on the macro's outputs
+    // until its next edge. MBIST keeps every macro clocked at the full load as before the
+    // gates, and the reset term gives the macro a known clock while the bank's enable is
+    // still unknown after power-up.
     wire macro_clock_enable = macro_ce | bist_enable | ~rst_n;
     wire macro_clk;
 
