@@ -18,6 +18,10 @@ set partition_core_height 75.6
 set partition_core_margin 1.08
 set top_core_margin 4.32
 set width_grid 0.432                      ;# sites and M1, M3, M5 tracks
+# The seed's outline is held to its die area goal. Its width from the cell area at the
+# target utilization came to one grid step over it after release 1.3's synthesis, so the
+# rows then start slightly above the target, within the tolerance.
+set die_area_limit(seed_engine) 6725.0
 set height_grid 0.54                      ;# two rows
 
 # Partition pins face the spine: tiles from their south edge, which tiles 2 and 3 turn
