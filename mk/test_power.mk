@@ -5,7 +5,9 @@
 # reaches, so it runs a configuration written beside its folder, which includes its own
 # and adds those figures.
 MBIST_POWER_DIR := $(BUILD_DIR)/signoff-mbist
-MBIST_WORKLOAD := test=mbist
+# Given as plusargs, because the top's description lists input_late in the place of the
+# mbist run.
+MBIST_WORKLOAD := +test=mbist
 MBIST_POWER_OPTIONS = --only power,ir -D power_mode=mbist -D power_workload=$(MBIST_WORKLOAD) -j $(THREADS)
 
 .PHONY: mbist-power shift-power
