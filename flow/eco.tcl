@@ -34,9 +34,13 @@ set misses 0
 foreach key {setup hold slew capacitance fanout} {
     incr misses [dict get $flow_before $key]
 }
+# The router's extraction gives slightly lower slews than sign-off's, which found the top
+# 3.4 ps over its limit of 113 ps at 7 pins after a repair without margin, so slews are
+# repaired with a margin of 5%.
+set eco_slew_margin 5.0
 if {$misses > 0 || [dict get $flow_before setup_worst] < $setup_floor} {
     router_hook eco_repair
-    repair_design
+    repair_design -slew_margin $eco_slew_margin
     repair_timing -setup -setup_margin [expr {max($setup_margin, $setup_floor)}]
     repair_timing -hold -hold_margin $hold_margin
 }
@@ -54,6 +58,11 @@ set mode_before [violation_counts]
 puts "$eco_hold_mode mode before the ECO: $mode_before"
 if {[dict get $mode_before hold] > 0} {
     repair_timing -hold -hold_margin $hold_margin {*}[router_options eco_hold]
+}
+
+# The hold buffers of the capture mode can load a net past its slew limit again.
+if {[sta::max_slew_violation_count] > 0} {
+    repair_design -slew_margin $eco_slew_margin
 }
 
 # LEGALIZATION
