@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Figures that depend on the layout are taken from the layouts and records of the release 1.2 run at commit 5f06009 (``runs/release-1.2.rst``), a whole sign-off of every level and of the ECO'd top from an empty build folder. The partitions and the top's base layers are those of release 1.1 (commit 0c8a893), rebuilt bit-equal; the top that release 1.2 hands off is the ECO'd one, which that commit builds in ``build/eco``. From release 1.3 on, every level, the top with STATUS[12] INPUT_LATE in its RTL, is built from ``rtl/`` and handed off from ``build/LEVEL``, and the figures are to be refreshed from its run. Each one names its source, so that it can be refreshed when the layout is redone. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+Release 1.3 (commit 0ff90dc, ``runs/release-1.3.rst``) lays out every level again from ``rtl/``, the top with STATUS[12] INPUT_LATE in its RTL, and hands each level off from ``build/LEVEL``. Its pins, outline and pin tables are those of release 1.2. The power figures below come from its release run. Other figures that depend on the layout name their run, most of them the release 1.2 run at commit 5f06009 (``runs/release-1.2.rst``), and are to be refreshed from the release 1.3 run. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
 -----------------------
@@ -80,21 +80,24 @@ The chip connects to the engine's M9 straps. For the static IR analysis of sign-
    * - Figure
      - Value
      - Source
-   * - power of one engine
-     - 175.92 mW, of it 171.38 mW in the partitions
-     - whole sign-off of the ECO'd top, 5f06009 (``runs/release-1.2.rst``, ``runs/signoff.csv``)
-   * - power of each partition
-     - tile 35.0 mW, seed 31.4 mW
-     - whole sign-off of the partitions, 5f06009 (``runs/release-1.2.rst``)
+   * - power of one engine, workload
+     - 98.19 mW, of it 93.64 mW in the partitions (release 1.2: 175.92 mW)
+     - whole sign-off of the top, 0ff90dc (``runs/release-1.3.rst``, ``runs/signoff.csv``)
+   * - power of each partition, workload
+     - tile 19.0 mW, seed 17.6 mW
+     - whole sign-off of the partitions, 0ff90dc
+   * - power of one engine, MBIST run
+     - 113.3 mW, the highest of the measured runs, because MBIST clocks every macro in every cycle
+     - ``make mbist-power``, 0ff90dc
    * - current of each rail, ``VDD`` and ``VSS``
-     - about 251 mA per engine, 502 mA for both (estimate)
+     - about 140 mA per engine in the workload and 162 mA in MBIST, 324 mA for both engines in MBIST (estimate)
      - the power above at the nominal 0.7 V
    * - current per bump
-     - about 7.0 mA (estimate)
-     - 251 mA over 36 bumps, evenly shared
+     - about 4.5 mA in MBIST (estimate)
+     - 162 mA over 36 bumps, evenly shared
    * - static IR drop at the top
-     - 1.45% on ``VDD``, 1.26% on ``VSS``, against the 2% share of the top
-     - whole sign-off of the ECO'd top, 5f06009
+     - 0.79% on ``VDD``, 0.71% on ``VSS`` in the workload, 0.88% and 0.91% in MBIST, against the 2% share of the top
+     - whole sign-off of the top and ``make mbist-power``, 0ff90dc
 
 The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The partitions draw their current through the top's M7 straps, which are sized over each partition from its current and joined to every M6 pin row by via arrays (``runs/top-ir.rst``). Each partition's own drop comes on top, within its 1% share.
 
@@ -225,7 +228,7 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 #. Poll STATUS (0x008) until DONE (bit 1) is set. KIND (bit 3) reads 1 for an MBIST run.
 #. Read MBIST_FAIL (STATUS bit 11) and MBIST_RESULT (0x010). Bit n of MBIST_RESULT is the macro with MBIST number n in ``doc/mbist_map.rst``, which also gives each macro's placement in the engine's coordinates.
 
-A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. An MBIST run draws less power than the functional workload, and its static drop stays within each level's limit (``runs/test-mode-power.rst``).
+A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. Since release 1.3 an MBIST run draws more power than the functional workload (113.3 mW against 98.2 mW per engine), because the macro gates stop idle macros in the workload but stay open through MBIST. Its static drop stays within each level's limit (``runs/power-recovery-1.3.rst``).
 
 The final netlists of 5f06009 (the frozen top's, and with that commit's ``make eco-mbist-sim`` the ECO'd top's) were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
@@ -254,7 +257,7 @@ Hand-off views
 
 The Liberty views are the quicker way to time the interface. They are written from the sign-off's extraction, and their clock to output and input to output arcs already carry the engine's 5% OCV (early arcs at 0.95, late ones at 1.05 of the nominal delay). A chip that derates its own cells must leave the engine's cell out, for example with ``set_timing_derate -early 1.0`` and ``-late 1.0`` on its library cell, or the engine's paths are derated twice.
 
-``make handoff-timing`` reads the views of every level as a chip would, one instance in a wrapper with the level's port budgets, and compares each port's setup slack at SS and hold slack at SS and FF with flat timing of the final netlists. No port check may be more than 5 ps more optimistic than flat timing. On the release 1.1 layouts the views are at most 2.1 ps more optimistic at the top and 1.4 ps in a partition, and up to 36.2 ps more pessimistic at the top's outputs, where flat timing credits the clock path that the output register shares with the reference register (``runs/handoff-timing-1.2.rst``). Only the ``func``, ``mbist`` (partitions) and ``scan_shift`` modes are compared, not setup at FF, and at the top neither the reset ports nor ``scan_en`` and ``test_mode``.
+``make handoff-timing`` reads the views of every level as a chip would, one instance in a wrapper with the level's port budgets, and compares each port's setup slack at SS and hold slack at SS and FF with flat timing of the final netlists. No port check may be more than 5 ps more optimistic than flat timing. On the release 1.3 layouts the views are at most 2.2 ps more optimistic at the top (``scan_in[20]``, hold at SS) and 0.9 ps in a partition (release run at 0ff90dc). On the release 1.1 layouts they were at most 2.1 ps more optimistic at the top and 1.4 ps in a partition, and up to 36.2 ps more pessimistic at the top's outputs, where flat timing credits the clock path that the output register shares with the reference register (``runs/handoff-timing-1.2.rst``). Only the ``func``, ``mbist`` (partitions) and ``scan_shift`` modes are compared, not setup at FF, and at the top neither the reset ports nor ``scan_en`` and ``test_mode``.
 
 For a flat timing of the engine inside the chip, the netlists and SPEF of all three levels must be read together, the top's with the partitions' under their instances.
 

@@ -215,7 +215,7 @@ BUSY and DONE live in the APB domain. A start write sets BUSY and clears DONE at
 
 ORDER_ERROR, ANCHOR_LATE, EXPONENT_RANGE, INPUT_LATE, MBIST_FAIL and MBIST_RESULT are sticky in the core domain, cleared at the start of each run and by the core reset. They cross into the APB domain through two-stage synchronizers and read as 0 while DONE is 0. MBIST_FAIL is the OR of the 30 fail bits.
 
-INPUT_LATE is set when a slot other than slot 0 starts more than 275 cycles after the slot before it, because its Gram was not complete in the tile when the slot was due (specification, section "Slot schedule"). The latency from a slot start to the last word is fixed, so after a carrier INPUT_LATE reads 1 exactly when the last words of two consecutive inverses were more than 275 cycles apart. A pause before slot 0 does not set it. It stays 0 in an MBIST run. The bit is added by the release 1.2 ECO to the release 1.1 top, and releases 1.0 and 1.1 read STATUS[12] as 0. The ID register is the same in all three releases.
+INPUT_LATE is set when a slot other than slot 0 starts more than 275 cycles after the slot before it, because its Gram was not complete in the tile when the slot was due (specification, section "Slot schedule"). The latency from a slot start to the last word is fixed, so after a carrier INPUT_LATE reads 1 exactly when the last words of two consecutive inverses were more than 275 cycles apart. A pause before slot 0 does not set it. It stays 0 in an MBIST run. The bit is added by the release 1.2 ECO to the release 1.1 top and is part of the RTL from release 1.3 on, and releases 1.0 and 1.1 read STATUS[12] as 0. The ID register is the same in all four releases. Release 1.3 changes nothing at a port or register.
 
 A carrier ends when the last word of the last inverse has left the east port. An MBIST run ends when the March C- sequence has finished and the fail bits of every macro have returned to the top. A core reset or APB reset during a run ends it without DONE, as described under "Clocks and resets".
 

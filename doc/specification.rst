@@ -191,7 +191,7 @@ Slot schedule
 
 The scheduler at the top numbers slots n = 4r + k for tile k and round r. Slot n starts in the first cycle that is at least 275 cycles after slot n - 1 started and in which the Gram of tile k, round r is complete in the tile. Slot 0 also waits until the four anchors of round 0 are in the tiles' anchor banks. While the input keeps up, tile k therefore starts round r at ``T0 + 275k + 1,100r``. When the input pauses, the slot waits for its own Gram, and every later slot moves by the same amount. A tile never inverts an old matrix.
 
-Such a wait sets the sticky status bit INPUT_LATE (STATUS[12]). It is set when a slot other than slot 0 is due, 275 cycles after slot n - 1 started, and its Gram is not complete in the tile in that cycle, so that the slot starts later. A Gram that is complete in exactly the due cycle leaves the bit at 0, and one that is complete a cycle later sets it. Slot 0 has no slot before it and also waits for its anchors, so a pause before slot 0 never sets the bit. Neither does a pause in the seed copies alone, as long as every Gram is still complete by its slot's due cycle. The bit is set in the core domain, cleared at the start of every carrier or MBIST run and by the core reset, and read over APB as the interface specification describes (section "Status"). INPUT_LATE comes with release 1.2, which adds it to the signed-off release 1.1 top by an ECO in the metal layers on the top's spare cells. Releases 1.0 and 1.1 read STATUS[12] as 0.
+Such a wait sets the sticky status bit INPUT_LATE (STATUS[12]). It is set when a slot other than slot 0 is due, 275 cycles after slot n - 1 started, and its Gram is not complete in the tile in that cycle, so that the slot starts later. A Gram that is complete in exactly the due cycle leaves the bit at 0, and one that is complete a cycle later sets it. Slot 0 has no slot before it and also waits for its anchors, so a pause before slot 0 never sets the bit. Neither does a pause in the seed copies alone, as long as every Gram is still complete by its slot's due cycle. The bit is set in the core domain, cleared at the start of every carrier or MBIST run and by the core reset, and read over APB as the interface specification describes (section "Status"). INPUT_LATE comes with release 1.2, which adds it to the signed-off release 1.1 top by an ECO in the metal layers on the top's spare cells, and is in the RTL from release 1.3 on. Releases 1.0 and 1.1 read STATUS[12] as 0.
 
 A slot of an anchor round (0, 64, ..., 768) starts from the anchor bank if the anchor of that round is complete there at the slot start. Otherwise it starts from the chain and sets ANCHOR_LATE. A late anchor is taken from the seed and discarded. The anchor of round r + 64 may enter tile k's anchor bank from the start of tile k's slot of round r + 1.
 
