@@ -37,3 +37,6 @@ release-1.2,5f06009,inverse_tile,final,0.0,0.0,6.0,0,0,25465,3854.3
 release-1.2,5f06009,seed_engine,final,0.0,0.0,9.4,0,0,13113,1872.6
 release-1.2,5f06009,inverse_engine,final,0.0,0.0,7.8,0,0,8841,1404.3
 release-1.2,5f06009,inverse_engine_eco,eco,0.0,0.0,4.1,0,0,8841,1404.3
+release-1.3,0ff90dc,inverse_tile,final,0.0,0.0,8.7,0,0,25412,3855.1
+release-1.3,0ff90dc,seed_engine,final,0.0,0.0,10.6,0,0,13207,1880.5
+release-1.3,0ff90dc,inverse_engine,final,0.0,0.0,5.8,0,0,9246,1423.4
