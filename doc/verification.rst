@@ -256,7 +256,7 @@ Release 1.2's ``make eco-mutants`` (``scripts/eco_mutants.py``, both kept at com
 
 ``make eco-mutants-fault`` ran the same mutants with the bench fault that is now ``tb/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still passed, but only 7 of the 35 mutants were caught (by the MBIST run's whole STATUS, the STATUS reads while DONE is 0, the synchronizer's unknown read data and the position of the field), so 28 survived unlisted and the target had to fail with ``set_value`` among them. It did in the same clone (``make eco-mutants-fault``, 211 s).
 
-In release 1.2 CI ran ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. Since release 1.3 the top's function step checks STATUS[12] with the rest of the top, and CI runs ``make bench-faults`` after it in their place. In the CI run on a clean clone of commit b9bf75f the two ECO steps took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI left them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
+In release 1.2 CI ran ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. Since release 1.3 the top's function step checks STATUS[12] with the rest of the top, and CI runs ``make bench-faults`` after it in their place. On a clean clone of commit 0ff90dc with an empty HOME, the whole CI passed 13 steps in 1,042 s, while the release run used the same machine. That clone stood where no locked copy is found, so its ``lock`` step compared nothing and passed; ``signoff lock`` in the project's checkout passes. In the CI run on a clean clone of commit b9bf75f the two ECO steps took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI left them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
 
 Clock gates
 -----------
