@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The reviewer had no part in the change and was given the requirements, the specification and the change, and built and simulated both the release 1.2 sources and the changed ones. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The change was reviewed apart from its design, from the requirements, the specification and the change alone, and both the release 1.2 sources and the changed ones were built and simulated for it. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The terms are kept on purpose, and the specification gives the reasons: MBIST runs at the full clock load of the macros, so its power and IR drop stay the worst case, and the reset term gives the macros a known clock while the banks' enables are unknown after power-up. Such a mutant shows only in power, like the lane gate survivors.
      - The ``mbist-power`` check measures the MBIST run with every macro clocked. The survivor is listed in the verification document.
    * - DR-31
-     - A macro without an edge that it needs. The reviewer traced back-to-back reads, a read after a write, a read followed by idle cycles, each March C- read and write pair up and down, and a 128-word macro at BIST addresses 128 to 255, and found none. A wrong enable would leave the collar with unknown or stale data.
+     - A macro without an edge that it needs. Back-to-back reads, a read after a write, a read followed by idle cycles, each March C- read and write pair up and down, and a 128-word macro at BIST addresses 128 to 255 were traced, and none was found. A wrong enable would leave the collar with unknown or stale data.
      - high
      - The gate opens for every cycle in which ``ce_in`` is high at the edge, as the macro samples it, and in MBIST and reset.
      - ``make bench-faults``: ``tb/faults/macro_gate_no_read.patch`` (no edge for a functional read) fails the ``backpressure`` run on unknown east words, and ``macro_gate_no_bist.patch`` (no edge in MBIST) fails the ``mbist_fault`` run. The whole ``mbist`` run passes on the second fault, because the collar's compare treats the unknown read data as a match (listed in the verification document). The sign-off's ``equiv`` and ``gatesim`` and the netlist MBIST simulation run on the final netlists, after the clock tree stage has rewired the gates.
