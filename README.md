@@ -73,7 +73,7 @@ Every figure below is from the release run at commit 0ff90dc (`runs/release-1.3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (13 passed in 1,042 s, `.ci/run` on a clean clone of commit 0ff90dc with an empty HOME and no other environment, beside the release run; its steps run in three lanes side by side) |
+| `make ci` | The test command: every step that CI runs, ending in a line `N passed, N failed` (13 passed in 859 s, `.ci/run` on a clean clone of commit 1fc0e38 with an empty HOME and no other environment, and in 1,042 s at 0ff90dc beside the release run; its steps run in three lanes side by side) |
 | `make model` | Reference model self-test, test vectors into `tests/cases/`, accuracy check |
 | `make bench` | Design and bench checks of the top level |
 | `make synth-LEVEL`, `make place-LEVEL`, `make gds-LEVEL` | Synthesis, placement or the whole layout of one level, into `build/LEVEL/` |
