@@ -17,7 +17,7 @@ if {$mode in {scan_shift scan_capture}} {
     set period 10000.0
 } else {
     set clock core_clk
-    set period 904.2
+    set period 813.8
 }
 create_clock -name $clock -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks $clock]

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.9042,
-      "target_ns": 0.9042
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
     }
   ],
   "reset": {

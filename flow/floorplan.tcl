@@ -111,10 +111,16 @@ if {$design ne $top_level} {
     set die_height [snap_up [expr {$core_height + 2 * $partition_core_margin}] $height_grid]
     if {[info exists die_area_limit($design)]} {
         set die_width [expr {min($die_width, [snap_down [expr {$die_area_limit($design) / $die_height}] $width_grid])}]
+    }
+    # A held outline replaces the width that the cell area gives.
+    if {[info exists held_die_width($design)]} {
+        set die_width $held_die_width($design)
+    }
+    if {[info exists die_area_limit($design)] || [info exists held_die_width($design)]} {
         set core_width [expr {$die_width - 2 * $partition_core_margin}]
         set start_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
         if {abs($start_utilization - $utilization) > $utilization_tolerance} {
-            error "$design within its die area limit starts at utilization [format %.3f $start_utilization]"
+            error "$design in its outline starts at utilization [format %.3f $start_utilization]"
         }
     }
     set margin $partition_core_margin

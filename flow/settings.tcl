@@ -22,6 +22,12 @@ set width_grid 0.432                      ;# sites and M1, M3, M5 tracks
 # target utilization came to one grid step over it after release 1.3's synthesis, so the
 # rows then start slightly above the target, within the tolerance.
 set die_area_limit(seed_engine) 6725.0
+# Release 1.4 is a drop-in for release 1.3, so the partitions keep its outlines (127.008 and
+# 86.400 um wide, 77.76 um tall) whatever the cell area of a new synthesis, and with them the
+# top's outline and every pin's place. The floorplan still fails if the rows then start
+# outside the utilization tolerance.
+set held_die_width(inverse_tile) 127.008
+set held_die_width(seed_engine) 86.400
 set height_grid 0.54                      ;# two rows
 
 # Partition pins face the spine: tiles from their south edge, which tiles 2 and 3 turn
@@ -201,13 +207,14 @@ set report_clocks(seed_engine) core_clk
 set report_clocks(inverse_engine) core_clk
 set clock_skew_limit(SS) 40.0             ;# ps between register arrivals, midway early to late
 set clock_skew_limit(FF) 25.0
-set port_register_limit 45.2              ;# ps from the mean, 5% of the period as sign-off allows on ASAP7
+set port_register_limit 40.7              ;# ps from the mean, 5% of the period as sign-off allows on ASAP7
 # Test ports reach every scan flop, so they do not mark port registers.
 set clock_report_test_ports {scan_en scan_in* scan_out* test_mode}
 set east_output_ports {inv_*}
-# The east outputs have 904.2 - 27 - 452 = 425 ps for the launch register's insertion,
-# its clock to output and the wire to the pin.
-set east_insertion_limit 345.0
+# The east outputs have 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion,
+# its clock to output and the wire to the pin. The limit keeps the 80 ps that the
+# architecture leaves for the clock to output and the wire.
+set east_insertion_limit 254.8
 
 # IR ESTIMATE
 set ir_input_activity 0.1                 ;# toggles a cycle at the inputs, at TT

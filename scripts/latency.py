@@ -30,7 +30,7 @@ if build.returncode != 0:
 
 failed = False
 for test, steps in RUNS.items():
-    run = subprocess.run([str(work / "obj" / "Vlatency_probe"), f"+test={test}", "+period_ns=0.9042"],
+    run = subprocess.run([str(work / "obj" / "Vlatency_probe"), f"+test={test}", f"+period_ns={design['clocks'][0]['period_ns']}"],
                          capture_output=True, text=True, timeout=600)
     values = [(int(a), int(b)) for a, b in re.findall(r"^LATENCY (\d+) cycles, steps (\d+)$", run.stdout, re.M)]
     passed = re.search(r"^BENCH PASS$", run.stdout, re.M) is not None and "BENCH FAIL" not in run.stdout

@@ -16,7 +16,8 @@ macro_mw.fakeram_256x64 = 2.0
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func", "mbist"]
-period_ns = 0.9042
+# Speed grade of release 1.4: 1.2288 GHz, ten times the 122.88 MS/s sample rate.
+period_ns = 0.8138
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
