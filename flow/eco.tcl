@@ -18,10 +18,79 @@ proc violation_counts {} {
 }
 
 # CELLS BEFORE
-set placed [dict create]
-foreach inst [[block] getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Each round records every cell's master and place, so that legalization moves only the
+# new and resized ones and only their nets are routed again.
+proc placement_record {} {
+    set placed [dict create]
+    foreach inst [[block] getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $placed
 }
+
+proc reroute_changed {placed round} {
+    set changed {}
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+
+    if {[llength $changed] == 0} {
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental
+        puts "ECO round $round: nothing to mend"
+        return [list 0 [route_violations $::results/route_drc.rpt]]
+    }
+
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # WIRES OF TOUCHED NETS
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO round $round: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
+    set congestion $::results/eco_congestion_$round.rpt
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    lassign [congestion_counts $congestion] adjusted_edges adjusted_tracks
+    puts "ECO round $round: $adjusted_edges gcells over the adjusted capacity"
+    global_connect
+    check_supply_pins
+
+    # DETAILED ROUTE
+    set drc_report $::results/eco_drc_$round.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    return [list [llength $changed] [route_violations $drc_report]]
+}
+
+set placed [placement_record]
 global_route -start_incremental
 
 # REPAIR IN THE FLOW MODE
@@ -65,66 +134,22 @@ if {[sta::max_slew_violation_count] > 0} {
     repair_design -slew_margin $eco_slew_margin
 }
 
-# LEGALIZATION
-# Cells that kept their master and place are locked, so that legalization moves only the
-# new and resized ones.
-set changed {}
-set locked {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq \
-            [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
+# FIRST ROUND
+lassign [reroute_changed $placed 1] changed violations
 
-if {[llength $changed] > 0} {
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # WIRES OF TOUCHED NETS
-    set nets [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: [llength $changed] cells new or changed, [dict size $nets] nets to route again"
-    file delete -force $results/eco_congestion.rpt
-    global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
-    lassign [congestion_counts $results/eco_congestion.rpt] adjusted_edges adjusted_tracks
-    puts "ECO: $adjusted_edges gcells over the adjusted capacity"
-    global_connect
-    check_supply_pins
-
-    # DETAILED ROUTE
-    set drc_report $results/eco_drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1
-    set violations [route_violations $drc_report]
-} else {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_route -end_incremental
-    puts "ECO: nothing to mend"
-    set violations [route_violations $results/route_drc.rpt]
+# SECOND ROUND
+# The first round repairs slews on the routes that it found, and the nets that it routes
+# again can come out longer: at 813.8 ps the top's scan outputs ended up to 32 ps over the
+# limit. Slews are therefore repaired once more on the extracted new routes.
+extract_stage_parasitics 9_eco_round1
+set round1_slews [sta::max_slew_violation_count]
+puts "ECO after round 1: $round1_slews pins over their slew limit"
+set changed2 0
+if {$round1_slews > 0 && $violations == 0} {
+    set placed [placement_record]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin
+    lassign [reroute_changed $placed 2] changed2 violations
 }
 
 save_stage 9_eco
@@ -134,7 +159,9 @@ save_stage 9_eco
 # mode again.
 extract_stage_parasitics 9_eco
 set summary [open $results/eco_summary.txt w]
-puts $summary "cells_changed [llength $changed]"
+puts $summary "cells_changed $changed"
+puts $summary "cells_changed_round2 $changed2"
+puts $summary "slews_after_round1 $round1_slews"
 puts $summary "flow_before [list $flow_before]"
 puts $summary "${eco_hold_mode}_before [list $mode_before]"
 puts $summary "${eco_hold_mode}_after [list [violation_counts]]"
