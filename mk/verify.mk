@@ -137,3 +137,37 @@ mbist-netlist-sim: $(VERIFY_CELL_MODELS) $(VERIFY_NETLIST_INPUTS) $(MBIST_MAP)
 	    --out $(VERIFY_DIR)/mbist_sim --extra '$(MBIST_PLUSARGS)' --map $(MBIST_MAP) \
 	    $(addprefix --fault ,$(MBIST_FAULTS)) $(addprefix --run ,$(MBIST_RUNS)) \
 	    $(VERIFY_CELL_MODELS) $(VERIFY_MACRO_MODELS) $(call verify_level_netlists,$(VERIFY_TOP))
+
+# FLAT TIMING AT THE PRESENT CLOCK
+# The same netlists and parasitics timed with the core period of the chip's present
+# clock, 904.2 ps (1.10592 GHz), in a copy of the top's constraints where every bound
+# that derives from the period takes the old value. This is the project's own check of
+# what the speed grade gives at that clock, not a sign-off.
+FLAT_PRESENT_PERIOD := 904.2
+FLAT_PRESENT_BOUNDS := 4
+FLAT_PRESENT_DIR = $(VERIFY_DIR)/flat_timing_present
+
+.PHONY: flat-timing-present
+flat-timing-present:
+	@mkdir -p $(FLAT_PRESENT_DIR)
+	@sed 's/\b813\.8\b/$(FLAT_PRESENT_PERIOD)/g' $(FLAT_SDC) > $(FLAT_PRESENT_DIR)/$(VERIFY_TOP).sdc
+	@count=$$(grep -c '\b$(FLAT_PRESENT_PERIOD)\b' $(FLAT_PRESENT_DIR)/$(VERIFY_TOP).sdc); \
+	    test "$$count" -eq $(FLAT_PRESENT_BOUNDS) || \
+	    { echo "flat-timing-present: $$count lines of $(FLAT_SDC) name the core period, $(FLAT_PRESENT_BOUNDS) expected"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing FLAT_SDC=$(FLAT_PRESENT_DIR)/$(VERIFY_TOP).sdc \
+	    FLAT_OUT=$(FLAT_PRESENT_DIR)/$(VERIFY_STAGE)
+
+# FAILING ENDPOINTS BY CLASS
+# Flat timing with every failing setup endpoint written out, then counted by class in
+# func and mbist. Negative slack fails flat-timing, which is expected here, so only a
+# session that wrote no endpoint list fails this target.
+ENDPOINT_CLASSES_DIR = $(VERIFY_DIR)/endpoint_classes/$(VERIFY_STAGE)
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	@$(MAKE) --no-print-directory flat-timing FLAT_EXTRA_REPORT=$(CURDIR)/scripts/failing_endpoints.tcl \
+	    FLAT_OUT=$(ENDPOINT_CLASSES_DIR) > /dev/null 2>&1 || true
+	@status=0; for mode in func mbist; do \
+	    echo "$$mode, SS, $(FLAT_SDC)"; \
+	    python3 scripts/endpoint_classes.py $(ENDPOINT_CLASSES_DIR)/$${mode}_SS/failing_setup.tsv || status=1; \
+	done > $(ENDPOINT_CLASSES_DIR)/classes.txt 2>&1; cat $(ENDPOINT_CLASSES_DIR)/classes.txt; exit $$status
