@@ -159,7 +159,7 @@ define handoff_timing_rules
 handoff-timing-$(1):
 	@mkdir -p $(HANDOFF_TIMING_OUT)/$(1)
 	@env HANDOFF_SESSION='$(HANDOFF_TIMING_SESSION)' HANDOFF_TECH_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)' \
-	    HANDOFF_LIBS_SS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' HANDOFF_LIBS_FF='$(KIT_LIBS_FF) $(KIT_MACRO_LIBS)' \
+	    HANDOFF_LIBS_SS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' HANDOFF_LIBS_FF='$(KIT_LIBS_FF) $(KIT_MACRO_LIBS)' HANDOFF_MACROS='$(KIT_MACROS)' \
 	    python3 scripts/handoff_timing.py --top $(1) --level-kind $(2) --handoff $$(HANDOFF_TIMING_FOLDER_$(1)) \
 	    --limits $$(HANDOFF_TIMING_LIMITS_$(1)) --def $$(HANDOFF_TIMING_SIGNOFF_$(1))/layout/final.def \
 	    --sdc $$(HANDOFF_TIMING_SDC_$(1)) --allowed $$(FLAT_ALLOWED) \
@@ -184,25 +184,25 @@ handoff-timing:
 
 # SELF-TEST
 # The check must fail on a copy of the top's SS model without gram_valid, on limits that
-# cut the west input budget to 262 ps, which the model then meets 100 ps too easily, and
-# on copies of the top's and the tile's SS models with the setup check of one input made
-# 10 ps shorter.
+# cut the west input budget to 262 ps, which the model then meets 100 ps too easily, on
+# copies of the top's and the tile's SS models with the setup check of one input made
+# 10 ps shorter, on a copy of the top's FF model with the same fault, and on a copy of
+# the top's SS model whose arc from core_rst_n to apb_pready is 10 ps shorter, which
+# only the reset bound of scan_shift reads.
 HANDOFF_TIMING_SELFTEST_DIR = $(HANDOFF_TIMING_OUT)_selftest
 HANDOFF_TIMING_FOLDER = $(HANDOFF_TIMING_FOLDER_$(HANDOFF_TIMING_TOP))
-HANDOFF_TIMING_SHORTENED_inverse_engine = gram_data[0]
-HANDOFF_TIMING_SHORTENED_inverse_tile = gram_in_data[0]
 
-# handoff_timing_shortened LEVEL
+# handoff_timing_shortened NAME,LEVEL,CORNER,PIN,ARC,EXPECTED
 define handoff_timing_shortened
-	@mkdir -p $(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1)
-	cp $(addprefix $(HANDOFF_TIMING_FOLDER_$(1))/$(1),.v .lef _FF.lib $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
-	    $(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1)/
-	python3 scripts/handoff_fault.py --pin '$(HANDOFF_TIMING_SHORTENED_$(1))' --check setup_rising --shift -10 \
-	    $(HANDOFF_TIMING_FOLDER_$(1))/$(1)_SS.lib $(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1)/$(1)_SS.lib
-	$(MAKE) --no-print-directory handoff-timing-$(1) HANDOFF_TIMING_FOLDER_$(1)=$(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1) \
-	    HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_SELFTEST_DIR)/shortened > $(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1).log 2>&1; test $$? -ne 0
-	grep -F '    $(HANDOFF_TIMING_SHORTENED_$(1)): setup at SS is ' $(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1).log
-	grep -q '^HANDOFF-TIMING FAIL: 1 problems$$' $(HANDOFF_TIMING_SELFTEST_DIR)/shortened_$(1).log
+	@mkdir -p $(HANDOFF_TIMING_SELFTEST_DIR)/$(1)
+	cp $(addprefix $(HANDOFF_TIMING_FOLDER_$(2))/$(2),.v .lef $(foreach corner,$(filter-out $(3),$(HANDOFF_CORNERS)),_$(corner).lib) \
+	    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_TIMING_SELFTEST_DIR)/$(1)/
+	python3 scripts/handoff_fault.py --pin '$(4)' $(5) --shift -10 \
+	    $(HANDOFF_TIMING_FOLDER_$(2))/$(2)_$(3).lib $(HANDOFF_TIMING_SELFTEST_DIR)/$(1)/$(2)_$(3).lib
+	$(MAKE) --no-print-directory handoff-timing-$(2) HANDOFF_TIMING_FOLDER_$(2)=$(HANDOFF_TIMING_SELFTEST_DIR)/$(1) \
+	    HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_SELFTEST_DIR)/$(1)_run > $(HANDOFF_TIMING_SELFTEST_DIR)/$(1).log 2>&1; test $$? -ne 0
+	grep -F '    $(6)' $(HANDOFF_TIMING_SELFTEST_DIR)/$(1).log
+	grep -q '^HANDOFF-TIMING FAIL: 1 problems$$' $(HANDOFF_TIMING_SELFTEST_DIR)/$(1).log
 endef
 
 .PHONY: handoff-timing-selftest
@@ -222,6 +222,8 @@ handoff-timing-selftest:
 	    HANDOFF_TIMING_OUT=$(HANDOFF_TIMING_SELFTEST_DIR)/budget > $(HANDOFF_TIMING_SELFTEST_DIR)/budget.log 2>&1; test $$? -ne 0
 	grep -m 3 '^    gram_[a-z_]*\(\[[0-9]*\]\)\?: setup at SS is [0-9.]* ps more optimistic by the model' \
 	    $(HANDOFF_TIMING_SELFTEST_DIR)/budget.log
-	$(call handoff_timing_shortened,$(HANDOFF_TIMING_TOP))
-	$(call handoff_timing_shortened,inverse_tile)
-	@echo "hand-off timing self-test: the check failed on the model without a pin, on the cut budget and on the shortened checks"
+	$(call handoff_timing_shortened,shortened_$(HANDOFF_TIMING_TOP),$(HANDOFF_TIMING_TOP),SS,gram_data[0],--check setup_rising,gram_data[0]: setup at SS is )
+	$(call handoff_timing_shortened,shortened_inverse_tile,inverse_tile,SS,gram_in_data[0],--check setup_rising,gram_in_data[0]: setup at SS is )
+	$(call handoff_timing_shortened,shortened_ff,$(HANDOFF_TIMING_TOP),FF,gram_data[0],--check setup_rising,gram_data[0]: setup at FF is )
+	$(call handoff_timing_shortened,shortened_reset,$(HANDOFF_TIMING_TOP),SS,apb_pready,--check combinational --related-pin core_rst_n,core_rst_n: setup at SS is )
+	@echo "hand-off timing self-test: the check failed on the model without a pin, on the cut budget, on the shortened checks at SS and FF and on the shortened reset arc"

@@ -29,20 +29,33 @@ GROUPS = {
         ("data", ["*"], "core_clk", "func"),
     ],
 }
+# The reset ports are bounded by a path delay in these modes, with hold false.
+RESETS = {
+    "top": (["core_rst_n", "apb_rst_n"], ["func", "scan_shift"]),
+    "partition": ([], []),
+}
+# Ports that every sign-off mode holds by case analysis, timed in one mode with the case
+# lifted and their budget against its clock, as the scan_en timing run does.
+FREED = {
+    "top": [("scan_en", "scan_shift", "scan_clk")],
+    "partition": [("scan_en", "scan_shift", "scan_clk")],
+}
 NOT_COMPARED = {
     "top": [
         (["core_clk", "apb_clk", "scan_clk"], "clock"),
-        (["core_rst_n", "apb_rst_n"], "reset, bounded by a path delay, which the model leaves out"),
-        (["scan_en", "test_mode"], "held by case analysis in every sign-off mode, so flat timing has no figure"),
+        (["test_mode"], "held by case analysis in every sign-off mode and given no delay in the flow, since it "
+                        "changes only while every clock is stopped; the model's arcs for it belong to no mode"),
     ],
     "partition": [
         (["core_clk"], "clock"),
-        (["scan_en", "bist_enable"], "held by case analysis in every sign-off mode, so flat timing has no figure"),
+        (["bist_enable"], "held by case analysis in every sign-off mode (0 in func, 1 in mbist) and changed "
+                          "only between runs"),
     ],
 }
 
-# Setup is judged at SS, hold at SS and FF, as in the sign-off.
-CHECKS = [("setup", "SS", 1), ("hold", "SS", 2), ("hold", "FF", 2)]
+# Setup and hold are compared at both corners of the models. Sign-off judges setup at SS
+# alone, but a chip times the level's ports at its fast corner as well.
+CHECKS = [("setup", "SS", 1), ("setup", "FF", 1), ("hold", "SS", 2), ("hold", "FF", 2)]
 
 
 def fail(message):
@@ -101,6 +114,8 @@ def die_outline(path):
 
 
 # LIMITS
+# The clocks of every compared mode, and a lookup of a port's budget in a mode: maximum
+# and minimum delay outside the level, in ps, against the clock that the mode gives it.
 def read_limits(path, ports, kind, sdc_pattern):
     limits = tomllib.loads(Path(path).read_text())
     timing = limits.get("timing", {})
@@ -114,7 +129,7 @@ def read_limits(path, ports, kind, sdc_pattern):
                 yield entry
 
     periods = {}
-    for _, _, clock, mode in GROUPS[kind]:
+    for clock, mode in mode_clocks(kind):
         entry = next((entry for entry in first(timing.get("clock", []), clock, mode) if "period_ns" in entry), None)
         if entry is None or "uncertainty_ns" not in entry:
             fail(f"{path} gives {clock} no period and uncertainty in {mode}")
@@ -126,18 +141,14 @@ def read_limits(path, ports, kind, sdc_pattern):
     # stand in the hand-off SDC of each mode.
     if timing.get("port"):
         clock_ports = {key: key[0] for key in periods}
-        budgets = {}
-        for port, direction in ports.items():
-            group = group_of(port, kind)
-            if group is None:
-                continue
-            _, _, clock, mode = group
+
+        def lookup(port, direction, mode, clock):
             key = "input_ns" if direction == "input" else "output_ns"
             entry = next((entry for entry in first(timing.get("port", []), port, mode) if key in entry), None)
             if entry is None:
                 fail(f"{path} gives {port} ({direction}) no budget in {mode}")
             minimum, maximum = entry[key]
-            budgets[port] = (clock, mode, maximum * 1000, minimum * 1000)
+            return maximum * 1000, minimum * 1000
 
         common = [entry for entry in timing.get("port", []) if entry.get("name") in (["*"], "*")]
         driver = next((entry["driver"] for entry in common if "driver" in entry), None)
@@ -145,53 +156,66 @@ def read_limits(path, ports, kind, sdc_pattern):
         if driver is None or load is None:
             fail(f"{path} names no driver or load for every port")
     else:
-        clock_ports, budgets, driver, load = read_sdc_budgets(sdc_pattern, ports, kind, periods)
+        clock_ports, lookup, driver, load = read_sdc_budgets(sdc_pattern, ports, kind, periods)
+
+    budgets = {}
+    for port, direction in ports.items():
+        group = group_of(port, kind)
+        if group is not None:
+            _, _, clock, mode = group
+            budgets[port] = (clock, mode, *lookup(port, direction, mode, clock))
+    freed = {port: (clock, mode, *lookup(port, ports[port], mode, clock))
+             for port, mode, clock in FREED[kind]}
     clocks = {key: (clock_ports[key], *values) for key, values in periods.items()}
-    return clocks, budgets, driver, load
+    return clocks, budgets, freed, lookup, driver, load
 
 
 def read_sdc_budgets(pattern, ports, kind, periods):
     sdc = {}
-    for mode in dict.fromkeys(mode for *_, mode in GROUPS[kind]):
+    for mode in compared_modes(kind):
         path = Path(pattern.format(mode=mode))
         if not path.is_file():
             fail(f"missing files: {path}")
         sdc[mode] = read_mode_sdc(path)
 
+    # A hand-off SDC of another period than the limits' would shift the budgets that follow
+    # the period against flat timing, so it fails.
     clock_ports = {}
-    for clock, mode in periods:
-        port = sdc[mode]["clocks"].get(clock)
-        if port is None:
+    for (clock, mode), (period, _, _) in periods.items():
+        found = sdc[mode]["clocks"].get(clock)
+        if found is None:
             fail(f"{pattern.format(mode=mode)} creates no clock {clock}")
-        clock_ports[clock, mode] = port
+        if abs(found[1] - period) > 0.05:
+            fail(f"{pattern.format(mode=mode)} gives {clock} a period of {found[1]:g} ps, the limits {period:g} ps")
+        clock_ports[clock, mode] = found[0]
 
-    budgets = {}
+    def lookup(port, direction, mode, clock):
+        delays = sdc[mode]["delays"].get(port, {})
+        if sorted(delays) != ["max", "min"] or {entry[0] for entry in delays.values()} != {clock}:
+            fail(f"{pattern.format(mode=mode)} gives {port} no minimum and maximum delay against {clock}: {delays}")
+        return delays["max"][1], delays["min"][1]
+
     drivers = set()
     loads = set()
     for port, direction in ports.items():
         group = group_of(port, kind)
         if group is None:
             continue
-        _, _, clock, mode = group
-        found = sdc[mode]
-        delays = found["delays"].get(port, {})
-        if sorted(delays) != ["max", "min"] or {entry[0] for entry in delays.values()} != {clock}:
-            fail(f"{pattern.format(mode=mode)} gives {port} no minimum and maximum delay against {clock}: {delays}")
-        budgets[port] = (clock, mode, delays["max"][1], delays["min"][1])
+        found = sdc[group[3]]
         if direction == "input":
             drivers.add(found["drivers"].get(port))
         else:
             loads.add(found["loads"].get(port))
     if len(drivers) != 1 or None in drivers or len(loads) != 1 or None in loads:
         fail(f"{pattern} must give every input one driver and every output one load, not {drivers} and {loads}")
-    return clock_ports, budgets, drivers.pop(), loads.pop()
+    return clock_ports, lookup, drivers.pop(), loads.pop()
 
 
 def read_mode_sdc(path):
     found = {"clocks": {}, "delays": {}, "drivers": {}, "loads": {}}
     for line in path.read_text().splitlines():
-        if match := re.match(r"create_clock -name (\S+) -period \S+ \[get_ports \{(\S+)\}\]$", line):
-            found["clocks"][match[1]] = match[2]
+        if match := re.match(r"create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]$", line):
+            found["clocks"][match[1]] = (match[3], float(match[2]))
         elif match := re.match(r"set_(?:input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{(\S+)\}\]$",
                                line):
             value, clock, flags, port = match.groups()
@@ -205,31 +229,56 @@ def read_mode_sdc(path):
     return found
 
 
+def mode_clocks(kind):
+    pairs = [(clock, mode) for _, _, clock, mode in GROUPS[kind]] + [(clock, mode) for _, mode, clock in FREED[kind]]
+    return list(dict.fromkeys(pairs))
+
+
+def compared_modes(kind):
+    return list(dict.fromkeys([mode for _, mode in mode_clocks(kind)] + RESETS[kind][1]))
+
+
 def group_of(port, kind):
-    if reason_not_compared(port, kind) is not None:
+    if reason_not_compared(port, kind) is not None or base_name(port) in RESETS[kind][0] \
+            or base_name(port) in [name for name, _, _ in FREED[kind]]:
         return None
-    base = re.sub(r"\[\d+\]$", "", port)
-    found = [group for group in GROUPS[kind] if any(fnmatch.fnmatchcase(base, pattern) for pattern in group[1])]
+    found = [group for group in GROUPS[kind] if any(fnmatch.fnmatchcase(base_name(port), pattern) for pattern in group[1])]
     return found[0] if found else None
 
 
 def reason_not_compared(port, kind):
-    base = re.sub(r"\[\d+\]$", "", port)
-    return next((reason for names, reason in NOT_COMPARED[kind] if base in names), None)
+    return next((reason for names, reason in NOT_COMPARED[kind] if base_name(port) in names), None)
+
+
+def base_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
 
 
 # SESSION RESULTS
 def read_ports(path):
-    values = {"port": {}, "reference": {}, "lef_pin": {}, "lib_pin": {}}
+    values = {"port": {}, "reference": {}, "lef_pin": {}, "lib_pin": {}, "macro": {}, "reset": {}, "freed": {}}
+
+    def slack(value):
+        return None if value == "none" else float(value)
+
     for line in path.read_text().splitlines():
         key, *fields = line.split()
         if key in ("kind", "mode", "corner") and len(fields) == 1:
             values[key] = fields[0]
-        elif key == "port" and len(fields) == 4:
+        elif key in ("port", "freed") and len(fields) == 4:
             name, direction, setup, hold = fields
-            values["port"][name] = (direction, *(None if value == "none" else float(value) for value in (setup, hold)))
+            values[key][name] = (direction, slack(setup), slack(hold))
         elif key == "reference" and len(fields) == 4:
             values["reference"][fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
+        elif key == "macro" and len(fields) == 3 and fields[1] in ("max", "min"):
+            values["macro"][fields[0], fields[1]] = fields[2].split(",")
+        elif key == "reset" and len(fields) == 7:
+            name, bound, outputs, signoff, worst, counted, counted_end = fields
+            values["reset"][name] = {"bound": float(bound), "outputs": [] if outputs == "-" else outputs.split(","),
+                                     "signoff": float(signoff), "signoff_end": worst,
+                                     "counted": float(counted), "counted_end": counted_end}
+        elif key == "reset" and len(fields) == 2:
+            values["reset"][fields[0]] = {"counted": slack(fields[1])}
         elif key == "lef_outline" and len(fields) == 3:
             values["lef_outline"] = (fields[0], float(fields[1]), float(fields[2]))
         elif key == "lef_pin" and len(fields) == 3:
@@ -297,12 +346,21 @@ def main():
 
     # PORTS AND BUDGETS
     names, declared, ports = netlist_ports(model_netlist, top)
-    unplaced = [port for port in ports
-                if group_of(port, level_kind) is None and reason_not_compared(port, level_kind) is None]
+    reset_ports, reset_modes = RESETS[level_kind]
+    freed_ports = [name for name, _, _ in FREED[level_kind]]
+    unplaced = [port for port in ports if group_of(port, level_kind) is None and reason_not_compared(port, level_kind) is None
+                and base_name(port) not in reset_ports + freed_ports]
     if unplaced:
         fail(f"ports in no group: {', '.join(unplaced)}")
-    clocks, budgets, driver, load = read_limits(arguments.limits, ports, level_kind, str(handoff / f"{top}_{{mode}}.sdc"))
-    modes = list(dict.fromkeys(mode for *_, mode in GROUPS[level_kind]))
+    missing_ports = sorted(set(reset_ports + freed_ports) - set(ports))
+    if missing_ports:
+        fail(f"{model_netlist} has no port {', '.join(missing_ports)}")
+    clocks, budgets, freed, lookup, driver, load = read_limits(arguments.limits, ports, level_kind,
+                                                               str(handoff / f"{top}_{{mode}}.sdc"))
+    modes = compared_modes(level_kind)
+    macros = os.environ.get("HANDOFF_MACROS", "").split()
+    if not macros:
+        fail("HANDOFF_MACROS must name the macro cells")
 
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
@@ -316,24 +374,47 @@ def main():
                   for port, (clock, port_mode, maximum, minimum) in budgets.items() if port_mode == mode]
         (folder / f"budgets_{mode}.txt").write_text("\n".join(dict.fromkeys(lines)) + "\n")
 
+    # The output budget of a port that a reset reaches in a mode, against the clock that
+    # the mode gives its group, or the mode's only clock.
+    def reset_output(port, mode):
+        mode_clock_names = [clock for clock, clock_mode in clocks if clock_mode == mode]
+        group = group_of(port, level_kind)
+        clock = group[2] if group and group[2] in mode_clock_names else None
+        if clock is None and len(mode_clock_names) == 1:
+            clock = mode_clock_names[0]
+        if clock is None or port not in ports or ports[port] != "output":
+            fail(f"a reset reaches {port} in {mode}, which has no output budget there")
+        return clock, *lookup(port, "output", mode, clock)
+
     # SESSIONS
-    def run(kind, mode, corner, references=None):
+    def run(kind, mode, corner, flat=None):
         out = folder / f"{kind}_{mode}_{corner}"
         out.mkdir(parents=True, exist_ok=True)
         result = out / "ports.txt"
         result.unlink(missing_ok=True)
+        mode_resets = reset_ports if mode in reset_modes else []
         environment = dict(os.environ, HANDOFF_KIND=kind, HANDOFF_MODE=mode, HANDOFF_CORNER=corner,
-                           HANDOFF_OUT=str(out), HANDOFF_TOP=top, HANDOFF_BUDGETS=str(folder / f"budgets_{mode}.txt"))
+                           HANDOFF_OUT=str(out), HANDOFF_TOP=top, HANDOFF_BUDGETS=str(folder / f"budgets_{mode}.txt"),
+                           HANDOFF_FREED=" ".join(f"{{{port} {clock} {maximum:g} {minimum:g}}}"
+                                                  for port, (clock, freed_mode, maximum, minimum) in freed.items()
+                                                  if freed_mode == mode))
         if kind == "flat":
             order = partitions + [top]
             environment.update(FLAT_NETLISTS=" ".join(netlists[level] for level in order),
                                FLAT_LIBS=libraries[corner], FLAT_SDC=arguments.sdc,
-                               FLAT_PARASITICS=" ".join(f"{path} {spef}" for path, spef in parasitics(corner)))
+                               FLAT_PARASITICS=" ".join(f"{path} {spef}" for path, spef in parasitics(corner)),
+                               HANDOFF_MACROS=" ".join(macros), HANDOFF_RESETS=" ".join(mode_resets))
         else:
+            bounds = flat["reset"]
+            outputs = sorted({port for name in mode_resets for port in bounds[name]["outputs"]})
             environment.update(HANDOFF_TECH_LEFS=tech_lefs, HANDOFF_LEF=str(abstract), HANDOFF_LIBS=libraries[corner],
                                HANDOFF_LIBERTY=str(models[corner]), HANDOFF_WRAPPER=str(wrapper),
                                HANDOFF_REFERENCES=" ".join(f"{clock} {{{early} {late} {pin}}}"
-                                                           for clock, (early, late, pin) in references.items()))
+                                                           for clock, (early, late, pin) in flat["reference"].items()),
+                               HANDOFF_RESETS=" ".join(f"{{{name} {bounds[name]['bound']:g} "
+                                                       f"{','.join(bounds[name]['outputs']) or '-'}}}" for name in mode_resets),
+                               HANDOFF_RESET_OUTPUTS=" ".join("{{{} {} {:g} {:g}}}".format(port, *reset_output(port, mode))
+                                                              for port in outputs))
         status = subprocess.run(shlex.split(session) + [str(out / "session.log")], env=environment).returncode
         if status != 0 or not result.is_file():
             fail(f"{kind} session {mode}/{corner} failed (exit {status}), see {out / 'session.log'}")
@@ -343,6 +424,11 @@ def main():
             fail(str(error))
         if (values.get("kind"), values.get("mode"), values.get("corner")) != (kind, mode, corner):
             fail(f"{result} is not the {kind} session of {mode}/{corner}")
+        if sorted(values["reset"]) != sorted(mode_resets):
+            fail(f"{result} gives bounds for the resets {sorted(values['reset'])}, not {sorted(mode_resets)}")
+        wanted_freed = sorted(port for port, entry in freed.items() if entry[1] == mode)
+        if sorted(values["freed"]) != wanted_freed:
+            fail(f"{result} gives figures for the freed ports {sorted(values['freed'])}, not {wanted_freed}")
         return (kind, mode, corner), values
 
     pairs = [(mode, corner) for mode in modes for corner in CORNERS]
@@ -354,7 +440,7 @@ def main():
             found = results["flat", mode, corner]["reference"]
             if set(found) != wanted:
                 fail(f"flat {mode}/{corner} gives references for {sorted(found)}, not {sorted(wanted)}")
-        results.update(pool.map(lambda pair: run("model", *pair, results["flat", *pair]["reference"]), pairs))
+        results.update(pool.map(lambda pair: run("model", *pair, results["flat", *pair]), pairs))
 
     # ABSTRACT AND MODEL PINS
     problems = []
@@ -391,59 +477,127 @@ def main():
                 problems.append(f"the model session of {mode}/{corner} counts {clock} from {model_reference}")
             print(f"    {mode}/{corner}: {clock} budgets count from {pin}, early {early:.1f} ps, late {late:.1f} ps")
     print(f"    acceptance: the model's slack at no port exceeds the flat slack by more than {arguments.tolerance:g} ps, "
-          f"and no port misses its budget in either")
+          f"and no port misses its budget in either (a reset's bound in flat timing alone)")
 
-    table = ["port group check corner model_ps flat_ps model_minus_flat_ps"]
-    print(f"{'group':<6} {'check':<6} {'corner':<7} {'ports':>5} {'untimed':>8} {'model worst':>12} {'flat worst':>11} "
-          f"{'most optimistic':>32} {'most pessimistic':>32} {'over':>5}")
+    table = ["port group mode check corner model_ps flat_ps model_minus_flat_ps"]
+    deviations_of = {}
+    notes = []
+
+    # One row of the table: the members' figures of one check, model against flat.
+    # A reset's bound is judged on its sign-off figure, so a model that misses it with
+    # flat timing inside it is pessimistic and only noted.
+    def compare(group, mode, check, corner, members, model, flat, index, model_budget=True):
+        deviations = []
+        untimed = 0
+        for port in members:
+            if port not in model or port not in flat:
+                problems.append(f"{port} is missing from the {'model' if port not in model else 'flat'} "
+                                f"session of {mode}/{corner}")
+                continue
+            model_slack, flat_slack = model[port][index], flat[port][index]
+            table.append(f"{port} {group} {mode} {check} {corner} {model_slack} {flat_slack} "
+                         f"{'' if None in (model_slack, flat_slack) else f'{model_slack - flat_slack:.2f}'}")
+            if model_slack is None and flat_slack is None:
+                untimed += 1
+                continue
+            if model_slack is None:
+                problems.append(f"{port}: the model times no {check} path at {corner}, flat timing gives {flat_slack:.1f} ps")
+                continue
+            if flat_slack is None:
+                problems.append(f"{port}: flat timing times no {check} path at {corner}, the model gives {model_slack:.1f} ps")
+                continue
+            if flat_slack < 0:
+                problems.append(f"{port}: {check} slack {flat_slack:.1f} ps at {corner} in flat timing")
+            if model_slack < 0 and model_budget:
+                problems.append(f"{port}: {check} slack {model_slack:.1f} ps at {corner} by the model")
+            elif model_slack < 0:
+                notes.append(f"{port}: {check} in {mode} at {corner} reads {model_slack:.1f} ps by the model, "
+                             f"{flat_slack:.1f} ps flat with the clock latency counted")
+            deviation = model_slack - flat_slack
+            deviations.append((deviation, port, model_slack, flat_slack))
+            deviations_of[port, mode, check, corner] = deviation
+            if deviation > arguments.tolerance:
+                problems.append(f"{port}: {check} at {corner} is {deviation:.1f} ps more optimistic by the model "
+                                f"({model_slack:.1f} against {flat_slack:.1f} ps)")
+        if not deviations:
+            print(f"{group:<7} {mode:<11} {check:<6} {corner:<7} {len(members):>5} {untimed:>8}  no port timed by both")
+            problems.append(f"group {group}: no {check} figure in {mode} at {corner} to compare")
+            return
+        high = max(deviations)
+        low = min(deviations)
+        over = sum(1 for entry in deviations if entry[0] > arguments.tolerance)
+        print(f"{group:<7} {mode:<11} {check:<6} {corner:<7} {len(members):>5} {untimed:>8} "
+              f"{min(entry[2] for entry in deviations):>12.1f} {min(entry[3] for entry in deviations):>11.1f} "
+              f"{f'{high[0]:+.1f} {high[1]}':>32} {f'{low[0]:+.1f} {low[1]}':>32} {over:>5}")
+
+    print(f"{'group':<7} {'mode':<11} {'check':<6} {'corner':<7} {'ports':>5} {'untimed':>8} {'model worst':>12} "
+          f"{'flat worst':>11} {'most optimistic':>32} {'most pessimistic':>32} {'over':>5}")
     for group, patterns, clock, mode in GROUPS[level_kind]:
         members = [port for port in ports if group_of(port, level_kind) and group_of(port, level_kind)[0] == group]
         if not members:
             problems.append(f"no port of the group {group}")
         for check, corner, index in CHECKS:
-            model = results["model", mode, corner]["port"]
-            flat = results["flat", mode, corner]["port"]
-            deviations = []
-            untimed = 0
-            for port in members:
-                if port not in model or port not in flat:
-                    problems.append(f"{port} is missing from the {'model' if port not in model else 'flat'} "
-                                    f"session of {mode}/{corner}")
-                    continue
-                model_slack, flat_slack = model[port][index], flat[port][index]
-                table.append(f"{port} {group} {check} {corner} {model_slack} {flat_slack} "
-                             f"{'' if None in (model_slack, flat_slack) else f'{model_slack - flat_slack:.2f}'}")
-                if model_slack is None and flat_slack is None:
-                    untimed += 1
-                    continue
-                if model_slack is None:
-                    problems.append(f"{port}: the model times no {check} path at {corner}, flat timing gives {flat_slack:.1f} ps")
-                    continue
-                if model_slack < 0:
-                    problems.append(f"{port}: {check} slack {model_slack:.1f} ps at {corner} by the model")
-                if flat_slack is None:
-                    problems.append(f"{port}: flat timing times no {check} path at {corner}, the model gives {model_slack:.1f} ps")
-                    continue
-                if flat_slack < 0:
-                    problems.append(f"{port}: {check} slack {flat_slack:.1f} ps at {corner} in flat timing")
-                deviation = model_slack - flat_slack
-                deviations.append((deviation, port, model_slack, flat_slack))
-                if deviation > arguments.tolerance:
-                    problems.append(f"{port}: {check} at {corner} is {deviation:.1f} ps more optimistic by the model "
-                                    f"({model_slack:.1f} against {flat_slack:.1f} ps)")
-            if not deviations:
-                print(f"{group:<6} {check:<6} {corner:<7} {len(members):>5} {untimed:>8}  no port timed by both")
-                problems.append(f"group {group}: no {check} figure at {corner} to compare")
-                continue
-            high = max(deviations)
-            low = min(deviations)
-            over = sum(1 for entry in deviations if entry[0] > arguments.tolerance)
-            print(f"{group:<6} {check:<6} {corner:<7} {len(members):>5} {untimed:>8} "
-                  f"{min(entry[2] for entry in deviations):>12.1f} {min(entry[3] for entry in deviations):>11.1f} "
-                  f"{f'{high[0]:+.1f} {high[1]}':>32} {f'{low[0]:+.1f} {low[1]}':>32} {over:>5}")
+            compare(group, mode, check, corner, members,
+                    results["model", mode, corner]["port"], results["flat", mode, corner]["port"], index)
+
+    # FREED PORTS
+    for port, (clock, mode, maximum, minimum) in freed.items():
+        for check, corner, index in CHECKS:
+            compare(port, mode, check, corner, [port],
+                    results["model", mode, corner]["freed"], results["flat", mode, corner]["freed"], index)
+
+    # RESETS
+    # Setup alone: hold is false from both resets in every mode.
+    for mode in reset_modes:
+        for check, corner, index in [entry for entry in CHECKS if entry[0] == "setup"]:
+            model = {name: (None, entry["counted"], None)
+                     for name, entry in results["model", mode, corner]["reset"].items()}
+            flat = {name: (None, entry["counted"], None)
+                    for name, entry in results["flat", mode, corner]["reset"].items()}
+            compare("reset", mode, check, corner, reset_ports, model, flat, index, model_budget=False)
     (folder / "ports.txt").write_text("\n".join(table) + "\n")
 
-    others = sorted(port for port in ports if group_of(port, level_kind) is None)
+    if reset_ports:
+        print("reset bounds: flat timing as sign-off times it (the path delay, no clock latency), and with the capture "
+              "clock's arrival and setup uncertainty counted as in the model")
+        print(f"    {'port':<11} {'mode':<11} {'corner':<7} {'bound':>8} {'sign-off':>9} {'counted':>8} {'model':>8}  "
+              f"worst endpoint in sign-off")
+        for mode in reset_modes:
+            for corner in CORNERS:
+                for name in reset_ports:
+                    flat = results["flat", mode, corner]["reset"][name]
+                    model = results["model", mode, corner]["reset"][name]["counted"]
+                    if flat["signoff"] < 0:
+                        problems.append(f"{name}: its bound in {mode} at {corner} is missed by {-flat['signoff']:.1f} ps "
+                                        f"in flat timing")
+                    print(f"    {name:<11} {mode:<11} {corner:<7} {flat['bound']:>8.1f} {flat['signoff']:>9.1f} "
+                          f"{flat['counted']:>8.1f} {'none' if model is None else f'{model:.1f}':>8}  {flat['signoff_end']}")
+        for note in notes:
+            print(f"    pessimistic, not judged: {note}")
+
+    # SRAM DERATE
+    # The models' delay arcs carry the design-wide derate alone. A port whose worst path
+    # passes a macro shows the difference in its own comparison, which the list names.
+    through = []
+    for group, patterns, clock, mode in GROUPS[level_kind]:
+        for check, corner, index in CHECKS:
+            side = "max" if check == "setup" else "min"
+            for (port, path_side), pins in results["flat", mode, corner]["macro"].items():
+                if path_side == side and group_of(port, level_kind) and group_of(port, level_kind)[0] == group:
+                    through.append((port, mode, check, corner, pins, deviations_of.get((port, mode, check, corner))))
+    print("SRAM derate: the models' delay arcs take the design-wide derate, not the macros' 10%, so its effect is "
+          "given per port against flat timing")
+    if not through:
+        print(f"    no compared port's worst path passes a macro ({', '.join(macros)}) in any mode or corner, "
+              f"so the derate moves none of the figures above")
+    else:
+        print(f"    {'port':<24} {'mode':<11} {'check':<6} {'corner':<7} {'model - flat':>12}  macro pins")
+        for port, mode, check, corner, pins, deviation in sorted(through):
+            figure = "none" if deviation is None else f"{deviation:+.1f}"
+            print(f"    {port:<24} {mode:<11} {check:<6} {corner:<7} {figure:>12}  {', '.join(pins[:2])}"
+                  f"{f' and {len(pins) - 2} more' if len(pins) > 2 else ''}")
+
+    others = sorted(port for port in ports if reason_not_compared(port, level_kind) is not None)
     print(f"not compared: {', '.join(others)}")
     for names_of, reason in NOT_COMPARED[level_kind]:
         print(f"    {', '.join(names_of)}: {reason}")

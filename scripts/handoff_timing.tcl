@@ -8,66 +8,9 @@ file delete -force $ports_file
 if {$kind ni {flat model}} {
     error "HANDOFF_KIND must be flat or model, not $kind"
 }
-
-# PORT FIGURES
-# The worst setup and hold slack through each port of the top, INF where no path is timed.
-proc write_ports {stream} {
-    foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
-        set object [get_ports $port]
-        set slacks {}
-        foreach side {slack_max slack_min} {
-            set value [get_property $object $side]
-            if {$value eq "INF" || $value eq "-INF" || ![string is double -strict $value] || abs($value) > 1e6} {
-                lappend slacks none
-            } else {
-                lappend slacks [format %.2f $value]
-            }
-        }
-        puts $stream "port $port [get_property $object direction] [join $slacks]"
-    }
-}
-
-if {$kind eq "flat"} {
-    # FLAT DESIGN
-    # The project's flat timing session, with its constraints and port references, is
-    # loaded as it stands, and the ports are read from it afterwards.
-    set ::env(FLAT_MODE) $mode
-    set ::env(FLAT_CORNER) $corner
-    set ::env(FLAT_OUT) $folder
-    set ::env(FLAT_TOP) $top
-    source [file join [file dirname [info script]] flat_timing.tcl]
-
-    set stream [open $ports_file w]
-    puts $stream "kind flat"
-    puts $stream "mode $mode"
-    puts $stream "corner $corner"
-    # The constraints count each budget from the reference register's clock pin, early
-    # for the minimum delays and late for the maximum ones.
-    foreach line $port_references {
-        lassign $line clock pin mean
-        set early [get_property [get_pins $pin] arrival_min_rise]
-        set late [get_property [get_pins $pin] arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
-            error "no clock arrival at the reference $pin of $clock"
-        }
-        puts $stream [format "reference %s %.2f %.2f %s" $clock $early $late $pin]
-    }
-    write_ports $stream
-    puts $stream "end"
-    close $stream
-    exit 0
-}
-
-# MODEL OF THE TOP
-foreach name {HANDOFF_BUDGETS HANDOFF_TECH_LEFS HANDOFF_LEF HANDOFF_LIBS HANDOFF_LIBERTY HANDOFF_WRAPPER HANDOFF_REFERENCES} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+foreach name {HANDOFF_BUDGETS HANDOFF_RESETS HANDOFF_FREED} {
+    if {![info exists ::env($name)]} {
         error "$name is not set"
-    }
-}
-set budget_file $::env(HANDOFF_BUDGETS)
-foreach path [concat $budget_file $::env(HANDOFF_TECH_LEFS) $::env(HANDOFF_LEF) $::env(HANDOFF_LIBS) $::env(HANDOFF_LIBERTY) $::env(HANDOFF_WRAPPER)] {
-    if {![file readable $path]} {
-        error "missing file $path"
     }
 }
 
@@ -75,6 +18,10 @@ foreach path [concat $budget_file $::env(HANDOFF_TECH_LEFS) $::env(HANDOFF_LEF) 
 # Written by scripts/handoff_timing.py from the level's limits and budgets: the clocks of
 # the mode with their ports, periods and uncertainties, the driver and the load of every
 # port, and each budgeted port with its clock and its delays outside the level.
+set budget_file $::env(HANDOFF_BUDGETS)
+if {![file readable $budget_file]} {
+    error "missing file $budget_file"
+}
 set clocks {}
 set budgets {}
 set stream [open $budget_file]
@@ -94,6 +41,203 @@ foreach line $lines {
 }
 if {![llength $clocks] || ![llength $budgets] || ![info exists driver_cell] || ![info exists load]} {
     error "$budget_file lacks clocks, ports, the driver or the load"
+}
+set clock_uncertainty [dict create]
+foreach clock $clocks {
+    dict set clock_uncertainty [lindex $clock 0] [lindex $clock 3]
+}
+
+# The reset ports compared in this mode (for the model each with the bound and the outputs
+# that flat timing gives it), and the ports that the mode holds constant but that are
+# timed freed, each as port, clock, maximum and minimum delay.
+set resets $::env(HANDOFF_RESETS)
+set freed $::env(HANDOFF_FREED)
+
+# PORT FIGURES
+# The worst setup and hold slack through each port of the top, INF where no path is timed.
+proc port_slacks {object} {
+    set slacks {}
+    foreach side {slack_max slack_min} {
+        set value [get_property $object $side]
+        if {$value eq "INF" || $value eq "-INF" || ![string is double -strict $value] || abs($value) > 1e6} {
+            lappend slacks none
+        } else {
+            lappend slacks [format %.2f $value]
+        }
+    }
+    return $slacks
+}
+
+proc write_ports {stream} {
+    foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+        set object [get_ports $port]
+        puts $stream "port $port [get_property $object direction] [join [port_slacks $object]]"
+    }
+}
+
+# A freed port's case analysis is lifted where the session holds it, and its budget is set
+# after every other figure is written, since the mode's other paths change with it.
+proc write_freed {stream entries delay_command held} {
+    foreach entry $entries {
+        lassign $entry port clock maximum minimum
+        set object [get_ports $port]
+        if {[llength $object] != 1} {
+            error "no port $port to free"
+        }
+        if {$held} {
+            unset_case_analysis $object
+        }
+        {*}$delay_command $clock -max $maximum $object
+        {*}$delay_command $clock -min $minimum $object
+    }
+    foreach entry $entries {
+        set object [get_ports [lindex $entry 0]]
+        puts $stream "freed [lindex $entry 0] [get_property $object direction] [join [port_slacks $object]]"
+    }
+}
+
+if {$kind eq "flat"} {
+    if {![info exists ::env(HANDOFF_MACROS)] || [string trim $::env(HANDOFF_MACROS)] eq ""} {
+        error "HANDOFF_MACROS is not set"
+    }
+
+    # FLAT DESIGN
+    # The project's flat timing session, with its constraints and port references, is
+    # loaded as it stands, and the ports are read from it afterwards.
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_CORNER) $corner
+    set ::env(FLAT_OUT) $folder
+    set ::env(FLAT_TOP) $top
+    source [file join [file dirname [info script]] flat_timing.tcl]
+
+    set stream [open $ports_file w]
+    puts $stream "kind flat"
+    puts $stream "mode $mode"
+    puts $stream "corner $corner"
+    # The constraints count each budget from the reference register's clock pin, early
+    # for the minimum delays and late for the maximum ones.
+    set reference_pins [dict create]
+    foreach line $port_references {
+        lassign $line clock pin mean
+        set early [get_property [get_pins $pin] arrival_min_rise]
+        set late [get_property [get_pins $pin] arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "no clock arrival at the reference $pin of $clock"
+        }
+        puts $stream [format "reference %s %.2f %.2f %s" $clock $early $late $pin]
+        dict set reference_pins $clock $pin
+    }
+    write_ports $stream
+
+    # MACROS ON PORT PATHS
+    # The pins of every macro on the worst path through each budgeted port, either way.
+    set macro_cells $::env(HANDOFF_MACROS)
+    foreach budget $budgets {
+        lassign $budget name direction
+        set object [get_ports $name]
+        set way [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach side {max min} {
+            set pins {}
+            foreach end [find_timing_paths $way $object -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                if {[$end is_unconstrained]} {
+                    continue
+                }
+                foreach point [$end points] {
+                    set cell [get_cells -quiet -of_objects [$point pin]]
+                    if {[llength $cell] && [get_property $cell ref_name] in $macro_cells} {
+                        lappend pins [get_full_name [$point pin]]
+                    }
+                }
+            }
+            if {[llength $pins]} {
+                puts $stream "macro $name $side [join [lsort -unique $pins] ,]"
+            }
+        }
+    }
+
+    # RESET BOUNDS
+    # A reset port has no clocked budget. The constraints bound it by a path delay that
+    # ignores the clock latency at its endpoints, and a timing model cannot carry that at
+    # a register, because its checks count the latency inside the level. The bound is
+    # therefore written twice: as sign-off times it, and with the capture clock's arrival
+    # and setup uncertainty counted at every register, as the model session times it.
+    # An output keeps the sign-off figure, since the model's arc to it holds no clock.
+    foreach port $resets {
+        set object [get_ports $port]
+        if {[llength $object] != 1} {
+            error "no reset port $port"
+        }
+        set limit 100000
+        set ends [find_timing_paths -from $object -path_delay max -group_path_count $limit -endpoint_path_count 1]
+        if {[llength $ends] >= $limit} {
+            error "$port reaches $limit endpoints or more"
+        }
+        set bounds {}
+        set outputs {}
+        set worst {}
+        set counted {}
+        foreach end $ends {
+            if {[$end is_unconstrained]} {
+                continue
+            }
+            set endpoint [get_full_name [$end pin]]
+            if {![$end is_path_delay]} {
+                error "$port reaches $endpoint on a path that no path delay bounds"
+            }
+            lappend bounds [format %.1f [expr {1e12 * [$end target_clk_time]}]]
+            set output [llength [get_ports -quiet $endpoint]]
+            if {$output} {
+                lappend outputs $endpoint
+            }
+            set clock_path [$end target_clk_path]
+            if {$clock_path eq "NULL" || [$end target_clk] eq "NULL"} {
+                error "$port reaches $endpoint without a capture clock"
+            }
+            set clock [get_name [$end target_clk]]
+            if {![dict exists $clock_uncertainty $clock]} {
+                error "$port reaches $endpoint, captured by $clock, which the mode's budgets lack"
+            }
+            set slack [expr {1e12 * [$end slack]}]
+            set counted_slack $slack
+            if {!$output} {
+                set counted_slack [expr {$slack + 1e12 * [$clock_path arrival] - [dict get $clock_uncertainty $clock]}]
+            }
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack $endpoint]
+            }
+            if {![llength $counted] || $counted_slack < [lindex $counted 0]} {
+                set counted [list $counted_slack $endpoint]
+            }
+        }
+        set bounds [lsort -unique $bounds]
+        if {[llength $bounds] != 1} {
+            error "$port has the path delay bounds {$bounds} in $mode, not one"
+        }
+        set outputs [lsort -unique $outputs]
+        puts $stream [format "reset %s %s %s %.2f %s %.2f %s" $port $bounds [expr {[llength $outputs] ? [join $outputs ,] : "-"}] \
+            {*}$worst {*}$counted]
+    }
+
+    # The freed ports count from the reference of their clock, as the constraints do.
+    set reference_delay {apply {{references clock args} {
+        set_input_delay -clock [get_clocks $clock] -reference_pin [get_pins [dict get $references $clock]] {*}$args
+    }}}
+    write_freed $stream $freed [list {*}$reference_delay $reference_pins] 1
+    puts $stream "end"
+    close $stream
+    exit 0
+}
+
+# MODEL OF THE TOP
+foreach name {HANDOFF_TECH_LEFS HANDOFF_LEF HANDOFF_LIBS HANDOFF_LIBERTY HANDOFF_WRAPPER HANDOFF_REFERENCES HANDOFF_RESET_OUTPUTS} {
+    if {![info exists ::env($name)] || ($name ne "HANDOFF_RESET_OUTPUTS" && [string trim $::env($name)] eq "")} {
+        error "$name is not set"
+    }
+}
+foreach path [concat $::env(HANDOFF_TECH_LEFS) $::env(HANDOFF_LEF) $::env(HANDOFF_LIBS) $::env(HANDOFF_LIBERTY) $::env(HANDOFF_WRAPPER)] {
+    if {![file readable $path]} {
+        error "missing file $path"
+    }
 }
 
 set stream [open $ports_file w]
@@ -178,5 +322,51 @@ foreach budget $budgets {
 }
 
 write_ports $stream
+
+# RESET BOUNDS
+# Each reset takes the bound that flat timing gives it. The checks at its own pin count
+# the clock latency, as the model's arcs do, and its arcs to the outputs do not, as in
+# sign-off. Those outputs take their budget of the mode, which the port figures above
+# leave out where the mode does not compare them.
+foreach entry $::env(HANDOFF_RESET_OUTPUTS) {
+    lassign $entry name clock maximum minimum
+    set_output_delay -clock ${clock}_outside -max $maximum [get_ports $name]
+    set_output_delay -clock ${clock}_outside -min $minimum [get_ports $name]
+}
+# The model's checks against a clock that the mode holds still stand, unclocked, under the
+# path delay, where flat timing has none, so a check at the pin counts only with a clock.
+# The slacks are read at once, since a path found before the next exception is not timed
+# again.
+proc clocked_slacks {ends} {
+    set slacks {}
+    foreach end $ends {
+        if {[$end target_clk] ne "NULL"} {
+            lappend slacks [$end slack]
+        }
+    }
+    return $slacks
+}
+
+foreach entry $resets {
+    lassign $entry name bound outputs
+    set port [get_ports $name]
+    set pin [get_pins -quiet u_engine/$name]
+    if {[llength $port] != 1 || [llength $pin] != 1} {
+        error "the wrapper has no reset port $name"
+    }
+    set_false_path -hold -from $port
+    set_max_delay $bound -from $port
+    set slacks [clocked_slacks [find_timing_paths -from $port -to $pin -path_delay max -group_path_count 100 \
+        -endpoint_path_count 100]]
+    if {$outputs ne "-"} {
+        set_max_delay $bound -ignore_clock_latency -from $port
+        set ends [find_timing_paths -from $port -to [get_ports [split $outputs ,]] -path_delay max -group_path_count 100]
+        lappend slacks {*}[lmap end $ends {$end slack}]
+    }
+    set slacks [lsort -real $slacks]
+    puts $stream [format "reset %s %s" $name [expr {[llength $slacks] ? [format %.2f [expr {1e12 * [lindex $slacks 0]}]] : "none"}]]
+}
+
+write_freed $stream $freed {apply {{clock args} {set_input_delay -clock ${clock}_outside {*}$args}}} 0
 puts $stream "end"
 close $stream
