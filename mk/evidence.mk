@@ -8,9 +8,9 @@ EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults flat-timing-faults floorplan-chain-fault
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault flat-timing-faults floorplan-chain-fault
 
-evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults
+evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault
 
 # LANE RESET
 # The tile from eight random two-state starts, with its assertions, through a reset
@@ -77,10 +77,10 @@ idle-share-fault:
 # core reset fails the check of that write. Two macro gates miss an edge that the
 # macro needs: a 128-word macro whose gate opens for a write but not for a read
 # leaves unknown data in the first east word, and macros whose gates leave out
-# bist_enable and the BIST side of ce_in are never clocked by MBIST, so the stuck bit
-# of the bench's faulty macro goes unseen. That fault needs the mbist_fault run: in
-# the mbist run the stale read data is unknown, which the collar's compare takes as
-# a match, and the run passes.
+# bist_enable and the BIST side of ce_in are never clocked by MBIST. The stuck bit of
+# the mbist_fault run then goes unseen, and in the mbist run every collar compares
+# unknown read data, which its bist_compare_known assertion stops. The compare itself
+# takes an unknown word as a match, so that run still ends in BENCH PASS.
 BENCH_FAULT = SIMULATE="$(EVIDENCE_SIMULATE)" python3 scripts/bench_fault.py --out $(EVIDENCE_DIR)/bench_faults
 
 bench-faults:
@@ -93,6 +93,42 @@ bench-faults:
 	@$(BENCH_FAULT) --patch tb/faults/macro_gate_no_bist.patch \
 	    --run '+test=mbist_fault +sram_fault=u_tile1.u_inverse_bank1 +sram_fault_bit=5 +sram_fault_value=1' \
 	    --expect 'MBIST_RESULT 0x00000000, expected 0x00000200' $(EVIDENCE_MODELS)
+	@$(BENCH_FAULT) --patch tb/faults/macro_gate_no_bist.patch --run +test=mbist \
+	    --assertion '\.u_collar\.bist_compare_known at ' --scopes 30 $(EVIDENCE_MODELS)
+
+# RESET SIMULATION FAULT
+# A copy of the RTL whose macro gates leave out the reset term. Every macro's clock then
+# stands still in reset once its bank's enable is known, and the four-state reset
+# simulation of each level must fail on the macro clock watch alone, in each of its
+# reset cases (three at the top).
+RESET_FAULT := tb/faults/macro_gate_no_reset.patch
+RESET_FAULT_DIR = $(EVIDENCE_DIR)/reset_sim_fault
+
+define reset_fault_rules
+.PHONY: reset-sim-fault-$(1)
+reset-sim-fault-$(1): reset-sim-fault-copy
+	@SIMULATE="$$(VERIFY_SIMULATE)" python3 scripts/reset_sim.py --level $(1) --label no_reset --out $(RESET_FAULT_DIR) \
+	    $$(addprefix $(RESET_FAULT_DIR)/,$$(RTL_$(1))) $$(VERIFY_RTL_CELL_MODELS) $$(VERIFY_MACRO_MODELS) \
+	    > $(RESET_FAULT_DIR)/$(1).txt 2>&1; \
+	    status=$$$$?; cat $(RESET_FAULT_DIR)/$(1).txt; \
+	    test $$$$status -ne 0 \
+	    && test $$$$(grep -c '^    macro clocks: 0 of ' $(RESET_FAULT_DIR)/$(1).txt) -eq $(2) \
+	    && ! grep '^    ' $(RESET_FAULT_DIR)/$(1).txt | grep -v -q '^    \(macro clock\|RESET FAIL .*macro clock\)'
+	@echo "reset simulation fault of $(1): caught"
+
+reset-sim-fault: reset-sim-fault-$(1)
+endef
+
+$(eval $(call reset_fault_rules,inverse_tile,1))
+$(eval $(call reset_fault_rules,seed_engine,1))
+$(eval $(call reset_fault_rules,inverse_engine,3))
+
+.PHONY: reset-sim-fault-copy
+reset-sim-fault-copy:
+	@rm -rf $(RESET_FAULT_DIR)
+	@mkdir -p $(RESET_FAULT_DIR)
+	@cp -r rtl $(RESET_FAULT_DIR)/
+	@patch -s -p1 -d $(RESET_FAULT_DIR) -i $(CURDIR)/$(RESET_FAULT)
 
 # FLAT TIMING FAULTS
 # Two inputs of the flat timing check with one entry taken out: the allowed list

@@ -15,17 +15,24 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--patch", required=True, help="patch of rtl/ or tests/ for patch -p1")
     parser.add_argument("--run", required=True, help="plusargs of the bench run")
-    parser.add_argument("--expect", required=True, help="pattern of a BENCH FAIL line that must appear")
+    parser.add_argument("--expect", help="pattern of a BENCH FAIL line that must appear")
     parser.add_argument("--failures", type=int, help="exact count of BENCH FAIL lines before the summary")
+    parser.add_argument("--assertion", help="pattern of a failed assertion that must appear")
+    parser.add_argument("--scopes", type=int, help="exact count of scopes whose assertion matches")
     parser.add_argument("models", nargs="*", help="simulation models of the kit cells and macros")
     arguments = parser.parse_args()
 
+    if not arguments.expect and not arguments.assertion:
+        sys.exit("bench fault: give --expect, --assertion or both")
     simulate = os.environ.get("SIMULATE")
     if not simulate:
         sys.exit("SIMULATE is not set")
     patch = Path(arguments.patch)
+    test = re.match(r"\+test=(\w+)", arguments.run)
+    if not test:
+        sys.exit(f"bench fault: {arguments.run} names no +test")
     name = patch.stem
-    copy = Path(arguments.out) / name
+    copy = Path(arguments.out) / f"{name}.{test.group(1)}"
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir(parents=True)
     shutil.copytree("rtl", copy / "rtl")
@@ -49,15 +56,26 @@ def main():
     lines = transcript.read_text().splitlines()
 
     failures = [line for line in lines if line.startswith("BENCH FAIL") and not re.fullmatch(r"BENCH FAIL \d+ errors", line)]
-    matching = [line for line in failures if re.search(arguments.expect, line)]
+    assertions = [line for line in lines if line.startswith("assertion failed: ")]
     problems = []
-    if status == 0 or "BENCH PASS" in lines:
+
+    # A failed assertion fails a run that still ends in BENCH PASS, as in the sign-off's bench check.
+    if status == 0 or ("BENCH PASS" in lines and not assertions):
         problems.append("the run passed")
-    if not matching:
-        problems.append(f"no BENCH FAIL line matches '{arguments.expect}'")
+    if arguments.expect:
+        if not any(re.search(arguments.expect, line) for line in failures):
+            problems.append(f"no BENCH FAIL line matches '{arguments.expect}'")
     if arguments.failures is not None and len(failures) != arguments.failures:
         problems.append(f"{len(failures)} BENCH FAIL lines, {arguments.failures} expected")
-    for line in failures[:5]:
+    if arguments.assertion:
+        matching = [line for line in assertions if re.search(arguments.assertion, line)]
+        scopes = {line.split()[2] for line in matching}
+        if not matching:
+            problems.append(f"no failed assertion matches '{arguments.assertion}'")
+        if arguments.scopes is not None and len(scopes) != arguments.scopes:
+            problems.append(f"{len(scopes)} scopes fail the assertion, {arguments.scopes} expected")
+        print(f"    {len(matching)} failed assertions in {len(scopes)} scopes")
+    for line in failures[:5] + assertions[:3]:
         print(f"    {line}")
     print(f"bench fault {name} ({arguments.run}): {'caught' if not problems else 'NOT CAUGHT AS EXPECTED'}")
     for problem in problems:

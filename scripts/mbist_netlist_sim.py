@@ -11,7 +11,7 @@ from pathlib import Path
 BENCH_LINES = [
     r"test \S+, core_clk [\d.]+ ns, apb_clk phase [\d.]+ ns",
     r"fault in \S+, MBIST_RESULT 0x[0-9a-f]{8} expected",
-    r"MBIST done in \d+ core cycles, result 0x[0-9a-f]{8}",
+    r"MBIST done in \d+ core cycles, result 0x[0-9a-fxzXZ]{8}",
     r"FIGURE \w+ \d+",
     r"CHECK .+: (pass|FAIL)",
     r"\d+ core cycles",
@@ -58,9 +58,14 @@ def check_results(lines, macros, fault):
         promised = re.fullmatch(r"fault in \S+, MBIST_RESULT 0x([0-9a-f]{8}) expected", line)
         if promised and int(promised.group(1), 16) != expected:
             problems.append(f"the bench expects 0x{int(promised.group(1), 16):08x}, the map 0x{expected:08x}")
-    results = [int(value, 16) for value in re.findall(r"MBIST done in \d+ core cycles, result 0x([0-9a-f]{8})",
-                                                       "\n".join(lines))]
-    if not results:
+    # The netlist's compare passes an unknown read word on to the fail bits, where the RTL's
+    # takes it as a match, so a macro that was never clocked leaves unknown result bits.
+    values = re.findall(r"MBIST done in \d+ core cycles, result 0x([0-9a-fxzXZ]{8})", "\n".join(lines))
+    unknown = [value for value in values if re.search(r"[xzXZ]", value)]
+    for value in unknown:
+        problems.append(f"MBIST_RESULT 0x{value} has unknown bits")
+    results = [int(value, 16) for value in values if value not in unknown]
+    if not values:
         problems.append("no MBIST result read")
     for result in results:
         if result != expected:

@@ -110,4 +110,11 @@ module bist_collar #(
         end
     end
 
+    // CHECKS
+    // An unknown bit makes the compare above false in four-state simulation, so a macro that
+    // never drove its outputs would pass MBIST. Only unknown data fails this check, which no
+    // two-state start gives, so it is held off by the reset alone and not by check_arm.
+    bist_compare_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        bist_expect_issued |-> !$isunknown(read_data));
+
 endmodule
