@@ -28,7 +28,7 @@ CLASSES = [
     ("partition ports", lambda s, e, sc, ec: (re.match(PARTITION, s) or [None])[0] != (re.match(PARTITION, e) or [None])[0]),
     ("operand ring broadcast", lambda s, e, sc, ec: re.search(r"g_four_lanes\.ring\[", s) is not None
         and ".u_mac." in e),
-    ("lane multipliers and adder trees", lambda s, e, sc, ec: re.search(r"\.u_mac\d?\.|/u_lane\.", s + " " + e) is not None),
+    ("lane multipliers and adder trees", lambda s, e, sc, ec: re.search(r"\.u_mac\d?\.|(^|/| )u_lane\.", s + " " + e) is not None),
     ("collector and spine", lambda s, e, sc, ec: re.search(r"^(u_collect|u_spine|u_distribute|g_spine)", s + e) is not None),
     ("renormalize and exponent shifts", lambda s, e, sc, ec: re.search(r"u_renormalize|(^|/)(residual_shift|output_shift|x_exponent)\[", e) is not None),
     ("seed reciprocal", lambda s, e, sc, ec: "u_reciprocal" in s + e),
@@ -46,15 +46,15 @@ def classify(start, end, start_clock, end_clock, partition):
     return None
 
 
-def signoff_rows(path):
-    """Setup endpoints with negative slack from a sign-off timing table (sta.tsv)."""
+def signoff_rows(path, below):
+    """Setup endpoints with slack under a bound from a sign-off timing table (sta.tsv)."""
     rows = []
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "slack" and fields[1:3] == ["max", "setup"]:
             if len(fields) != 7:
                 sys.exit(f"{path}: unparsed slack line {line}")
-            if float(fields[4]) < 0:
+            if 1000 * float(fields[4]) < below:
                 rows.append([f"{1000 * float(fields[4]):.1f}", fields[6], fields[5], "-", "-"])
     if not rows and "\nend\t" not in Path(path).read_text():
         sys.exit(f"{path}: no end line")
@@ -66,9 +66,11 @@ def main():
     parser.add_argument("tsv", help="failing_setup.tsv of one flat timing session")
     parser.add_argument("--signoff", action="store_true",
                         help="read a partition's sign-off timing table (sta.tsv) instead")
+    parser.add_argument("--below", type=float, default=0.0,
+                        help="with --signoff, count endpoints under this slack in ps (0: failing ones)")
     arguments = parser.parse_args()
     if arguments.signoff:
-        rows = signoff_rows(arguments.tsv)
+        rows = signoff_rows(arguments.tsv, arguments.below)
     else:
         lines = Path(arguments.tsv).read_text().splitlines()
         if not lines or lines[0].split("\t")[:3] != ["slack_ps", "startpoint", "endpoint"]:
