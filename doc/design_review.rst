@@ -161,12 +161,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The enable terms ``bist_enable`` and reset are not needed for any access: a wrapper with the enable cut to ``ce_in`` gave the same read data and BIST results as the ungated wrapper over 378,386 cycles of reads, writes, two March C- runs and resets. A mutant that removes them survives every test.
      - low
      - The terms are kept on purpose, and the specification gives the reasons: MBIST runs at the full clock load of the macros, so its power and IR drop stay the worst case, and the reset term gives the macros a known clock while the banks' enables are unknown after power-up. Such a mutant shows only in power, like the lane gate survivors.
-     - The ``mbist-power`` check measures the MBIST run with every macro clocked. The survivor is listed in the verification document.
+     - The ``mbist-power`` check measures the MBIST run with every macro clocked. The reset simulation catches the loss of the reset term (DR-37). A mutant that removes only ``bist_enable`` still passes every run, ``bist_compare_known`` included, and is listed in the verification document.
    * - DR-31
      - A macro without an edge that it needs. Back-to-back reads, a read after a write, a read followed by idle cycles, each March C- read and write pair up and down, and a 128-word macro at BIST addresses 128 to 255 were traced, and none was found. A wrong enable would leave the collar with unknown or stale data.
      - high
      - The gate opens for every cycle in which ``ce_in`` is high at the edge, as the macro samples it, and in MBIST and reset.
-     - ``make bench-faults``: ``tb/faults/macro_gate_no_read.patch`` (no edge for a functional read) fails the ``backpressure`` run on unknown east words, and ``macro_gate_no_bist.patch`` (no edge in MBIST) fails the ``mbist_fault`` run. The whole ``mbist`` run passes on the second fault, because the collar's compare treats the unknown read data as a match (listed in the verification document). The sign-off's ``equiv`` and ``gatesim`` and the netlist MBIST simulation run on the final netlists, after the clock tree stage has rewired the gates.
+     - ``make bench-faults``: ``tb/faults/macro_gate_no_read.patch`` (no edge for a functional read) fails the ``backpressure`` run on unknown east words, and ``macro_gate_no_bist.patch`` (no edge in MBIST) fails the ``mbist_fault`` run. The whole ``mbist`` run fails on the second fault through ``bist_compare_known`` (DR-36). The sign-off's ``equiv`` and ``gatesim`` and the netlist MBIST simulation run on the final netlists, after the clock tree stage has rewired the gates.
    * - DR-32
      - The gate's enable joins the tile's 14-cycle product loop, through the bank enable, the collar's pin multiplexer and the gate's latch.
      - medium
@@ -187,3 +187,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - None needed.
      - ``make test-mode-sim`` and the four-state reset simulation on the RTL and the final netlists of the release run.
+   * - DR-36
+     - A design whose macros are never clocked in MBIST. The macro outputs stay unknown, so the collar's compare ``read_data != expected`` is unknown too. The RTL takes that as no difference, and the fault-free ``mbist`` run passed in the four-state simulator.
+     - medium
+     - Each collar asserts ``bist_compare_known``, which requires the read word to be known at every compare. The assertion is for simulation only, and the synthesized netlists are unchanged. On a netlist the compare's gates carry the unknown into MBIST_RESULT, and the netlist MBIST simulation reports unknown result bits as a failure.
+     - ``make bench-faults``: ``tb/faults/macro_gate_no_bist.patch`` fails the ``mbist`` run on the assertion in all 30 collars. The netlist MBIST simulation failed every run on netlists synthesized from the same patch (verification document, "Macro gates").
+   * - DR-37
+     - A macro gate without its reset term. Every bench run and reset simulation passed, because the benches read only ports. The macro clocks simply stopped in reset once the banks' enables were known.
+     - low
+     - The four-state reset simulation watches each macro clock pin. From the eighth core edge of the reset until its release the pin must rise once in every core cycle, and from then on it must never be unknown.
+     - ``make reset-sim`` on the RTL and the netlists. ``make reset-sim-fault`` with ``tb/faults/macro_gate_no_reset.patch`` fails every case at every level.

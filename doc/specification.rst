@@ -5,7 +5,7 @@ The inverse engine serves one 100 MHz carrier of a massive-MIMO downlink precode
 
     X' = X (2I - A X)
 
-Neighbouring tones have nearly equal Gram matrices, so the neighbour's inverse is already close and one or two steps restore full accuracy. Four identical tiles each own a quarter of the band (819 tones) and chain through their tones strictly in order. A seed engine restarts each tile's chain every 64 tones from a scaled identity, so that rounding errors can't build up along the chain. The engine is built in ASAP7 at a core clock of 1.10592 GHz (904.2 ps), nine times the 122.88 MS/s sample rate.
+Neighbouring tones have nearly equal Gram matrices, so the neighbour's inverse is already close and one or two steps restore full accuracy. Four identical tiles each own a quarter of the band (819 tones) and chain through their tones strictly in order. A seed engine restarts each tile's chain every 64 tones from a scaled identity, so that rounding errors can't build up along the chain. The engine is built in ASAP7 at a core clock of 1.2288 GHz (813.8 ps), ten times the 122.88 MS/s sample rate, from release 1.4 on. Releases up to 1.3 were signed off at 1.10592 GHz (904.2 ps), nine times the sample rate, and the release 1.4 layouts serve that clock too.
 
 What is seen at the ports and registers is given in the interface specification. This document defines the arithmetic bit-exactly, the schedule, the partitions and their budgets, the test structures and the floorplan. The reference model in ``model/`` implements the arithmetic and the stream and output order, and is the reference for every bit of every inverse.
 
@@ -232,7 +232,7 @@ Clocks, resets and crossings
      - Domain
    * - ``core_clk``
      - ``core_clk``
-     - 0.9042 ns
+     - 0.8138 ns
      - datapath, partitions, scheduler, collector, MBIST
    * - ``apb_clk``
      - ``apb_clk``
@@ -498,7 +498,7 @@ Tiles 2 and 3 are mirrored about x so that every tile's port edge faces the spin
 Partition budgets
 -----------------
 
-Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The three valid inputs that open an input clock gate (see "Clock gating") end on that gate's enable latch, which takes the register's place in the budget. The crossing has the period less the setup uncertainty, 904.2 - 27 = 877.2 ps at SS with 5% derates. It is split at the partition pin, and each side gets half of the period.
+Every partition port is registered, with nothing but buffers between the port and its register, so each crossing between a partition and the top is a register at one level, a wire in the spine and a register at the other. The three valid inputs that open an input clock gate (see "Clock gating") end on that gate's enable latch, which takes the register's place in the budget. The crossing has the period less the setup uncertainty, 813.8 - 27 = 786.8 ps at SS with 5% derates. It is split at the partition pin, and each side gets half of the period.
 
 .. list-table:: Port budgets of ``inverse_tile`` and ``seed_engine``
    :header-rows: 1
@@ -510,14 +510,14 @@ Every partition port is registered, with nothing but buffers between the port an
      - Left inside the partition
    * - inputs but ``core_clk``
      - ``core_clk``
-     - 452.1 ps
+     - 406.9 ps
      - 0
-     - 425.1 ps
+     - 379.9 ps
    * - outputs
      - ``core_clk``
-     - 452.1 ps
+     - 406.9 ps
      - 0
-     - 425.1 ps
+     - 379.9 ps
    * - inputs but ``core_clk``, outputs
      - ``scan_clk`` (scan modes)
      - 5,000 ps
@@ -533,4 +533,4 @@ The split rests on these estimates at SS with RVT cells:
 - The longest wire between a partition pin and a top register is about 250 um: from the input distribution at the west end of the spine to the far end of tile 1's port edge, or from tile 0's port edge to the collector at the east end.
 - Inside a partition a port register can stand up to 100 um from its pin, behind one port buffer of about 30 ps.
 
-The top's side of an input crossing is then 120 + 250 x 0.95 = 358 ps against 452.1 ps, and of an output crossing 238 + 30 = 268 ps. The partition's side of an input is 30 + 95 + 30 = 155 ps against 425.1 ps, and of an output 120 + 95 + 30 = 245 ps. Every side keeps at least 94 ps. A top wire longer than about 300 um, (452.1 - 120 - 30) / 0.95, does not fit its half and needs a pipeline register in the spine. The MBIST broadcast to tiles 1 and 3 is the likeliest case.
+The top's side of an input crossing is then 120 + 250 x 0.95 = 358 ps against 406.9 ps, and of an output crossing 238 + 30 = 268 ps. The partition's side of an input is 30 + 95 + 30 = 155 ps against 379.9 ps, and of an output 120 + 95 + 30 = 245 ps. Every side keeps at least 48 ps. A top wire longer than about 270 um, (406.9 - 120 - 30) / 0.95, does not fit its half and needs a pipeline register in the spine. The MBIST broadcast to tiles 1 and 3 is the likeliest case.

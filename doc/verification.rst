@@ -8,13 +8,20 @@ Sign-off builds the bench as a binary with timing and runs it once per run below
 Stimulus
 --------
 
-- ``core_clk`` takes its period from ``+period_ns`` (904.2 ps by default). Its edges are placed from an absolute count, so the period holds on average at the bench's 1 ps resolution.
+- ``core_clk`` takes its period from ``+period_ns`` (904.2 ps by default). Its edges are placed from an absolute count, so the period holds on average at the bench's 1 ps resolution. See "Clock periods of the benches" for the period of each run.
 - ``apb_clk`` and ``scan_clk`` run at 10 ns. The phase of ``apb_clk`` is derived from the run's name (0.37 to 9.28 ns), so it differs between runs, and ``+apb_phase_ns`` overrides it. ``test_mode``, ``scan_en`` and ``scan_in`` are 0.
 - Both resets are held low from time 0 for exactly the minimum length of 40 ns. Checks start after the first edge of each clock, because a synchronizer that starts at random may only clear at that edge.
 - The west-port source plays ``input.hex`` in order. While ``gram_valid`` is low it drives random data on the other ``gram_`` inputs. Some runs add random gaps between beats or a pause.
 - Gaps come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly.
 - The APB master changes its outputs 1 ns after an ``apb_clk`` edge and samples 0.5 ns before the next one. Two calls in a row are back to back, so "the next transfer" means the setup phase in the cycle after the previous transfer ends.
 - A reset is never asserted within 60 ps of an edge of either clock, so that the bench does not race the design's flops.
+
+Clock periods of the benches
+----------------------------
+
+From release 1.4 the design descriptions give ``core_clk`` a period of 813.8 ps, and every run of the main bench takes it from them as ``+period_ns``: the sign-off's bench, gate-level and mutant runs, and the project's netlist MBIST runs, latency probe, bench faults, anchor margin, idle share and the bench runs of the lane reset faults.
+
+The four-state reset benches of the three levels (``tb/reset_*_tb.sv``), the lane reset bench (``tb/lane_reset_tb.sv``) and the test-mode bench (``tb/test_mode_inverse_engine_tb.sv``) keep their own constant of 904.2 ps, as locked. They simulate without delays, so the period sets only the ratio of the core clock to the 10 ns APB and scan clocks, and none of their checks depends on it.
 
 Checks in every run
 -------------------
@@ -309,11 +316,48 @@ Release 1.3 clocks every macro through a gate of its own (specification, section
 A macro that misses an edge it needs leaves the collar with unknown or stale read data. ``make bench-faults`` plants two such faults:
 
 - ``tb/faults/macro_gate_no_read.patch`` opens the 128-word macros' gates for writes but not for reads. The ``backpressure`` run must fail on an east word with unknown bits, and it does from word 0.
-- ``tb/faults/macro_gate_no_bist.patch`` leaves ``bist_enable`` and the BIST side of ``ce_in`` out of both wrappers' enables, so MBIST never clocks a macro. The ``mbist_fault`` run must fail because the stuck bit of ``u_tile1.u_inverse_bank1`` is not reported (``MBIST_RESULT 0x00000000, expected 0x00000200``), and it does.
+- ``tb/faults/macro_gate_no_bist.patch`` leaves ``bist_enable`` and the BIST side of ``ce_in`` out of both wrappers' enables, so MBIST never clocks a macro. The ``mbist_fault`` run must fail because the stuck bit of ``u_tile1.u_inverse_bank1`` is not reported (``MBIST_RESULT 0x00000000, expected 0x00000200``). The fault-free ``mbist`` run must fail on the assertion ``bist_compare_known`` in all 30 collars. Both do.
 
-The whole ``mbist`` run passes on the second fault. The never-clocked macros leave the collars' read data unknown, and the collar's compare ``read_data != expected`` is then unknown too, which does not set the fail bit in simulation. The locked bench reads only MBIST_RESULT, so a design whose macros get no edge in MBIST passes the fault-free MBIST run in the simulators and is caught only by the run with a planted fault. The netlist MBIST simulation runs such fault runs on the final netlists.
+When the read data is unknown, the collar's compare ``read_data != expected`` is unknown too, and the RTL then leaves the fail bit clear. In the four-state simulator an unknown word therefore passes as a match. Each collar asserts ``bist_compare_known``, which requires the read word to be known at every compare. The assertion is held off while the collar's reset is unknown or asserted. It is not armed by ``check_arm``, because only an unknown word can fail it and no two-state start gives one. With the fault above, the ``mbist`` run still ends in ``BENCH PASS``, and the simulator reports 47,597 failed assertions in the 30 collars, which fails the run.
 
-Removing ``bist_enable`` or the reset term from the macro gate's enable changes no port or register (design review, DR-30), so a mutant that does so survives every bench run, as the lane gate mutants do. It shows only in power.
+Synthesis ignores the assertion. ``make synth-LEVEL`` of all three levels, with and without it, wrote netlists, register records and timing and cell reports that are equal byte for byte, and equal to the netlists in ``build/``.
+
+In Verilator, which the sign-off's bench check uses, the macro outputs start as random words and not as unknown ones. The fault-free ``mbist`` run, built with the sign-off's options from the same patch, failed there without the assertion (``MBIST_RESULT 0x3fffffff``).
+
+A netlist holds no assertion. Its compare is built of gates, however, and the gates pass an unknown read bit on to the fail bit. Tile and seed netlists were synthesized from ``macro_gate_no_bist.patch`` and simulated with the top's netlist. The netlist MBIST simulation then failed all three of its runs on unknown bits in STATUS and MBIST_RESULT (``0xXxxxxxxx``), and ``scripts/mbist_netlist_sim.py`` reports such a result as having unknown bits. On the unpatched synthesized and final netlists its six runs pass.
+
+A mutant that removes only ``bist_enable`` from the enable is still not caught by any run (design review, DR-30). Every MBIST read and write raises ``ce_in``, which opens the gate, so each compared word is read at an edge of its own. The edges that the mutant drops fall in cycles whose read data the collar does not take. The mutant was run with ``bist_compare_known`` in place, in both wrappers, and nothing failed. All twelve bench runs and the ``mbist`` run passed in the four-state simulator. The netlist MBIST simulation passed its six runs on netlists synthesized from the mutant. The reset simulations passed at every level. The term is kept for the MBIST clock load, which only ``make mbist-power`` measures.
+
+Macro clocks in reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The reset term of the macro gate's enable changes no port either, so the four-state reset simulation watches the macro clocks. ``scripts/reset_sim.py`` binds a watch into every instance of the two macro models, which serves the RTL and the netlists alike. The locked reset benches are not changed. From the eighth core clock edge of the reset until the reset is released, each macro's clock pin must rise exactly once in every core cycle and must never be unknown. After the release it must stay known until the end of the run. The first seven edges are left out. At the top, the core reset reaches a tile's wrappers through the synchronizer, its registered copy, one or two spine stages and the tile's register, and until it arrives the macro clocks are unknown in the RTL too (for up to four edges).
+
+Each run prints how many macro clock pins stayed clean. A run fails unless every macro of its level is clean, six in each partition and 30 at the top. ``make reset-sim-fault`` runs the reset simulation of every level on a copy of the RTL patched with ``tb/faults/macro_gate_no_reset.patch``, which leaves ``~rst_n`` out of both wrappers' enables. The macro clocks then stop as soon as the banks' enables are known. Every reset case must fail on the watch alone, with no macro clean.
+
+.. list-table:: Macro clock watch, commit 5197051
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - ``make reset-sim-rtl-LEVEL``
+     - RTL
+     - pass at every level and case: 6, 6 and 30 of 30 pins, 37 core cycles each
+   * - ``make reset-sim-netlist-LEVEL VERIFY_STAGE=synth``
+     - ``build/LEVEL/synth.v``
+     - pass, as on the RTL
+   * - ``make reset-sim-netlist-LEVEL VERIFY_STAGE=final``
+     - final netlists in ``build/signoff/LEVEL/layout``
+     - pass, as on the RTL
+   * - ``make reset-sim-fault``
+     - RTL with ``macro_gate_no_reset.patch``
+     - fail in all five cases, no pin clean, each pin without a rise in 37 of 37 cycles
+   * - ``scripts/reset_sim.py``
+     - tile and seed netlists synthesized from the patch, under the top's netlist
+     - fail in all five cases, as on the RTL
+
+The watch's two checks on unknown values were each seen to fail once, on seed RTL copies made by hand. In one copy the 128-word gates' enable was unknown in reset, which left 5 pins unknown in all 37 cycles. In the other it was unknown after the reset, and the same 5 pins were reported as unknown after the reset.
 
 Lane gates and reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +607,11 @@ Every check that the repository adds outside the bench has a target that must fa
      - the idle share of every clock gate over the workload run
      - ``make idle-share-fault``
    * - ``make bench-faults``
-     - the ``backpressure`` and ``resets`` runs on a patched copy of the vectors or the register block
+     - the ``backpressure``, ``resets``, ``mbist_fault`` and ``mbist`` runs on a patched copy of the vectors, the register block or the SRAM wrappers
      - the patches themselves
+   * - ``make reset-sim``
+     - each level's four-state reset bench on the RTL and the netlists, with every macro clock watched through the reset
+     - ``make reset-sim-fault``
    * - ``make flat-timing-faults``
      - flat timing with one entry taken out of the allowed list or of the top's constraints (needs the netlists of ``make flat-timing``)
      - the copies themselves
