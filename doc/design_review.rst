@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The change was reviewed apart from its design, from the requirements, the specification and the change alone, and both the release 1.2 sources and the changed ones were built and simulated for it. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The change was reviewed apart from its design, from the requirements, the specification and the change alone, and both the release 1.2 sources and the changed ones were built and simulated for it. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check. DR-36 and DR-37 answer that review's two open points. DR-38 to DR-47 come from the review of the release 1.4 plan, which qualifies the engine at 813.8 ps: a reviewer who had no part in it was given the requirements, the specification, the failing paths of release 1.3's layouts at the new period and the planned changes, and timed the first layouts.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The four-state reset simulation watches each macro clock pin. From the eighth core edge of the reset until its release the pin must rise once in every core cycle, and from then on it must never be unknown.
      - ``make reset-sim`` on the RTL and the netlists. ``make reset-sim-fault`` with ``tb/faults/macro_gate_no_reset.patch`` fails every case at every level.
+   * - DR-38
+     - The east output insertion at 813.8 ps. The architecture leaves 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion, its clock to output and the wire, and takes 80 ps for the last two, so the insertion must stay under about 255 ps. The routed top has 341.9 ps at SS (release 1.3: 328.3 ps against 345 ps), and the clock to output and wire take 166 to 214 ps (release 1.3: 219 to 233 ps), so the plan's sum failed in release 1.3 as well.
+     - high
+     - Sign-off counts the port budgets from the mean clock arrival of the engine's registers, which the integration notes give as the interface, and the east outputs meet them with +120.7 ps. Sign-off holds port registers within 40.7 ps of that mean, so the limit can only be met by a clock tree about 87 ps shorter at every level. That was not done in release 1.4.
+     - ``make clock-report-inverse_engine`` keeps the limit of 254.8 ps and fails, a listed miss.
+   * - DR-39
+     - Scan chains are stitched again with the new placement. The chain lengths stay, but nearly every position holds another flop (4,180 of 4,196 in the tile), so release 1.3's scan descriptions, the flat timing list of first scan flops and any pattern set made for release 1.3 do not fit release 1.4.
+     - medium
+     - The tables are regenerated from the release 1.4 layouts, and the integration notes tell the tester to generate patterns again.
+     - ``make scan-docs``, then ``make flat-timing VERIFY_STAGE=final`` and ``make scan SCAN_STAGE=10_final`` (shift through every chain) in the release run.
+   * - DR-40
+     - The synchronizers into ``core_clk`` have less time to resolve at 813.8 ps: 633 to 659 ps of slack from the first to the second stage, against 677 to 743 ps in release 1.3. The reset and gate synchronizers resolve the release of an asynchronous clear, not a data edge.
+     - medium
+     - The specification gives the MTBF of each crossing into ``core_clk`` at both clocks.
+     - ``make sync-mtbf`` (specification, section "Clocks, resets and crossings").
+   * - DR-41
+     - Power and IR drop at 1.2288 GHz rest on a clock 11% faster and on more SLVT cells, and the ``macro_mw`` estimates of the limits (36.8 mW) do not scale with the clock.
+     - medium
+     - None needed in the design. The estimates are fixed figures of the locked limits and are taken as they stand.
+     - The sign-off's power and IR checks (105.24 mW against 123.0 mW), ``make mbist-power`` and ``make shift-power`` in the release run.
+   * - DR-42
+     - The hand-off views, the pin and insertion tables and the integration figures were those of the 904.2 ps layouts.
+     - medium
+     - Every level's hand-off is written again from the release 1.4 layouts, and the integration notes take their figures from the release run.
+     - ``make handoff`` and ``make handoff-timing`` in the release run.
+   * - DR-43
+     - Hold at FF after the new synthesis and its Vt mix, in the scan modes too. Flat hold is +7.7 ps at FF in every mode (release 1.3: +5.8 ps in the scan modes), the top's +8.5 ps, the tile's +7.7 ps and the seed's +8.9 ps, with 821 endpoints within 15 ps in ``func``.
+     - low
+     - None needed.
+     - The whole sign-off of every level and ``make flat-timing VERIFY_STAGE=final`` in the release run.
+   * - DR-44
+     - The macro gates' enables, MBIST through the budgeted partition ports to all 30 macros, and the SRAM paths at 813.8 ps. At SS the enables keep at least +73.8 ps, the ``bist_*`` inputs +169 ps, the collar to macro pins +64.0 ps and the macro reads +399 ps, on SRAM views that are typical only.
+     - low
+     - None needed.
+     - ``make mbist-netlist-sim VERIFY_STAGE=final`` and the sign-off's gate simulation at 813.8 ps.
+   * - DR-45
+     - Cycle counts. With the RTL unchanged the carrier takes 952,138 cycles at both clocks. The bench's MBIST figure is 2,726 or 2,727 cycles at 813.8 ps against 2,720 at 904.2 ps, since it counts from the APB start write to the result read, and the APB transfers and synchronizers take more core cycles at the faster clock.
+     - low
+     - The specification's limit of 4,000 cycles holds. The controller's own sequence is that of release 1.3's RTL.
+     - Release 1.3's bench binary at both periods, and the sign-off's bench figures.
+   * - DR-46
+     - The first top layout at 813.8 ps left four scan output pins up to 31.8 ps over the 113 ps slew limit, because the ECO repaired slews on the routes before its own rerouting.
+     - low
+     - The ECO repairs slews a second time on the extracted routes of its first round.
+     - The sign-off's slew check of the top in every mode.
+   * - DR-47
+     - Crosstalk exposure inside the tile. 4,422 tile pins are over the top's 113 ps threshold (release 1.3: 4,306), while the tile's setup margin falls from +25.8 to +19.2 ps.
+     - low
+     - Crosstalk is not analysed. The weakness is listed.
+     - None. Listed in the README.
