@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Release 1.3 (commit 0ff90dc, ``runs/release-1.3.rst``) lays out every level again from ``rtl/``, the top with STATUS[12] INPUT_LATE in its RTL, and hands each level off from ``build/LEVEL``. Its pins, outline and pin tables are those of release 1.2. The power figures below come from its release run. Other figures that depend on the layout name their run, most of them the release 1.2 run at commit 5f06009 (``runs/release-1.2.rst``), and are to be refreshed from the release 1.3 run. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+Release 1.4 (``runs/release-1.4.rst``) is the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps). It has the RTL, ports, registers, cycle counts, outline and pin tables of release 1.3, and every level is laid out again from ``rtl/`` for the shorter period and handed off from ``build/LEVEL``. The scan chains are stitched anew, so their descriptions and any test patterns of release 1.3 do not apply. The figures below come from the release 1.4 run unless their source names another. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
 -----------------------
@@ -16,7 +16,7 @@ Outline and orientation
      - Source
    * - die
      - 392.256 x 196.020 um
-     - ``build/eco/final.def``, 5f06009
+     - ``build/inverse_engine/final.def``, release 1.4 run
    * - core inset from the die edge
      - 4.32 um on every side
      - ``flow/settings.tcl`` (``top_core_margin``)
@@ -80,24 +80,24 @@ The chip connects to the engine's M9 straps. For the static IR analysis of sign-
    * - Figure
      - Value
      - Source
-   * - power of one engine, workload
-     - 98.19 mW, of it 93.64 mW in the partitions (release 1.2: 175.92 mW)
-     - whole sign-off of the top, 0ff90dc (``runs/release-1.3.rst``, ``runs/signoff.csv``)
+   * - power of one engine, workload at 1.2288 GHz
+     - 105.24 mW, of it 100.18 mW in the partitions (release 1.3 at 1.10592 GHz: 98.19 mW)
+     - whole sign-off of the top, release 1.4 run (``runs/signoff.csv``)
    * - power of each partition, workload
-     - tile 19.0 mW, seed 17.6 mW
-     - whole sign-off of the partitions, 0ff90dc
+     - tile 20.4 mW, seed 18.6 mW
+     - whole sign-off of the partitions, release 1.4 run
    * - power of one engine, MBIST run
-     - 113.3 mW, the highest of the measured runs, because MBIST clocks every macro in every cycle
-     - ``make mbist-power``, 0ff90dc
+     - 121.4 mW, the highest of the measured runs, because MBIST clocks every macro in every cycle
+     - ``make mbist-power``, release 1.4 run
    * - current of each rail, ``VDD`` and ``VSS``
-     - about 140 mA per engine in the workload and 162 mA in MBIST, 324 mA for both engines in MBIST (estimate)
+     - about 150 mA per engine in the workload and 173 mA in MBIST, 347 mA for both engines in MBIST (estimate)
      - the power above at the nominal 0.7 V
    * - current per bump
-     - about 4.5 mA in MBIST (estimate)
-     - 162 mA over 36 bumps, evenly shared
+     - about 4.8 mA in MBIST (estimate)
+     - 173 mA over 36 bumps, evenly shared
    * - static IR drop at the top
-     - 0.79% on ``VDD``, 0.71% on ``VSS`` in the workload, 0.88% and 0.91% in MBIST, against the 2% share of the top
-     - whole sign-off of the top and ``make mbist-power``, 0ff90dc
+     - 0.85% on ``VDD``, 0.75% on ``VSS`` in the workload, 0.94% and 0.97% in MBIST, against the 2% share of the top
+     - whole sign-off of the top and ``make mbist-power``, release 1.4 run
 
 The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The partitions draw their current through the top's M7 straps, which are sized over each partition from its current and joined to every M6 pin row by via arrays (``runs/top-ir.rst``). Each partition's own drop comes on top, within its 1% share.
 
@@ -111,7 +111,7 @@ Clocks
      - Period
      - Use
    * - ``core_clk``
-     - 904.2 ps (1.10592 GHz)
+     - 813.8 ps (1.2288 GHz)
      - datapath, partitions, scheduler, collector, MBIST
    * - ``apb_clk``
      - 10 ns
@@ -122,6 +122,8 @@ Clocks
 
 The engine was signed off with 27 ps of setup and 8 ps of hold uncertainty on every clock and 5% OCV derates, setup at SS and hold at SS and FF. The chip's constraints for the interface paths should use the same values.
 
+Release 1.4 is the speed grade for a chip clock of 1.2288 GHz, ten times the 122.88 MS/s sample rate. At the present clock of 1.10592 GHz (904.2 ps) release 1.3 is the part signed off. The release 1.4 layouts run at that clock too: the project's own flat timing of them with the period-derived bounds at 904.2 ps gives +109.6 ps of setup at SS and the same hold as at 813.8 ps (``make flat-timing-present VERIFY_STAGE=final``, release 1.4 run), which is not a sign-off.
+
 The port budgets below count from the mean clock arrival at the engine's registers, not from the clock pin. The insertion from the ``core_clk`` pin is therefore part of the interface, and the chip must balance the registers on its side of each crossing against it or take the difference out of its own half.
 
 .. list-table:: Insertion of ``core_clk`` at SS in the functional mode
@@ -130,22 +132,24 @@ The port budgets below count from the mean clock arrival at the engine's registe
    * - Registers
      - Insertion
      - Source
-   * - every register of the top level (2,093)
-     - 306.8 to 316.5 ps, mean 310.8 ps
-     - ``make clock-report-inverse_engine`` on the frozen top's layout of 5f06009 (``build/inverse_engine/clock_report_SS.txt``); the ECO adds two ``apb_clk`` sinks and one ``core_clk`` sink and moves no buffer
+   * - every register of the top level (2,094)
+     - 313.4 to 319.6 ps, mean 316.7 ps (release 1.3: mean 304.4 ps)
+     - ``make clock-report-inverse_engine``, release 1.4 run (``build/inverse_engine/clock_report_SS.txt``)
    * - port registers of the top level (185)
-     - within 2.4 ps of that mean
+     - within 2.9 ps of that mean
      - same report
    * - east output registers (87)
-     - at most 336.3 ps, limit 345 ps
+     - at most 341.9 ps, against a limit of 254.8 ps, missed (design review, DR-38)
      - same report
 
-The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. The 119 registers of ``apb_clk`` at the top have an insertion of 124.5 to 126.5 ps at SS (mean 125.6 ps) and 72.0 to 74.6 ps at FF (mean 73.7 ps), from the same report on the same layout, and the APB budgets count from that mean. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
+The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. At FF the top's registers have 207.5 to 217.0 ps (mean 213.4 ps). The 121 registers of ``apb_clk`` at the top have an insertion of 140.2 to 142.8 ps at SS (mean 141.3 ps) and 79.9 to 82.4 ps at FF (mean 81.1 ps), from the same reports, and the APB budgets count from that mean. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
+
+The east limit comes from the architecture's budget of 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion, its clock to output and the wire, taking 80 ps for the last two. Those take 166 to 214 ps in the layout (219 to 233 ps in release 1.3), so a receiver clocked without insertion is about 220 ps short on the east edge at 1.2288 GHz, as it was about 135 ps short at 1.10592 GHz in release 1.3. The engine meets the east budget only as sign-off counts it, from the mean arrival above, with +120.7 ps. The chip must balance its east capture registers against that insertion.
 
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 44 ``core_clk`` periods. In the functional modes the constraints bound the path from each reset pin to the four reset synchronizers that it feeds by one core period (904.2 ps), and leave out its hold check. In test mode the reset pins bypass the synchronizers and reset every register directly, so the tester drives them, and the bound is one ``scan_clk`` period (10 ns).
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 49 ``core_clk`` periods at 1.2288 GHz. In the functional modes the constraints bound the path from each reset pin to the four reset synchronizers that it feeds by one core period (813.8 ps), and leave out its hold check. In test mode the reset pins bypass the synchronizers and reset every register directly, so the tester drives them, and the bound is one ``scan_clk`` period (10 ns).
 
 For chip-level simulation, note that the assertions in the engine's RTL are armed only after sixteen reset cycles in a row. An engine whose first reset is shorter runs unchecked until its next reset.
 
@@ -183,7 +187,7 @@ Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output is loaded with 10 
      - ``scan_clk``
    * - south
      - ``core_clk``, ``core_rst_n``
-     - reset asynchronous, 904.2 ps bound (10 ns in the scan modes)
+     - reset asynchronous, 813.8 ps bound (10 ns in the scan modes)
      - none
 
 A west input must reach its pin 362 ps after the mean clock arrival at the engine's registers at the latest, which leaves the chip about 240 ps of wire after a launch register's clock to output of about 120 ps (the estimate of the specification, section "Partition budgets"). An east output gives the chip 452 ps, less its capture register's setup, from the engine's pin to that register. In the scan modes every port is timed against ``scan_clk`` with the same delays.
@@ -206,18 +210,18 @@ The engine has 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, with one 
      - Source
    * - chain length
      - 659 to 660 flops
-     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the 5f06009 sign-off netlists; ``make eco-scan`` of that commit traced the same chains on the ECO'd top
+     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the release 1.4 sign-off netlists
    * - polarity
      - chains of 660 flops deliver ``scan_in`` unchanged, chains of 659 inverted
      - same
-   * - ``scan_en`` tree
-     - 144 buffers and inverters, 14 deep, at most 30 loads a net
-     - same
+   * - ``scan_en`` timing
+     - 21,278 SE pins reached from the port, the latest 1,175.3 ps after it at SS, worst setup slack +3,676.0 ps against half a ``scan_clk`` period
+     - ``make scan-enable-timing VERIFY_STAGE=final``, release 1.4 run
    * - shift simulation
-     - 2,095 bits through all 32 chains, no mismatch
-     - same run
+     - 2,092 bits through all 32 chains, no mismatch
+     - ``make scan SCAN_STAGE=10_final``, release 1.4 run
 
-A shift takes 660 ``scan_clk`` cycles, 6.6 us at 100 MHz. The chip can give each engine its own 32 chain ports, or join the chains of the two engines. A join must have a lockup latch on the chip, because the scan clock trees of the two instances are not balanced against each other. No ATPG pattern set and no fault coverage figure exist for the engine.
+A shift takes 660 ``scan_clk`` cycles, 6.6 us at 100 MHz. Release 1.4 placed the flops anew and stitched the chains again: the lengths and ports are those of release 1.3, but nearly every position holds another flop, so patterns must be made from ``doc/scan/`` of this release. The chip can give each engine its own 32 chain ports, or join the chains of the two engines. A join must have a lockup latch on the chip, because the scan clock trees of the two instances are not balanced against each other. No ATPG pattern set and no fault coverage figure exist for the engine.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -228,9 +232,9 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 #. Poll STATUS (0x008) until DONE (bit 1) is set. KIND (bit 3) reads 1 for an MBIST run.
 #. Read MBIST_FAIL (STATUS bit 11) and MBIST_RESULT (0x010). Bit n of MBIST_RESULT is the macro with MBIST number n in ``doc/mbist_map.rst``, which also gives each macro's placement in the engine's coordinates.
 
-A run took 2,720 core cycles from the start write to the result in the bench (about 2.5 us), in RTL and in the final netlists, and the specification allows 4,000. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. Since release 1.3 an MBIST run draws more power than the functional workload (113.3 mW against 98.2 mW per engine), because the macro gates stop idle macros in the workload but stay open through MBIST. Its static drop stays within each level's limit (``runs/power-recovery-1.3.rst``).
+A run took 2,726 or 2,727 core cycles at 1.2288 GHz from the start write to the result in the bench (about 2.2 us), in RTL and in the final netlists, and the specification allows 4,000. The controller's sequence is that of release 1.3, which took 2,720 cycles at 1.10592 GHz: the count includes the APB transfers and synchronizers, which take more core cycles at the faster clock. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. Since release 1.3 an MBIST run draws more power than the functional workload (121.4 mW against 105.2 mW per engine at 1.2288 GHz), because the macro gates stop idle macros in the workload but stay open through MBIST. Its static drop stays within each level's limit (section "Power").
 
-The final netlists of 5f06009 (the frozen top's, and with that commit's ``make eco-mbist-sim`` the ECO'd top's) were simulated with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
+The final netlists of the release 1.4 run were simulated at 813.8 ps with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
 Hand-off views
 --------------
@@ -257,7 +261,39 @@ Hand-off views
 
 The Liberty views are the quicker way to time the interface. They are written from the sign-off's extraction, and their clock to output and input to output arcs already carry the engine's 5% OCV (early arcs at 0.95, late ones at 1.05 of the nominal delay). A chip that derates its own cells must leave the engine's cell out, for example with ``set_timing_derate -early 1.0`` and ``-late 1.0`` on its library cell, or the engine's paths are derated twice.
 
-``make handoff-timing`` reads the views of every level as a chip would, one instance in a wrapper with the level's port budgets, and compares each port's setup slack at SS and hold slack at SS and FF with flat timing of the final netlists. No port check may be more than 5 ps more optimistic than flat timing. On the release 1.3 layouts the views are at most 2.2 ps more optimistic at the top (``scan_in[20]``, hold at SS) and 0.9 ps in a partition (release run at 0ff90dc). On the release 1.1 layouts they were at most 2.1 ps more optimistic at the top and 1.4 ps in a partition, and up to 36.2 ps more pessimistic at the top's outputs, where flat timing credits the clock path that the output register shares with the reference register (``runs/handoff-timing-1.2.rst``). Only the ``func``, ``mbist`` (partitions) and ``scan_shift`` modes are compared, not setup at FF, and at the top neither the reset ports nor ``scan_en`` and ``test_mode``.
+``make handoff-timing`` reads the views of every level as a chip would, one instance in a wrapper with the level's port budgets, and compares the slack of each port check with flat timing of the final netlists. No check may be more than 5 ps more optimistic than flat timing. The checks are those in the table below. Each one is compared at SS and at FF, setup at FF included, although sign-off judges setup at SS only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Checks
+   * - ``gram_*``, ``inv_*``, ``apb_p*`` (top), data ports (partitions)
+     - ``func``
+     - setup and hold against the port budgets
+   * - ``bist_*`` (partitions)
+     - ``mbist``
+     - setup and hold against the port budgets
+   * - ``scan_in*``, ``scan_out*``
+     - ``scan_shift``
+     - setup and hold against the port budgets
+   * - ``scan_en``
+     - ``scan_shift``, with its case analysis lifted
+     - setup and hold against ``scan_clk``, budget 0 to 5 ns at the top and that of the hand-off SDC in a partition
+   * - ``core_rst_n``, ``apb_rst_n`` (top)
+     - ``func`` and ``scan_shift``
+     - the bound of each mode's ``set_max_delay``, setup only
+
+Release 1.4's views, checked against its constraints and limits at 813.8 ps, are at most 1.3 ps more optimistic at the top (``scan_in[14]``, hold at SS), 0.8 ps in the tile and 1.5 ps in the seed engine (``scan_en``, setup at SS in both). Setup at FF is at most 0.6 ps more optimistic at the top and 1.2 ps in a partition, ``scan_en`` at most 0.3 ps at the top, and the resets in ``scan_shift`` are within 0.6 ps of flat timing (release 1.4 run). Release 1.3's views, checked against release 1.3's constraints and limits, were at most 2.2 ps more optimistic at the top and 0.9 ps in a partition.
+
+The models hold no recovery or removal arc. The reset synchronizers' recovery checks and the test-mode reset bypass appear as setup arcs on the reset pins, and there is no hold arc, since hold is false from both resets. The constraints bound a reset by a path delay with ``-ignore_clock_latency``. A model cannot carry that at a register, because its setup arcs include the clock insertion inside the engine. If a chip bounds a reset pin of the model in that way, the model reads too optimistic by the clock insertion at the registers that the reset reaches. On release 1.3's views, its check of ``apb_rst_n`` against ``scan_clk`` in ``scan_shift`` at SS then read +9,517.9 ps, where flat timing gave +9,111.1 ps (406.8 ps). Bound the reset pins with the clock latency counted, or subtract the model's latest insertion (``report_clock_latency -include_internal_latency``). The check compares the resets in this way. Flat timing counts the capture clock's arrival and the setup uncertainty at every register that the reset reaches. An output keeps the figure that sign-off gives it.
+
+The models are written in one mode in which ``test_mode`` and ``scan_en`` are free, so in ``func`` they also hold the paths that the test-mode reset bypass opens. In ``func`` they therefore read the resets 271 to 625 ps more pessimistic than flat timing, and the model leaves ``core_rst_n`` at -84.3 ps at SS, against +273.8 ps in flat timing as sign-off times it. A reset's bound is judged on flat timing, and such a model figure is only listed. ``test_mode`` has no check in any mode. Every sign-off mode holds it by case analysis, and the flow gives it no delay, because it changes only while every clock is stopped (interface specification, section "Test-mode sequencing"). Its arcs in the models belong to no mode and must not be timed.
+
+The SRAM macros take a 10% derate in flat timing and sign-off. The model writer carries the derate of a library cell into the check arcs, but it leaves every derate out of the delay arcs, and those arcs get the design-wide 5% only. In releases 1.3 and 1.4 no path of a partition port reaches a macro or leaves one, so the models are the same with or without the SRAM derate. The check lists every compared port whose worst path passes a macro, with the model's slack less the flat slack, and it found none at any level.
+
+The check fails if a partition's hand-off SDC gives a clock another period than the limits do, since a partition's budgets are half a period. A hand-off is therefore checked with the constraints and limits it was made with.
 
 For a flat timing of the engine inside the chip, the netlists and SPEF of all three levels must be read together, the top's with the partitions' under their instances.
 
@@ -319,4 +355,4 @@ Not checked
 - The currents above are estimates. MBIST and scan shift power rest on the typical SRAM views and on zero-delay activity, so glitches are not counted.
 - Crosstalk is not analysed. The top's nets are held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``).
 - Only orientation R0 was signed off.
-- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 36.2 ps pessimistic at the top's outputs. Derates on single cells, such as the SRAMs' 10%, are not carried into the models (section "Hand-off views").
+- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 53.7 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 271 to 625 ps pessimistic. The SRAMs' 10% derate is in no delay arc, and in release 1.4 no port's path passes a macro (section "Hand-off views").

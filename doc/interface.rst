@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.10592 GHz (904.2 ps). Datapath, partitions, scheduler, collector and MBIST.
+     - Core clock, 1.2288 GHz (813.8 ps) from release 1.4, 1.10592 GHz (904.2 ps) up to release 1.3. Datapath, partitions, scheduler, collector and MBIST.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer on ``core_clk``.
@@ -31,7 +31,7 @@ Clocks and resets
      - in
      - 1 selects ``scan_clk`` for both domains and bypasses the reset synchronizers.
 
-Both clocks must run during a reset. The minimum length of each reset is 40 ns, which is four ``apb_clk`` periods and 44 ``core_clk`` periods. This covers the two-stage synchronizer of each reset in the other domain (at most three ``apb_clk`` edges) and the registered reset copies into the partitions (four ``core_clk`` cycles).
+Both clocks must run during a reset. The minimum length of each reset is 40 ns, which is four ``apb_clk`` periods and 49 ``core_clk`` periods at 1.2288 GHz (44 at 1.10592 GHz). This covers the two-stage synchronizer of each reset in the other domain (at most three ``apb_clk`` edges) and the registered reset copies into the partitions (four ``core_clk`` cycles).
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -215,7 +215,7 @@ BUSY and DONE live in the APB domain. A start write sets BUSY and clears DONE at
 
 ORDER_ERROR, ANCHOR_LATE, EXPONENT_RANGE, INPUT_LATE, MBIST_FAIL and MBIST_RESULT are sticky in the core domain, cleared at the start of each run and by the core reset. They cross into the APB domain through two-stage synchronizers and read as 0 while DONE is 0. MBIST_FAIL is the OR of the 30 fail bits.
 
-INPUT_LATE is set when a slot other than slot 0 starts more than 275 cycles after the slot before it, because its Gram was not complete in the tile when the slot was due (specification, section "Slot schedule"). The latency from a slot start to the last word is fixed, so after a carrier INPUT_LATE reads 1 exactly when the last words of two consecutive inverses were more than 275 cycles apart. A pause before slot 0 does not set it. It stays 0 in an MBIST run. The bit is added by the release 1.2 ECO to the release 1.1 top and is part of the RTL from release 1.3 on, and releases 1.0 and 1.1 read STATUS[12] as 0. The ID register is the same in all four releases. Release 1.3 changes nothing at a port or register.
+INPUT_LATE is set when a slot other than slot 0 starts more than 275 cycles after the slot before it, because its Gram was not complete in the tile when the slot was due (specification, section "Slot schedule"). The latency from a slot start to the last word is fixed, so after a carrier INPUT_LATE reads 1 exactly when the last words of two consecutive inverses were more than 275 cycles apart. A pause before slot 0 does not set it. It stays 0 in an MBIST run. The bit is added by the release 1.2 ECO to the release 1.1 top and is part of the RTL from release 1.3 on, and releases 1.0 and 1.1 read STATUS[12] as 0. The ID register is the same in all five releases. Releases 1.3 and 1.4 change nothing at a port or register: release 1.4 is the same engine at a faster core clock, with the same counts of core clock cycles.
 
 A carrier ends when the last word of the last inverse has left the east port. An MBIST run ends when the March C- sequence has finished and the fail bits of every macro have returned to the top. A core reset or APB reset during a run ends it without DONE, as described under "Clocks and resets".
 

@@ -245,6 +245,29 @@ Clocks, resets and crossings
 
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5% OCV derates. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. The SRAM macros have a typical view only and are derated by 10%.
 
+At 813.8 ps less the setup uncertainty, the 5% derate and about 65 ps of register overhead, a stage holds about 685 ps of logic at SS (770 ps at 904.2 ps). A macro read takes 240 ps of it after derate. The stages that come nearest the period, in the sign-off of release 1.4, are these:
+
+.. list-table:: Stage budgets at 813.8 ps, SS
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Setup slack
+   * - operand ring to the 16 x 9 partial products of a lane
+     - ``inverse_tile``
+     - +24.9 ps
+   * - carry-save terms to the 33-bit product (final add)
+     - ``inverse_tile``
+     - +19.2 ps
+   * - the seed's lane, partial products and final add
+     - ``seed_engine``
+     - +31.5 ps
+   * - collar read data to the seed sequencer
+     - ``seed_engine``
+     - +39.0 ps
+
+Every other stage keeps more than 40 ps, and the top's own stages at least 84 ps.
+
 .. list-table:: Modes
    :header-rows: 1
 
