@@ -38,12 +38,14 @@ MAX_STEP = "0.5p"
 # BISECTION AND SWEEP
 # The bisection stops far below the sweep's smallest offset. The fit takes the offsets
 # from FIT_MIN, above the floor that reltol leaves, to FIT_MAX, below which the delay
-# still grows by tau for each factor e.
+# still grows by tau for each factor e. With the slews and load of the 813.8 ps layout
+# the SDFHx1 delay jumped by 27 ps between 1e-16 and 1.8e-16 s and fell back below
+# 1e-16 s, so the floor is taken a decade above that.
 BISECTION_FLOOR = 1e-21
 SWEEP_OFFSETS = np.logspace(-18, -11, 29)
-FIT_MIN = 1e-16
+FIT_MIN = 1e-15
 FIT_MAX = 1e-13
-FIT_MIN_POINTS = 10
+FIT_MIN_POINTS = 9
 FIT_R2 = 0.999
 SLOPE_AGREEMENT = 0.15
 LARGEST_MERGED_OHMS = 1000.0
