@@ -318,6 +318,129 @@ Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
 
 Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. When the APB domain sees a core reset, it clears BUSY and DONE and sets ABORTED if BUSY was 1. A matching toggle sets DONE only while BUSY is 1. A start write waits while the APB domain still sees the core reset, so it can't be lost.
 
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+Four two-stage synchronizers release into ``core_clk``. The start toggle enters through ``u_registers.u_start_sync``, whose stages are scan flops with the scan input off in functional use. The core reset and its west and east gate copies enter through ``u_clock_reset.u_core_reset_sync``, ``u_west_gate_sync`` and ``u_east_gate_sync``. Their first stage has D tied high and goes metastable when ``RESETN`` is released close to a clock edge. The second stage of a reset synchronizer is released together with the first while its D is still 0, so it can't go metastable. In every synchronizer the cell of the first stage therefore sets tau and the window T0, and the setup check of the second stage sets the resolution time t_r::
+
+    MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
+
+t_r is the setup slack from the clock pin of the first stage to D of the second at SS, in flat timing of the release 1.4 routed netlists with their extracted parasitics. It includes the 27 ps setup uncertainty and the 5% derates. Both periods time the same layout, so each t_r at 813.8 ps is 90.4 ps shorter than at 904.2 ps.
+
+.. list-table:: Synchronizers into ``core_clk`` and their resolution time
+   :header-rows: 1
+
+   * - Crossing
+     - First stage
+     - Second stage
+     - t_r at 813.8 ps
+     - t_r at 904.2 ps
+   * - ``u_registers.u_start_sync``
+     - SDFHx1_ASAP7_75t_R
+     - SDFHx1_ASAP7_75t_R
+     - 633.3 ps
+     - 723.7 ps
+   * - ``u_clock_reset.u_core_reset_sync``
+     - DFFASRHQNx1_ASAP7_75t_R
+     - DFFASRHQNx1_ASAP7_75t_R
+     - 647.5 ps
+     - 737.9 ps
+   * - ``u_clock_reset.u_west_gate_sync``
+     - DFFASRHQNx1_ASAP7_75t_R
+     - DFFASRHQNx1_ASAP7_75t_R
+     - 649.5 ps
+     - 739.9 ps
+   * - ``u_clock_reset.u_east_gate_sync``
+     - DFFASRHQNx1_ASAP7_75t_R
+     - DFFASRHQNx1_ASAP7_75t_SL
+     - 659.0 ps
+     - 749.4 ps
+
+The two first-stage cells were simulated with ngspice on the kit's BSIM-CMG models, with the capacitance of each cell's own extraction and its internal wire resistance (at most 104 ohm) shorted. The swept edge was moved toward the point at which the flop stops taking it, and the resolution delay was fitted against the log of the distance from that point, between 1e-15 s and 1e-13 s. The flop counts as resolved once QN is within 10% of the supply of its final level. T0 counts both sides of the point, the side that misses being taken as the mirror of the side that captures, and is referred to the delay of an edge 150 ps ahead of the point. Each cell was driven with the slowest clock and input slews and the largest QN load of its instances at SS: 27.0 ps, 14.3 ps (D) and 1.69 fF for SDFHx1, and 28.8 ps, 63.2 ps (RESETN) and 0.77 fF for DFFASRHQNx1. SS is 0.63 V and 100 C, TT 0.7 V and 25 C.
+
+.. list-table:: Metastability of the first-stage cells
+   :header-rows: 1
+
+   * - Cell
+     - Swept input
+     - Corner
+     - Metastable point
+     - tau
+     - T0
+   * - SDFHx1_ASAP7_75t_R
+     - D rising
+     - SS
+     - -23.2 ps
+     - 21.7 ps
+     - 7.0 ps
+   * - SDFHx1_ASAP7_75t_R
+     - D falling
+     - SS
+     - -4.6 ps
+     - 20.5 ps
+     - 5.1 ps
+   * - DFFASRHQNx1_ASAP7_75t_R
+     - RESETN rising
+     - SS
+     - +39.9 ps
+     - 21.9 ps
+     - 28 ps
+   * - SDFHx1_ASAP7_75t_R
+     - D rising
+     - TT
+     - -14.4 ps
+     - 13.1 ps
+     - 3.5 ps
+   * - SDFHx1_ASAP7_75t_R
+     - D falling
+     - TT
+     - -1.3 ps
+     - 12.4 ps
+     - 3.4 ps
+   * - DFFASRHQNx1_ASAP7_75t_R
+     - RESETN rising
+     - TT
+     - +31.8 ps
+     - 14.0 ps
+     - 21 ps
+
+The metastable point is the 50% time of the input edge against that of the clock edge. A release of ``RESETN`` up to 40 ps after the clock edge is still taken at that edge at SS.
+
+f_data is bounded from the design. The start toggle flips once a run. A start is refused until the done toggle of the previous run has returned, and the shortest run, an MBIST run, takes about 2,600 core cycles, so the toggle flips at most once in 2.1 us. 1 MHz is taken. A reset synchronizer sees one release for each reset, and a reset lasts at least 40 ns (interface specification, section "Clocks and resets"), which bounds the releases at 25 MHz. Rising and falling toggles are taken as equally frequent.
+
+.. list-table:: MTBF at SS
+   :header-rows: 1
+
+   * - Crossing
+     - f_data
+     - Failures per transition at 813.8 ps
+     - MTBF at 813.8 ps
+     - MTBF at 904.2 ps
+   * - ``u_registers.u_start_sync``
+     - 1 MHz
+     - 1.1e-15
+     - 30 years
+     - 2.2e3 years
+   * - ``u_clock_reset.u_core_reset_sync``
+     - 25 MHz
+     - 5.0e-15
+     - 0.25 years
+     - 17 years
+   * - ``u_clock_reset.u_west_gate_sync``
+     - 25 MHz
+     - 4.6e-15
+     - 0.28 years
+     - 19 years
+   * - ``u_clock_reset.u_east_gate_sync``
+     - 25 MHz
+     - 3.0e-15
+     - 0.43 years
+     - 29 years
+
+The faster clock divides every MTBF by about 70. The reset figures hold only while the reset pins toggle at their fastest allowed rate. A reset that is released once in a while fails once in at least 2e14 releases at 813.8 ps. A carrier at N = 15 lasts 968,275 cycles, so in carrier use the start toggle flips about 1,270 times a second, and the start synchronizer's MTBF is about 2e4 years.
+
+All figures come from ``make sync-mtbf`` on the release 1.4 layouts. The routed wire enters the simulation only as a lumped load on the first stage's output, the edges are ramps, the side that misses the edge is taken as the mirror of the side that captures it, and only SS is given.
+
 Clock gating
 ------------
 
