@@ -10,64 +10,69 @@ The specification is `doc/specification.rst`, and what is seen at the ports and 
 
 ## Status
 
-Release 1.3 is commit 0ff90dc (clones carry no tags, so releases are named by commit). Its figures come from one run: from a clean clone of commit 0ff90dc with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars, then the project's own checks on the final netlists and the tables (`runs/release-1.3.rst`). Later commits add the release records, the pictures and documents. None changes an input of the layout, and the specification's later change is one sentence of its section "Slot schedule", outside the tables that the checks read.
+Release 1.4 is commit fb104ab (clones carry no tags, so releases are named by commit). It is the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps), ten times the 122.88 MS/s sample rate, for a chip whose clock plan moves from nine to ten times that rate. It has the RTL, ports, registers, cycle counts, outline, die areas and pin orders of release 1.3 (commit 0ff90dc). The locked limits give `core_clk` 813.8 ps, every constraint and table that derives from the period moved with it, and the partitions were synthesized again for the shorter period, which closed every class of failing path (`runs/speed-grade-1.4.rst`).
 
-Release 1.3 has the function of release 1.2 at 44% less workload power, on every level:
+Its figures come from one run: from a clean clone of commit fb104ab with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` built every level to GDS, ran the whole sign-off of each level with the release bars, then the project's own checks on the final netlists and the tables (`runs/release-1.4.rst`). Later commits add the release records, the pictures and documents.
 
-- Every SRAM macro is clocked through a gate of its own in its wrapper, open for an access, through MBIST and in reset (specification, "Clock gating"). The engine draws 98.19 mW in the sign-off's workload run, against 175.92 mW in release 1.2 and the goal of at most 123.0 mW (`runs/power-recovery-1.3.rst`).
-- STATUS[12] INPUT_LATE, which release 1.2 added as a metal-only ECO of the frozen 1.1 top, is now in the RTL and in the top testbench, which equals the locked bench. The ECO's patch, scripts and configuration have left the project; release 1.2 builds from commit 5f06009, and its ECO'd top's DEF and GDS rebuild equal to `runs/release-1.2.sha256` (`runs/release-1.3.rst`).
-- The review of the change added DR-28 to DR-35 to the design review, each with its check.
+Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine` and `inverse_engine` with `--release` at 813.8 ps, the power goal met (105.24 mW against 123.0 mW). `signoff/pending` is empty. Every own check passed on the same netlists except one, listed below: flat timing in all four modes, the four-state reset simulation with the macro clock watch, the netlist MBIST runs, the scan shift through every chain, the `scan_en` tree timing, the test-mode sequencing, the lane reset test, the anchor margin, the idle shares, the test-mode power and IR drop, the SLVT share, the floorplan targets, the latency, the hand-off views and their timing, and the spare map passed, and the clock report failed on the east output insertion.
 
-Signed off: SIGNOFF PASS at `inverse_tile`, `seed_engine` and `inverse_engine` with `--release` in that run, the power goal met. Every own check passed on the same netlists: flat timing in all four modes, the four-state reset simulation, the netlist MBIST runs, the scan shift through every chain, the `scan_en` tree timing, the test-mode sequencing, the lane reset test, the anchor margin, the idle shares, the test-mode power and IR drop, the SLVT share, the floorplan targets, the clock reports with the macros' clock arrival, the latency, the hand-off views and their timing, and the spare map. `signoff/pending` is empty. Release 1.2 is commit 5f06009 (`runs/release-1.2.rst`), release 1.1 commit 0c8a893 (`runs/release-1.1.rst`) and release 1.0 commit 21ba60c (`runs/release-1.0.rst`).
+Release 1.3 (commit 0ff90dc, `runs/release-1.3.rst`) stays the part signed off at 1.10592 GHz, and still builds from its commit: a clean clone of 0ff90dc rebuilt every level's final DEF and GDS equal to `runs/release-1.3.sha256`. The release 1.4 layouts also serve that clock: the project's own flat timing of them at 904.2 ps (`make flat-timing-present VERIFY_STAGE=final`, not a sign-off) gives +109.6 ps of setup at SS, against +25.6 ps for release 1.3's layouts. Release 1.2 is commit 5f06009, release 1.1 commit 0c8a893 and release 1.0 commit 21ba60c.
+
+Missed, and listed:
+
+- East output insertion. The architecture leaves 813.8 - 27 - 452 = 334.8 ps for the east launch register's insertion, its clock to output and the wire, and takes 80 ps for the last two, so the insertion should stay under about 255 ps. The routed top has 341.9 ps at SS, and `make clock-report-inverse_engine` fails. The clock to output and wire take 166 to 214 ps, not 80 ps, and release 1.3 also exceeded the budget's sum (328.3 + 233 ps against 425 ps), though not its insertion limit of 345 ps. Sign-off counts the port budgets from the registers' mean clock arrival and holds port registers within 40.7 ps of it; the east outputs meet their budget that way by +120.7 ps. Meeting the limit needs a clock tree about 87 ps shorter at every level, which was not attempted. The chip must balance its east capture registers against the engine's insertion (`doc/integration.rst`, design review DR-38).
 
 Known weaknesses, none of them a failing check:
 
-- Hold margins are thin: +5.8 ps at the top (+4.1 ps at release 1.2's ECO'd top), +8.7 ps in the tile, and +5.8 ps at FF in the scan modes of flat timing (+9.2 ps in func and MBIST).
-- With the macros never clocked in MBIST, the fault-free `mbist` run still passes, because the collar's compare takes the macros' unknown read data as a match. Only a run with a planted fault catches such a design (`make bench-faults`, `doc/verification.rst`).
-- Removing `bist_enable` or the reset term from a macro gate's enable changes no port, so such a mutant survives every bench run and shows only in power (design review, DR-30). The same holds for two mutants of the tiles' lane gate enable (top 97, tile 98), which the lane gate assertions and `make lane-reset-faults` catch.
-- The INPUT_LATE checks run in the bench and the sign-off's gate simulation without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested, and the ID register is unchanged, so software can't tell from it whether STATUS[12] exists. Release 1.2's own mutant run of the INPUT_LATE lines left with the ECO; the sign-off's mutant draw of the top is taken from each expression's text.
-- Macro inputs still toggle while a bank is idle; the review put that under 0.4% of the saved clock energy, and it was not changed.
-- The sign-off's DRC deck samples 160 of 800 windows. A first layout of release 1.3 put a seed strap's vias 27 nm from macro pins, which only the top's windows found (`runs/power-recovery-1.3.rst`); other layouts may hide such markers in windows not drawn.
-- Hand-off timing compares only the `func`, `mbist` (partitions) and `scan_shift` modes, not setup at FF, and at the top neither the reset ports nor `scan_en` and `test_mode`. The derates of single cells (SRAMs 10%) are not in the hand-off models.
-- The SRAM macros have a typical Liberty only, so every SS and FF figure through a macro is an estimate; power comes from a zero-delay simulation, and the MBIST power is averaged over the whole MBIST bench run.
-- Crosstalk is not analysed. The top's slew limit of 113 ps stands in for it. Inside the partitions no such limit is set.
+- Hold margins are thin: +8.5 ps at the top, +7.7 ps in the tile, +8.9 ps in the seed, and +7.7 ps at FF in every mode of flat timing.
+- A mutant that removes only `bist_enable` from a macro gate's enable changes no port and no compared word, so it passes every bench run and shows only in power (design review, DR-30). A gate that never clocks its macro in MBIST now fails the fault-free `mbist` run on the collars' `bist_compare_known` assertion, in the four-state simulator (in Verilator such macros give random words and fail anyway), and a gate without its reset term fails the four-state reset simulation (DR-36, DR-37). The macro clock watch leaves out the first seven edges of a reset.
+- Two mutants of the tiles' lane gate enable survive the sign-off's mutant check (top 97, tile 98); the lane gate assertions and `make lane-reset-faults` catch them.
+- The INPUT_LATE checks run in the bench and the sign-off's gate simulation without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested, and the ID register is unchanged, so software can't tell from it whether STATUS[12] exists.
+- The synchronizers into `core_clk` have about 90 ps less to resolve at 813.8 ps. At SS and at the design's bounds on their data rates, their MTBF falls about 70 times: 30 years for the start synchronizer (2.2e3 at 904.2 ps) and 0.25 to 0.43 years for the reset synchronizers if the resets were released every 40 ns; a reset released now and then fails once in at least 2e14 releases (`make sync-mtbf`, specification, section "Synchronizer MTBF"). The characterization of the first-stage cells takes the routed wire as a lumped load and is given at SS only.
+- Macro inputs still toggle while a bank is idle; the release 1.3 review put that under 0.4% of the saved clock energy, and it was not changed.
+- The sign-off's DRC deck samples windows, so other layouts may hide markers in windows not drawn.
+- The hand-off models are written in one mode with `test_mode` and `scan_en` free. In `func` they read the top's resets 237 to 434 ps more pessimistic than flat timing, and a chip that bounds a reset pin of the model with `-ignore_clock_latency` reads it too optimistic by the clock insertion. `test_mode` has no check in any mode. The SRAMs' 10% derate is in no delay arc of the models, which changes no port, because no port's path passes a macro.
+- The SRAM macros have a typical Liberty only, so every SS and FF figure through a macro is an estimate; power comes from a zero-delay simulation, the MBIST power is averaged over the whole MBIST bench run, and the `macro_mw` estimates of the limits (36.8 mW) do not scale with the clock.
+- Crosstalk is not analysed. The top's slew limit of 113 ps stands in for it. Inside the partitions no such limit is set, and 4,422 tile pins are over it while the tile's setup margin fell from +25.8 to +19.2 ps.
+- Release 1.4's scan chains are stitched anew, so release 1.3's scan descriptions and any patterns made for it do not apply.
 - Assertions in the RTL are armed only after sixteen reset cycles in a row. A unit whose first reset is shorter runs unchecked until its next reset.
-- Only orientation R0 was signed off. The congestion picture in `runs/` is of the release 1.1 closure layout and was not redrawn.
+- Only orientation R0 was signed off.
 
 ## Targets and measured results
 
-Every figure below is from the release run at commit 0ff90dc (`runs/release-1.3.rst`; sign-off figures also in `runs/signoff.csv`), unless its source names another run. Release 1.2's figure stands in parentheses where the change moved it.
+Every figure below is from the release run at commit fb104ab (`runs/release-1.4.rst`; sign-off figures also in `runs/signoff.csv`), unless its source names another run. Release 1.3's figure, at 904.2 ps, stands in parentheses where it differs.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 904.2 ps, setup at SS with 5% OCV and 27 ps uncertainty | slack +25.8 ps tile (+33.0), +37.2 ps seed (+32.3), +166.4 ps top (+168.7) (partitions by their views) | whole sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack +8.7 ps tile (+6.0), +10.6 ps seed (+9.4), +5.8 ps top (+7.8, ECO'd top +4.1) | whole sign-off |
-| Flat timing across both levels, every mode | func and MBIST: setup +25.6 ps at SS, hold +25.2 ps at SS and +9.2 ps at FF; scan modes: setup +4,320.7 ps, hold +5.8 ps at FF | `make flat-timing VERIFY_STAGE=final` |
-| Workload power at most 123.0 mW per engine (release 1.3 goal) | 98.19 mW (175.92): tile 19.01 (35.01), seed 17.59 (31.35), top's own cells 4.55 (4.55); workload energy 84,579 nJ; the `macro_mw` estimates (36.8 mW) and leakage (4.0 mW) are beyond the gates' reach | whole sign-off, `runs/power-recovery-1.3.rst` |
-| A carrier in under 0.9 ms (995,328 cycles) | 952,138 cycles (860.9 us at 904.2 ps), N = 12 | bench `workload`, whole sign-off |
-| MBIST result over APB within 4,000 cycles | 2,720 cycles, all 30 macros; on the final netlists stuck bits in five fault runs named exactly their macros | bench, `make mbist-netlist-sim VERIFY_STAGE=final` |
+| Core clock 813.8 ps (1.2288 GHz), setup at SS with 5% OCV and 27 ps uncertainty | slack +19.2 ps tile (+25.8 at 904.2), +31.5 ps seed (+37.2), +84.0 ps top (+166.4) (partitions by their views) | whole sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack +7.7 ps tile (+8.7), +8.9 ps seed (+10.6), +8.5 ps top (+5.8) | whole sign-off |
+| Flat timing across both levels, every mode | func and MBIST: setup +19.2 ps at SS (+25.6 at 904.2), hold +20.7 ps at SS and +7.7 ps at FF (+25.2, +9.2); scan modes: setup +4,295.2 ps (+4,320.7), hold +7.7 ps at FF (+5.8) | `make flat-timing VERIFY_STAGE=final` |
+| The same layouts at the present 904.2 ps (the project's own check, not a sign-off) | func and MBIST setup +109.6 ps at SS; hold as above | `make flat-timing-present VERIFY_STAGE=final` |
+| Workload power at most 123.0 mW per engine | 105.24 mW at 1.2288 GHz (98.19 at 1.10592 GHz): tile 20.39 (19.01), seed 18.61 (17.59), top's own cells 5.06 (4.55); workload energy 81,592 nJ (84,579) over 775.3 us (861.4) | whole sign-off |
+| A carrier in under 0.9 ms (995,328 cycles at 904.2 ps) | 952,138 cycles, 774.8 us at 813.8 ps (860.9 us at 904.2 ps), N = 12 | bench `workload`, whole sign-off |
+| MBIST result over APB within 4,000 cycles | 2,726 to 2,727 cycles (2,720 at 904.2 ps, the same sequence; the APB transfers take more core cycles), all 30 macros; on the final netlists stuck bits in five fault runs named exactly their macros | bench, `make mbist-netlist-sim VERIFY_STAGE=final` |
 | East-port latency at most 1,250 cycles | 564 (two steps), 292 (one step), fixed | `make latency` |
 | Product turnaround at most 14 cycles | 12 cycles, asserted in every bench run | tile assertion `product_loop_length` |
-| Static IR drop at most 3% (2% top, 1% each partition), functional workload | tile 0.14% and 0.13%, seed 0.29% and 0.14%, top 0.79% and 0.71% (VDD and VSS; release 1.2 top 1.45% and 1.26%) | whole sign-off |
-| The same limits in the MBIST run | tile 0.19% and 0.19% (21.3 mW), seed 0.30% and 0.18% (22.7 mW), top 0.88% and 0.91% (113.3 mW, 149.7) | `make mbist-power` |
-| The same limits in scan shift at 100 MHz | tile 0.12% and 0.12% (11.8 mW), seed 0.12% and 0.11% (11.5 mW), top 0.49% and 0.46% (59.7 mW) | `make shift-power` |
-| SLVT at most 25% of cells | tile 9.48%, seed 5.96%, top 1.94% | `make vt-share VERIFY_STAGE=final` |
+| Static IR drop at most 3% (2% top, 1% each partition), functional workload | tile 0.20% and 0.19%, seed 0.15% and 0.18%, top 0.85% and 0.75% (VDD and VSS; release 1.3 top 0.79% and 0.71%) | whole sign-off |
+| The same limits in the MBIST run | tile 0.20% and 0.20% (22.8 mW), seed 0.19% and 0.19% (24.2 mW), top 0.94% and 0.97% (121.4 mW, 113.3) | `make mbist-power` |
+| The same limits in scan shift at 100 MHz | tile 0.12% and 0.12% (11.9 mW), seed 0.12% and 0.11% (11.5 mW), top 0.49% and 0.46% (59.9 mW) | `make shift-power` |
+| SLVT at most 25% of cells | tile 11.10% (9.48%), seed 4.70% (5.96%), top 1.65% (1.94%) | `make vt-share VERIFY_STAGE=final` |
 | 32 scan chains within 5% of the longest | 659 to 660 flops (99.8%), 33 lockup latches, shift simulation clean through every chain | `make scan SCAN_STAGE=10_final` |
-| `scan_en` settles within half a `scan_clk` period (5,000 ps) | 21,274 SE pins of scan flops and clock gates, the macro gates among them, reached from the port alone, the latest 1,231.2 ps after it at SS, worst setup slack +3,619.9 ps | `make scan-enable-timing VERIFY_STAGE=final` |
-| Top outline about 2:1 | 392.26 x 196.02 um (2.00) | `make check-floorplan-inverse_engine` |
-| Partitions start at 54% utilization | 56.0% tile, 57.0% seed of the rows at placement | `make check-floorplan-LEVEL` |
+| `scan_en` settles within half a `scan_clk` period (5,000 ps) | 21,278 SE pins of scan flops and clock gates reached from the port alone, the latest 1,175.3 ps after it at SS, worst setup slack +3,676.0 ps (+3,619.9) | `make scan-enable-timing VERIFY_STAGE=final` |
+| Top outline about 2:1, unchanged from release 1.3 | 392.26 x 196.02 um (2.00), every pin table equal to release 1.3's | `make check-floorplan-inverse_engine`, `make pin-tables` |
+| Partitions start at 54% utilization | 57.4% tile (56.0), 57.3% seed (57.0) of the rows at placement, in release 1.3's outlines | `make check-floorplan-LEVEL` |
 | Plain channels at most 12 um | 8.64 um | `make check-floorplan-inverse_engine` |
 | Layers: partitions to M6, top to M7, power M8 and M9 | as specified | sign-off routing check, floorplan check |
-| East output registers' clock insertion under about 345 ps at SS | 328.3 ps; skew at SS 18.9 ps tile, 11.5 ps seed, 14.9 ps top; `apb_clk` at the top 124.8 to 126.5 ps (skew 1.7 ps) | `make clock-report-LEVEL` |
-| Macros clocked near their registers (release 1.3 review, DR-28) | macro clock pins 7 to 17 ps after the mean arrival of their launch and capture registers in the seed, 24 to 40 ps in the tile, at SS | `make clock-report-LEVEL`, section `sram clock arrival` |
-| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 105,537 synthesized over all levels (22,211 per tile, 10,791 seed, 5,902 top); 124,101 placed (25,412 per tile, 13,207 seed, 9,246 top) | whole sign-off, flow's final reports |
-| Spare cells, about 1% of each level, no logic cell far from a group | tile 13 groups (234 cells, 21.7 um at most, limit 35), seed 8 (144, 28.1 um, limit 35), top 5 (90, 107.3 um, limit 110) | `make spare-map` (`doc/spare_map.rst`) |
-| Top nets under the noise threshold of 113 ps at SS (release 1.1 review) | 0 pins over, worst 108.0 ps | whole sign-off, slew check |
+| East output registers' clock insertion under about 255 ps at SS (813.8 - 27 - 452 ps, less 80 ps) | **missed**: 341.9 ps (328.3 against 345); skew at SS 19.6 ps tile, 17.6 ps seed, 6.1 ps top; `apb_clk` at the top 140.2 to 142.8 ps | `make clock-report-LEVEL` |
+| Macros clocked near their registers (release 1.3 review, DR-28) | macro clock pins 28.4 to 41.6 ps after the mean arrival of their launch or capture registers in the tile, 7.4 to 17.5 ps in the seed, at SS | `make clock-report-LEVEL`, section `sram clock arrival` |
+| About 119,000 cells: estimates of 22,000 a tile, 19,000 seed, 12,000 top (ceilings at twice each) | 109,169 synthesized over all levels (23,090 per tile, 10,901 seed, 5,908 top); 128,233 placed (26,391 per tile, 13,196 seed, 9,473 top) | whole sign-off |
+| Spare cells, about 1% of each level, no logic cell far from a group | see `doc/spare_map.rst` | `make spare-map` |
+| Top nets under the noise threshold of 113 ps at SS (release 1.1 review) | 0 pins over | whole sign-off, slew check |
 | Coverage of lines and branches at least 90% | top 99.4% and 98.3%, tile 99.0% and 98.9%, seed 98.9% and 98.0% | whole sign-off |
-| Mutants caught (all, control), at least release 1.2's | top 93.3% and 85%, tile 100% and 85%, seed 86.7% and 85% | whole sign-off |
+| Mutants caught (all, control), at least release 1.3's | top 93.3% and 85%, tile 100% and 85%, seed 86.7% and 85% | whole sign-off |
 | STATUS[12] INPUT_LATE (release 1.2): each boundary case of the review tested | bench run `input_late` passes in the top's bench and gate-level checks | whole sign-off (bench, gatesim) |
-| Hand-off models no more than 5 ps more optimistic than flat timing at any port check | top +2.2 ps (`scan_in[20]`, hold at SS), tile +0.4 ps, seed +0.9 ps | `make handoff-timing` |
-| Release 1.2 still builds from its commit | the ECO'd top's DEF and GDS rebuilt from 5f06009 equal `runs/release-1.2.sha256` | `make eco` in a clone of 5f06009 (`runs/release-1.3.rst`) |
+| Hand-off models no more than 5 ps more optimistic than flat timing at any port check (setup and hold at SS and FF, `scan_en` freed in scan shift, the resets' bounds) | see `runs/release-1.4.rst` | `make handoff-timing` |
+| Release 1.3 still builds from its commit | every level's final DEF and GDS rebuilt from 0ff90dc equal `runs/release-1.3.sha256` | `make gds THREADS=6` in a clone of 0ff90dc (`runs/release-1.4.rst`) |
 
 ## Using the repository
 
