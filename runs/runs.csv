@@ -40,3 +40,9 @@ release-1.2,5f06009,inverse_engine_eco,eco,0.0,0.0,4.1,0,0,8841,1404.3
 release-1.3,0ff90dc,inverse_tile,final,0.0,0.0,8.7,0,0,25412,3855.1
 release-1.3,0ff90dc,seed_engine,final,0.0,0.0,10.6,0,0,13207,1880.5
 release-1.3,0ff90dc,inverse_engine,final,0.0,0.0,5.8,0,0,9246,1423.4
+release-1.3-at-813.8,0ff90dc,inverse_tile,final,-64.6,-10690.0,8.7,0,0,25412,3855.1
+release-1.3-at-813.8,0ff90dc,seed_engine,final,-53.2,-2863.0,10.6,0,0,13207,1880.5
+release-1.3-at-813.8,0ff90dc,inverse_engine,final,0.0,0.0,5.8,0,0,9246,1423.4
+synthesis-813.8,aff2305,inverse_tile,synth,-56.7,-5205.8,,,,23096,5395.8
+synthesis-813.8,aff2305,seed_engine,synth,-62.1,-2316.3,,,,10907,3924.0
+synthesis-813.8,aff2305,inverse_engine,synth,-39.7,-970.5,,,,5908,963.9
