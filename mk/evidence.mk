@@ -8,9 +8,10 @@ EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault flat-timing-faults floorplan-chain-fault
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault mbist-clock-watch-fault flat-timing-faults floorplan-chain-fault
 
-evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault
+evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault \
+    mbist-clock-watch-fault
 
 # LANE RESET
 # The tile from eight random two-state starts, with its assertions, through a reset
@@ -129,6 +130,30 @@ reset-sim-fault-copy:
 	@mkdir -p $(RESET_FAULT_DIR)
 	@cp -r rtl $(RESET_FAULT_DIR)/
 	@patch -s -p1 -d $(RESET_FAULT_DIR) -i $(CURDIR)/$(RESET_FAULT)
+
+# MBIST CLOCK WATCH FAULT
+# A copy of the RTL whose macro gates leave out the bist_enable term, the mutant that no
+# bench run catches (design review, DR-30). In MBIST a macro is then clocked only in its
+# own reads and writes. The bench's MBIST run must still pass, and the watch must fail
+# it in every window, on the macro clock pins alone.
+MBIST_WATCH_FAULT := tb/faults/macro_gate_no_bist_enable.patch
+MBIST_WATCH_FAULT_DIR = $(EVIDENCE_DIR)/mbist_clock_watch_fault
+
+mbist-clock-watch-fault:
+	@rm -rf $(MBIST_WATCH_FAULT_DIR)
+	@mkdir -p $(MBIST_WATCH_FAULT_DIR)
+	@cp -r rtl $(MBIST_WATCH_FAULT_DIR)/
+	@patch -s -p1 -d $(MBIST_WATCH_FAULT_DIR) -i $(CURDIR)/$(MBIST_WATCH_FAULT)
+	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_clock_watch.py --design design.json --label no_bist_enable \
+	    --out $(MBIST_WATCH_FAULT_DIR) $(addprefix $(MBIST_WATCH_FAULT_DIR)/,$(RTL_inverse_engine)) \
+	    $(VERIFY_RTL_CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(MBIST_WATCH_FAULT_DIR)/result.txt 2>&1; \
+	    status=$$?; cat $(MBIST_WATCH_FAULT_DIR)/result.txt; \
+	    test $$status -ne 0 \
+	    && test $$(grep -c '^    window [0-9]*: [0-9]* of 30 pins clean' $(MBIST_WATCH_FAULT_DIR)/result.txt) -ge 3 \
+	    && grep -q '^    [0-9]* macro clock reports, the first: MBIST FAIL macro clock ' $(MBIST_WATCH_FAULT_DIR)/result.txt \
+	    && ! grep '^    ' $(MBIST_WATCH_FAULT_DIR)/result.txt \
+	        | grep -v -q '^    \(MBIST window [0-9]*: macro clocks\|window [0-9]*: \|[0-9]* macro clock reports\)'
+	@echo "MBIST clock watch fault: caught"
 
 # FLAT TIMING FAULTS
 # Two inputs of the flat timing check with one entry taken out: the allowed list

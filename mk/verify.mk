@@ -26,9 +26,9 @@ verify_netlist = $(call verify_netlist_$(VERIFY_STAGE),$(1))
 # A partition stands alone, and the top needs the partitions below it.
 verify_level_netlists = $(foreach level,$(if $(filter $(1),$(PARTITIONS)),$(1),$(PARTITIONS) $(1)),$(call verify_netlist,$(level)))
 
-.PHONY: verify reset-sim vt-share flat-timing mbist-netlist-sim
+.PHONY: verify reset-sim vt-share flat-timing mbist-netlist-sim mbist-clock-watch
 
-verify: reset-sim vt-share flat-timing mbist-netlist-sim
+verify: reset-sim vt-share flat-timing mbist-netlist-sim mbist-clock-watch
 
 # PLACED NETLISTS
 define place_netlist_rules
@@ -137,6 +137,24 @@ mbist-netlist-sim: $(VERIFY_CELL_MODELS) $(VERIFY_NETLIST_INPUTS) $(MBIST_MAP)
 	    --out $(VERIFY_DIR)/mbist_sim --extra '$(MBIST_PLUSARGS)' --map $(MBIST_MAP) \
 	    $(addprefix --fault ,$(MBIST_FAULTS)) $(addprefix --run ,$(MBIST_RUNS)) \
 	    $(VERIFY_CELL_MODELS) $(VERIFY_MACRO_MODELS) $(call verify_level_netlists,$(VERIFY_TOP))
+
+# MBIST CLOCK WATCH
+# The main bench's MBIST run (a whole run, one aborted by a core reset, a whole run) in a
+# probe that watches every macro clock pin: while every partition's bist_enable is 1,
+# each pin must rise once in every core cycle. On the top's RTL and on its netlists at
+# VERIFY_STAGE with the partitions' netlists.
+MBIST_WATCH_DIR = $(VERIFY_DIR)/mbist_clock_watch
+
+.PHONY: mbist-clock-watch-rtl mbist-clock-watch-netlist
+mbist-clock-watch: mbist-clock-watch-rtl mbist-clock-watch-netlist
+
+mbist-clock-watch-rtl:
+	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_clock_watch.py --design design.json --label rtl \
+	    --out $(MBIST_WATCH_DIR) $(RTL_$(VERIFY_TOP)) $(VERIFY_RTL_CELL_MODELS) $(VERIFY_MACRO_MODELS)
+
+mbist-clock-watch-netlist: $(VERIFY_CELL_MODELS) $(VERIFY_NETLIST_INPUTS)
+	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_clock_watch.py --design design.json --label $(VERIFY_STAGE) \
+	    --out $(MBIST_WATCH_DIR) $(VERIFY_CELL_MODELS) $(VERIFY_MACRO_MODELS) $(call verify_level_netlists,$(VERIFY_TOP))
 
 # FLAT TIMING AT THE PRESENT CLOCK
 # The same netlists and parasitics timed with the core period of the chip's present
