@@ -133,7 +133,79 @@ What was tried and judged
 -------------------------
 
 - Synthesis at the new period, judged at placement of each partition (tile +26.6 ps, seed +30.7 ps), then routed. No RTL restructuring, retiming, register duplication, useful skew or floorplan change was needed, so none was made.
-- The east output insertion limit. The architecture derives it from the east budget: 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion, its clock to output and the wire, so under about 255 ps of insertion if those take 80 ps. The routed top has 341.9 ps (release 1.3: 328.3 ps against 345 ps), and the clock to output and wire take 166 to 214 ps, not 80 ps, which release 1.3 also exceeded (219 to 233 ps). Sign-off counts the port budgets from the registers' mean clock arrival, and the east outputs meet them with +120.7 ps. The limit can only be met by a clock tree 87 ps shorter at every level, since sign-off holds port registers within 40.7 ps of the mean. That was judged and not tried, and the check stays as a listed miss.
+- The east output insertion limit. The architecture derives it from the east budget: 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion, its clock to output and the wire, so under about 255 ps of insertion if those take 80 ps. The routed top has 341.9 ps (release 1.3: 328.3 ps against 345 ps), and the clock to output and wire take 166 to 214 ps, not 80 ps, which release 1.3 also exceeded (219 to 233 ps). Sign-off counts the port budgets from the registers' mean clock arrival, and the east outputs meet them with +120.7 ps. The trials below measured what the clock trees can give; none reaches the limit, and the check stays as a listed miss (section "East output insertion").
+
+East output insertion
+---------------------
+
+The clock report times each register's clock pin at SS, and the east limit is held against the late arrival, 341.9 ps at ``u_collect.inv_data[59]``. Its clock path, read from the release layout (``report_checks -format full_clock_expanded``): 10.3 ps to the pin, 22.5 ps in the input buffer and 35.7 ps in the test clock mux (``AO22x2``), 68.5 ps before the tree's first buffer, then nine tree buffers of 27 to 46 ps each. The top's registers are balanced against the partitions' registers (the port budgets of the partitions count from those), so their insertion is that of a partition's pin, 126 ps after the port, plus the partition's own tree: 176.0 to 195.7 ps in the tile and 153.8 to 167.0 ps in the seed (midway arrivals). In the tile the slowest registers sit behind a register-group gate: two tree buffers, the ``ICGx1`` gate (40.7 ps), a buffer driving 15 loads at 52 ps of slew (40.2 ps) and a leaf; the ungated registers are delayed to match.
+
+The trials ran in a separate worktree of commit a76ddba with its own build folder. A trial change to ``flow/cts.tcl``, not committed, took the tree builder's buffer list, cluster size and further options from the environment, and could swap every ``ICGx1_ASAP7_75t_R`` register-group gate for another size before the tree was built. Each trial rebuilt the tile's clock tree stage (``make cts-inverse_tile THREADS=4``) from the same placement, and the builder's report gave the latency range:
+
+.. list-table:: Tile clock tree trials, builder's latency at SS
+   :header-rows: 1
+
+   * - Trial
+     - Latency (ps)
+     - Depth
+     - Setup, hold after the tree's repair (ps)
+   * - release settings (24 sinks a leaf, sink slew 45 ps)
+     - 183.1 to 191.3
+     - 5 to 6
+     - +22.6, +7.4
+   * - 16 sinks a leaf
+     - 183.7 to 192.7
+     - 5 to 6
+     - +6.4, +5.6
+   * - 32 sinks a leaf
+     - 184.6 to 202.8
+     - 6 to 7
+     - +7.2, +7.1
+   * - 40 sinks a leaf, sink slew 55 ps (whole tile flow)
+     - 210.5 to 218.1
+     - 6 to 7
+     - +21.6, +7.7 (final)
+   * - ``BUFx16f`` and ``BUFx24`` only
+     - 205.5 to 211.3
+     - 6 to 7
+     - +12.4, +7.8
+   * - ``-distance_between_buffers 60``
+     - 203.0 to 207.6
+     - 7
+     - +21.9, +6.4
+   * - ``-sink_clustering_max_diameter 30``
+     - 182.0 to 192.6
+     - 5 to 6
+     - +29.8, +6.6
+   * - gates ``ICGx2`` SLVT
+     - 165.4 to 174.6
+     - 6 to 7
+     - +28.7, +6.1
+   * - gates ``ICGx3`` SLVT
+     - 162.4 to 173.2
+     - 6
+     - +22.3, +6.6
+   * - gates ``ICGx4`` SLVT
+     - 164.9 to 172.6
+     - 5 to 6
+     - +19.9, +5.4
+   * - gates ``ICGx5`` SLVT
+     - 167.6 to 175.6
+     - 5 to 6
+     - +23.6, +6.9
+   * - gates ``ICGx5`` SLVT, root ``BUFx24``
+     - 175.0 to 184.3
+     - 5 to 6
+     - +19.0, +5.5
+   * - gates ``ICGx3`` SLVT, ``-load_ratio 0.4``
+     - 164.6 to 173.4
+     - 6 to 7
+     - +24.2, +6.8
+
+The builder's own options gave nothing: larger clusters and stronger or farther-spaced buffers made the tree deeper. Only a larger gate shortened it, by about 19 ps. With ``ICGx3`` SLVT gates at every level (``make gds THREADS=4`` of all three levels, then ``make clock-report-inverse_engine``) the seed's tree fell to 126.0 to 136.3 ps and the tile's to 162.4 to 173.2 ps, the top's registers to 299.2 to 306.8 ps (mean 303.0, from 316.7), and the latest east register to 327.0 ps, 14.9 ps less than the release layout and still 72.2 ps over the limit.
+
+What is left is bounded. The 68.5 ps before the top's first tree buffer hold the port, one buffer and the test clock mux that the specification requires. Sign-off holds every port register within 40.7 ps of the top's mean arrival, so even east registers clocked that much ahead of the rest, which the worst setup path of the top (+84.0 ps, into those registers) could pay for, would leave about 285 ps of late insertion with the larger gates. The limit needs a different clock plan: a receiver that balances against the engine's insertion, as sign-off and the integration notes count the budget, or an east clock entry with no test mux and no partition tree before it. The larger gates were not taken into the release: they close no target, and they would move every level's layout after its sign-off.
+
 
 Margins that fell
 -----------------
