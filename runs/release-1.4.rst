@@ -17,6 +17,8 @@ After the run ``git status`` in the clone was clean, so the regenerated tables (
 
 After the run, in the same clone and on the same sign-off netlists and parasitics, ``make flat-timing-present VERIFY_STAGE=final THREADS=8`` with a folder of its own (``VERIFY_DIR``) timed the layouts at the present 904.2 ps, the project's own check and not a sign-off: setup +109.6 ps at SS in ``func`` and ``mbist``, hold +20.7 ps at SS and +7.7 ps at FF, FLAT-TIMING PASS, and ``git status`` stayed clean.
 
+``make sync-mtbf THREADS=4`` in the same clone, with a folder of its own (``SYNC_MTBF_DIR``), then took the synchronizers' resolution time from these layouts at 813.8 and 904.2 ps (229 s): at SS and 813.8 ps, 29.7 years for the start synchronizer at its 1 MHz bound and 0.253, 0.277 and 0.428 years for the reset and gate synchronizers if released every 40 ns (2.17e3, 17.4, 19.1 and 29.4 years at 904.2 ps), the figures of the specification's section "Synchronizer MTBF"; ``git status`` stayed clean.
+
 Release 1.3 still builds from its commit. In a clean clone of commit 0ff90dc, ``make gds THREADS=6`` ended with exit 0 in 292 s, and every level's final DEF and GDS equal ``runs/release-1.3.sha256``. The same clone with an empty build folder, ``make gds THREADS=4``, gave the same six hashes again beside the release 1.4 run.
 
 Verdicts
