@@ -38,9 +38,14 @@ VIEWS_inverse_engine = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partitio
 # A stage depends on a stamp file that lists the hashes of its inputs and its
 # settings. The stamp is rewritten only when that list changes, so a stage is
 # redone when the content of an input changes and never for a date alone.
+# Files in the build folder are listed under BUILD/, so that the same inputs
+# give the same stamp wherever the folder lies.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(strip $(2))' '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.next
+	@sha256sum $(1) > $@.hashes
+	@{ printf '%s\n' '$(strip $(2))' '$(TOOL_VERSIONS)'; \
+	    sed -e 's|  $(abspath $(BUILD_DIR))/|  BUILD/|' -e 's|  $(BUILD_DIR)/|  BUILD/|' $@.hashes; } > $@.next
+	@rm -f $@.hashes
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
