@@ -14,12 +14,16 @@ set view_only [expr {[info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW)}]
 # CLOCKS
 # core_clk and apb_clk reach their domains through the test clock muxes in
 # u_clock_reset, which hand both domains to scan_clk while test_mode is 1.
+# The bounds below that follow a period take it from these variables.
+set core_period 813.8
+set apb_period 10000.0
+set scan_period 10000.0
 if {!$scan_mode} {
-    create_clock -name core_clk -period 813.8 [get_ports core_clk]
-    create_clock -name apb_clk -period 10000.0 [get_ports apb_clk]
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
+    create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 }
 if {$scan_mode || $mode eq "flow"} {
-    create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+    create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 }
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -45,7 +49,7 @@ if {!$scan_mode} {
     set domain_lockups [get_cells -quiet scan_lockup_*_domain]
     if {[llength $domain_lockups]} {
         # Latch to scan input across the functional domains, bounded as a crossing.
-        set_max_delay 813.8 -ignore_clock_latency -from $domain_lockups -to [get_clocks core_clk]
+        set_max_delay $core_period -ignore_clock_latency -from $domain_lockups -to [get_clocks core_clk]
         set_false_path -hold -from $domain_lockups -to [get_clocks core_clk]
     }
 }
@@ -174,14 +178,14 @@ if {$mode in {func mbist}} {
 set reset_ports [get_ports {core_rst_n apb_rst_n}]
 set reset_synchronizers [get_cells {u_clock_reset.u_core_reset_sync.* u_clock_reset.u_apb_reset_sync.* u_clock_reset.u_west_gate_sync.* u_clock_reset.u_east_gate_sync.*}]
 if {!$scan_mode} {
-    set_max_delay 813.8 -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+    set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
 }
 # With test_mode at 1 the bypass leads both resets to every register and, through the
 # APB response logic, to apb_pready. The tester changes a reset at most once per scan_clk
 # period, so that period is the bound, and apb_pready's output delay of 5 ns counts
 # inside it. The flow mode leaves test_mode free and takes both bounds.
 if {$scan_mode || $mode eq "flow"} {
-    set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+    set_max_delay $scan_period -ignore_clock_latency -from $reset_ports
 }
 set_false_path -hold -from $reset_ports
 
@@ -191,7 +195,7 @@ set_false_path -hold -from $reset_ports
 # following cycle, and the held levels are read two core cycles after the
 # start toggle at the earliest.
 if {!$scan_mode} {
-    set crossing_bound 813.8
+    set crossing_bound $core_period
 
     # Start toggle into its synchronizer.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cells {u_registers.u_start_sync.stage1*}]

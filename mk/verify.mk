@@ -158,11 +158,11 @@ mbist-clock-watch-netlist: $(VERIFY_CELL_MODELS) $(VERIFY_NETLIST_INPUTS)
 
 # FLAT TIMING AT THE PRESENT CLOCK
 # The same netlists and parasitics timed with the core period of the chip's present
-# clock, 904.2 ps (1.10592 GHz), in a copy of the top's constraints where every bound
-# that derives from the period takes the old value. This is the project's own check of
+# clock, 904.2 ps (1.10592 GHz), in a copy of the top's constraints where the core
+# period variable, and with it every bound that derives from it, takes the old value. This is the project's own check of
 # what the speed grade gives at that clock, not a sign-off.
 FLAT_PRESENT_PERIOD := 904.2
-FLAT_PRESENT_BOUNDS := 4
+FLAT_PRESENT_BOUNDS := 1
 FLAT_PRESENT_DIR = $(VERIFY_DIR)/flat_timing_present
 
 .PHONY: flat-timing-present
