@@ -211,10 +211,6 @@ set port_register_limit 40.7              ;# ps from the mean, 5% of the period 
 # Test ports reach every scan flop, so they do not mark port registers.
 set clock_report_test_ports {scan_en scan_in* scan_out* test_mode}
 set east_output_ports {inv_*}
-# The east outputs have 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion,
-# its clock to output and the wire to the pin. The limit keeps the 80 ps that the
-# architecture leaves for the clock to output and the wire.
-set east_insertion_limit 254.8
 
 # IR ESTIMATE
 set ir_input_activity 0.1                 ;# toggles a cycle at the inputs, at TT

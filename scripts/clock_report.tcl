@@ -19,6 +19,12 @@ proc result {name ok detail} {
     }
 }
 
+proc info_line {name detail} {
+    set line [format "%-4s  %-3s %-26s %s" INFO $::corner $name $detail]
+    puts $::report $line
+    puts $line
+}
+
 # ROUTED LEVEL AT ONE CORNER
 # A session with several corners would mix their clock arrivals.
 foreach path [list $database $parasitics] {
@@ -177,14 +183,16 @@ if {[llength $port_names] == 0} {
 }
 
 # EAST OUTPUT REGISTERS
-# Their insertion, test mux included, must leave the output budget its clock to output
-# and wire.
-if {$design eq $top_level && $corner eq "SS"} {
+# Their insertion is given to the chip, which balances its capture registers against it,
+# so it is reported without a limit. The report fails only if the registers or their
+# arrivals are not found.
+if {$design eq $top_level} {
     set east_names [port_registers $arrivals $east_output_ports]
     if {[llength $east_names] == 0} {
         result "east insertion" 0 "no register drives $east_output_ports"
     } else {
-        set latest 0.0
+        lassign [spread $arrivals $east_names] low high east_mean
+        set latest -1e12
         set latest_name ""
         foreach name $east_names {
             set late [lindex [dict get $arrivals $name] 1]
@@ -193,9 +201,18 @@ if {$design eq $top_level && $corner eq "SS"} {
                 set latest_name $name
             }
         }
-        result "east insertion" [expr {$latest <= $east_insertion_limit}] \
-            [format "%d registers, latest %.1f ps (%s), limit %.1f" \
-                [llength $east_names] $latest $latest_name $east_insertion_limit]
+        set finite 1
+        foreach value [list $low $high $latest] {
+            if {![string is double -strict $value] || !(abs($value) < 1e6)} {
+                set finite 0
+            }
+        }
+        if {!$finite} {
+            result "east insertion" 0 "no finite clock arrival at the registers of $east_output_ports"
+        } else {
+            info_line "east insertion" [format "%d registers, %.1f to %.1f ps, mean %.1f, %+.1f to %+.1f ps from the mean of all registers, latest late arrival %.1f ps (%s)" \
+                [llength $east_names] $low $high $east_mean [expr {$low - $mean}] [expr {$high - $mean}] $latest $latest_name]
+        }
     }
 }
 
@@ -234,15 +251,9 @@ proc register_group {arrivals cells} {
     return [list [lsort -unique $names] $others]
 }
 
-proc sram_line {name detail} {
-    set line [format "%-4s  %-3s %-26s %s" INFO $::corner $name $detail]
-    puts $::report $line
-    puts $line
-}
-
 proc sram_group {macro kind arrivals middle names others} {
     if {[llength $names] == 0} {
-        sram_line $macro [format "%-7s no register" $kind]
+        info_line $macro [format "%-7s no register" $kind]
         return
     }
     lassign [spread $arrivals $names] low high group_mean
@@ -250,7 +261,7 @@ proc sram_group {macro kind arrivals middle names others} {
     if {$kind eq "capture"} {
         set other_text [expr {$others ? ", $others other endpoints" : ""}]
     }
-    sram_line $macro [format "%-7s %4d registers %.1f / %.1f / %.1f ps, pin minus these %+.1f / %+.1f / %+.1f%s" \
+    info_line $macro [format "%-7s %4d registers %.1f / %.1f / %.1f ps, pin minus these %+.1f / %+.1f / %+.1f%s" \
         $kind [llength $names] $low $group_mean $high \
         [expr {$middle - $low}] [expr {$middle - $group_mean}] [expr {$middle - $high}] $other_text]
 }
@@ -262,9 +273,9 @@ foreach inst [macro_instances] {
     }
 }
 if {[llength $srams] == 0} {
-    sram_line "sram clock arrival" "no SRAM macro in this level"
+    info_line "sram clock arrival" "no SRAM macro in this level"
 } else {
-    sram_line "sram clock arrival" "$corner, midway early to late; launch and capture: min / mean / max, pin minus min / mean / max"
+    info_line "sram clock arrival" "$corner, midway early to late; launch and capture: min / mean / max, pin minus min / mean / max"
     set sram_problems {}
     set by_name [dict create]
     foreach inst $srams {
@@ -283,18 +294,18 @@ if {[llength $srams] == 0} {
         lassign [register_group $arrivals [get_fanout -from [get_pins $macro/rd_out*] -endpoints_only -only_cells]] \
             capture capture_others
         if {[llength $clock_pins] != 1} {
-            sram_line $macro "[llength $clock_pins] clock pins, [[$inst getMaster] getName]"
+            info_line $macro "[llength $clock_pins] clock pins, [[$inst getMaster] getName]"
             lappend sram_problems "$macro has [llength $clock_pins] clock pins"
             continue
         }
         set pin_name [get_full_name [lindex $clock_pins 0]]
         if {$arrival eq ""} {
-            sram_line $macro "clock pin [file tail $pin_name] has no clock arrival, [[$inst getMaster] getName]"
-            sram_line $macro [format "launch  %4d registers, capture %4d registers" [llength $launch] [llength $capture]]
+            info_line $macro "clock pin [file tail $pin_name] has no clock arrival, [[$inst getMaster] getName]"
+            info_line $macro [format "launch  %4d registers, capture %4d registers" [llength $launch] [llength $capture]]
             lappend sram_problems "no clock arrival at $pin_name"
         } else {
             lassign $arrival early late middle
-            sram_line $macro [format "clock pin %s %.1f ps (early %.1f, late %.1f), %s" \
+            info_line $macro [format "clock pin %s %.1f ps (early %.1f, late %.1f), %s" \
                 [file tail $pin_name] $middle $early $late [[$inst getMaster] getName]]
             sram_group $macro launch $arrivals $middle $launch $launch_others
             sram_group $macro capture $arrivals $middle $capture $capture_others
