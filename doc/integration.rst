@@ -124,27 +124,60 @@ The engine was signed off with 27 ps of setup and 8 ps of hold uncertainty on ev
 
 Release 1.4 is the speed grade for a chip clock of 1.2288 GHz, ten times the 122.88 MS/s sample rate. At the present clock of 1.10592 GHz (904.2 ps) release 1.3 is the part signed off. The release 1.4 layouts run at that clock too: the project's own flat timing of them with the period-derived bounds at 904.2 ps gives +109.6 ps of setup at SS and the same hold as at 813.8 ps (``make flat-timing-present VERIFY_STAGE=final``, release 1.4 run), which is not a sign-off.
 
-The port budgets below count from the mean clock arrival at the engine's registers, not from the clock pin. The insertion from the ``core_clk`` pin is therefore part of the interface, and the chip must balance the registers on its side of each crossing against it or take the difference out of its own half.
+Clock insertion
+~~~~~~~~~~~~~~~
 
-.. list-table:: Insertion of ``core_clk`` at SS in the functional mode
+The port budgets count from the mean clock arrival at the engine's registers, as sign-off times them, and not from the ``core_clk`` pin. The chip's clock plan must therefore balance its registers on the other side of each crossing against the engine's insertion, or take the difference out of its own half of the period. The table below gives what it must balance. Every figure comes from the release 1.4 run (commit a76ddba), read from the clock report of the final database (``make clock-report-inverse_engine``) in the functional mode, and a later release run replaces them here.
+
+.. list-table:: Clock arrival at the top's registers, release 1.4 run
    :header-rows: 1
 
    * - Registers
-     - Insertion
-     - Source
-   * - every register of the top level (2,094)
-     - 313.4 to 319.6 ps, mean 316.7 ps (release 1.3: mean 304.4 ps)
-     - ``make clock-report-inverse_engine``, release 1.4 run (``build/inverse_engine/clock_report_SS.txt``)
-   * - port registers of the top level (185)
-     - within 2.9 ps of that mean
-     - same report
-   * - east output registers (87)
-     - at most 341.9 ps, against a limit of 254.8 ps, missed (design review, DR-38)
-     - same report
+     - SS (ps)
+     - FF (ps)
+   * - every ``core_clk`` register (2,094), mean and range
+     - 316.7 (313.4 to 319.6)
+     - 213.4 (207.5 to 217.0)
+   * - east output registers (87), range
+     - 316.3 to 318.1
+     - 214.7 to 217.0
+   * - east output registers, offset from the mean
+     - -0.3 to +1.4
+     - +1.2 to +3.6
+   * - latest east output register, late arrival (``u_collect.inv_data[59]``)
+     - 341.9
+     - 232.7
+   * - every ``apb_clk`` register (121), mean and range
+     - 141.3 (140.2 to 142.8)
+     - 81.1 (79.9 to 82.4)
 
-The range over the registers is midway between early and late arrival, and the east figure is the latest arrival. At FF the top's registers have 207.5 to 217.0 ps (mean 213.4 ps). The 121 registers of ``apb_clk`` at the top have an insertion of 140.2 to 142.8 ps at SS (mean 141.3 ps) and 79.9 to 82.4 ps at FF (mean 81.1 ps), from the same reports, and the APB budgets count from that mean. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
+Each arrival is taken midway between the early and the late arrival, except the latest one, and counts from the clock edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put before each input pin. That driver takes 10.3 ps at SS and 5.1 ps at FF to the pin. In the functional modes the constraints count every budget from the clock pin of one register whose arrival is within 2 ps of the mean. Sign-off holds each port register within 40.7 ps of the mean, and the APB budgets count from the mean of ``apb_clk``. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
 
-The east limit comes from the architecture's budget of 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion, its clock to output and the wire, taking 80 ps for the last two. Those take 166 to 214 ps in the layout (219 to 233 ps in release 1.3), so a receiver clocked without insertion is about 220 ps short on the east edge at 1.2288 GHz, as it was about 135 ps short at 1.10592 GHz in release 1.3. The engine meets the east budget only as sign-off counts it, from the mean arrival above, with +120.7 ps. The chip must balance its east capture registers against that insertion.
+The hand-off timing models carry the insertion in their arcs. A clock-to-output arc of ``inverse_engine_SS.lib`` or ``inverse_engine_FF.lib`` runs from the ``core_clk`` pin to the output pin and holds the register's insertion, its clock to output and the path to the pin, with the engine's 5% OCV, and the setup and hold arcs of the inputs hold the insertion in the same way. A chip that times the model with a propagated clock therefore gets the engine's insertion from the model and must not add it again. The table compares the late arc to ``inv_data[59]`` with the same path in flat timing of the final database. Both were read with ``report_checks -format full_clock_expanded`` in the functional mode, the database with its SPEF and the model in a wrapper of one instance with a propagated clock, each with the constraints' driver and 10 fF load.
+
+.. list-table:: ``core_clk`` pin to ``inv_data[59]``, late, release 1.4 run
+   :header-rows: 1
+
+   * - Part of the path
+     - SS (ps)
+     - FF (ps)
+   * - insertion from the pin to ``u_collect.inv_data[59]`` (the latest arrival above less the driver's time)
+     - 331.6
+     - 227.6
+   * - register clock to output (``SDFHx1_ASAP7_75t_L``)
+     - 75.1
+     - 38.2
+   * - inverter, output buffer and wire to the pin
+     - 98.9
+     - 44.6
+   * - sum in the timing report
+     - 505.6
+     - 310.4
+   * - the model's clock-to-output arc
+     - 506.9
+     - 312.4
+
+A chip capture register clocked at the engine's mean arrival has the 452 ps of the east budget for the wire and its setup, and the top's sign-off gave the east outputs +120.2 ps of slack against that budget at SS (``inv_valid``). A capture register clocked at the ideal edge, with no insertion, would have only 228.8 ps at SS on the same output (813.8 - 27 - 558.0 ps, the late arc of the SS model to ``inv_valid``).
 
 Resets
 ------
@@ -348,11 +381,18 @@ Each script fails when the layout disagrees with the specification: a partition 
 Not checked
 -----------
 
+- The east output insertion has no limit. The chip's clock plan must balance it (section "Clock insertion"), and no check of the engine can see the chip's side of the crossing.
+- Hold margins are thin: +8.5 ps at the top, +7.7 ps in the tile and +8.9 ps in the seed at sign-off, and +7.7 ps at FF in every mode of flat timing (release 1.4 run).
+- Crosstalk is not analysed. The top's nets are held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``). Inside the partitions no such limit is set, and 4,422 tile pins are over it while the tile's setup margin fell from +25.8 to +19.2 ps.
 - The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
+- The currents above are estimates. Power comes from a zero-delay simulation, so glitches are not counted, and MBIST and scan shift power rest on the typical SRAM views. The MBIST power is averaged over the whole MBIST bench run, and the ``macro_mw`` estimates of the limits (36.8 mW) do not scale with the clock.
+- Macro inputs still toggle while a bank is idle. The release 1.3 review put that under 0.4% of the saved clock energy, and it was not changed.
+- The synchronizers into ``core_clk`` have about 90 ps less to resolve at 813.8 ps than at 904.2 ps. At SS and at the design's bounds on their data rates, their MTBF falls about 70 times, to 30 years for the start synchronizer (2.2e3 years at 904.2 ps) and 0.25 to 0.43 years for the reset synchronizers if the resets were released every 40 ns. A reset released now and then fails once in at least 2e14 releases (``make sync-mtbf``, specification, section "Synchronizer MTBF"). The first-stage cells are characterized with the routed wire as a lumped load, and at SS only.
 - The ``scan_en`` tree is timed by no sign-off mode, only by a run of its own against the tester's half period (``make scan-enable-timing``, scan chain notes, section "scan_en timing").
 - The sequencing above is simulated without cell delays (design review DR-14), so the pulse of an AO22 whose select changes with both data inputs high is not seen.
-- Two mutants that change a tile's lane gate enable survive the sign-off's mutant check, since no port shows them. The RTL assertions on the lane gate and ``make lane-reset-faults`` catch both (``doc/verification.rst``).
-- The currents above are estimates. MBIST and scan shift power rest on the typical SRAM views and on zero-delay activity, so glitches are not counted.
-- Crosstalk is not analysed. The top's nets are held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``).
+- A mutant that removes only ``bist_enable`` from a macro gate's enable changes no port and no compared word, so it passes every bench run (design review, DR-30). The MBIST clock watch (``make mbist-clock-watch``) catches it at the macro clock pins, on the RTL only, since no netlist was synthesized from it for that check. A gate that never clocks its macro in MBIST fails the fault-free ``mbist`` run on the collars' ``bist_compare_known`` assertion in the four-state simulator, and a gate without its reset term fails the four-state reset simulation (DR-36, DR-37). The reset watch leaves out the first seven edges of a reset, and the MBIST watch the first three edges of a run.
+- Two mutants that change a tile's lane gate enable survive the sign-off's mutant check (top 97, tile 98), since no port shows them. The RTL assertions on the lane gate and ``make lane-reset-faults`` catch both (``doc/verification.rst``).
+- The INPUT_LATE checks run in the bench and the sign-off's gate simulation without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested. The ID register is unchanged, so software can't tell from it whether STATUS[12] exists.
+- The sign-off's DRC deck samples windows, so another layout may hide markers in windows that were not drawn.
 - Only orientation R0 was signed off.
-- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 53.7 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 271 to 625 ps pessimistic. The SRAMs' 10% derate is in no delay arc, and in release 1.4 no port's path passes a macro (section "Hand-off views").
+- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 53.7 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 271 to 625 ps pessimistic, and a reset pin bounded with ``-ignore_clock_latency`` reads too optimistic by the clock insertion. ``test_mode`` has no check in any mode. The SRAMs' 10% derate is in no delay arc, and in release 1.4 no port's path passes a macro (section "Hand-off views").
