@@ -8,10 +8,11 @@ EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
-.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault mbist-clock-watch-fault flat-timing-faults floorplan-chain-fault
+.PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault mbist-clock-watch-fault \
+    mbist-clock-watch-fault-netlist flat-timing-faults floorplan-chain-fault
 
 evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault \
-    mbist-clock-watch-fault
+    mbist-clock-watch-fault mbist-clock-watch-fault-netlist
 
 # LANE RESET
 # The tile from eight random two-state starts, with its assertions, through a reset
@@ -139,6 +140,14 @@ reset-sim-fault-copy:
 MBIST_WATCH_FAULT := tb/faults/macro_gate_no_bist_enable.patch
 MBIST_WATCH_FAULT_DIR = $(EVIDENCE_DIR)/mbist_clock_watch_fault
 
+# mbist_watch_caught RESULT: the watch failed with pins not clean in three windows or
+# more, named macro clocks, and reported nothing else. The recipe sets status to
+# the watch's exit code first.
+mbist_watch_caught = test $$status -ne 0 \
+    && test $$(grep -c '^    window [0-9]*: [0-9]* of 30 pins clean' $(1)) -ge 3 \
+    && grep -q '^    [0-9]* macro clock reports, the first: MBIST FAIL macro clock ' $(1) \
+    && ! grep '^    ' $(1) | grep -v -q '^    \(MBIST window [0-9]*: macro clocks\|window [0-9]*: \|[0-9]* macro clock reports\)'
+
 mbist-clock-watch-fault:
 	@rm -rf $(MBIST_WATCH_FAULT_DIR)
 	@mkdir -p $(MBIST_WATCH_FAULT_DIR)
@@ -148,12 +157,56 @@ mbist-clock-watch-fault:
 	    --out $(MBIST_WATCH_FAULT_DIR) $(addprefix $(MBIST_WATCH_FAULT_DIR)/,$(RTL_inverse_engine)) \
 	    $(VERIFY_RTL_CELL_MODELS) $(VERIFY_MACRO_MODELS) > $(MBIST_WATCH_FAULT_DIR)/result.txt 2>&1; \
 	    status=$$?; cat $(MBIST_WATCH_FAULT_DIR)/result.txt; \
-	    test $$status -ne 0 \
-	    && test $$(grep -c '^    window [0-9]*: [0-9]* of 30 pins clean' $(MBIST_WATCH_FAULT_DIR)/result.txt) -ge 3 \
-	    && grep -q '^    [0-9]* macro clock reports, the first: MBIST FAIL macro clock ' $(MBIST_WATCH_FAULT_DIR)/result.txt \
-	    && ! grep '^    ' $(MBIST_WATCH_FAULT_DIR)/result.txt \
-	        | grep -v -q '^    \(MBIST window [0-9]*: macro clocks\|window [0-9]*: \|[0-9]* macro clock reports\)'
+	    $(call mbist_watch_caught,$(MBIST_WATCH_FAULT_DIR)/result.txt)
 	@echo "MBIST clock watch fault: caught"
+
+# MBIST CLOCK WATCH FAULT ON NETLISTS
+# The same mutant through synthesis. The patched wrappers are in the RTL of every level,
+# so each level is synthesized from a patched copy and from a plain copy, each into a
+# folder of its own. The partitions' views only time the top's synthesis and these
+# folders have none, so the top reads its partitions as black boxes without them. The
+# watch must pass on the plain netlists and fail on the mutant's as on the patched RTL.
+# The cell models are rules of mk/verify.mk, which is read after this file, so the
+# recipe makes them first.
+MBIST_WATCH_NETLIST_DIR = $(EVIDENCE_DIR)/mbist_clock_watch_fault_netlist
+MBIST_WATCH_VARIANTS := plain no_bist_enable
+MBIST_WATCH_PATCH_plain :=
+MBIST_WATCH_PATCH_no_bist_enable = $(MBIST_WATCH_FAULT)
+mbist_watch_netlists = $(foreach level,$(LEVELS),$(MBIST_WATCH_NETLIST_DIR)/$(1)/$(level)/synth.v)
+
+# mbist_watch_copy_rules VARIANT
+define mbist_watch_copy_rules
+.PHONY: mbist-clock-watch-copy-$(1)
+mbist-clock-watch-copy-$(1):
+	@rm -rf $(MBIST_WATCH_NETLIST_DIR)/$(1)
+	@mkdir -p $(MBIST_WATCH_NETLIST_DIR)/$(1)
+	@cp -r rtl $(MBIST_WATCH_NETLIST_DIR)/$(1)/
+	$$(if $$(MBIST_WATCH_PATCH_$(1)),@patch -s -p1 -d $(MBIST_WATCH_NETLIST_DIR)/$(1) -i $(CURDIR)/$$(MBIST_WATCH_PATCH_$(1)))
+endef
+
+# mbist_watch_synthesis_rules VARIANT,LEVEL
+define mbist_watch_synthesis_rules
+.PHONY: mbist-clock-watch-synth-$(1)-$(2)
+mbist-clock-watch-synth-$(1)-$(2): mbist-clock-watch-copy-$(1)
+	$$(call run_synthesis,$(2),$(MBIST_WATCH_NETLIST_DIR)/$(1)/$(2),$$(addprefix $(MBIST_WATCH_NETLIST_DIR)/$(1)/,$$(RTL_$(2))),$$(BOXES_$(2)),constraints/$(2).sdc,)
+endef
+
+$(foreach variant,$(MBIST_WATCH_VARIANTS),$(eval $(call mbist_watch_copy_rules,$(variant))))
+$(foreach variant,$(MBIST_WATCH_VARIANTS),$(foreach level,$(LEVELS),$(eval $(call mbist_watch_synthesis_rules,$(variant),$(level)))))
+
+.PHONY: mbist-clock-watch-fault-netlist
+mbist-clock-watch-fault-netlist: $(foreach variant,$(MBIST_WATCH_VARIANTS),$(foreach level,$(LEVELS),mbist-clock-watch-synth-$(variant)-$(level)))
+	@$(MAKE) --no-print-directory --silent $(VERIFY_CELL_MODELS)
+	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_clock_watch.py --design design.json --label synth \
+	    --out $(MBIST_WATCH_NETLIST_DIR)/plain $(VERIFY_CELL_MODELS) $(VERIFY_MACRO_MODELS) \
+	    $(call mbist_watch_netlists,plain) > $(MBIST_WATCH_NETLIST_DIR)/plain/result.txt 2>&1; \
+	    status=$$?; cat $(MBIST_WATCH_NETLIST_DIR)/plain/result.txt; exit $$status
+	@SIMULATE="$(VERIFY_SIMULATE)" python3 scripts/mbist_clock_watch.py --design design.json --label no_bist_enable_synth \
+	    --out $(MBIST_WATCH_NETLIST_DIR)/no_bist_enable $(VERIFY_CELL_MODELS) $(VERIFY_MACRO_MODELS) \
+	    $(call mbist_watch_netlists,no_bist_enable) > $(MBIST_WATCH_NETLIST_DIR)/no_bist_enable/result.txt 2>&1; \
+	    status=$$?; cat $(MBIST_WATCH_NETLIST_DIR)/no_bist_enable/result.txt; \
+	    $(call mbist_watch_caught,$(MBIST_WATCH_NETLIST_DIR)/no_bist_enable/result.txt)
+	@echo "MBIST clock watch fault on the synthesized netlists: caught"
 
 # FLAT TIMING FAULTS
 # Two inputs of the flat timing check with one entry taken out: the allowed list
