@@ -64,6 +64,14 @@ if {!$view_only} {
 }
 set_load 10 [all_outputs]
 
+# NOISE
+# Every net is held under the router's noise threshold of 113.2 ps at SS, as at the top,
+# because crosstalk is not analysed. The flow sets the limit from global routing on
+# (sdc_edge_limit), where the wires are known well enough to size and buffer against it.
+if {$mode ne "flow" || ([info exists ::sdc_edge_limit] && $::sdc_edge_limit)} {
+    set_max_transition 113 [current_design]
+}
+
 # PORT BUDGETS
 # Every port is registered on both sides of the spine, so each side of a
 # crossing gets half of the period.

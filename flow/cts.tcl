@@ -81,7 +81,7 @@ report_cts -out_file $results/cts_tree.rpt
 # CORE CLOCK INPUT
 # The tree builder strings three buffers between the top's core clock pin and the test
 # clock mux, its one sink about 95 um away. One strong buffer at the pin does that in
-# half the time, which the east output registers need.
+# half the time.
 if {$design eq $top_level} {
     set port_net [[[block] findBTerm $core_clock_port] getNet]
     set chain {}

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set ::sdc_edge_limit [expr {$design in $edge_limit_at_route}]
 load_stage_corners 7_cts {SS FF}
 
 # GLOBAL ROUTE

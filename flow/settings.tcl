@@ -179,7 +179,7 @@ set spare_reach_um(inverse_engine) 110.0
 set clock_max_skew 20.0                   ;# ps, against 30 ps for port registers at sign-off
 set clock_sink_slew 45.0                  ;# ps at register pins, against 60 ps at TT
 set clock_cluster_size 24
-# SLVT buffers keep the insertion short, which the east output registers of the top need.
+# SLVT buffers keep the insertion short.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set hold_uncertainty 8.0                  ;# ps, as in the constraints
 # The fakeram views give 50 ps of hold and are typical only, so their inputs get extra
@@ -194,6 +194,10 @@ set hold_margin 5.0
 # ROUTING
 # Share of the tracks held back from global routing on each layer.
 set route_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Levels whose nets are held under the noise threshold from global routing on. The
+# top's long spine nets are overstated by the global routes' estimate, so it takes the
+# limit in the ECO only.
+set edge_limit_at_route {inverse_tile seed_engine}
 
 # ECO
 set eco_hold_mode scan_capture            ;# sign-off mode whose hold is repaired after the flow mode
