@@ -1,19 +1,19 @@
 name,figure,value
 inverse_engine,bench_carrier_cycles,952138
 inverse_engine,bench_mbist_cycles,2727
-inverse_engine,cell_area_um2,1448.09
+inverse_engine,cell_area_um2,1415.72
 inverse_engine,core_area_um2,71882
 inverse_engine,die_area_um2,76890
 inverse_engine,excepted_endpoints,2664
 inverse_engine,exceptions,26
-inverse_engine,hold_slack_ns,0.008548
+inverse_engine,hold_slack_ns,0.006778
 inverse_engine,max_delays_ns,10.8138
 inverse_engine,period_ns,0.8138
-inverse_engine,power_mw,105.238
-inverse_engine,setup_slack_ns,0.083995
-inverse_engine,synth_cells,5908
+inverse_engine,power_mw,106.225
+inverse_engine,setup_slack_ns,0.069978
+inverse_engine,synth_cells,5896
 inverse_engine,timed_endpoints,21848
-inverse_engine,wire_length_um,145048
+inverse_engine,wire_length_um,145860
 inverse_engine_eco,bench_carrier_cycles,952138
 inverse_engine_eco,bench_mbist_cycles,2720
 inverse_engine_eco,cell_area_um2,1404.26
@@ -31,29 +31,29 @@ inverse_engine_eco,timed_endpoints,21836
 inverse_engine_eco,wire_length_um,144520
 inverse_tile,bench_carrier_cycles,952138
 inverse_tile,bench_mbist_cycles,2726
-inverse_tile,cell_area_um2,3966.47
+inverse_tile,cell_area_um2,4104.39
 inverse_tile,core_area_um2,6580.83
 inverse_tile,die_area_um2,9876.14
 inverse_tile,excepted_endpoints,0
 inverse_tile,exceptions,6
-inverse_tile,hold_slack_ns,0.007688
+inverse_tile,hold_slack_ns,0.008255
 inverse_tile,period_ns,0.8138
-inverse_tile,power_mw,20.391
-inverse_tile,setup_slack_ns,0.019248
+inverse_tile,power_mw,20.6079
+inverse_tile,setup_slack_ns,0.02036
 inverse_tile,synth_cells,23090
 inverse_tile,timed_endpoints,35718
-inverse_tile,wire_length_um,157986
+inverse_tile,wire_length_um,159805
 seed_engine,bench_carrier_cycles,952138
 seed_engine,bench_mbist_cycles,2726
-seed_engine,cell_area_um2,1888.18
+seed_engine,cell_area_um2,1962.69
 seed_engine,core_area_um2,6368.54
 seed_engine,die_area_um2,6718.46
 seed_engine,excepted_endpoints,0
 seed_engine,exceptions,6
-seed_engine,hold_slack_ns,0.008943
+seed_engine,hold_slack_ns,0.00866
 seed_engine,period_ns,0.8138
-seed_engine,power_mw,18.6116
-seed_engine,setup_slack_ns,0.031541
+seed_engine,power_mw,18.685
+seed_engine,setup_slack_ns,0.022164
 seed_engine,synth_cells,10901
 seed_engine,timed_endpoints,19007
-seed_engine,wire_length_um,76904.3
+seed_engine,wire_length_um,78014.7
