@@ -161,7 +161,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The enable terms ``bist_enable`` and reset are not needed for any access: a wrapper with the enable cut to ``ce_in`` gave the same read data and BIST results as the ungated wrapper over 378,386 cycles of reads, writes, two March C- runs and resets. A mutant that removes them survives every test.
      - low
      - The terms are kept on purpose, and the specification gives the reasons: MBIST runs at the full clock load of the macros, so its power and IR drop stay the worst case, and the reset term gives the macros a known clock while the banks' enables are unknown after power-up. Such a mutant shows only in power, like the lane gate survivors.
-     - The ``mbist-power`` check measures the MBIST run with every macro clocked. The reset simulation catches the loss of the reset term (DR-37). A mutant that removes only ``bist_enable`` passes every bench run, ``bist_compare_known`` included. ``make mbist-clock-watch`` requires every macro clock pin to rise in every MBIST cycle, on the RTL and the netlists. ``make mbist-clock-watch-fault`` (``tb/faults/macro_gate_no_bist_enable.patch``) fails it in every window of the patched RTL, with 0, 1 and 0 of 30 pins clean. ``make mbist-clock-watch-fault-netlist`` synthesizes every level from the patched RTL and from the plain RTL, and the watch fails the same way on the netlists synthesized from the patch, with 0, 1 and 0 of 30 pins clean and the same 89 macro clock reports, while the plain netlists pass 30 of 30 in every window (runs at commit 576ecb3, verification document, "Macro clocks in MBIST"). The mutant was not laid out.
+     - The ``mbist-power`` check measures the MBIST run with every macro clocked. The reset simulation catches the loss of the reset term (DR-37). A mutant that removes only ``bist_enable`` passes every bench run, ``bist_compare_known`` included. ``make mbist-clock-watch`` requires every macro clock pin to rise in every MBIST cycle, on the RTL and the netlists. ``make mbist-clock-watch-fault`` (``tb/faults/macro_gate_no_bist_enable.patch``) fails it in every window of the patched RTL, with 0, 1 and 0 of 30 pins clean. ``make mbist-clock-watch-fault-netlist`` synthesizes every level from the patched RTL and from the plain RTL, and the watch fails the same way on the netlists synthesized from the patch, with 0, 1 and 0 of 30 pins clean and the same 89 macro clock reports, while the plain netlists pass 30 of 30 in every window (CI at commit fd13c24, verification notes, "Macro clocks in MBIST"). The mutant was not laid out.
    * - DR-31
      - A macro without an edge that it needs. Back-to-back reads, a read after a write, a read followed by idle cycles, each March C- read and write pair up and down, and a 128-word macro at BIST addresses 128 to 255 were traced, and none was found. A wrong enable would leave the collar with unknown or stale data.
      - high
@@ -245,5 +245,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-47
      - Crosstalk exposure inside the tile. 4,422 tile pins are over the top's 113 ps threshold (release 1.3: 4,306), while the tile's setup margin falls from +25.8 to +19.2 ps.
      - low
-     - Crosstalk is not analysed. The weakness is listed.
-     - None. Listed in the README.
+     - Release 1.5 holds both partitions to the top's limit of 113 ps at SS in every mode, and the flow repairs it from global routing on (``runs/partition-noise-1.5.rst``). Crosstalk itself is still not analysed.
+     - The sign-off's slew check of each partition in every mode: no pin over the limit in the release 1.5 run.

@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Release 1.4 (``runs/release-1.4.rst``) is the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps). It has the RTL, ports, registers, cycle counts, outline and pin tables of release 1.3, and every level is laid out again from ``rtl/`` for the shorter period and handed off from ``build/LEVEL``. The scan chains are stitched anew, so their descriptions and any test patterns of release 1.3 do not apply. The figures below come from the release 1.4 run unless their source names another. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
+Release 1.5 (run record "Release 1.5") is release 1.4, the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps), with three changes. The partitions hold every net under the router's noise threshold of 113 ps at SS, as the top does (run record "Noise threshold inside the partitions"). The east output insertion limit is withdrawn. The MBIST clock watch also runs on netlists synthesized from the ``bist_enable`` mutant of the macro gates. It has the RTL, ports, registers, cycle counts, outline, die areas and pin tables of release 1.4, and every level is laid out again from ``rtl/`` and handed off from ``build/LEVEL``. The partitions' chain segments are those of release 1.4, but the top's flops stand in other positions, so the top's scan description and any test patterns of release 1.4 do not apply. The figures below come from the release 1.5 run (commit fd13c24) unless their source names another. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
 -----------------------
@@ -16,7 +16,7 @@ Outline and orientation
      - Source
    * - die
      - 392.256 x 196.020 um
-     - ``build/inverse_engine/final.def``, release 1.4 run
+     - ``build/inverse_engine/final.def``, release 1.5 run
    * - core inset from the die edge
      - 4.32 um on every side
      - ``flow/settings.tcl`` (``top_core_margin``)
@@ -81,23 +81,23 @@ The chip connects to the engine's M9 straps. For the static IR analysis of sign-
      - Value
      - Source
    * - power of one engine, workload at 1.2288 GHz
-     - 105.24 mW, of it 100.18 mW in the partitions (release 1.3 at 1.10592 GHz: 98.19 mW)
-     - whole sign-off of the top, release 1.4 run (``runs/signoff.csv``)
+     - 106.22 mW, of it 101.12 mW in the partitions (release 1.3 at 1.10592 GHz: 98.19 mW)
+     - whole sign-off of the top, release 1.5 run (``runs/signoff.csv``)
    * - power of each partition, workload
-     - tile 20.4 mW, seed 18.6 mW
-     - whole sign-off of the partitions, release 1.4 run
+     - tile 20.6 mW, seed 18.7 mW
+     - whole sign-off of the partitions, release 1.5 run
    * - power of one engine, MBIST run
-     - 121.4 mW, the highest of the measured runs, because MBIST clocks every macro in every cycle
-     - ``make mbist-power``, release 1.4 run
+     - 122.2 mW, the highest of the measured runs, because MBIST clocks every macro in every cycle
+     - ``make mbist-power``, release 1.5 run
    * - current of each rail, ``VDD`` and ``VSS``
-     - about 150 mA per engine in the workload and 173 mA in MBIST, 347 mA for both engines in MBIST (estimate)
+     - about 152 mA per engine in the workload and 175 mA in MBIST, 349 mA for both engines in MBIST (estimate)
      - the power above at the nominal 0.7 V
    * - current per bump
      - about 4.8 mA in MBIST (estimate)
-     - 173 mA over 36 bumps, evenly shared
+     - 174.6 mA over 36 bumps, evenly shared
    * - static IR drop at the top
-     - 0.85% on ``VDD``, 0.75% on ``VSS`` in the workload, 0.94% and 0.97% in MBIST, against the 2% share of the top
-     - whole sign-off of the top and ``make mbist-power``, release 1.4 run
+     - 0.86% on ``VDD``, 0.75% on ``VSS`` in the workload, 0.95% and 0.98% in MBIST, against the 2% share of the top
+     - whole sign-off of the top and ``make mbist-power``, release 1.5 run
 
 The currents are estimates. They divide sign-off's power by the nominal supply and assume every bump carries an equal share, which the analysis did not report. The partitions draw their current through the top's M7 straps, which are sized over each partition from its current and joined to every M6 pin row by via arrays (``runs/top-ir.rst``). Each partition's own drop comes on top, within its 1% share.
 
@@ -122,62 +122,62 @@ Clocks
 
 The engine was signed off with 27 ps of setup and 8 ps of hold uncertainty on every clock and 5% OCV derates, setup at SS and hold at SS and FF. The chip's constraints for the interface paths should use the same values.
 
-Release 1.4 is the speed grade for a chip clock of 1.2288 GHz, ten times the 122.88 MS/s sample rate. At the present clock of 1.10592 GHz (904.2 ps) release 1.3 is the part signed off. The release 1.4 layouts run at that clock too: the project's own flat timing of them with the period-derived bounds at 904.2 ps gives +109.6 ps of setup at SS and the same hold as at 813.8 ps (``make flat-timing-present VERIFY_STAGE=final``, release 1.4 run), which is not a sign-off.
+Release 1.5, like release 1.4, is the speed grade for a chip clock of 1.2288 GHz, ten times the 122.88 MS/s sample rate. At the present clock of 1.10592 GHz (904.2 ps) release 1.3 is the part signed off. The release 1.5 layouts run at that clock too: the project's own flat timing of them with the period-derived bounds at 904.2 ps gives +110.7 ps of setup at SS and the same hold as at 813.8 ps (``make flat-timing-present VERIFY_STAGE=final``, run on the release 1.5 netlists in the clone of the release run after it), which is not a sign-off.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the engine's registers, as sign-off times them, and not from the ``core_clk`` pin. The chip's clock plan must therefore balance its registers on the other side of each crossing against the engine's insertion, or take the difference out of its own half of the period. The table below gives what it must balance. Every figure comes from the release 1.4 run (commit a76ddba), read from the clock report of the final database (``make clock-report-inverse_engine``) in the functional mode, and a later release run replaces them here.
+The port budgets count from the mean clock arrival at the engine's registers, as sign-off times them, and not from the ``core_clk`` pin. The chip's clock plan must therefore balance its registers on the other side of each crossing against the engine's insertion, or take the difference out of its own half of the period. The table below gives what it must balance. Every figure comes from the release 1.5 run (commit fd13c24), read from the clock report of the final database (``make clock-report-inverse_engine``) in the functional mode, and a later release run replaces them here.
 
-.. list-table:: Clock arrival at the top's registers, release 1.4 run
+.. list-table:: Clock arrival at the top's registers, release 1.5 run
    :header-rows: 1
 
    * - Registers
      - SS (ps)
      - FF (ps)
    * - every ``core_clk`` register (2,094), mean and range
-     - 316.7 (313.4 to 319.6)
-     - 213.4 (207.5 to 217.0)
+     - 307.5 (301.5 to 324.2)
+     - 204.0 (196.6 to 213.0)
    * - east output registers (87), range
-     - 316.3 to 318.1
-     - 214.7 to 217.0
+     - 303.5 to 312.6
+     - 199.7 to 212.8
    * - east output registers, offset from the mean
-     - -0.3 to +1.4
-     - +1.2 to +3.6
-   * - latest east output register, late arrival (``u_collect.inv_data[59]``)
-     - 341.9
-     - 232.7
+     - -3.9 to +5.2
+     - -4.3 to +8.8
+   * - latest east output register, late arrival (``u_collect.inv_data[28]``)
+     - 335.9
+     - 228.0
    * - every ``apb_clk`` register (121), mean and range
-     - 141.3 (140.2 to 142.8)
-     - 81.1 (79.9 to 82.4)
+     - 127.2 (126.2 to 127.8)
+     - 73.6 (72.2 to 74.3)
 
-Each arrival is taken midway between the early and the late arrival, except the latest one, and counts from the clock edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put before each input pin. That driver takes 10.3 ps at SS and 5.1 ps at FF to the pin. In the functional modes the constraints count every budget from the clock pin of one register whose arrival is within 2 ps of the mean. Sign-off holds each port register within 40.7 ps of the mean, and the APB budgets count from the mean of ``apb_clk``. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
+Each arrival is taken midway between the early and the late arrival, except the latest one, and counts from the clock edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put before each input pin. That driver takes 10.3 ps at SS and 5.1 ps at FF to the pin. In the functional modes the constraints count every budget from the clock pin of one register near the mean arrival, which sign-off's timing puts 0.7 ps from its mean at SS and 2.4 ps at FF. Sign-off holds each port register within 40.7 ps of the mean, and the APB budgets count from the mean of ``apb_clk``. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
 
-The hand-off timing models carry the insertion in their arcs. A clock-to-output arc of ``inverse_engine_SS.lib`` or ``inverse_engine_FF.lib`` runs from the ``core_clk`` pin to the output pin and holds the register's insertion, its clock to output and the path to the pin, with the engine's 5% OCV, and the setup and hold arcs of the inputs hold the insertion in the same way. A chip that times the model with a propagated clock therefore gets the engine's insertion from the model and must not add it again. The table compares the late arc to ``inv_data[59]`` with the same path in flat timing of the final database. Both were read with ``report_checks -format full_clock_expanded`` in the functional mode, the database with its SPEF and the model in a wrapper of one instance with a propagated clock, each with the constraints' driver and 10 fF load.
+The hand-off timing models carry the insertion in their arcs. A clock-to-output arc of ``inverse_engine_SS.lib`` or ``inverse_engine_FF.lib`` runs from the ``core_clk`` pin to the output pin and holds the register's insertion, its clock to output and the path to the pin, with the engine's 5% OCV, and the setup and hold arcs of the inputs hold the insertion in the same way. A chip that times the model with a propagated clock therefore gets the engine's insertion from the model and must not add it again. The table compares the late arc to ``inv_data[28]``, the output of the latest east register, with the same path in flat timing of the final database. Both were read with ``report_checks -format full_clock_expanded`` in the functional mode, the database with its SPEF and the model in a wrapper of one instance with a propagated clock, each with the constraints' driver and 10 fF load.
 
-.. list-table:: ``core_clk`` pin to ``inv_data[59]``, late, release 1.4 run
+.. list-table:: ``core_clk`` pin to ``inv_data[28]``, late, release 1.5 run
    :header-rows: 1
 
    * - Part of the path
      - SS (ps)
      - FF (ps)
-   * - insertion from the pin to ``u_collect.inv_data[59]`` (the latest arrival above less the driver's time)
-     - 331.6
-     - 227.6
+   * - insertion from the pin to ``u_collect.inv_data[28]`` (the latest arrival above less the driver's time)
+     - 325.5
+     - 222.9
    * - register clock to output (``SDFHx1_ASAP7_75t_L``)
-     - 75.1
-     - 38.2
+     - 70.1
+     - 35.8
    * - inverter, output buffer and wire to the pin
-     - 98.9
-     - 44.6
+     - 96.1
+     - 43.3
    * - sum in the timing report
-     - 505.6
-     - 310.4
+     - 491.7
+     - 302.1
    * - the model's clock-to-output arc
-     - 506.9
-     - 312.4
+     - 493.8
+     - 305.2
 
-A chip capture register clocked at the engine's mean arrival has the 452 ps of the east budget for the wire and its setup, and the top's sign-off gave the east outputs +120.2 ps of slack against that budget at SS (``inv_valid``). A capture register clocked at the ideal edge, with no insertion, would have only 228.8 ps at SS on the same output (813.8 - 27 - 558.0 ps, the late arc of the SS model to ``inv_valid``).
+A chip capture register clocked at the engine's mean arrival has the 452 ps of the east budget for the wire and its setup, and the top's sign-off gave the east outputs +70.0 ps of slack against that budget at SS (``inv_valid``). A capture register clocked at the ideal edge, with no insertion, would have only 202.1 ps at SS on the same output (813.8 - 27 - 584.7 ps, the late arc of the SS model to ``inv_valid``).
 
 Resets
 ------
@@ -243,18 +243,18 @@ The engine has 32 chains from ``scan_in[31:0]`` to ``scan_out[31:0]``, with one 
      - Source
    * - chain length
      - 659 to 660 flops
-     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the release 1.4 sign-off netlists
+     - ``doc/scan/inverse_engine.txt``, ``make scan-docs`` on the release 1.5 sign-off netlists
    * - polarity
      - chains of 660 flops deliver ``scan_in`` unchanged, chains of 659 inverted
      - same
    * - ``scan_en`` timing
-     - 21,278 SE pins reached from the port, the latest 1,175.3 ps after it at SS, worst setup slack +3,676.0 ps against half a ``scan_clk`` period
-     - ``make scan-enable-timing VERIFY_STAGE=final``, release 1.4 run
+     - 21,278 SE pins reached from the port, the latest 1,250.4 ps after it at SS, worst setup slack +3,599.9 ps against half a ``scan_clk`` period
+     - ``make scan-enable-timing VERIFY_STAGE=final``, release 1.5 run
    * - shift simulation
      - 2,092 bits through all 32 chains, no mismatch
-     - ``make scan SCAN_STAGE=10_final``, release 1.4 run
+     - ``make scan SCAN_STAGE=10_final``, release 1.5 run
 
-A shift takes 660 ``scan_clk`` cycles, 6.6 us at 100 MHz. Release 1.4 placed the flops anew and stitched the chains again: the lengths and ports are those of release 1.3, but nearly every position holds another flop, so patterns must be made from ``doc/scan/`` of this release. The chip can give each engine its own 32 chain ports, or join the chains of the two engines. A join must have a lockup latch on the chip, because the scan clock trees of the two instances are not balanced against each other. No ATPG pattern set and no fault coverage figure exist for the engine.
+A shift takes 660 ``scan_clk`` cycles, 6.6 us at 100 MHz. The lengths and ports are those of release 1.4, and the partitions' segments hold the same flops in the same order. The top was placed and stitched again, so nearly every position of its segments holds another flop, and patterns must be made from ``doc/scan/`` of this release. The chip can give each engine its own 32 chain ports, or join the chains of the two engines. A join must have a lockup latch on the chip, because the scan clock trees of the two instances are not balanced against each other. No ATPG pattern set and no fault coverage figure exist for the engine.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -265,9 +265,9 @@ MBIST runs in the functional mode with ``core_clk`` at speed, controlled over AP
 #. Poll STATUS (0x008) until DONE (bit 1) is set. KIND (bit 3) reads 1 for an MBIST run.
 #. Read MBIST_FAIL (STATUS bit 11) and MBIST_RESULT (0x010). Bit n of MBIST_RESULT is the macro with MBIST number n in ``doc/mbist_map.rst``, which also gives each macro's placement in the engine's coordinates.
 
-A run took 2,726 or 2,727 core cycles at 1.2288 GHz from the start write to the result in the bench (about 2.2 us), in RTL and in the final netlists, and the specification allows 4,000. The controller's sequence is that of release 1.3, which took 2,720 cycles at 1.10592 GHz: the count includes the APB transfers and synchronizers, which take more core cycles at the faster clock. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. Since release 1.3 an MBIST run draws more power than the functional workload (121.4 mW against 105.2 mW per engine at 1.2288 GHz), because the macro gates stop idle macros in the workload but stay open through MBIST. Its static drop stays within each level's limit (section "Power").
+A run took 2,726 or 2,727 core cycles at 1.2288 GHz from the start write to the result in the bench (about 2.2 us), in RTL and in the final netlists, and the specification allows 4,000. The controller's sequence is that of release 1.3, which took 2,720 cycles at 1.10592 GHz: the count includes the APB transfers and synchronizers, which take more core cycles at the faster clock. During the run ``gram_ready`` and ``inv_valid`` stay 0. The run overwrites every macro. Both engines can be tested at once over their own APB ports. Since release 1.3 an MBIST run draws more power than the functional workload (122.2 mW against 106.2 mW per engine at 1.2288 GHz), because the macro gates stop idle macros in the workload but stay open through MBIST. Its static drop stays within each level's limit (section "Power").
 
-The final netlists of the release 1.4 run were simulated at 813.8 ps with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
+The final netlists of the release 1.5 run were simulated at 813.8 ps with ``make mbist-netlist-sim VERIFY_STAGE=final``: a clean run, and one run each with a stuck data bit in ``u_tile1.u_inverse_bank1``, ``u_tile2.u_product_bank``, ``u_seed.u_anchor_queue``, ``u_tile0.u_gram_bank0``, and in the nine ``*bank1`` macros of every partition at once. Each read of MBIST_RESULT named exactly the macros that the map gives. For chip-level simulation the SRAM models in ``rtl/models`` take a stuck bit by the plusargs ``+sram_fault``, ``+sram_fault_bit`` and ``+sram_fault_value`` (specification, section "Memories").
 
 Hand-off views
 --------------
@@ -318,13 +318,13 @@ The Liberty views are the quicker way to time the interface. They are written fr
      - ``func`` and ``scan_shift``
      - the bound of each mode's ``set_max_delay``, setup only
 
-Release 1.4's views, checked against its constraints and limits at 813.8 ps, are at most 1.3 ps more optimistic at the top (``scan_in[14]``, hold at SS), 0.8 ps in the tile and 1.5 ps in the seed engine (``scan_en``, setup at SS in both). Setup at FF is at most 0.6 ps more optimistic at the top and 1.2 ps in a partition, ``scan_en`` at most 0.3 ps at the top, and the resets in ``scan_shift`` are within 0.6 ps of flat timing (release 1.4 run). Release 1.3's views, checked against release 1.3's constraints and limits, were at most 2.2 ps more optimistic at the top and 0.9 ps in a partition.
+Release 1.5's views, checked against its constraints and limits at 813.8 ps, are at most 1.9 ps more optimistic at the top (``scan_in[0]``, hold at SS), 0.9 ps in the tile and 1.8 ps in the seed engine (``scan_en``, setup at SS in both). Setup at FF is at most 0.5 ps more optimistic at the top and 1.2 ps in a partition, ``scan_en`` at most 0.1 ps at the top, and the resets in ``scan_shift`` are within 0.5 ps of flat timing (release 1.5 run). Release 1.3's views, checked against release 1.3's constraints and limits, were at most 2.2 ps more optimistic at the top and 0.9 ps in a partition.
 
 The models hold no recovery or removal arc. The reset synchronizers' recovery checks and the test-mode reset bypass appear as setup arcs on the reset pins, and there is no hold arc, since hold is false from both resets. The constraints bound a reset by a path delay with ``-ignore_clock_latency``. A model cannot carry that at a register, because its setup arcs include the clock insertion inside the engine. If a chip bounds a reset pin of the model in that way, the model reads too optimistic by the clock insertion at the registers that the reset reaches. On release 1.3's views, its check of ``apb_rst_n`` against ``scan_clk`` in ``scan_shift`` at SS then read +9,517.9 ps, where flat timing gave +9,111.1 ps (406.8 ps). Bound the reset pins with the clock latency counted, or subtract the model's latest insertion (``report_clock_latency -include_internal_latency``). The check compares the resets in this way. Flat timing counts the capture clock's arrival and the setup uncertainty at every register that the reset reaches. An output keeps the figure that sign-off gives it.
 
-The models are written in one mode in which ``test_mode`` and ``scan_en`` are free, so in ``func`` they also hold the paths that the test-mode reset bypass opens. In ``func`` they therefore read the resets 271 to 625 ps more pessimistic than flat timing, and the model leaves ``core_rst_n`` at -84.3 ps at SS, against +273.8 ps in flat timing as sign-off times it. A reset's bound is judged on flat timing, and such a model figure is only listed. ``test_mode`` has no check in any mode. Every sign-off mode holds it by case analysis, and the flow gives it no delay, because it changes only while every clock is stopped (interface specification, section "Test-mode sequencing"). Its arcs in the models belong to no mode and must not be timed.
+The models are written in one mode in which ``test_mode`` and ``scan_en`` are free, so in ``func`` they also hold the paths that the test-mode reset bypass opens. In ``func`` they therefore read the resets 156.3 to 752.5 ps more pessimistic than flat timing, and the model leaves ``core_rst_n`` only +5.4 ps at SS, against +504.4 ps in flat timing as sign-off times it. A reset's bound is judged on flat timing, and such a model figure is only listed. ``test_mode`` has no check in any mode. Every sign-off mode holds it by case analysis, and the flow gives it no delay, because it changes only while every clock is stopped (interface specification, section "Test-mode sequencing"). Its arcs in the models belong to no mode and must not be timed.
 
-The SRAM macros take a 10% derate in flat timing and sign-off. The model writer carries the derate of a library cell into the check arcs, but it leaves every derate out of the delay arcs, and those arcs get the design-wide 5% only. In releases 1.3 and 1.4 no path of a partition port reaches a macro or leaves one, so the models are the same with or without the SRAM derate. The check lists every compared port whose worst path passes a macro, with the model's slack less the flat slack, and it found none at any level.
+The SRAM macros take a 10% derate in flat timing and sign-off. The model writer carries the derate of a library cell into the check arcs, but it leaves every derate out of the delay arcs, and those arcs get the design-wide 5% only. In releases 1.3 to 1.5 no path of a partition port reaches a macro or leaves one, so the models are the same with or without the SRAM derate. The check lists every compared port whose worst path passes a macro, with the model's slack less the flat slack, and it found none at any level.
 
 The check fails if a partition's hand-off SDC gives a clock another period than the limits do, since a partition's budgets are half a period. A hand-off is therefore checked with the constraints and limits it was made with.
 
@@ -382,17 +382,17 @@ Not checked
 -----------
 
 - The east output insertion has no limit. The chip's clock plan must balance it (section "Clock insertion"), and no check of the engine can see the chip's side of the crossing.
-- Hold margins are thin: +8.5 ps at the top, +7.7 ps in the tile and +8.9 ps in the seed at sign-off, and +7.7 ps at FF in every mode of flat timing (release 1.4 run).
-- Crosstalk is not analysed. The top's nets are held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``). Inside the partitions no such limit is set, and 4,422 tile pins are over it while the tile's setup margin fell from +25.8 to +19.2 ps.
+- Hold margins are thin: +6.8 ps at the top, +8.3 ps in the tile and +8.7 ps in the seed at sign-off, and at FF +8.3 ps in the functional modes and +6.9 ps in the scan modes of flat timing (release 1.5 run).
+- Crosstalk is not analysed. Every net of every level is held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``, ``runs/partition-noise-1.5.rst``), and the worst pins stand 2 to 5 ps under it.
 - The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
 - The currents above are estimates. Power comes from a zero-delay simulation, so glitches are not counted, and MBIST and scan shift power rest on the typical SRAM views. The MBIST power is averaged over the whole MBIST bench run, and the ``macro_mw`` estimates of the limits (36.8 mW) do not scale with the clock.
 - Macro inputs still toggle while a bank is idle. The release 1.3 review put that under 0.4% of the saved clock energy, and it was not changed.
-- The synchronizers into ``core_clk`` have about 90 ps less to resolve at 813.8 ps than at 904.2 ps. At SS and at the design's bounds on their data rates, their MTBF falls about 70 times, to 30 years for the start synchronizer (2.2e3 years at 904.2 ps) and 0.25 to 0.43 years for the reset synchronizers if the resets were released every 40 ns. A reset released now and then fails once in at least 2e14 releases (``make sync-mtbf``, specification, section "Synchronizer MTBF"). The first-stage cells are characterized with the routed wire as a lumped load, and at SS only.
+- The synchronizers into ``core_clk`` have about 90 ps less to resolve at 813.8 ps than at 904.2 ps. At SS and at the design's bounds on their data rates, their MTBF falls about 70 times, to 33 years for the start synchronizer (2.5e3 years at 904.2 ps) and 0.27 to 0.48 years for the reset synchronizers if the resets were released every 40 ns. A reset released now and then fails once in at least 2e14 releases (``make sync-mtbf``, specification, section "Synchronizer MTBF"). The first-stage cells are characterized with the routed wire as a lumped load, and at SS only.
 - The ``scan_en`` tree is timed by no sign-off mode, only by a run of its own against the tester's half period (``make scan-enable-timing``, scan chain notes, section "scan_en timing").
 - The sequencing above is simulated without cell delays (design review DR-14), so the pulse of an AO22 whose select changes with both data inputs high is not seen.
-- A mutant that removes only ``bist_enable`` from a macro gate's enable changes no port and no compared word, so it passes every bench run (design review, DR-30). The MBIST clock watch (``make mbist-clock-watch``) catches it at the macro clock pins, on the RTL only, since no netlist was synthesized from it for that check. A gate that never clocks its macro in MBIST fails the fault-free ``mbist`` run on the collars' ``bist_compare_known`` assertion in the four-state simulator, and a gate without its reset term fails the four-state reset simulation (DR-36, DR-37). The reset watch leaves out the first seven edges of a reset, and the MBIST watch the first three edges of a run.
+- A mutant that removes only ``bist_enable`` from a macro gate's enable changes no port and no compared word, so it passes every bench run (design review, DR-30). The MBIST clock watch (``make mbist-clock-watch``) catches it at the macro clock pins, on the patched RTL (``make mbist-clock-watch-fault``) and on netlists synthesized from it (``make mbist-clock-watch-fault-netlist``, 0, 1 and 0 of 30 pins clean, while netlists synthesized from the plain RTL pass 30 of 30). No laid-out netlist of the mutant was built. A gate that never clocks its macro in MBIST fails the fault-free ``mbist`` run on the collars' ``bist_compare_known`` assertion in the four-state simulator, and a gate without its reset term fails the four-state reset simulation (DR-36, DR-37). The reset watch leaves out the first seven edges of a reset, and the MBIST watch the first three edges of a run.
 - Two mutants that change a tile's lane gate enable survive the sign-off's mutant check (top 97, tile 98), since no port shows them. The RTL assertions on the lane gate and ``make lane-reset-faults`` catch both (``doc/verification.rst``).
 - The INPUT_LATE checks run in the bench and the sign-off's gate simulation without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested. The ID register is unchanged, so software can't tell from it whether STATUS[12] exists.
 - The sign-off's DRC deck samples windows, so another layout may hide markers in windows that were not drawn.
 - Only orientation R0 was signed off.
-- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 53.7 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 271 to 625 ps pessimistic, and a reset pin bounded with ``-ignore_clock_latency`` reads too optimistic by the clock insertion. ``test_mode`` has no check in any mode. The SRAMs' 10% derate is in no delay arc, and in release 1.4 no port's path passes a macro (section "Hand-off views").
+- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 39.5 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 156.3 to 752.5 ps pessimistic, and a reset pin bounded with ``-ignore_clock_latency`` reads too optimistic by the clock insertion. ``test_mode`` has no check in any mode. The SRAMs' 10% derate is in no delay arc, and in release 1.5 no port's path passes a macro (section "Hand-off views").

@@ -325,7 +325,7 @@ Four two-stage synchronizers release into ``core_clk``. The start toggle enters 
 
     MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
 
-t_r is the setup slack from the clock pin of the first stage to D of the second at SS, in flat timing of the release 1.4 routed netlists with their extracted parasitics. It includes the 27 ps setup uncertainty and the 5% derates. Both periods time the same layout, so each t_r at 813.8 ps is 90.4 ps shorter than at 904.2 ps.
+t_r is the setup slack from the clock pin of the first stage to D of the second at SS, in flat timing of the release 1.5 routed netlists with their extracted parasitics. It includes the 27 ps setup uncertainty and the 5% derates. Both periods time the same layout, so each t_r at 813.8 ps is 90.4 ps shorter than at 904.2 ps.
 
 .. list-table:: Synchronizers into ``core_clk`` and their resolution time
    :header-rows: 1
@@ -338,25 +338,25 @@ t_r is the setup slack from the clock pin of the first stage to D of the second 
    * - ``u_registers.u_start_sync``
      - SDFHx1_ASAP7_75t_R
      - SDFHx1_ASAP7_75t_R
-     - 633.3 ps
-     - 723.7 ps
+     - 631.7 ps
+     - 722.1 ps
    * - ``u_clock_reset.u_core_reset_sync``
      - DFFASRHQNx1_ASAP7_75t_R
-     - DFFASRHQNx1_ASAP7_75t_R
-     - 647.5 ps
-     - 737.9 ps
+     - DFFASRHQNx1_ASAP7_75t_SL
+     - 659.4 ps
+     - 749.8 ps
    * - ``u_clock_reset.u_west_gate_sync``
      - DFFASRHQNx1_ASAP7_75t_R
      - DFFASRHQNx1_ASAP7_75t_R
-     - 649.5 ps
-     - 739.9 ps
+     - 646.8 ps
+     - 737.2 ps
    * - ``u_clock_reset.u_east_gate_sync``
      - DFFASRHQNx1_ASAP7_75t_R
      - DFFASRHQNx1_ASAP7_75t_SL
-     - 659.0 ps
-     - 749.4 ps
+     - 650.7 ps
+     - 741.1 ps
 
-The two first-stage cells were simulated with ngspice on the kit's BSIM-CMG models, with the capacitance of each cell's own extraction and its internal wire resistance (at most 104 ohm) shorted. The swept edge was moved toward the point at which the flop stops taking it, and the resolution delay was fitted against the log of the distance from that point, between 1e-15 s and 1e-13 s. The flop counts as resolved once QN is within 10% of the supply of its final level. T0 counts both sides of the point, the side that misses being taken as the mirror of the side that captures, and is referred to the delay of an edge 150 ps ahead of the point. Each cell was driven with the slowest clock and input slews and the largest QN load of its instances at SS: 27.0 ps, 14.3 ps (D) and 1.69 fF for SDFHx1, and 28.8 ps, 63.2 ps (RESETN) and 0.77 fF for DFFASRHQNx1. SS is 0.63 V and 100 C, TT 0.7 V and 25 C.
+The two first-stage cells were simulated with ngspice on the kit's BSIM-CMG models, with the capacitance of each cell's own extraction and its internal wire resistance (at most 104 ohm) shorted. The swept edge was moved toward the point at which the flop stops taking it, and the resolution delay was fitted against the log of the distance from that point, between 1e-15 s and 1e-13 s. The flop counts as resolved once QN is within 10% of the supply of its final level. T0 counts both sides of the point, the side that misses being taken as the mirror of the side that captures, and is referred to the delay of an edge 150 ps ahead of the point. Each cell was driven with the slowest clock and input slews and the largest QN load of its instances at SS: 26.9 ps, 14.6 ps (D) and 1.78 fF for SDFHx1, and 28.5 ps, 64.3 ps (RESETN) and 0.72 fF for DFFASRHQNx1. SS is 0.63 V and 100 C, TT 0.7 V and 25 C.
 
 .. list-table:: Metastability of the first-stage cells
    :header-rows: 1
@@ -370,39 +370,39 @@ The two first-stage cells were simulated with ngspice on the kit's BSIM-CMG mode
    * - SDFHx1_ASAP7_75t_R
      - D rising
      - SS
-     - -23.2 ps
-     - 21.7 ps
-     - 7.0 ps
+     - -23.3 ps
+     - 21.6 ps
+     - 7.3 ps
    * - SDFHx1_ASAP7_75t_R
      - D falling
      - SS
-     - -4.6 ps
+     - -4.7 ps
      - 20.5 ps
-     - 5.1 ps
+     - 5.2 ps
    * - DFFASRHQNx1_ASAP7_75t_R
      - RESETN rising
      - SS
      - +39.9 ps
-     - 21.9 ps
-     - 28 ps
+     - 21.8 ps
+     - 29 ps
    * - SDFHx1_ASAP7_75t_R
      - D rising
      - TT
-     - -14.4 ps
+     - -14.5 ps
      - 13.1 ps
      - 3.5 ps
    * - SDFHx1_ASAP7_75t_R
      - D falling
      - TT
-     - -1.3 ps
+     - -1.4 ps
      - 12.4 ps
-     - 3.4 ps
+     - 3.5 ps
    * - DFFASRHQNx1_ASAP7_75t_R
      - RESETN rising
      - TT
      - +31.8 ps
      - 14.0 ps
-     - 21 ps
+     - 22 ps
 
 The metastable point is the 50% time of the input edge against that of the clock edge. A release of ``RESETN`` up to 40 ps after the clock edge is still taken at that edge at SS.
 
@@ -418,28 +418,28 @@ f_data is bounded from the design. The start toggle flips once a run. A start is
      - MTBF at 904.2 ps
    * - ``u_registers.u_start_sync``
      - 1 MHz
-     - 1.1e-15
-     - 30 years
-     - 2.2e3 years
+     - 9.7e-16
+     - 33 years
+     - 2.5e3 years
    * - ``u_clock_reset.u_core_reset_sync``
      - 25 MHz
-     - 5.0e-15
-     - 0.25 years
-     - 17 years
+     - 2.7e-15
+     - 0.48 years
+     - 33 years
    * - ``u_clock_reset.u_west_gate_sync``
      - 25 MHz
-     - 4.6e-15
-     - 0.28 years
+     - 4.7e-15
+     - 0.27 years
      - 19 years
    * - ``u_clock_reset.u_east_gate_sync``
      - 25 MHz
-     - 3.0e-15
-     - 0.43 years
-     - 29 years
+     - 4.0e-15
+     - 0.32 years
+     - 22 years
 
-The faster clock divides every MTBF by about 70. The reset figures hold only while the reset pins toggle at their fastest allowed rate. A reset that is released once in a while fails once in at least 2e14 releases at 813.8 ps. A carrier at N = 15 lasts 968,275 cycles, so in carrier use the start toggle flips about 1,270 times a second, and the start synchronizer's MTBF is about 2e4 years.
+The faster clock divides every MTBF by about 70. The reset figures hold only while the reset pins toggle at their fastest allowed rate. A reset that is released once in a while fails once in at least 2e14 releases at 813.8 ps. A carrier at N = 15 lasts 968,275 cycles, so in carrier use the start toggle flips about 1,270 times a second, and the start synchronizer's MTBF is about 2.6e4 years.
 
-All figures come from ``make sync-mtbf`` on the release 1.4 layouts. The routed wire enters the simulation only as a lumped load on the first stage's output, the edges are ramps, the side that misses the edge is taken as the mirror of the side that captures it, and only SS is given.
+All figures come from ``make sync-mtbf`` on the release 1.5 layouts, run in the release run's clone after the run. The routed wire enters the simulation only as a lumped load on the first stage's output, the edges are ramps, the side that misses the edge is taken as the mirror of the side that captures it, and only SS is given.
 
 Clock gating
 ------------

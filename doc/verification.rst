@@ -263,7 +263,7 @@ Release 1.2's ``make eco-mutants`` (``scripts/eco_mutants.py``, both kept at com
 
 ``make eco-mutants-fault`` ran the same mutants with the bench fault that is now ``tb/faults/input_late_unchecked.patch`` applied to the bench, which leaves STATUS[12] out of the comparison at DONE. The unmutated runs still passed, but only 7 of the 35 mutants were caught (by the MBIST run's whole STATUS, the STATUS reads while DONE is 0, the synchronizer's unknown read data and the position of the field), so 28 survived unlisted and the target had to fail with ``set_value`` among them. It did in the same clone (``make eco-mutants-fault``, 211 s).
 
-In release 1.2 CI ran ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. Since release 1.3 the top's function step checks STATUS[12] with the rest of the top, and CI runs ``make bench-faults`` after it in their place. On a clean clone of commit 0ff90dc with an empty HOME, the whole CI passed 13 steps in 1,042 s, while the release run used the same machine. Release 1.4 adds the step ``reset-fault`` (``make reset-sim-fault``) and a fifth case to ``bench-faults``; on a clean clone of commit f09c31f with an empty HOME and no environment but PATH, the whole CI passed 14 steps in 944 s beside a release run. Commit a76ddba adds the step ``mbist-watch`` (``make mbist-clock-watch-rtl mbist-clock-watch-fault``), and on a clean clone of that commit the whole CI passed 15 steps in 727 s beside the release run. That clone stood where no locked copy is found, so its ``lock`` step compared nothing and passed; ``signoff lock`` in the project's checkout passes. Commit 75e7750 adds ``make mbist-clock-watch-fault-netlist`` to that step, which then took 16.3 s at three threads, run alone at commit 576ecb3. The whole CI was not run again with it. In the CI run on a clean clone of commit b9bf75f the two ECO steps took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI left them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
+In release 1.2 CI ran ``make eco-function`` (the sign-off's design and bench checks of the patched top) and ``make eco-mutants`` after the function checks of the top, in the same lane of steps. Since release 1.3 the top's function step checks STATUS[12] with the rest of the top, and CI runs ``make bench-faults`` after it in their place. On a clean clone of commit 0ff90dc with an empty HOME, the whole CI passed 13 steps in 1,042 s, while the release run used the same machine. Release 1.4 adds the step ``reset-fault`` (``make reset-sim-fault``) and a fifth case to ``bench-faults``; on a clean clone of commit f09c31f with an empty HOME and no environment but PATH, the whole CI passed 14 steps in 944 s beside a release run. Commit a76ddba adds the step ``mbist-watch`` (``make mbist-clock-watch-rtl mbist-clock-watch-fault``), and on a clean clone of that commit the whole CI passed 15 steps in 727 s beside the release run. That clone stood where no locked copy is found, so its ``lock`` step compared nothing and passed; ``signoff lock`` in the project's checkout passes. Commit e64eba0 adds ``make mbist-clock-watch-fault-netlist`` to that step, which took 16.3 s at three threads run alone. On a clean clone of commit fd13c24 (release 1.5) the whole CI passed 15 steps in 1,027 s beside the release run. In the CI run on a clean clone of commit b9bf75f the two ECO steps took 99 s and 116 s, and the whole CI 1,196 s with its three lanes side by side (``make ci``, 14 passed). The same steps one after another took 2,890 s on the same host (commit 5f06009), where the sign-off ran about twice as slowly as in the release 1.1 runs. The coverage and mutant checks of the sign-off on the patched top took 132 s and 862 s with three jobs at commit 35b4af2, and CI left them out to stay near its 20 minutes; the release run makes them (``runs/release-1.2.rst``).
 
 Clock gates
 -----------
@@ -377,8 +377,8 @@ The ``bist_enable`` term of the macro gate's enable changes no port, so ``script
      - RTL
      - 30, 30, 30
      - pass
-   * - ``make mbist-clock-watch-netlist VERIFY_STAGE=final``, release run (``runs/release-1.4.rst``)
-     - final netlists of the release 1.4 layouts
+   * - ``make mbist-clock-watch-netlist VERIFY_STAGE=final``, release run (``runs/release-1.5.rst``)
+     - final netlists of the release 1.5 layouts
      - 30, 30, 30
      - pass
    * - ``make mbist-clock-watch-fault``
@@ -394,7 +394,7 @@ The ``bist_enable`` term of the macro gate's enable changes no port, so ``script
      - 0, 1, 0
      - fail, 89 macro clock reports
 
-The second row is from the release run, and the others from runs at commit 576ecb3 (the targets are unchanged since commit 6235208). Both mutant runs ended in ``BENCH PASS`` with MBIST done in 2,726 and 2,727 cycles, so only the watch saw the change. Their 89 reports name the same macros with the same counts. In the first window every macro had cycles without a rise, and ``u_tile0.u_gram_bank0.u_macro`` had none in 1,310 of 2,588 cycles, about the cycles at the BIST addresses 128 to 255 that a 128-word macro ignores. The one clean pin of the second, aborted window is the seed's anchor queue (``u_seed.u_anchor_queue.u_macro``). The netlist target took 15.2 s with four threads, six syntheses and two watches included.
+The second row is from the release 1.5 run, and the others from CI at commit fd13c24 (step ``mbist-watch``). Both mutant runs ended in ``BENCH PASS`` with MBIST done in 2,726 and 2,727 cycles, so only the watch saw the change. Their 89 reports name the same macros with the same counts. In the first window every macro had cycles without a rise, and ``u_tile0.u_gram_bank0.u_macro`` had none in 1,310 of 2,588 cycles, about the cycles at the BIST addresses 128 to 255 that a 128-word macro ignores. The one clean pin of the second, aborted window is the seed's anchor queue (``u_seed.u_anchor_queue.u_macro``). The netlist target took 15.2 s with four threads, six syntheses and two watches included.
 
 The netlist target was seen to fail on two bad inputs at the same commit. With ``MBIST_WATCH_FAULT=tb/faults/macro_gate_no_reset.patch`` in place of the DR-30 patch, the watch passed 30 of 30 in every window on both sets of netlists, and the target failed. With a copy of the DR-30 patch that also drops the semicolon after the enable (made by hand, not kept), synthesis of the tile stopped on the syntax error, and so did the target. The mutant was not laid out, so the watch has not run on a placed or routed netlist of it. The main build's ``make mbist-clock-watch-netlist VERIFY_STAGE=synth`` was not run either, because the top's synthesis there needs the partitions' views and so their layouts. The plain copy stands in for it.
 
