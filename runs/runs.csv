@@ -46,3 +46,9 @@ release-1.3-at-813.8,0ff90dc,inverse_engine,final,0.0,0.0,5.8,0,0,9246,1423.4
 synthesis-813.8,aff2305,inverse_tile,synth,-56.7,-5205.8,,,,23096,5395.8
 synthesis-813.8,aff2305,seed_engine,synth,-62.1,-2316.3,,,,10907,3924.0
 synthesis-813.8,aff2305,inverse_engine,synth,-39.7,-970.5,,,,5908,963.9
+release-1.4,a76ddba,inverse_tile,final,0.0,0.0,7.7,0,0,26391,3966.5
+release-1.4,a76ddba,seed_engine,final,0.0,0.0,8.9,0,0,13196,1888.2
+release-1.4,a76ddba,inverse_engine,final,0.0,0.0,8.5,0,0,9473,1448.1
+release-1.5,fd13c24,inverse_tile,final,0.0,0.0,8.3,0,0,27779,4104.4
+release-1.5,fd13c24,seed_engine,final,0.0,0.0,8.7,0,0,14073,1962.7
+release-1.5,fd13c24,inverse_engine,final,0.0,0.0,6.8,0,0,9115,1415.7
