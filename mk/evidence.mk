@@ -2,14 +2,14 @@
 # Tests and probes that the bench can't hold, because they read inside the design or
 # start it from random states, and deliberate faults that each check must fail on.
 # Each writes into $(EVIDENCE_DIR) and fails on a miss. make evidence needs only the
-# sources; flat-timing-faults needs the netlists of make flat-timing, and
-# floorplan-chain-fault the placed tile.
+# sources; flat-timing-faults needs the netlists of make flat-timing,
+# floorplan-chain-fault the placed tile, and clock-report-fault every final database.
 EVIDENCE_DIR = $(BUILD_DIR)/evidence
 EVIDENCE_SIMULATE := env SIM='$(SIM)' tools/evidence_simulate.sh
 EVIDENCE_MODELS := rtl/models/kit_cells.v $(sort $(wildcard rtl/models/*.sv))
 
 .PHONY: evidence lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault mbist-clock-watch-fault \
-    mbist-clock-watch-fault-netlist flat-timing-faults floorplan-chain-fault
+    mbist-clock-watch-fault-netlist flat-timing-faults floorplan-chain-fault clock-report-fault
 
 evidence: lane-reset lane-reset-faults anchor-margin anchor-margin-fault idle-share idle-share-fault bench-faults reset-sim-fault \
     mbist-clock-watch-fault mbist-clock-watch-fault-netlist
@@ -253,3 +253,31 @@ floorplan-chain-fault:
 	    status=$$?; cat $(FLOORPLAN_FAULT_DIR)/check.log; \
 	    test $$status -ne 0 && grep -q '^FAIL  chains  *no single path to the scan output from scan_in\[0\]' $(FLOORPLAN_FAULT_DIR)/check.log
 	@echo "floorplan chain fault: caught"
+
+# CLOCK REPORT FAULT
+# The clock report on each level's final database, with registers' clock pins taken off
+# their nets in its session (CLOCK_REPORT_DEBUG_DISCONNECT; the database is not written):
+# at the top an east output register and a reset synchronizer that only the netlist finds
+# on a port path, in the tile a port register and the first register of a scan chain,
+# timed only from scan_in, and in the seed a port register. At SS and FF the report must
+# fail and name each of them.
+CLOCK_FAULT_DIR = $(EVIDENCE_DIR)/clock_report_fault
+CLOCK_FAULT_PINS_inverse_engine := u_collect.inv_data[28]$$_DFF_P_/CLK u_clock_reset.u_core_reset_sync.stage1$$_DFF_PN0_/CLK
+CLOCK_FAULT_PINS_inverse_tile := bist_write_q$$_DFF_P_/CLK gram_tone0[11]$$_DFFE_PP_/CLK
+CLOCK_FAULT_PINS_seed_engine := fail_out[2]$$_SDFF_PP0_/CLK
+
+define clock_fault_rules
+.PHONY: clock-report-fault-$(1)
+clock-report-fault-$(1): $(BUILD_DIR)/$(1)/10_final.odb
+	@rm -rf $(CLOCK_FAULT_DIR)/$(1)
+	@mkdir -p $(CLOCK_FAULT_DIR)/$(1)
+	$(foreach corner,SS FF,-$$(call run_layout,scripts/clock_report.tcl,$(CLOCK_FAULT_DIR)/$(1)/$(corner).log,$$(call flow_environment,$(1),clock_report,$(corner)) \
+	    CLOCK_REPORT=$(CLOCK_FAULT_DIR)/$(1)/$(corner).txt CLOCK_REPORT_DEBUG_DISCONNECT='$$(CLOCK_FAULT_PINS_$(1))')
+	)
+	@cat $(CLOCK_FAULT_DIR)/$(1)/SS.txt $(CLOCK_FAULT_DIR)/$(1)/FF.txt 2> /dev/null | grep -E '^(DEBUG|FAIL) |passed'; true
+	@python3 scripts/clock_report_fault.py --pins '$$(CLOCK_FAULT_PINS_$(1))' $(CLOCK_FAULT_DIR)/$(1)/SS.txt $(CLOCK_FAULT_DIR)/$(1)/FF.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call clock_fault_rules,$(level))))
+
+clock-report-fault: $(foreach level,$(LEVELS),clock-report-fault-$(level))

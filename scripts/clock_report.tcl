@@ -38,10 +38,34 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_libraries
 read_db $database
+
+# BAD INPUT
+# CLOCK_REPORT_DEBUG_DISCONNECT names instance pins (INSTANCE/PIN) that this session takes
+# off their nets before it reads the constraints and parasitics, such as a port register's
+# clock pin, to show that a register without a clock arrival fails the report. The
+# database is not written.
+set disconnected {}
+foreach name [optional_env CLOCK_REPORT_DEBUG_DISCONNECT ""] {
+    set slash [string last / $name]
+    set inst [[block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+        error "CLOCK_REPORT_DEBUG_DISCONNECT: no instance for $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "CLOCK_REPORT_DEBUG_DISCONNECT: no connected pin $name"
+    }
+    $iterm disconnect
+    lappend disconnected $name
+}
+
 read_sdc [required_env SDC]
 set_wire_values
 read_spef $parasitics
 set report [open $report_file w]
+foreach name $disconnected {
+    puts $report "DEBUG $corner $name taken off its net"
+}
 
 # DEBUG
 # CLOCK_REPORT_DEBUG_CUT names pins whose timing arcs this session cuts (set_disable_timing),
@@ -88,29 +112,60 @@ proc spread {arrivals names} {
     return [list $low $high [expr {$sum / [llength $names]}]]
 }
 
-# Registers whose data come from an input port or go to an output port, each through
-# nothing but buffers at the partition boundary.
-proc port_registers {arrivals patterns} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
+# PORT REGISTERS
+# Two sets of registers (macros and partitions left out), by cell name.
+#
+# The timed set is the one that sign-off's port register window takes: registers with a
+# setup or recovery check on a path from an input port that no path delay exception
+# bounds, and registers that start paths into output ports with an output delay. Their
+# insertion enters the port budgets. Clock ports are left out.
+#
+# The netlist set holds every register that the netlist leads from an input port or to an
+# output port other than the clock ports, whatever the constraints say of the path: the
+# reset synchronizers that the reset ports clear, under a bound that ignores clock
+# latency, and the scan flops that the test ports reach are in it. It is what every
+# register on a port path must be clocked in, and what a register without a clock still
+# belongs to, where the timer drops it from the timed set.
+proc level_registers {} {
+    set names [dict create]
+    foreach cell [all_registers -cells] {
+        set inst [[block] findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+            dict set names [get_full_name $cell] 1
         }
     }
+    return $names
+}
+
+proc clock_port_names {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend names [get_full_name $source]
+        }
+    }
+    return $names
+}
+
+proc is_test_port {name} {
+    foreach pattern $::clock_report_test_ports {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Ports matching the patterns, inputs and outputs, clock ports left out. With test 0 the
+# test ports of the settings are left out too, with 1 only they are kept, with any all.
+proc data_ports {patterns test} {
+    set clock_ports [clock_port_names]
     set inputs {}
     set outputs {}
     foreach pattern $patterns {
         foreach port [get_ports -quiet $pattern] {
-            if {[get_full_name $port] in $clock_ports} {
-                continue
-            }
-            set test_port 0
-            foreach test_pattern $::clock_report_test_ports {
-                if {[string match $test_pattern [get_full_name $port]]} {
-                    set test_port 1
-                }
-            }
-            if {$test_port} {
+            set name [get_full_name $port]
+            if {$name in $clock_ports || ($test ne "any" && [is_test_port $name] != $test)} {
                 continue
             }
             if {[get_property $port direction] eq "input"} {
@@ -120,6 +175,11 @@ proc port_registers {arrivals patterns} {
             }
         }
     }
+    return [list $inputs $outputs]
+}
+
+proc netlist_port_registers {registers patterns test} {
+    lassign [data_ports $patterns $test] inputs outputs
     set names {}
     if {[llength $inputs]} {
         foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
@@ -131,18 +191,104 @@ proc port_registers {arrivals patterns} {
             lappend names [get_full_name $cell]
         }
     }
-    set registers {}
+    set found {}
     foreach name [lsort -unique $names] {
-        if {[dict exists $arrivals $name]} {
-            lappend registers $name
+        if {[dict exists $registers $name]} {
+            lappend found $name
         }
     }
-    return $registers
+    return $found
+}
+
+proc timed_port_registers {registers} {
+    lassign [data_ports * any] inputs outputs
+    set names {}
+    if {[llength $inputs]} {
+        foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 10000000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+                lappend names [get_full_name [[[$end target_clk_path] pin] instance]]
+            }
+        }
+    }
+    set delayed {}
+    if {[llength $outputs]} {
+        foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 10000000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if {[$end is_output_delay]} {
+                lappend delayed [$end pin]
+            }
+        }
+    }
+    if {[llength $delayed]} {
+        foreach cell [get_fanin -to $delayed -startpoints_only -only_cells] {
+            lappend names [get_full_name $cell]
+        }
+    }
+    set found {}
+    foreach name [lsort -unique $names] {
+        if {[dict exists $registers $name]} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+# The reported clock of each register, with its arrival, early, late and midway: the first
+# of the reported clocks that reaches its clock pin on either edge with a finite arrival.
+proc clocked_registers {clocks} {
+    set clocked [dict create]
+    foreach clock $clocks {
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $clocked $name]} {
+                continue
+            }
+            set arrival [pin_arrival $pin]
+            if {$arrival ne ""} {
+                dict set clocked $name [concat $clock $arrival]
+            }
+        }
+    }
+    return $clocked
+}
+
+# Registers among names without a finite arrival of a reported clock.
+proc unclocked {clocked names} {
+    set missing {}
+    foreach name $names {
+        if {![dict exists $clocked $name]} {
+            lappend missing $name
+        }
+    }
+    return $missing
+}
+
+# One FAIL line for each register named, up to 20, then their count.
+proc unclocked_results {check missing clocks} {
+    foreach name [lrange $missing 0 19] {
+        result $check 0 "no finite arrival of [join $clocks { or }] at the clock pin of $name"
+    }
+    if {[llength $missing] > 20} {
+        result $check 0 "[expr {[llength $missing] - 20}] more registers without a clock arrival"
+    }
+}
+
+proc pin_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    foreach value [list $early $late] {
+        if {![string is double -strict $value] || [string match -nocase *inf* $value] || abs($value) > 1e20} {
+            return {}
+        }
+    }
+    return [list $early $late [expr {($early + $late) / 2}]]
 }
 
 # CLOCKS
 # The APB registers stand at the top alone, so apb_clk is reported there as well. The
-# port registers and the east outputs below are those of the first clock.
+# port register figure and the east outputs below are those of the first clock; a port
+# register of another reported clock needs only its arrival.
 set clocks $report_clocks($design)
 if {$design eq $top_level && "apb_clk" ni $clocks} {
     lappend clocks apb_clk
@@ -164,55 +310,84 @@ foreach clock $clocks {
 }
 
 # REGISTERS ON PORT PATHS
-set port_names [port_registers $arrivals *]
+# Every register of either set must have a finite arrival of a reported clock. The figure
+# against the window takes the timed set's registers of the first clock, as sign-off's
+# window does; the INFO line gives the other registers of the netlist set.
+set first_clock [lindex $clocks 0]
+set registers [level_registers]
+set clocked [clocked_registers $clocks]
+set timed_names [timed_port_registers $registers]
+set netlist_names [netlist_port_registers $registers * 0]
+set test_names [netlist_port_registers $registers * 1]
+set missing [unclocked $clocked [lsort -unique [concat $timed_names $netlist_names $test_names]]]
+unclocked_results "port registers" $missing $clocks
+set port_names {}
+set other_clock 0
+foreach name $timed_names {
+    if {![dict exists $clocked $name]} {
+        continue
+    }
+    if {[lindex [dict get $clocked $name] 0] eq $first_clock} {
+        lappend port_names $name
+    } else {
+        incr other_clock
+    }
+}
 if {[llength $port_names] == 0} {
-    result "port registers" 0 "no register on a port path"
+    result "port registers" 0 "no register of $first_clock on a timed port path"
 } else {
     set worst 0.0
     set worst_name ""
     foreach name $port_names {
-        set gap [expr {abs([lindex [dict get $arrivals $name] 2] - $mean)}]
+        set gap [expr {abs([lindex [dict get $clocked $name] 3] - $mean)}]
         if {$gap > $worst} {
             set worst $gap
             set worst_name $name
         }
     }
     result "port registers" [expr {$worst <= $port_register_limit}] \
-        [format "%d registers, farthest %.1f ps from the mean (%s), limit %.1f" \
-            [llength $port_names] $worst $worst_name $port_register_limit]
+        [format "%d registers of %s, farthest %.1f ps from the mean (%s), limit %.1f" \
+            [llength $port_names] $first_clock $worst $worst_name $port_register_limit]
 }
+set untimed [lsort [lmap name $netlist_names { if {$name in $timed_names} continue; set name }]]
+set test_only [lmap name $test_names { if {$name in $timed_names || $name in $netlist_names} continue; set name }]
+set untimed_text [expr {[llength $untimed] && [llength $untimed] <= 8 ? " ([join $untimed {, }])" : ""}]
+info_line "port paths" [format "%d registers timed from or to a port, %d of them of other clocks; %d more on port paths in the netlist with no such timed path%s; %d more reached only from test ports; %d without a clock arrival" \
+    [llength $timed_names] $other_clock [llength $untimed] $untimed_text [llength $test_only] [llength $missing]]
 
 # EAST OUTPUT REGISTERS
 # Their insertion is given to the chip, which balances its capture registers against it,
-# so it is reported without a limit. The report fails only if the registers or their
-# arrivals are not found.
+# so it is reported without a limit. The report fails if it finds no register behind
+# the east outputs or one without a finite arrival of the first clock.
 if {$design eq $top_level} {
-    set east_names [port_registers $arrivals $east_output_ports]
+    set east_names [netlist_port_registers $registers $east_output_ports any]
+    set east_missing {}
+    foreach name $east_names {
+        if {![dict exists $clocked $name] || [lindex [dict get $clocked $name] 0] ne $first_clock} {
+            lappend east_missing $name
+        }
+    }
     if {[llength $east_names] == 0} {
         result "east insertion" 0 "no register drives $east_output_ports"
+    } elseif {[llength $east_missing]} {
+        unclocked_results "east insertion" $east_missing [list $first_clock]
     } else {
-        lassign [spread $arrivals $east_names] low high east_mean
+        set east_arrivals [dict create]
+        foreach name $east_names {
+            dict set east_arrivals $name [lrange [dict get $clocked $name] 1 3]
+        }
+        lassign [spread $east_arrivals $east_names] low high east_mean
         set latest -1e12
         set latest_name ""
         foreach name $east_names {
-            set late [lindex [dict get $arrivals $name] 1]
+            set late [lindex [dict get $east_arrivals $name] 1]
             if {$late > $latest} {
                 set latest $late
                 set latest_name $name
             }
         }
-        set finite 1
-        foreach value [list $low $high $latest] {
-            if {![string is double -strict $value] || !(abs($value) < 1e6)} {
-                set finite 0
-            }
-        }
-        if {!$finite} {
-            result "east insertion" 0 "no finite clock arrival at the registers of $east_output_ports"
-        } else {
-            info_line "east insertion" [format "%d registers, %.1f to %.1f ps, mean %.1f, %+.1f to %+.1f ps from the mean of all registers, latest late arrival %.1f ps (%s)" \
-                [llength $east_names] $low $high $east_mean [expr {$low - $mean}] [expr {$high - $mean}] $latest $latest_name]
-        }
+        info_line "east insertion" [format "%d registers, %.1f to %.1f ps, mean %.1f, %+.1f to %+.1f ps from the mean of all registers, latest late arrival %.1f ps (%s)" \
+            [llength $east_names] $low $high $east_mean [expr {$low - $mean}] [expr {$high - $mean}] $latest $latest_name]
     }
 }
 
@@ -224,17 +399,6 @@ if {$design eq $top_level} {
 # of these registers. No limit is set on the differences: a macro fails only without a
 # clock arrival at its pin or without a launch or a capture register.
 set sram_masters {fakeram7_128x64 fakeram_256x64}
-
-proc pin_arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    foreach value [list $early $late] {
-        if {![string is double -strict $value] || [string match -nocase *inf* $value] || abs($value) > 1e20} {
-            return {}
-        }
-    }
-    return [list $early $late [expr {($early + $late) / 2}]]
-}
 
 # Registers among the cells found, and the count of the other cells (ports, macros).
 proc register_group {arrivals cells} {
