@@ -201,7 +201,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The east output insertion at 813.8 ps. The architecture leaves 813.8 - 27 - 452 = 334.8 ps for the launch register's insertion, its clock to output and the wire, and takes 80 ps for the last two, so the insertion must stay under about 255 ps. The routed top has 341.9 ps at SS (release 1.3: 328.3 ps against 345 ps), and the clock to output and wire take 166 to 214 ps (release 1.3: 219 to 233 ps), so the plan's sum failed in release 1.3 as well.
      - high
      - The insertion limit is withdrawn. The east budget of 452 ps counts from the mean clock arrival of the engine's registers, as sign-off times it and as the integration notes give the interface, and the east outputs meet it. Read from the clock pin instead, the plan's own sum of insertion, clock to output and wire failed in release 1.3 (328.3 + 233 ps against 425 ps) and in release 1.4 (341.9 ps and 166 to 214 ps against 334.8 ps), so neither the 345 ps nor the 254.8 ps limit protected an interface. The integration notes give the chip the mean arrival and the east registers' insertion at SS and FF, against which it balances its capture registers (section "Clock insertion").
-     - Sign-off's port budgets, timed from the mean arrival (east outputs +120.2 ps at SS in release 1.4), and sign-off's port register window of 40.7 ps around that mean (3.2 ps at SS). ``make clock-report-inverse_engine`` gives the east insertion at SS and FF as figures and fails only if it finds no east register or no arrival at one.
+     - Sign-off's port budgets, timed from the mean arrival (east outputs +120.2 ps at SS in release 1.4), and sign-off's port register window of 40.7 ps around that mean (3.2 ps at SS). ``make clock-report-inverse_engine`` gives the east insertion at SS and FF as figures and fails if it finds no east register, or an east or port register without a finite clock arrival, which it names (``make clock-report-fault``, commit d53b5d5).
    * - DR-39
      - Scan chains are stitched again with the new placement. The chain lengths stay, but nearly every position holds another flop (4,180 of 4,196 in the tile), so release 1.3's scan descriptions, the flat timing list of first scan flops and any pattern set made for release 1.3 do not fit release 1.4.
      - medium

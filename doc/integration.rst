@@ -127,7 +127,7 @@ Release 1.5, like release 1.4, is the speed grade for a chip clock of 1.2288 GHz
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the engine's registers, as sign-off times them, and not from the ``core_clk`` pin. The chip's clock plan must therefore balance its registers on the other side of each crossing against the engine's insertion, or take the difference out of its own half of the period. The table below gives what it must balance. Every figure comes from the release 1.5 run (commit fd13c24), read from the clock report of the final database (``make clock-report-inverse_engine``) in the functional mode, and a later release run replaces them here.
+The port budgets count from the mean clock arrival at the engine's registers, as sign-off times them, and not from the ``core_clk`` pin. The chip's clock plan must therefore balance its registers on the other side of each crossing against the engine's insertion, or take the difference out of its own half of the period. The table below gives what it must balance. Every figure comes from the release 1.5 run (commit fd13c24), read from the clock report of the final database (``make clock-report-inverse_engine``) in the functional mode, and a later release run replaces them here. The port register row comes from the report as changed after the release (commit d53b5d5), which counts the registers that sign-off's port register window counts, run on the release 1.5 layouts rebuilt in a clean clone of that commit (run record "Clock report after release 1.5"); the release run's report counted 185, with the same farthest register and figures.
 
 .. list-table:: Clock arrival at the top's registers, release 1.5 run
    :header-rows: 1
@@ -150,6 +150,9 @@ The port budgets count from the mean clock arrival at the engine's registers, as
    * - every ``apb_clk`` register (121), mean and range
      - 127.2 (126.2 to 127.8)
      - 73.6 (72.2 to 74.3)
+   * - ``core_clk`` port registers (181, the set of sign-off's port register window), farthest from the mean (``u_collect.inv_data[28]``)
+     - 5.2
+     - 8.8
 
 Each arrival is taken midway between the early and the late arrival, except the latest one, and counts from the clock edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put before each input pin. That driver takes 10.3 ps at SS and 5.1 ps at FF to the pin. In the functional modes the constraints count every budget from the clock pin of one register near the mean arrival, which sign-off's timing puts 0.7 ps from its mean at SS and 2.4 ps at FF. Sign-off holds each port register within 40.7 ps of the mean, and the APB budgets count from the mean of ``apb_clk``. In the scan modes ``scan_clk`` reaches both domains through the clock muxes at the top.
 

@@ -662,5 +662,10 @@ Every check that the repository adds outside the bench has a target that must fa
    * - ``make floorplan-chain-fault``
      - the floorplan check on a placed tile with one scan input cut (needs ``BUILD_DIR/inverse_tile/6_place.def``)
      - the copy itself
+   * - ``make clock-report-fault``
+     - the clock report of every level with port registers' clock pins taken off their nets in its session (needs the final databases)
+     - the pins themselves
 
 Each new check was seen to fail on a bad input. The ``exponent_step`` carrier failed on top mutant 16 (tone 884) and tile mutant 6 (tone 51). The CONTROL write with both start bits failed on a copy of the register block that treated such a write during a core reset as a start, and the ``backpressure`` run failed on word 500 of the ``short`` vectors, and on no other, with one data bit of that word inverted. Both were first made in copies outside the repository. ``make bench-faults`` repeats them from ``tb/faults/control_both_starts.patch`` and ``short_word500.patch`` in the simulator, with the ``resets`` and ``backpressure`` runs, and fails unless each run fails on the named check. The ``mbist_fault`` run fails on fault text that selects no macro. Gate-level runs were not made.
+
+``make clock-report-fault`` takes these clock pins off their nets: ``u_collect.inv_data[28]`` (an east output register) and the first stage of ``u_core_reset_sync`` (on a port path in the netlist only) at the top, ``bist_write_q`` and ``gram_tone0[11]`` (timed only from ``scan_in``) in the tile, and ``fail_out[2]`` in the seed. On the release 1.5 layouts, rebuilt in a clean clone of commit d53b5d5, the report failed at SS and FF at every level with a line naming each register, and at the top also the east insertion line. Its verdict script was seen to fail twice on the tile at the same commit: with the clock pin of ``g_four_lanes.pair_sum1_imag[15]``, a register on no port path, the report passed and the script named the miss in both corners, and with no pin given it stopped. A register on no port path that loses its clock still drops out of the skew figures without failing the report.

@@ -16,6 +16,8 @@ Release 1.5 holds the partitions' nets under the router's noise threshold of 113
 
 The east output insertion limit is withdrawn. It read the east budget of 452 ps from the clock pin and kept 80 ps for clock to output and wire, which left about 255 ps of insertion for the east registers. Release 1.4 had 341.9 ps at SS and release 1.5 has 335.9 ps, and the clock to output and wire of that register add another 166 ps. The budget counts from the mean clock arrival of the engine's registers, as sign-off times it, and the east outputs meet it with +70.0 ps at SS (+120.2 in release 1.4). Read from the pin, the same sum failed in release 1.3 as well, so the limit protected no interface (design review, DR-38). The clock report gives the insertion as a figure, and the chip balances its capture registers against it (integration notes, section "Clock insertion").
 
+After the release (commit d53b5d5) the clock report changed, and no layout did. A register on a port path or behind the east outputs without a finite clock arrival now fails the report by name, where before it dropped out of the figures, and the port register figure counts the registers that sign-off's port register window counts: 282 in the tile (280 before), 194 in the seed and 181 at the top (185 before), with the same farthest registers and figures. In a clean clone of that commit, `make gds` rebuilt every level's final DEF and GDS equal to the release hashes, the reports passed at every level, and `make clock-report-fault` saw them fail on clock pins taken off their nets (run record "Clock report after release 1.5").
+
 Open, and listed with the rest of what no check covers in the integration notes (section "Not checked"): thin hold margins, crosstalk (the noise threshold stands in for it), the synchronizers' MTBF at 813.8 ps, and SRAM views that are typical only.
 
 ## Targets and measured results
@@ -27,7 +29,7 @@ Release 1.4's figure stands in parentheses where it differs.
 | Core clock 813.8 ps, setup at SS with 5% OCV and 27 ps uncertainty | slack +20.4 ps tile (+19.2), +22.2 ps seed (+31.5), +70.0 ps top (+84.0) | whole sign-off |
 | Hold at SS and FF, 8 ps uncertainty | slack +8.3 ps tile (+7.7), +8.7 ps seed (+8.9), +6.8 ps top (+8.5) | whole sign-off |
 | Flat timing across both levels, every mode | func and MBIST: setup +20.3 ps at SS (+19.2), hold +21.8 ps at SS (+20.7) and +8.3 ps at FF (+7.7); scan modes: setup +4,370.2 ps (+4,295.2), hold +6.9 ps at FF (+7.7) | `make flat-timing VERIFY_STAGE=final` |
-| Port budgets from the mean register arrival (east outputs 452 ps), port registers within 40.7 ps of it | east outputs +70.0 ps at SS (+120.2); port registers within 16.2 ps tile (15.4), 6.8 ps seed (6.6), 5.2 ps top (2.9); skew at SS 20.8 (19.6), 13.6 (13.3) and 22.7 ps (6.1); east registers' insertion 335.9 ps at SS (341.9), a figure without a limit | whole sign-off, `make clock-report-LEVEL` |
+| Port budgets from the mean register arrival (east outputs 452 ps), port registers within 40.7 ps of it | east outputs +70.0 ps at SS (+120.2); port registers (282, 194 and 181, sign-off's set, counted by the report at d53b5d5) within 16.2 ps tile (15.4), 6.8 ps seed (6.6), 5.2 ps top (2.9); skew at SS 20.8 (19.6), 13.6 (13.3) and 22.7 ps (6.1); east registers' insertion 335.9 ps at SS (341.9), a figure without a limit | whole sign-off, `make clock-report-LEVEL` |
 | Macros clocked near their registers (DR-28) | macro clock pins 29.0 to 42.9 ps after their registers' mean arrival in the tile (28.4 to 41.6), 7.8 to 17.9 ps in the seed (7.4 to 17.5), at SS | `make clock-report-LEVEL` |
 | Workload power at most 123.0 mW per engine | 106.22 mW (105.24): tile 20.61 (20.39), seed 18.68 (18.61) | whole sign-off |
 | A carrier in under 0.9 ms | 952,138 cycles, 774.8 us at N = 12 | bench `workload`, whole sign-off |
@@ -56,7 +58,7 @@ Release 1.4's figure stands in parentheses where it differs.
 | `make signoff` | Every level to GDS, the whole sign-off of each, then the final-netlist checks and tables (`SIGNOFF_RELEASE=1` for the release bars) |
 | `make handoff`, `make handoff-timing` | The integrator's views into `build/handoff/LEVEL/`, and their timing against flat timing |
 | `make scan`, `make verify`, `make latency` | Scan balance and shift, reset simulation, SLVT share, flat timing, netlist MBIST, MBIST clock watch, latency |
-| `make clock-report-LEVEL` | Clock skew, port registers and, at the top, the east insertion at SS and FF |
+| `make clock-report-LEVEL` | Clock skew, port registers and, at the top, the east insertion at SS and FF; every port and east register must have a clock arrival (`make clock-report-fault` shows it failing) |
 | `make evidence` | Lane reset test, anchor margin, idle shares and the deliberate faults that each check must catch |
 | `signoff run signoff/LEVEL.toml` | The whole sign-off of one level |
 
