@@ -83,3 +83,7 @@ Not covered
 -----------
 
 A register on no port path that loses its clock still drops out of the skew figures without failing the report. So do the spare flops, whose clock pins are open by design (28 in the tile, 14 in the seed, 12 at the top). The APB port registers need an arrival of ``apb_clk`` but are held to no window by the report. Sign-off's window of 0.5 ns holds them.
+
+The timed set reads one path to each endpoint, the worst. A register whose worst path from an input port is bounded by a path delay exception, while another path from a port is not, would be left out of it. The netlist set still holds such a register for the arrival check. No register of the release 1.5 layouts is one, since the timed set equals sign-off's list by name at every level.
+
+The report and sign-off take the mean and a register's arrival a little differently. At the top at SS sign-off puts ``u_collect.inv_data[28]`` at 314.1 ps against a mean of 307.1 ps (7.1 ps), and the report, midway between early and late, puts it at 312.7 against 307.5 ps (5.2 ps). The farthest figures of the two therefore differ by up to 1.9 ps. This was not examined further.
