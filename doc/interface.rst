@@ -31,7 +31,7 @@ Clocks and resets
      - in
      - 1 selects ``scan_clk`` for both domains and bypasses the reset synchronizers.
 
-Both clocks must run during a reset. The minimum length of each reset is 40 ns, which is four ``apb_clk`` periods and 49 ``core_clk`` periods at 1.2288 GHz (44 at 1.10592 GHz). This covers the two-stage synchronizer of each reset in the other domain (at most three ``apb_clk`` edges) and the registered reset copies into the partitions (four ``core_clk`` cycles).
+Both clocks must run during a reset. Outside a reset, ``apb_clk`` may stop low between transfers, and ``core_clk`` may stop low while BUSY is 0. A start written while ``core_clk`` is stopped begins its run when that clock runs again, and a run that ends while ``apb_clk`` is stopped sets DONE when that clock runs again. The minimum length of each reset is 40 ns, which is four ``apb_clk`` periods and 49 ``core_clk`` periods at 1.2288 GHz (44 at 1.10592 GHz). This covers the two-stage synchronizer of each reset in the other domain (at most three ``apb_clk`` edges) and the registered reset copies into the partitions (four ``core_clk`` cycles).
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -92,7 +92,9 @@ A matrix is 32 beats. Beat b (0 to 31) carries row ``i = b / 4`` and columns ``2
    * - [63:48]
      - imaginary part of entry (i, 2c+1)
 
-Each part is a 16-bit two's-complement mantissa with 15 fraction bits, so an entry is worth ``m * 2^(e-15)`` for the matrix exponent ``e``. ``gram_tone``, ``gram_exponent`` and ``gram_seed`` are sampled on the first beat of each matrix, and ``gram_last`` on every beat. The supported inputs are Hermitian positive-definite matrices with a condition number of at most 100 at the default seed iteration count (at most 800 with 15 iterations), whose diagonal mantissas lie between 2^12 and 2^15 - 1. The exponent may take any 8-bit value, including -128 and 127.
+Each part is a 16-bit two's-complement mantissa with 15 fraction bits, so an entry is worth ``m * 2^(e-15)`` for the matrix exponent ``e``. ``gram_tone``, ``gram_exponent`` and ``gram_seed`` are sampled on the first beat of each matrix, and ``gram_last`` on every beat. The supported inputs are Hermitian positive-definite matrices whose diagonal mantissas lie between 2^12 and 2^15 - 1 and whose condition number is at most 1.5, 3.0, 6.2, 12, 25, 50, 100, 200, 400 or 800 for SEED_ITERATIONS 6 to 15 (100 at the default of 12). The exponent may take any 8-bit value, including -128 and 127.
+
+In a supported input each matrix is also close to its lower neighbour in the same tile. For a tone outside the anchor rounds with matrix A, let A_p be the matrix of the tone before it in its tile and ``E = I - A A_p^-1``. Every such tone must have ``||E|| < 1`` and ``||E^(2^s)|| <= 2^-14 kappa``, with the spectral norm, s the number of Newton-Schulz steps per tone and kappa the condition number of A. ``E^(2^s)`` is the residual that the tile's steps would leave in exact arithmetic if they started from the exact inverse of A_p. The accuracy that the specification gives (section "Accuracy and supported inputs") holds for the supported inputs. Any other sequence of matrices is inverted bit-exactly as the specification defines, with no promise of accuracy.
 
 ``gram_ready`` is 0 while no carrier runs. The source may drop ``gram_valid`` between any two beats and for any length of time. ``gram_ready`` may fall for any number of cycles: it is 1 only when the partition that will receive the beat has room for the whole matrix.
 
@@ -139,7 +141,7 @@ The inverse exponent is clamped at the port. An internal exponent E above 127 le
 North port: APB3
 ----------------
 
-``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr`` follow AMBA APB3 on ``apb_clk``. Registers are 32 bits at word addresses. ``apb_paddr[1:0]`` are ignored. An access completes in its first access phase, except a start write that must wait for a core reset to end. An access to an unmapped address completes with ``apb_pslverr`` 1, reads 0 and changes nothing.
+``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr`` follow AMBA APB3 on ``apb_clk``. Registers are 32 bits at word addresses. ``apb_paddr[1:0]`` are ignored. An access completes in its first access phase, except in two cases. A start write must wait for a core reset to end (see "Writes"). After ``apb_rst_n`` rises, no access completes before the fourth ``apb_clk`` edge, or the fifth if the rise comes close to the first edge, so an access whose setup phase is at one of the first two edges (three in the later case) waits with ``apb_pready`` 0 until then. An access to an unmapped address completes with ``apb_pslverr`` 1, reads 0 and changes nothing.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -175,6 +177,8 @@ North port: APB3
      - 0
      - [29:0] fail bit of each macro, by MBIST number.
 
+Bits outside the listed fields read 0, and writes ignore them.
+
 Writes
 ~~~~~~
 
@@ -193,7 +197,7 @@ Writes
    * - CONTROL with both or no start bits
      - any
      - Ignored, ``apb_pslverr`` 1 for both bits, 0 for none.
-   * - CONTROL with a start bit
+   * - CONTROL with exactly one start bit
      - core reset seen in the APB domain and not yet released
      - The transfer waits with ``apb_pready`` 0 and BUSY and DONE unchanged, then completes as above.
    * - CONFIG
@@ -217,7 +221,7 @@ ORDER_ERROR, ANCHOR_LATE, EXPONENT_RANGE, INPUT_LATE, MBIST_FAIL and MBIST_RESUL
 
 INPUT_LATE is set when a slot other than slot 0 starts more than 275 cycles after the slot before it, because its Gram was not complete in the tile when the slot was due (specification, section "Slot schedule"). The latency from a slot start to the last word is fixed, so after a carrier INPUT_LATE reads 1 exactly when the last words of two consecutive inverses were more than 275 cycles apart. A pause before slot 0 does not set it. It stays 0 in an MBIST run. The bit is added by the release 1.2 ECO to the release 1.1 top and is part of the RTL from release 1.3 on, and releases 1.0 and 1.1 read STATUS[12] as 0. The ID register is the same in all five releases. Releases 1.3 and 1.4 change nothing at a port or register: release 1.4 is the same engine at a faster core clock, with the same counts of core clock cycles.
 
-A carrier ends when the last word of the last inverse has left the east port. An MBIST run ends when the March C- sequence has finished and the fail bits of every macro have returned to the top. A core reset or APB reset during a run ends it without DONE, as described under "Clocks and resets".
+A carrier ends when the last word of the last inverse has left the east port. The done toggle flips at the 33rd ``core_clk`` edge after that word appears on the port, and DONE is set at the third ``apb_clk`` edge after the flip, or the fourth if the flip comes close to an ``apb_clk`` edge. An MBIST run ends when the March C- sequence has finished and the fail bits of every macro have returned to the top. A core reset or APB reset during a run ends it without DONE, as described under "Clocks and resets".
 
 An MBIST run can't be started while a carrier runs and vice versa. During an MBIST run ``gram_ready`` and ``inv_valid`` stay 0. An MBIST run overwrites every macro, so the next carrier starts from its anchors as usual.
 
@@ -323,7 +327,7 @@ inverse_tile
      - MBIST address.
    * - ``bist_fail[5:0]``
      - out
-     - Sticky fail bit of each macro: Gram bank 0 and 1, inverse bank 0 and 1, product bank, anchor bank.
+     - Sticky fail bit of each macro: Gram bank 0 and 1, inverse bank 0 and 1, product bank, anchor bank. Cleared by ``bist_clear`` and by the partition's reset.
    * - ``scan_en``, ``scan_in[6:0]``
      - in
      - Scan enable and the seven segment inputs.
@@ -331,7 +335,28 @@ inverse_tile
      - out
      - Segment outputs, tied low in the RTL.
 
-The tile writes Gram words into its fill bank, which alternates after each word with index 31, starting with bank 0 after reset. Each ``slot_start`` takes the other bank from then on, starting with bank 0. The top delivers the Gram of round r only after the tile's slot of round r - 1 has started, and starts a slot only once its Gram is complete. Anchor words go into the anchor bank. The top writes an anchor only while the tile is not reading the anchor bank, which is from the start of the slot after an anchor slot until the next anchor slot.
+Gram and anchor words arrive in index order, 0 to 31, with any number of idle cycles between words. The tile writes Gram words into its fill bank, which alternates after each word with index 31, starting with bank 0 after reset. Each ``slot_start`` takes the other bank from then on, starting with bank 0. The top delivers the Gram of round r only after the tile's slot of round r - 1 has started, and starts a slot only once its Gram is complete. Anchor words go into the anchor bank. The top writes an anchor only while the tile is not reading the anchor bank, which is from the start of the slot after an anchor slot until the next anchor slot.
+
+A ``slot_start`` may come in the cycle in which the last word of its Gram or anchor is on the port. Two ``slot_start`` pulses must be at least the spacing below apart, which is one cycle more than a slot keeps the tile busy. The top starts a tile's slots at least 1,100 cycles apart.
+
+.. list-table:: Least spacing of two ``slot_start`` pulses
+   :header-rows: 1
+
+   * - LANES
+     - Steps per tone
+     - Spacing (cycles)
+   * - 4
+     - two
+     - 557
+   * - 4
+     - one
+     - 285
+   * - 2
+     - two
+     - 1,049
+   * - 2
+     - one
+     - 531
 
 seed_engine
 ~~~~~~~~~~~
@@ -392,7 +417,7 @@ seed_engine
      - MBIST broadcast.
    * - ``bist_fail[5:0]``
      - out
-     - Sticky fail bit of work banks 0 to 4 and the anchor queue.
+     - Sticky fail bit of work banks 0 to 4 and the anchor queue. Cleared by ``bist_clear`` and by the partition's reset.
    * - ``scan_en``, ``scan_in[3:0]``
      - in
      - Scan enable and the four segment inputs.

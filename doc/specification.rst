@@ -114,7 +114,7 @@ The reciprocal y of f / 2^15 is formed with 14 fraction bits by the scalar Newto
     d   = rnd(2^30 - e, 15)                            (2^-14 steps)
     y   = min(rnd(y * d, 14), 32767)                   twice in all
 
-The table's worst relative error is 1/66. After two iterations y is within 1.4 steps of 2^-14 of the exact reciprocal, at worst over every f (for example f = 16,470 gives y = 32,598 against 32,596.9). Then::
+The table's worst relative error is 1/33, at f = 16,384. After two iterations y is within 1.4 steps of 2^-14 of the exact reciprocal, at worst over every f (for example f = 16,470 gives y = 32,598 against 32,596.9). Then::
 
     X0[i][i] = (y, 0),   X0[i][j] = (0, 0) for i != j,   Ex0 = sat10(15 - L - Ea),   M = y
 
@@ -123,14 +123,51 @@ The seed then runs N Newton-Schulz steps from X0 with its own A, N = SEED_ITERAT
 Accuracy and supported inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From alpha I the residual norm starts at most at ``1 - 1/(1 + 7 kappa)`` for a condition number kappa, and squares at each step. After N steps it is at most ``(1 - 1/(1 + 7 kappa))^(2^N)``. In exact arithmetic N = 12 brings it below 0.003 for kappa = 100, and N = 15 below 10^-4 for kappa = 800. With 16-bit mantissas the rounding floor dominates there: the model's anchors reach a residual of about 0.011 (Frobenius) at kappa = 100 and N = 12, and 0.068 at kappa = 800 and N = 15, which the tiles' steps then hold. Below N = 6 an anchor would be worse than the chain it replaces, so SEED_ITERATIONS is stored as 6 when a smaller value is written. The supported condition number is therefore 100 at the default N = 12 and 800 at N = 15.
+From alpha I the residual norm starts at most at ``1 - 1/(1 + 7 kappa)`` for a condition number kappa, and squares at each step. After N steps it is at most ``(1 - 1/(1 + 7 kappa))^(2^N)``. In exact arithmetic N = 12 brings it below 0.003 for kappa = 100, and N = 15 brings it below 0.003 for kappa = 800 as well. With 16-bit mantissas the rounding floor dominates there: the model's anchors reach a residual of about 0.011 (Frobenius) at kappa = 100 and N = 12, and 0.068 at kappa = 800 and N = 15, which the tiles' steps then hold. Below N = 6 an anchor would be worse than the chain it replaces, so SEED_ITERATIONS is stored as 6 when a smaller value is written. The supported condition number of each N is the largest kappa for which the bound stays below 0.003, rounded down to two significant digits.
 
-The 16-bit mantissas limit each entry of an inverse to a relative error of about 2^-13 of the largest entry, multiplied by the condition number. The model's accuracy check (``make model``) measures the residual ``|| A X - I ||`` (Frobenius norm, floating point) of every tone of a carrier of regularized Gram matrices and reports its distribution.
+.. list-table:: Supported condition number for each seed iteration count
+   :header-rows: 1
+
+   * - N (SEED_ITERATIONS)
+     - kappa at a bound of 0.003
+     - Supported kappa
+   * - 6
+     - 1.50
+     - 1.5
+   * - 7
+     - 3.08
+     - 3.0
+   * - 8
+     - 6.22
+     - 6.2
+   * - 9
+     - 12.5
+     - 12
+   * - 10
+     - 25.1
+     - 25
+   * - 11
+     - 50.3
+     - 50
+   * - 12 (default)
+     - 100.7
+     - 100
+   * - 13
+     - 201.4
+     - 200
+   * - 14
+     - 402.8
+     - 400
+   * - 15
+     - 805.8
+     - 800
+
+The 16-bit mantissas limit each entry of an inverse to a relative error of about 2^-13 of the largest entry, multiplied by the condition number. Along a tile's chain this holds only while each matrix is close to its lower neighbour, as the interface specification requires of the supported inputs (section "West port"). The model's accuracy check (``make model``) measures the residual ``|| A X - I ||`` (Frobenius norm, floating point) of every tone of a carrier of regularized Gram matrices and reports its distribution.
 
 Exponent clamp at the east port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An inverse with internal exponent E leaves with exponent ``Eo = min(max(E, -128), 127)`` and each mantissa m replaced by ``sat16(rnd(m, Eo - E))``. When Eo differs from E the sticky EXPONENT_RANGE bit is set. The legal input range is the full 8-bit exponent: a Gram with Ea = -128 has an inverse exponent near 128 and is clamped in this way. A Gram with Ea = 127 has an inverse exponent near -124, so with legal inputs only the upper clamp is reached.
+An inverse with internal exponent E leaves with exponent ``Eo = min(max(E, -128), 127)`` and each mantissa m replaced by ``sat16(rnd(m, Eo - E))``. When Eo differs from E the sticky EXPONENT_RANGE bit is set. The legal input range is the full 8-bit exponent: a Gram with Ea = -128 has an inverse exponent near 128 and is clamped in this way. A Gram with Ea = 127 has an inverse exponent near -124, so with supported inputs (interface specification, section "West port") only the upper clamp is reached.
 
 Tile sequencer
 --------------
@@ -191,7 +228,7 @@ Slot schedule
 
 The scheduler at the top numbers slots n = 4r + k for tile k and round r. Slot n starts in the first cycle that is at least 275 cycles after slot n - 1 started and in which the Gram of tile k, round r is complete in the tile. Slot 0 also waits until the four anchors of round 0 are in the tiles' anchor banks. While the input keeps up, tile k therefore starts round r at ``T0 + 275k + 1,100r``. When the input pauses, the slot waits for its own Gram, and every later slot moves by the same amount. A tile never inverts an old matrix.
 
-Such a wait sets the sticky status bit INPUT_LATE (STATUS[12]). It is set when a slot other than slot 0 is due, 275 cycles after slot n - 1 started, and its Gram is not complete in the tile in that cycle, so that the slot starts later. A Gram that is complete in exactly the due cycle leaves the bit at 0, and one that is complete a cycle later sets it. Slot 0 has no slot before it and also waits for its anchors, so a pause before slot 0 never sets the bit. Neither does a pause in the seed copies alone, as long as every Gram is still complete by its slot's due cycle. The bit is set in the core domain, cleared at the start of every carrier or MBIST run and by the core reset, and read over APB as the interface specification describes (section "Status"). INPUT_LATE comes with release 1.2, which adds it to the signed-off release 1.1 top by an ECO in the metal layers on the top's spare cells, and is in the RTL from release 1.3 on. Releases 1.0 and 1.1 read STATUS[12] as 0.
+Such a wait sets the sticky status bit INPUT_LATE (STATUS[12]). It is set when a slot other than slot 0 is due, 275 cycles after slot n - 1 started, and its Gram is not complete in the tile in that cycle, so that the slot starts later. A Gram counts as complete in the tile from the third cycle after the cycle in which its last beat is taken at the west port, in every tile. A Gram that is complete in exactly the due cycle leaves the bit at 0, and one that is complete a cycle later sets it. Slot 0 has no slot before it and also waits for its anchors, so a pause before slot 0 never sets the bit. Neither does a pause in the seed copies alone, as long as every Gram is still complete by its slot's due cycle. The bit is set in the core domain, cleared at the start of every carrier or MBIST run and by the core reset, and read over APB as the interface specification describes (section "Status"). INPUT_LATE comes with release 1.2, which adds it to the signed-off release 1.1 top by an ECO in the metal layers on the top's spare cells, and is in the RTL from release 1.3 on. Releases 1.0 and 1.1 read STATUS[12] as 0.
 
 A slot of an anchor round (0, 64, ..., 768) starts from the anchor bank if the anchor of that round is complete there at the slot start. Otherwise it starts from the chain and sets ANCHOR_LATE. A late anchor is taken from the seed and discarded. The anchor of round r + 64 may enter tile k's anchor bank from the start of tile k's slot of round r + 1.
 
