@@ -115,8 +115,8 @@ module inverse_engine (
 
     assign run_start = carrier_start | mbist_start;
 
-    // Each handshake is gated by an asynchronously cleared synchronizer of its domain, so no transfer
-    // is taken or offered in the cycle in which a reset is asserted.
+    // Each handshake is gated by its raw reset pins and by its domain's synchronizer, so no transfer
+    // is taken or offered from a bounded time after a reset falls at the pins.
     wire distribute_ready;
     wire collect_valid;
 

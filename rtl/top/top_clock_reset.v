@@ -61,23 +61,30 @@ module top_clock_reset (
     );
 
     // HANDSHAKE GATES
-    // The west and east ports are about 400 um apart, so each has its own copy of the core reset
-    // synchronizer beside its output register. The gates take no test mux, because its delay falls
-    // on the port paths. A copy may release a cycle apart from the domain reset, which is harmless
-    // because the handshake registers stay low until a carrier starts.
+    // Each gate falls with the raw reset pins, on a path that the constraints bound from pin to port,
+    // and stays low until its synchronizer copy has released. In test mode the raw term is held off,
+    // so no reset pin reaches an output port. The west and east ports are about 400 um apart, so each
+    // has its own synchronizer copy beside its output register, without the test bypass, whose delay
+    // would fall on the port paths. A copy may release a cycle apart from the domain reset, which is
+    // harmless because the handshake registers stay low until a carrier starts.
+    wire west_sync_n;
+    wire east_sync_n;
+
     reset_sync u_west_gate_sync (
         .clk         (core_clock),
         .async_rst_n (either_reset_n),
-        .sync_rst_n  (west_gate_n)
+        .sync_rst_n  (west_sync_n)
     );
 
     reset_sync u_east_gate_sync (
         .clk         (core_clock),
         .async_rst_n (either_reset_n),
-        .sync_rst_n  (east_gate_n)
+        .sync_rst_n  (east_sync_n)
     );
 
-    assign apb_gate_n = apb_sync_n;
+    assign west_gate_n = west_sync_n & (either_reset_n | test_mode);
+    assign east_gate_n = east_sync_n & (either_reset_n | test_mode);
+    assign apb_gate_n = apb_sync_n & (apb_rst_n | test_mode);
 
     // TEST MODE BYPASS
     reset_bypass u_core_reset_bypass (

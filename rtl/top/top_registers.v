@@ -82,9 +82,20 @@ module top_registers (
     assign pending = apb_psel & ~(apb_penable & apb_pready);
 
     // A start must not be lost in a core reset, so it waits while the APB domain sees one. The reset
-    // arrives asynchronously, also inside an access phase, so PREADY falls at once from two registers.
+    // reaches this domain asynchronously and is taken through a register, so that PREADY, BUSY and the
+    // start toggle all change at the same edge and a master that takes PREADY early sees the outcome.
     // A response taken during an APB reset is not valid, so the next access phase waits one cycle.
-    assign apb_pready = response_ready & ~(start_requested & ~core_reset_seen_n);
+    reg core_reset_taken_n;
+
+    always @(posedge apb_clock) begin
+        if (!apb_reset_n) begin
+            core_reset_taken_n <= 1'b0;
+        end else begin
+            core_reset_taken_n <= core_reset_seen_n;
+        end
+    end
+
+    assign apb_pready = response_ready & ~(start_requested & ~core_reset_taken_n);
 
     assign start_single = apb_pwdata[0] ^ apb_pwdata[1];
     assign start_both = apb_pwdata[0] & apb_pwdata[1];
@@ -127,7 +138,7 @@ module top_registers (
             busy <= 1'b0;
             done <= 1'b0;
             aborted <= 1'b0;
-        end else if (!core_reset_seen_n) begin
+        end else if (!core_reset_taken_n) begin
             busy <= 1'b0;
             done <= 1'b0;
             aborted <= aborted | busy;
@@ -166,7 +177,7 @@ module top_registers (
     // TOGGLE PAIR, APB HALF
     wire apb_side_reset_n;
 
-    assign apb_side_reset_n = apb_reset_n & core_reset_seen_n;
+    assign apb_side_reset_n = apb_reset_n & core_reset_taken_n;
 
     always @(posedge apb_clock) begin
         if (!apb_side_reset_n) begin
@@ -211,10 +222,20 @@ module top_registers (
     wire [31:0] config_value;
     wire [31:0] read_value;
 
-    assign result_shown = done ? status_apb[32:3] : 30'd0;
-    assign errors_shown = done ? {|status_apb[32:3], status_apb[2:0]} : 4'd0;
-    assign late_shown = done & status_apb[33];
-    assign status_value = {19'd0, late_shown, errors_shown, 4'd0, kind, aborted, done, busy};
+    // STATUS shows a core reset from the edge at which this domain takes it, one edge before the run
+    // status registers follow.
+    wire busy_shown;
+    wire done_shown;
+    wire aborted_shown;
+
+    assign busy_shown = busy & core_reset_taken_n;
+    assign done_shown = done & core_reset_taken_n;
+    assign aborted_shown = aborted | (busy & ~core_reset_taken_n);
+
+    assign result_shown = done_shown ? status_apb[32:3] : 30'd0;
+    assign errors_shown = done_shown ? {|status_apb[32:3], status_apb[2:0]} : 4'd0;
+    assign late_shown = done_shown & status_apb[33];
+    assign status_value = {19'd0, late_shown, errors_shown, 4'd0, kind, aborted_shown, done_shown, busy_shown};
     assign config_value = {20'd0, config_iterations, 7'd0, config_steps};
 
     assign read_value = select_id ? ID_VALUE :
