@@ -171,23 +171,41 @@ if {$mode in {func mbist}} {
 }
 
 # South edge, resets
-# Both resets are asserted asynchronously, and hold is left out. With test_mode at 0 they
-# reach only the clears of the four reset synchronizers that they feed. That bound is one
-# core period, so the domain synchronizer and the west and east gate copies release at
-# most one core cycle apart.
+# Both resets are asserted asynchronously, and in the functional modes hold is left out. With
+# test_mode at 0 they reach the clears of the four reset synchronizers that they feed, and
+# the raw gates of gram_ready, inv_valid and apb_pready. The bound to the clears is one core
+# period, so the domain synchronizer and the west and east gate copies release at most one
+# core cycle apart.
 set reset_ports [get_ports {core_rst_n apb_rst_n}]
 set reset_synchronizers [get_cells {u_clock_reset.u_core_reset_sync.* u_clock_reset.u_apb_reset_sync.* u_clock_reset.u_west_gate_sync.* u_clock_reset.u_east_gate_sync.*}]
 if {!$scan_mode} {
     set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_synchronizers
+
+    # A bound to an output port counts the port's output delay, so a neighbour that samples
+    # within its budget sees the handshake low at every edge later than the bound after the
+    # fall: one core period for the Gram and inverse handshakes (the pins fall within 451.8
+    # and 361.8 ps), one APB period for apb_pready (within 5 ns).
+    set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to [get_ports {gram_ready inv_valid}]
+    set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_ports apb_pready]
+
+    # Asserted at any time and released through the synchronizers, so no hold check.
+    set_false_path -hold -from $reset_ports
 }
-# With test_mode at 1 the bypass leads both resets to every register and, through the
-# APB response logic, to apb_pready. The tester changes a reset at most once per scan_clk
-# period, so that period is the bound, and apb_pready's output delay of 5 ns counts
-# inside it. The flow mode leaves test_mode free and takes both bounds.
-if {$scan_mode || $mode eq "flow"} {
+
+# With test_mode at 1 the bypass leads both resets to every register. The tester changes
+# them only at the falling edge of scan_clk (interface specification, "Test-mode
+# sequencing"), so they are timed against that edge, hold included, with half a period on
+# either side.
+if {$scan_mode} {
+    set_input_delay {*}$test_outside -clock_fall -max 0 $reset_ports
+    set_input_delay {*}$test_outside -clock_fall -min 0 $reset_ports
+}
+
+# The flow leaves test_mode free, so it takes the functional bounds and, for the scan modes,
+# one scan period from the unclocked pins.
+if {$mode eq "flow"} {
     set_max_delay $scan_period -ignore_clock_latency -from $reset_ports
 }
-set_false_path -hold -from $reset_ports
 
 # CROSSINGS
 # Each crossing between apb_clk and core_clk is bounded by one core period and

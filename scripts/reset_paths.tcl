@@ -33,16 +33,19 @@ proc path_ends {side objects} {
 set failures 0
 
 # RESET PORTS
-# With test_mode at 0 only the clears of the reset synchronizers may be reached. In every
-# mode each path must be bounded.
+# With test_mode at 0 only the clears of the reset synchronizers and the three handshake
+# outputs, through their raw gates, may be reached. In every mode each path must be bounded.
 set ends [lsort -index 0 [path_ends -from [get_ports {core_rst_n apb_rst_n}]]]
 set clears 0
+set gates 0
 set others {}
 set unbounded 0
 foreach end $ends {
     lassign $end pin role slack
     if {[regexp {^u_clock_reset\.u_(core_reset|apb_reset|west_gate|east_gate)_sync\.[^/]+/RESETN$} $pin]} {
         incr clears
+    } elseif {$pin in {gram_ready inv_valid apb_pready}} {
+        incr gates
     } else {
         lappend others $end
     }
@@ -50,13 +53,13 @@ foreach end $ends {
         incr unbounded
     }
 }
-note "$mode: [llength $ends] endpoints from core_rst_n and apb_rst_n, $clears synchronizer clears, [llength $others] others, $unbounded unbounded"
+note "$mode: [llength $ends] endpoints from core_rst_n and apb_rst_n, $clears synchronizer clears, $gates handshake outputs, [llength $others] others, $unbounded unbounded"
 set shown [expr {$functional ? [concat [lrange $others 0 7] [lrange $ends 0 7]] : [lrange $ends 0 7]}]
 foreach end [lsort -unique $shown] {
     note "    [join $end { }]"
 }
 if {$functional && [llength $others] > 0} {
-    note "FAIL $mode: the raw resets reach [llength $others] endpoints besides the synchronizer clears"
+    note "FAIL $mode: the raw resets reach [llength $others] endpoints besides the synchronizer clears and handshake outputs"
     incr failures
 }
 if {$unbounded > 0} {
