@@ -103,13 +103,12 @@ set misses 0
 foreach key {setup hold slew capacitance fanout} {
     incr misses [dict get $flow_before $key]
 }
-# The router's extraction gives slightly lower slews than sign-off's, which found the top
-# 3.4 ps over its limit of 113 ps at 7 pins after a repair without margin, so slews are
-# repaired with a margin of 5%.
-set eco_slew_margin 5.0
+# The router's extraction gives lower slews than sign-off's, so slews are repaired with
+# a margin (flow settings).
+set slew_margin $eco_slew_margin($design)
 if {$misses > 0 || [dict get $flow_before setup_worst] < $setup_floor} {
     router_hook eco_repair
-    repair_design -slew_margin $eco_slew_margin
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin [expr {max($setup_margin, $setup_floor)}]
     repair_timing -hold -hold_margin $hold_margin
 }
@@ -131,7 +130,7 @@ if {[dict get $mode_before hold] > 0} {
 
 # The hold buffers of the capture mode can load a net past its slew limit again.
 if {[sta::max_slew_violation_count] > 0} {
-    repair_design -slew_margin $eco_slew_margin
+    repair_design -slew_margin $slew_margin
 }
 
 # FIRST ROUND
@@ -148,7 +147,7 @@ set changed2 0
 if {$round1_slews > 0 && $violations == 0} {
     set placed [placement_record]
     global_route -start_incremental
-    repair_design -slew_margin $eco_slew_margin
+    repair_design -slew_margin $slew_margin
     lassign [reroute_changed $placed 2] changed2 violations
 }
 

@@ -201,6 +201,13 @@ set edge_limit_at_route {inverse_tile seed_engine}
 
 # ECO
 set eco_hold_mode scan_capture            ;# sign-off mode whose hold is repaired after the flow mode
+# Slews are repaired on the router's extraction, which gives less than sign-off's. A
+# margin of 5% kept every partition pin under the limit at sign-off, while on the top's
+# 90 um net to scan_out[22] the gap was 6.3% (106.7 against 113.5 ps at SS), so the top
+# takes a wider margin.
+set eco_slew_margin(inverse_tile) 5.0     ;# % under the slew limit
+set eco_slew_margin(seed_engine) 5.0
+set eco_slew_margin(inverse_engine) 10.0
 
 # FINAL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
