@@ -49,6 +49,7 @@ module inverse_engine (
     wire west_gate_n;
     wire east_gate_n;
     wire apb_gate_n;
+    wire reset_pins_n;
     wire partition_reset_n;
 
     top_clock_reset u_clock_reset (
@@ -66,6 +67,7 @@ module inverse_engine (
         .west_gate_n       (west_gate_n),
         .east_gate_n       (east_gate_n),
         .apb_gate_n        (apb_gate_n),
+        .reset_pins_n      (reset_pins_n),
         .partition_reset_n (partition_reset_n)
     );
 
@@ -89,6 +91,7 @@ module inverse_engine (
         .apb_clock         (apb_clock),
         .apb_reset_n       (apb_reset_n),
         .core_reset_seen_n (core_reset_seen_n),
+        .reset_pins_n      (reset_pins_n),
         .apb_paddr         (apb_paddr),
         .apb_psel          (apb_psel),
         .apb_penable       (apb_penable),

@@ -15,6 +15,7 @@ module top_clock_reset (
     output     west_gate_n,         // gram_ready gate
     output     east_gate_n,         // inv_valid gate
     output     apb_gate_n,          // apb_pready gate
+    output     reset_pins_n,        // raw reset pins for the start write gate, 1 in test mode
     output reg partition_reset_n
 );
 
@@ -85,6 +86,7 @@ module top_clock_reset (
     assign west_gate_n = west_sync_n & (either_reset_n | test_mode);
     assign east_gate_n = east_sync_n & (either_reset_n | test_mode);
     assign apb_gate_n = apb_sync_n & (apb_rst_n | test_mode);
+    assign reset_pins_n = either_reset_n | test_mode;
 
     // TEST MODE BYPASS
     reset_bypass u_core_reset_bypass (

@@ -4,6 +4,7 @@ module top_registers (
     input             apb_clock,
     input             apb_reset_n,
     input             core_reset_seen_n,
+    input             reset_pins_n,       // raw reset pins, held at 1 in test mode
     input      [11:0] apb_paddr,
     input             apb_psel,
     input             apb_penable,
@@ -82,8 +83,11 @@ module top_registers (
     assign pending = apb_psel & ~(apb_penable & apb_pready);
 
     // A start must not be lost in a core reset, so it waits while the APB domain sees one. The reset
-    // reaches this domain asynchronously and is taken through a register, so that PREADY, BUSY and the
-    // start toggle all change at the same edge and a master that takes PREADY early sees the outcome.
+    // reaches this domain asynchronously and is taken through one register, so that BUSY, DONE,
+    // ABORTED and the toggle pair change at the same edge. PREADY of a waiting start also falls at once
+    // with the raw reset pins. A master that took PREADY before that fall has completed the write and
+    // leaves the access phase, so a start that was not taken at its edge but whose access phase then
+    // ends counts as completed, and is aborted.
     // A response taken during an APB reset is not valid, so the next access phase waits one cycle.
     reg core_reset_taken_n;
 
@@ -95,7 +99,7 @@ module top_registers (
         end
     end
 
-    assign apb_pready = response_ready & ~(start_requested & ~core_reset_taken_n);
+    assign apb_pready = response_ready & ~(start_requested & ~(core_reset_taken_n & reset_pins_n));
 
     assign start_single = apb_pwdata[0] ^ apb_pwdata[1];
     assign start_both = apb_pwdata[0] & apb_pwdata[1];
@@ -132,6 +136,23 @@ module top_registers (
     assign start_accepted = transfer_done & start_granted;
     assign config_accepted = transfer_done & config_granted;
 
+    // START COMPLETED BY THE MASTER ALONE
+    reg  start_dropped;
+    reg  dropped_kind;
+    wire start_abandoned;
+
+    always @(posedge apb_clock) begin
+        if (!apb_reset_n) begin
+            start_dropped <= 1'b0;
+            dropped_kind <= 1'b0;
+        end else begin
+            start_dropped <= apb_psel & apb_penable & start_granted & ~apb_pready;
+            dropped_kind <= apb_pwdata[1];
+        end
+    end
+
+    assign start_abandoned = start_dropped & ~(apb_psel & apb_penable);
+
     // RUN STATUS
     always @(posedge apb_clock) begin
         if (!apb_reset_n) begin
@@ -141,7 +162,10 @@ module top_registers (
         end else if (!core_reset_taken_n) begin
             busy <= 1'b0;
             done <= 1'b0;
-            aborted <= aborted | busy;
+            aborted <= aborted | busy | start_abandoned;
+        end else if (start_abandoned) begin
+            done <= 1'b0;
+            aborted <= 1'b1;
         end else if (start_accepted) begin
             busy <= 1'b1;
             done <= 1'b0;
@@ -157,6 +181,8 @@ module top_registers (
             kind <= 1'b0;
         end else if (start_accepted) begin
             kind <= apb_pwdata[1];
+        end else if (start_abandoned) begin
+            kind <= dropped_kind;
         end
     end
 
