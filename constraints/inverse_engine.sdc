@@ -184,9 +184,10 @@ if {!$scan_mode} {
     # A bound to an output port counts the port's output delay, so a neighbour that samples
     # within its budget sees the handshake low at every edge later than the bound after the
     # fall: one core period for the Gram and inverse handshakes (the pins fall within 451.8
-    # and 361.8 ps), one APB period for apb_pready (within 5 ns).
+    # and 361.8 ps), one APB period for apb_pready (within 5 ns), which both pins lower for
+    # a waiting start write and apb_rst_n for every access.
     set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to [get_ports {gram_ready inv_valid}]
-    set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_ports apb_pready]
+    set_max_delay $apb_period -ignore_clock_latency -from $reset_ports -to [get_ports apb_pready]
 
     # Asserted at any time and released through the synchronizers, so no hold check.
     set_false_path -hold -from $reset_ports

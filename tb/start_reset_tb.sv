@@ -322,7 +322,8 @@ module start_reset_tb;
 
   // APB READY BETWEEN EDGES
   // While watched, apb_pready is sampled just after each apb_clk rising edge and
-  // just before the next one. The two must agree unless apb_rst_n fell between.
+  // just before the next one. The two must agree unless apb_rst_n fell between, and
+  // where core_rst_n fell between, apb_pready may only have fallen.
   localparam real READY_AFTER_EDGE_NS = 0.2;
   localparam real READY_BEFORE_EDGE_NS = 0.02;
 
@@ -330,9 +331,13 @@ module start_reset_tb;
   integer  ready_cycles;
   integer  ready_changes;
   realtime apb_reset_fall_time;
+  realtime core_reset_fall_time;
 
   always @(negedge apb_rst_n)
     apb_reset_fall_time = $realtime;
+
+  always @(negedge core_rst_n)
+    core_reset_fall_time = $realtime;
 
   always @(posedge apb_clk) begin : ready_between_edges
     realtime edge_time;
@@ -344,7 +349,7 @@ module start_reset_tb;
       #(APB_PERIOD_NS - READY_AFTER_EDGE_NS - READY_BEFORE_EDGE_NS);
       if (apb_rst_n && apb_reset_fall_time < edge_time) begin
         ready_cycles = ready_cycles + 1;
-        if (apb_pready !== after_edge) begin
+        if (apb_pready !== after_edge && !(core_reset_fall_time > edge_time && after_edge === 1'b1 && apb_pready === 1'b0)) begin
           ready_changes = ready_changes + 1;
           fail($sformatf("apb_pready %b after the apb_clk edge at %0.3f ns and %b before the next one",
                          after_edge, edge_time, apb_pready));
@@ -500,7 +505,7 @@ module start_reset_tb;
     end_check();
     $display("%0d start writes completed at the edge, %0d held until the release", start_completed, start_held);
 
-    begin_check("apb_pready changes only at apb_clk rising edges");
+    begin_check("apb_pready changes only at apb_clk rising edges, or falls with core_rst_n");
     ready_watch = 1'b0;
     $display("apb_pready checked in %0d apb_clk cycles", ready_cycles);
     if (ready_cycles == 0)
@@ -527,6 +532,7 @@ module start_reset_tb;
     apb_setup_cycle = 0;
     apb_waits = 0;
     apb_reset_fall_time = 0.0;
+    core_reset_fall_time = 0.0;
     ready_watch = 1'b0;
     ready_cycles = 0;
     ready_changes = 0;
