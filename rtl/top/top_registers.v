@@ -62,6 +62,7 @@ module top_registers (
     wire done_toggle_apb;
 
     wire pending;
+    wire ready_taken;
     wire start_single;
     wire start_both;
     wire start_write;
@@ -80,14 +81,14 @@ module top_registers (
     // The response is registered while a transfer is pending (its setup phase, or an access phase
     // that waits), because the port budgets leave no time for logic from the inputs to the outputs.
     // The write's outcome is decided in the same cycle, so it always agrees with PSLVERR.
-    assign pending = apb_psel & ~(apb_penable & apb_pready);
+    assign pending = apb_psel & ~(apb_penable & ready_taken);
 
     // A start must not be lost in a core reset, so it waits while the APB domain sees one. The reset
-    // reaches this domain asynchronously and is taken through one register, so that BUSY, DONE,
-    // ABORTED and the toggle pair change at the same edge. PREADY of a waiting start also falls at once
-    // with the raw reset pins. A master that took PREADY before that fall has completed the write and
-    // leaves the access phase, so a start that was not taken at its edge but whose access phase then
-    // ends counts as completed, and is aborted.
+    // reaches this domain asynchronously and is taken through one register, from which alone the
+    // registers decide when an access ends and what it does. A waiting start's PREADY at the port also
+    // falls at once with the raw reset pins. A master that took PREADY before that fall has completed
+    // the write, which the registers also took and the reset then aborts. A master that takes it after
+    // the fall keeps the access phase, which the registers take as a new access that waits.
     // A response taken during an APB reset is not valid, so the next access phase waits one cycle.
     reg core_reset_taken_n;
 
@@ -99,7 +100,8 @@ module top_registers (
         end
     end
 
-    assign apb_pready = response_ready & ~(start_requested & ~(core_reset_taken_n & reset_pins_n));
+    assign ready_taken = response_ready & ~(start_requested & ~core_reset_taken_n);
+    assign apb_pready = ready_taken & ~(start_requested & ~reset_pins_n);
 
     assign start_single = apb_pwdata[0] ^ apb_pwdata[1];
     assign start_both = apb_pwdata[0] & apb_pwdata[1];
@@ -132,26 +134,9 @@ module top_registers (
         end
     end
 
-    assign transfer_done = apb_psel & apb_penable & apb_pready;
+    assign transfer_done = apb_psel & apb_penable & ready_taken;
     assign start_accepted = transfer_done & start_granted;
     assign config_accepted = transfer_done & config_granted;
-
-    // START COMPLETED BY THE MASTER ALONE
-    reg  start_dropped;
-    reg  dropped_kind;
-    wire start_abandoned;
-
-    always @(posedge apb_clock) begin
-        if (!apb_reset_n) begin
-            start_dropped <= 1'b0;
-            dropped_kind <= 1'b0;
-        end else begin
-            start_dropped <= apb_psel & apb_penable & start_granted & ~apb_pready;
-            dropped_kind <= apb_pwdata[1];
-        end
-    end
-
-    assign start_abandoned = start_dropped & ~(apb_psel & apb_penable);
 
     // RUN STATUS
     always @(posedge apb_clock) begin
@@ -162,10 +147,7 @@ module top_registers (
         end else if (!core_reset_taken_n) begin
             busy <= 1'b0;
             done <= 1'b0;
-            aborted <= aborted | busy | start_abandoned;
-        end else if (start_abandoned) begin
-            done <= 1'b0;
-            aborted <= 1'b1;
+            aborted <= aborted | busy;
         end else if (start_accepted) begin
             busy <= 1'b1;
             done <= 1'b0;
@@ -181,8 +163,6 @@ module top_registers (
             kind <= 1'b0;
         end else if (start_accepted) begin
             kind <= apb_pwdata[1];
-        end else if (start_abandoned) begin
-            kind <= dropped_kind;
         end
     end
 
