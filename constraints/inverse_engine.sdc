@@ -194,11 +194,10 @@ if {!$scan_mode} {
 }
 
 # With test_mode at 1 the bypass leads both resets to every register. The tester changes
-# them only at the falling edge of scan_clk (interface specification, "Test-mode
-# sequencing"), so they are timed against that edge, hold included, with half a period on
-# either side.
+# them only within 1 ns after the falling edge of scan_clk (interface specification,
+# "Test-mode sequencing"), so they are timed against that edge, hold included.
 if {$scan_mode} {
-    set_input_delay {*}$test_outside -clock_fall -max 0 $reset_ports
+    set_input_delay {*}$test_outside -clock_fall -max 1000 $reset_ports
     set_input_delay {*}$test_outside -clock_fall -min 0 $reset_ports
 }
 
