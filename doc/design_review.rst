@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The change was reviewed apart from its design, from the requirements, the specification and the change alone, and both the release 1.2 sources and the changed ones were built and simulated for it. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check. DR-36 and DR-37 answer that review's two open points. DR-38 to DR-47 come from the review of the release 1.4 plan, which qualifies the engine at 813.8 ps: a reviewer who had no part in it was given the requirements, the specification, the failing paths of release 1.3's layouts at the new period and the planned changes, and timed the first layouts.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each worked concrete cases through the plan to break it, and reported only faults shown by a failing case. A second round of cases came from reading the plan and the requirements later. Every fault below is fixed in the specification, and each names the test or run that covers it. DR-11 to DR-18 come from the review of the clock-gate change (specification, section "Clock gating"), made after the first closure layouts by a reviewer who had no part in the change and was given the requirements, the change and its layouts. Where a finding was a text fault, the fix names the document that now says it. The bench runs are those of ``tb/inverse_engine_tb.sv`` listed in the verification document. DR-19 to DR-27 are the boundary cases that the release 1.2 change request names for the new status bit INPUT_LATE (STATUS[12], specification section "Slot schedule"). Each row gives the case, what a wrong design would report in it, the rule that the specification now states, and the bench run that tests it. Release 1.2 ran these checks from a patch of the frozen sources. Since release 1.3 the bit is in the RTL and the runs are those of the top bench (verification document, section "INPUT_LATE"). DR-28 to DR-35 come from the review of the release 1.3 change, in which every SRAM macro is clocked through a gate of its own (specification, section "Clock gating"). The change was reviewed apart from its design, from the requirements, the specification and the change alone, and both the release 1.2 sources and the changed ones were built and simulated for it. DR-31 to DR-35 are the risks that the change request names, each with the case that was worked and its check. DR-36 and DR-37 answer that review's two open points. DR-38 to DR-47 come from the review of the release 1.4 plan, which qualifies the engine at 813.8 ps: a reviewer who had no part in it was given the requirements, the specification, the failing paths of release 1.3's layouts at the new period and the planned changes, and timed the first layouts. DR-48 to DR-51 come from a review of release 1.5 at the moment a reset pin falls, and of the partitions' start utilization.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Release 1.5 holds both partitions to the top's limit of 113 ps at SS in every mode, and the flow repairs it from global routing on (``runs/partition-noise-1.5.rst``). Crosstalk itself is still not analysed.
      - The sign-off's slew check of each partition in every mode: no pin over the limit in the release 1.5 run.
+   * - DR-48
+     - A CONTROL start write whose access phase ends as ``core_rst_n`` falls, 1.7 ns before the edge, while the master takes ``apb_pready`` 2.2 ns before it. The master has completed the write, but ``apb_pready`` falls before the edge, the run status takes the reset with BUSY 0 and the start is dropped: STATUS reads 0, no run starts, and a driver that waits for DONE or ABORTED waits for ever.
+     - high
+     - BUSY, DONE, ABORTED and the toggle pair take the core reset through one register. A waiting start's ``apb_pready`` falls with the raw reset pins, and a start that the master completed before that fall is taken from the end of its access phase and aborted, with its KIND (specification, section "Clocks, resets and crossings", interface specification, section "Writes").
+     - ``make start-reset-bench`` and ``make start-reset-bench-fault`` (CI), and the top bench's ``resets`` run.
+   * - DR-49
+     - ``gram_ready``, ``inv_valid`` and ``apb_pready`` fall at a reset only through the synchronizers' asynchronous clears, whose arcs the timer does not follow, so no constraint says how long after the fall a neighbour may still count a beat.
+     - medium
+     - Each gate also takes the raw reset pins. The constraints bound the pins to ``gram_ready`` and ``inv_valid`` by one core period and to ``apb_pready`` by one APB period, output delays counted, and the interface specification gives the window (section "Clocks and resets").
+     - Whole sign-off of the top (``slack`` in ``func`` and ``mbist``), ``make reset-paths``.
+   * - DR-50
+     - In ``scan_capture`` the reset pins reach the synchronous reset of every register through the bypass, but the hold exception on the reset pins held in every mode, so no hold check compared them with ``scan_clk``.
+     - medium
+     - The hold exception holds in ``func`` and ``mbist`` only. In the scan modes the reset pins change from the falling edge of ``scan_clk`` to 1 ns after it (interface specification, section "Test-mode sequencing") and are timed against that edge, setup and hold.
+     - Whole sign-off of the top (``hold`` in ``scan_shift`` and ``scan_capture``).
+   * - DR-51
+     - The partitions start at 57.4% (tile) and 57.3% (seed) utilization against the 54% of the requirements. The floorplan check passes them within its tolerance of 0.06, and the README gave the figure without calling it a miss.
+     - low
+     - Listed as a miss in the README. At 54% the tile and seed would need about 450 and 210 um2 more rows, which at their height of 77.76 um makes outlines of about 10,350 and 6,940 um2, over their die area goals of 9,950 and 6,725 um2.
+     - ``make check-floorplan-LEVEL``, README targets table.

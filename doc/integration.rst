@@ -3,6 +3,8 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
+Release 1.6 (run record "Reset timing at the ports") is release 1.5 with the top changed at the moment a reset pin falls. A start write that the master completes as a core reset arrives is aborted instead of lost, the handshake outputs fall with the raw reset pins on bounded paths, and in the scan modes the reset pins change only within 1 ns after the falling edge of ``scan_clk`` (section "Resets"). The ports, registers, cycle counts, outline, die areas and pin tables are release 1.5's, and so are the partitions' layouts. Figures that name release 1.6 come from its sign-off runs. The others, power and currents, IR drop in MBIST and scan shift, and the hand-off comparison among them, are release 1.5's, of the same partitions and of a top placed from the same floorplan, and were not taken again.
+
 Release 1.5 (run record "Release 1.5") is release 1.4, the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps), with three changes. The partitions hold every net under the router's noise threshold of 113 ps at SS, as the top does (run record "Noise threshold inside the partitions"). The east output insertion limit is withdrawn. The MBIST clock watch also runs on netlists synthesized from the ``bist_enable`` mutant of the macro gates. It has the RTL, ports, registers, cycle counts, outline, die areas and pin tables of release 1.4, and every level is laid out again from ``rtl/`` and handed off from ``build/LEVEL``. The partitions' chain segments are those of release 1.4, but the top's flops stand in other positions, so the top's scan description and any test patterns of release 1.4 do not apply. The figures below come from the release 1.5 run (commit fd13c24) unless their source names another. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
 Outline and orientation
@@ -185,7 +187,7 @@ A chip capture register clocked at the engine's mean arrival has the 452 ps of t
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 49 ``core_clk`` periods at 1.2288 GHz. In the functional modes the constraints bound the path from each reset pin to the four reset synchronizers that it feeds by one core period (813.8 ps), and leave out its hold check. In test mode the reset pins bypass the synchronizers and reset every register directly, so the tester drives them, and the bound is one ``scan_clk`` period (10 ns).
+``core_rst_n`` and ``apb_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its own domain. An APB reset also resets the core domain. Both clocks must run during a reset, and each reset must be held for at least 40 ns, which is four ``apb_clk`` periods and 49 ``core_clk`` periods at 1.2288 GHz. In the functional modes the constraints bound the path from each reset pin to the four reset synchronizers that it feeds by one core period (813.8 ps), and leave out its hold check. The pins also gate the handshake outputs directly: ``gram_ready`` and ``inv_valid`` fall within 451.8 and 361.8 ps of either pin's fall, and ``apb_pready`` within 5 ns (one core period and one APB period with the output delays counted). A neighbour that samples within its budget therefore counts no beat at an edge more than one core period after the fall, and a beat at an edge within that period may be counted by the source and is dropped by the engine, whose carrier is abandoned (interface specification, section "Clocks and resets"). In the release 1.6 sign-off these bounds held with +83.7 ps (``gram_ready``) and +57.6 ps (``inv_valid``, the top's worst setup path) at SS. In test mode the reset pins bypass the synchronizers and reset every register directly. The tester changes them only from the falling edge of ``scan_clk`` to 1 ns after it, and sign-off times them against that edge, setup and hold, in both scan modes. They reach no output port in test mode.
 
 For chip-level simulation, note that the assertions in the engine's RTL are armed only after sixteen reset cycles in a row. An engine whose first reset is shorter runs unchecked until its next reset.
 
@@ -385,12 +387,12 @@ Not checked
 -----------
 
 - The east output insertion has no limit. The chip's clock plan must balance it (section "Clock insertion"), and no check of the engine can see the chip's side of the crossing.
-- Hold margins are thin: +6.8 ps at the top, +8.3 ps in the tile and +8.7 ps in the seed at sign-off, and at FF +8.3 ps in the functional modes and +6.9 ps in the scan modes of flat timing (release 1.5 run).
+- Hold margins are thin: +6.4 ps at the top (release 1.6), +8.3 ps in the tile and +8.7 ps in the seed at sign-off, and at FF +8.3 ps in the functional modes and +6.6 ps in the scan modes of flat timing (release 1.6 layouts).
 - Crosstalk is not analysed. Every net of every level is held under the router's noise threshold of 113 ps at SS instead (``runs/partition-edges.rst``, ``runs/partition-noise-1.5.rst``), and the worst pins stand 2 to 5 ps under it.
 - The SRAM macros have a typical Liberty only, read at every corner with a 10% derate. Every SS and FF figure on a path through a macro is an estimate.
 - The currents above are estimates. Power comes from a zero-delay simulation, so glitches are not counted, and MBIST and scan shift power rest on the typical SRAM views. The MBIST power is averaged over the whole MBIST bench run, and the ``macro_mw`` estimates of the limits (36.8 mW) do not scale with the clock.
 - Macro inputs still toggle while a bank is idle. The release 1.3 review put that under 0.4% of the saved clock energy, and it was not changed.
-- The synchronizers into ``core_clk`` have about 90 ps less to resolve at 813.8 ps than at 904.2 ps. At SS and at the design's bounds on their data rates, their MTBF falls about 70 times, to 33 years for the start synchronizer (2.5e3 years at 904.2 ps) and 0.27 to 0.48 years for the reset synchronizers if the resets were released every 40 ns. A reset released now and then fails once in at least 2e14 releases (``make sync-mtbf``, specification, section "Synchronizer MTBF"). The first-stage cells are characterized with the routed wire as a lumped load, and at SS only.
+- The synchronizers into ``core_clk`` have about 90 ps less to resolve at 813.8 ps than at 904.2 ps. At SS and at the design's bounds on their data rates, their MTBF falls about 70 times, to 33 years for the start synchronizer (2.5e3 years at 904.2 ps) and 0.27 to 0.48 years for the reset synchronizers if the resets were released every 40 ns. A reset released now and then fails once in at least 2e14 releases (``make sync-mtbf``, specification, section "Synchronizer MTBF"). The first-stage cells are characterized with the routed wire as a lumped load, and at SS only. These figures were taken on the release 1.5 layouts. The top's layout of release 1.6 moves the west and east gate synchronizers, and ``make sync-mtbf`` was not run on it.
 - The ``scan_en`` tree is timed by no sign-off mode, only by a run of its own against the tester's half period (``make scan-enable-timing``, scan chain notes, section "scan_en timing").
 - The sequencing above is simulated without cell delays (design review DR-14), so the pulse of an AO22 whose select changes with both data inputs high is not seen.
 - A mutant that removes only ``bist_enable`` from a macro gate's enable changes no port and no compared word, so it passes every bench run (design review, DR-30). The MBIST clock watch (``make mbist-clock-watch``) catches it at the macro clock pins, on the patched RTL (``make mbist-clock-watch-fault``) and on netlists synthesized from it (``make mbist-clock-watch-fault-netlist``, 0, 1 and 0 of 30 pins clean, while netlists synthesized from the plain RTL pass 30 of 30). No laid-out netlist of the mutant was built. A gate that never clocks its macro in MBIST fails the fault-free ``mbist`` run on the collars' ``bist_compare_known`` assertion in the four-state simulator, and a gate without its reset term fails the four-state reset simulation (DR-36, DR-37). The reset watch leaves out the first seven edges of a reset, and the MBIST watch the first three edges of a run.
@@ -399,3 +401,5 @@ Not checked
 - The sign-off's DRC deck samples windows, so another layout may hide markers in windows that were not drawn.
 - Only orientation R0 was signed off.
 - The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 39.5 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 156.3 to 752.5 ps pessimistic, and a reset pin bounded with ``-ignore_clock_latency`` reads too optimistic by the clock insertion. ``test_mode`` has no check in any mode. The SRAMs' 10% derate is in no delay arc, and in release 1.5 no port's path passes a macro (section "Hand-off views").
+- A waiting start write's ``apb_pready`` falls at once when a reset pin falls, so it can change inside the last 5 ns of an access phase, which the north budget does not provide for. The engine ends in the state that the master took, whichever value it took, but a master that samples ``apb_pready`` as it falls must resolve it (design review, DR-48).
+- The partitions start at 57.4% (tile) and 57.3% (seed) utilization, against 54%, inside the floorplan check's tolerance of 0.06 (DR-51).

@@ -39,11 +39,11 @@ Both clocks must run during a reset. Outside a reset, ``apb_clk`` may stop low b
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - ``gram_ready`` and ``inv_valid`` fall in the cycle in which the reset is asserted, before the next ``core_clk`` edge. The datapath, the scheduler, the collector, the MBIST controller and the core-domain status bits return to their reset state. The APB registers keep their values. When the APB domain sees the reset, BUSY and DONE are cleared, and ABORTED is set if BUSY was 1. A start write waits (``apb_pready`` low) until the APB domain has seen the core reset released.
+     - ``gram_ready`` and ``inv_valid`` fall with the reset pin (see below). The datapath, the scheduler, the collector, the MBIST controller and the core-domain status bits return to their reset state. The APB registers keep their values. The APB domain takes the reset through a register at the first ``apb_clk`` edge after it falls (or at the next, when it falls close to that edge). From that edge STATUS reads BUSY and DONE as 0 and ABORTED as 1 if BUSY was 1, and the run status registers take these values at the next edge. A start write waits (``apb_pready`` low) until the APB domain has seen the core reset released. The ``apb_pready`` of a start write in its access phase falls with the reset pin (see "Writes").
    * - ``apb_rst_n``
-     - ``apb_pready`` falls at once. The APB registers return to their defaults. The APB reset also resets the core domain, exactly as ``core_rst_n`` does, so a carrier or MBIST run in progress is abandoned. Software should apply it only while the engine is idle.
+     - ``apb_pready`` falls with the reset pin (see below). The APB registers return to their defaults. The APB reset also resets the core domain, exactly as ``core_rst_n`` does, so a carrier or MBIST run in progress is abandoned. Software should apply it only while the engine is idle.
 
-A transfer is never accepted or offered while the logic behind its port is in reset. A Gram beat presented in the cycle in which ``core_rst_n`` (or ``apb_rst_n``) falls is not taken. After a reset ends, the first Gram beat can be taken once software has started a carrier.
+A transfer is never accepted or offered while the logic behind its port is in reset. ``gram_ready`` and ``inv_valid`` fall at their pins within 451.8 ps and 361.8 ps of the fall of ``core_rst_n`` or ``apb_rst_n``, so a neighbour that samples them within its budget (362 ps and 452 ps before the edge) sees no handshake at any ``core_clk`` edge more than one core period (813.8 ps) after the fall. A Gram beat at an edge within that period may be counted by the source and is dropped by the engine, and an inverse word at such an edge may still be taken by the block on the east port. The carrier is abandoned in either case. Likewise ``apb_pready`` falls within 5 ns of the fall of ``apb_rst_n``, and for a start write in its access phase also of ``core_rst_n``, so no such access completes at an ``apb_clk`` edge more than one APB period after the fall. These times are bounded by the constraints and met by the layout at SS. After a reset ends, the first Gram beat can be taken once software has started a carrier.
 
 West port: Gram input
 ---------------------
@@ -198,7 +198,10 @@ Writes
      - any
      - Ignored, ``apb_pslverr`` 1 for both bits, 0 for none.
    * - CONTROL with exactly one start bit
-     - core reset seen in the APB domain and not yet released
+     - BUSY 0, and ``core_rst_n`` (or ``apb_rst_n``) falls inside the access phase
+     - ``apb_pready`` falls at once. A master that takes it as 0 keeps the access phase, and the write waits as in the next row. A master that took it as 1 before the fall has completed the write with ``apb_pslverr`` 0 and leaves the access phase. The engine sees the access phase end and aborts the start: STATUS reads ABORTED with the written KIND, BUSY 0 and DONE 0, and no run starts.
+   * - CONTROL with exactly one start bit
+     - core reset asserted, or taken in the APB domain and not yet released there
      - The transfer waits with ``apb_pready`` 0 and BUSY and DONE unchanged, then completes as above.
    * - CONFIG
      - BUSY 0
@@ -259,6 +262,8 @@ The two test clock muxes and the three reset bypasses are each an inverter and a
 The reset is needed because a scan pattern leaves every register in an arbitrary state, the synchronizers and the start and done toggles included. Entering test mode needs no reset, because the scan load overwrites every register: ``core_clk`` and ``apb_clk`` are stopped low, ``test_mode`` is set to 1, and only then does ``scan_clk`` start.
 
 ``scan_en`` changes only while ``scan_clk`` is low and at least half a ``scan_clk`` period (5 ns) before the next rising edge, which for the 50% scan clock means at its falling edge. The half period is the budget of the tree from the port to the scan flops' SE pins and the clock gates' test enables. The sign-off modes hold ``scan_en`` constant by case analysis, so that tree is timed by a run of its own against this budget, described in the scan chain notes (section "scan_en timing"). The layout flow leaves ``scan_en`` free, so that its nets are buffered like any other.
+
+``core_rst_n`` and ``apb_rst_n`` follow a like rule in both scan modes. They change only from the falling edge of ``scan_clk`` to 1 ns after it, so at least 4 ns before its next rising edge. Through the reset bypasses they reach the synchronous reset of every register and the clears of the reset synchronizers, and sign-off times them against that falling edge, setup and hold. In test mode they reach no output port.
 
 Partition ports
 ---------------
@@ -448,8 +453,8 @@ Timing at the ports
    * - north
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 5 ns against ``scan_clk``
-   * - south
-     - ``core_clk``, ``core_rst_n``
-     - reset is asynchronous
+   * - south, north
+     - ``core_rst_n``, ``apb_rst_n``
+     - asynchronous in functional use, with the bounds to the handshake outputs under "Clocks and resets"; in the scan modes 0 to 1 ns after the falling edge of ``scan_clk``
 
 Minimum delays are 0. Every input is driven by BUFx2_ASAP7_75t_R and every output is loaded with 10 fF. The partition port budgets are derived in the specification, section "Partition budgets".

@@ -324,7 +324,7 @@ Every other stage keeps more than 40 ps, and the top's own stages at least 84 ps
      - ``test_mode`` 1, ``scan_en`` 0
      - ``scan_clk``
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The core-domain synchronizer is cleared by either reset, so an APB reset also resets the core domain. The handshake outputs ``gram_ready``, ``inv_valid`` and ``apb_pready`` are gated by the asynchronously cleared synchronizer output of their domain, so no beat is taken or offered in the cycle in which a reset is asserted. All other registers have synchronous resets, because no ASAP7 scan flop has an asynchronous reset. In test mode a bypass replaces each synchronizer output by the raw reset port, so that reset is controllable. Each reset bypass and each of the two test clock muxes is an inverter and an AO22 that the RTL places and that synthesis and layout keep, because case analysis on ``test_mode`` cuts the unselected input of that structure but not of the OA222 that synthesis builds for a plain select. With ``test_mode`` at 0 the reset ports reach only the asynchronous clears of the reset synchronizers. Partitions receive a registered copy of the synchronized core reset.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The core-domain synchronizer is cleared by either reset, so an APB reset also resets the core domain. The handshake outputs ``gram_ready``, ``inv_valid`` and ``apb_pready`` are gated by the raw reset pins (``apb_pready`` by ``apb_rst_n``, and for a waiting start write by both pins) and by the asynchronously cleared synchronizer output of their domain. They fall on a combinational path from the pins, which the constraints bound (interface specification, section "Clocks and resets"), and stay low until the synchronizer releases. In test mode the raw term is held off, so no reset pin reaches an output port. All other registers have synchronous resets, because no ASAP7 scan flop has an asynchronous reset. In test mode a bypass replaces each synchronizer output by the raw reset port, so that reset is controllable. Each reset bypass and each of the two test clock muxes is an inverter and an AO22 that the RTL places and that synthesis and layout keep, because case analysis on ``test_mode`` cuts the unselected input of that structure but not of the OA222 that synthesis builds for a plain select. With ``test_mode`` at 0 the reset ports reach only the asynchronous clears of the reset synchronizers and the three handshake gates. Partitions receive a registered copy of the synchronized core reset.
 
 Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
 
@@ -345,7 +345,7 @@ Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
      - two-stage synchronizer
    * - core reset
      - core to APB
-     - two-stage synchronizer, asynchronous assertion
+     - two-stage synchronizer, asynchronous assertion, then one register that every APB-domain use of the core reset takes
    * - APB reset
      - APB to core
      - clears the core reset synchronizer asynchronously
@@ -353,7 +353,7 @@ Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
      - core to APB
      - two-stage synchronizer each, stable while DONE is read
 
-Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. When the APB domain sees a core reset, it clears BUSY and DONE and sets ABORTED if BUSY was 1. A matching toggle sets DONE only while BUSY is 1. A start write waits while the APB domain still sees the core reset, so it can't be lost.
+Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. The APB domain takes the core reset from its synchronizer through one register, and only that register's output clears BUSY and DONE, sets ABORTED if BUSY was 1 and resets the APB half of the toggle pair, so all of these change at the same ``apb_clk`` edge. STATUS reads them through the same register from that edge on. A start write waits while the core reset is asserted or that register holds it, so it can't be lost. Its ``apb_pready`` falls at once with the raw reset pins, so a master that samples after the fall holds the write. A master that took ``apb_pready`` 1 before the fall has completed the write and leaves the access phase, although the engine did not take the start at that edge. The engine marks a granted start that was not taken at its edge, and when the access phase then ends without it, the start counts as completed and is aborted, with its KIND. The register samples an asynchronous assertion. Its output has about half an ``apb_clk`` period (5 ns, the north budget) to resolve before a master may sample ``apb_pready``, far more than the synchronizers into ``core_clk`` below. A matching toggle sets DONE only while BUSY is 1.
 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~

@@ -30,7 +30,7 @@ Checks in every run
 - ``inv_valid`` is accepted only for an inverse whose 32 Gram beats have all been taken, and never beyond the expected word count. In particular it is never high during MBIST or after a reset until a new carrier has taken its Grams.
 - Words of an inverse are exactly 8 or 4 cycles apart (two or four lanes), with the same spacing for the whole run, and none is missing.
 - The last words of consecutive inverses are at least 275 cycles apart. In a run whose source never pauses they are exactly 275 apart. In the other runs they must be exactly 275 apart whenever the Gram was taken at least 1,015 cycles before the previous last word (the slot latency is at most 1,250 cycles, and 40 cycles are allowed from the port to the tile's bank), because that slot had nothing to wait for.
-- ``gram_ready`` and ``inv_valid`` are low at every ``core_clk`` edge while either reset is asserted, so no beat is taken and no word is offered in the cycle in which a reset falls. ``gram_ready`` is low while no carrier has been started and after the last beat of R(818).
+- ``gram_ready`` and ``inv_valid`` are low at every ``core_clk`` edge while either reset is asserted. The runs have no delays, so the handshakes fall with the pin here, and how late they fall at the ports is left to the constraints' bound, which sign-off times (interface specification, section "Clocks and resets"). ``gram_ready`` is low while no carrier has been started and after the last beat of R(818).
 - APB: ``apb_pready`` is low at every edge while ``apb_rst_n`` is asserted. An access completes in its first access phase, except a CONTROL write with a start bit while the APB domain may still see a core reset, and any access in the first six edges after an APB reset. Address, direction and write data are stable from the setup phase to the end of the transfer, and ``apb_pready``, ``apb_pslverr`` and read data are never unknown.
 - Outputs are never unknown once checks have started (this matters in the four-state simulator only).
 - A watchdog ends each run after a fixed number of core cycles (``+watchdog_cycles`` overrides it). The waits for words, beats, DONE and ``apb_pready`` also have their own limits.
@@ -109,6 +109,18 @@ The ``resets`` run first measures the cycles from the end of a start write to th
 
 - Reset asserted before the write's last edge: the APB domain sees it at once, so the write waits and completes only after the release, BUSY is set and the carrier takes its first beat.
 - Reset asserted after that edge: the start is cancelled, STATUS reads ABORTED without BUSY or DONE, and ``gram_ready`` stays low for the next 600 cycles, so no start is replayed.
+
+A master that takes ``apb_pready`` earlier than the bench's 0.5 ns can see the other outcome of the same case, which this sweep does not reach. The directed bench below takes it.
+
+Start write at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A directed bench of its own (``tb/start_reset_tb.sv``, ``make start-reset-bench``, a CI step) takes the case that the sweep can't: an APB master that takes ``apb_pready`` and ``apb_pslverr`` 0.4 to 4.4 ns before each edge of the access phase, as the north budget allows. In 48 trials from an idle engine, a 40 ns core reset falls between that sample and the edge that ends the access phase (just after the sample, halfway, 0.1 ns before the edge), or before the sample, in the same access phase, in the setup phase or three edges ahead, each with MBIST_START and with CARRIER_START. Six ``apb_clk`` edges after the release, STATUS must read:
+
+- ABORTED with the written KIND, and still 600 cycles later, if the master took ``apb_pready`` 1. The registers took the start at that edge, and the reset aborts it. A carrier start must then leave ``gram_ready`` low.
+- BUSY, if the master took ``apb_pready`` 0 and the write completed only after the release. An MBIST run must then end with DONE and without ABORTED within 4,000 cycles, and a carrier must raise ``gram_ready`` within 500 cycles before a core reset aborts it.
+
+Through the whole run ``apb_pready``, sampled 0.2 ns after each ``apb_clk`` edge and 0.02 ns before the next, must agree while ``apb_rst_n`` is high, except that it may fall in a cycle in which ``core_rst_n`` fell, and a plain MBIST run closes it. On the present RTL 40 of the 48 starts are completed by the master and 8 wait for the release. ``make start-reset-bench-fault`` runs it on a copy of the RTL with ``tb/faults/start_lost.patch``, which restores release 1.5's APB registers, and passes only if the bench fails there on STATUS after a completed start.
 
 Design review coverage
 ----------------------
@@ -602,7 +614,7 @@ Where the specification leaves a detail open, the bench takes the reading below.
 - A CONTROL write with both start bits during a core reset may wait like a start write. It must then complete with ``apb_pslverr`` 1 and start nothing.
 - The ``+sram_fault`` text selects macros by the SRAM model's rule: each dotted part must end one of consecutive elements of the macro's path. The bench knows each path down to the names of the specification's MBIST table (``inverse_engine_tb.dut.u_tile1.u_inverse_bank1``) but not the names inside the SRAM wrappers, so text that names those selects nothing here. Text that selects no macro fails the ``mbist_fault`` run.
 - The exponents of neighbouring tones may differ by any amount, since the interface limits each matrix and not the step between them. The inverses after such a step are far from accurate, but the model still defines every bit of them.
-- The delay from a Gram's last beat at the west port to the Gram being complete in the tile is not given by the specification. The bench takes it to be fixed, as every stage on that path is a register, and measures it on slot 0 together with the latency (see "Pacing a Gram to its due cycle").
+- The bench takes the delay from a Gram's last beat at the west port to the Gram being complete in the tile to be fixed, as the specification gives it (three cycles, section "Slot schedule"), and measures it on slot 0 together with the latency (see "Pacing a Gram to its due cycle").
 - INPUT_LATE is expected after a carrier exactly when two consecutive inverses end more than 275 cycles apart. The gap before inverse 0 is not counted, because slot 0 has no slot before it.
 
 Not covered
@@ -618,6 +630,8 @@ Results
 -------
 
 On the RTL at commit 06f2bec every run passes in Verilator. In the four-state simulator every run prints ``BENCH PASS``, but the simulator exits with 1: the concurrent assertions of ``inverse_tile`` fail at the first three core clock edges (452, 1,356 and 2,260 ps). ``checks_armed`` is unknown there, because the tile's reset register and the word of ``check_arm`` start unknown, and an unknown ``disable iff`` condition does not hold the assertions off. With the RTL of commit 5e3b564, before ``check_arm``, and the same bench, all twelve runs pass in the four-state simulator with exit status 0. This is left to the RTL, which the bench does not change.
+
+On the RTL of commit 3789748 all thirteen runs of the top bench, the twelve of the sign-off and ``mbist``, pass in the four-state simulator with exit status 0, and so does the start write bench. A reset 1 to 4 core cycles before a start write's last edge still holds the write in the start crossing sweep, because the bench takes ``apb_pready`` after it has fallen at the port.
 
 Before commit aff8081 the start crossing sweep failed: a core reset asserted 1 to 4 core cycles before the last edge of a start write did not hold the write, so the start was cancelled and read as ABORTED. That commit holds the write.
 
