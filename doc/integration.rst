@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Release 1.6 (run record "Reset timing at the ports") is release 1.5 with the top changed at the moment a reset pin falls. A start write that the master completes as a core reset arrives is aborted instead of lost, the handshake outputs fall with the raw reset pins on bounded paths, and in the scan modes the reset pins change only within 1 ns after the falling edge of ``scan_clk`` (section "Resets"). The ports, registers, cycle counts, outline, die areas and pin tables are release 1.5's, and so are the partitions' layouts. Figures that name release 1.6 come from its sign-off runs. The others, power and currents, IR drop in MBIST and scan shift, and the hand-off comparison among them, are release 1.5's, of the same partitions and of a top placed from the same floorplan, and were not taken again.
+Release 1.6 (run record "Reset timing at the ports") is release 1.5 with the top changed at the moment a reset pin falls. A start write that the master completes as a core reset arrives is aborted instead of lost, the handshake outputs fall with the raw reset pins on bounded paths, and in the scan modes the reset pins change only within 1 ns after the falling edge of ``scan_clk`` (section "Resets"). The ports, registers, cycle counts, outline, die areas and pin tables are release 1.5's, and so are the partitions' layouts. Figures that name release 1.6 come from its sign-off runs. The others, the currents and the hand-off comparison among them, are release 1.5's, of the same partitions and of a top placed from the same floorplan. In the release 1.6 runs the workload power (106.21 mW), the IR drop at the top (0.86% workload, 0.98% MBIST, 0.49% scan shift) and the MBIST and shift power (122.24 and 60.20 mW) came out within 0.05 mW and 0.01% of release 1.5's.
 
 Release 1.5 (run record "Release 1.5") is release 1.4, the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps), with three changes. The partitions hold every net under the router's noise threshold of 113 ps at SS, as the top does (run record "Noise threshold inside the partitions"). The east output insertion limit is withdrawn. The MBIST clock watch also runs on netlists synthesized from the ``bist_enable`` mutant of the macro gates. It has the RTL, ports, registers, cycle counts, outline, die areas and pin tables of release 1.4, and every level is laid out again from ``rtl/`` and handed off from ``build/LEVEL``. The partitions' chain segments are those of release 1.4, but the top's flops stand in other positions, so the top's scan description and any test patterns of release 1.4 do not apply. The figures below come from the release 1.5 run (commit fd13c24) unless their source names another. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 

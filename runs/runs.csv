@@ -52,3 +52,8 @@ release-1.4,a76ddba,inverse_engine,final,0.0,0.0,8.5,0,0,9473,1448.1
 release-1.5,fd13c24,inverse_tile,final,0.0,0.0,8.3,0,0,27779,4104.4
 release-1.5,fd13c24,seed_engine,final,0.0,0.0,8.7,0,0,14073,1962.7
 release-1.5,fd13c24,inverse_engine,final,0.0,0.0,6.8,0,0,9115,1415.7
+reset-timing-layout-1,none,inverse_engine,final,0.0,0.0,5.4,0,0,9284,
+reset-timing-layout-2,none,inverse_engine,final,0.0,0.0,5.1,0,0,9351,
+release-1.6,793fb3b,inverse_tile,final,0.0,0.0,8.3,0,0,27779,4104.4
+release-1.6,793fb3b,seed_engine,final,0.0,0.0,8.7,0,0,14073,1962.7
+release-1.6,793fb3b,inverse_engine,final,0.0,0.0,6.4,0,0,9419,1443.7
