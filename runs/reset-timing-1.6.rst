@@ -90,7 +90,11 @@ An earlier run of the top, before the partitions' runs, failed only its ``levels
 
     fail inverse_tile: build/signoff/inverse_tile/report.json says PASS, but changed since: rtl/top/top_registers.v
 
-Its other 28 checks passed, and its figures are those of the table: setup +57.6 ps and hold +6.4 ps (scan modes at FF), power 106.21 mW against 106.22 mW, IR drop 0.86%, coverage 99.4% of lines and 98.3% of branches, mutants 28 of 30 and 17 of 20, and 0 pins over the slew limit (worst 107.3 ps). The worst setup path is the new bound from ``apb_rst_n`` to ``inv_valid`` (+57.6 ps), then to ``gram_ready`` (+83.7 ps). In ``scan_capture`` at FF the reset pins have +4,984 ps of hold to the synchronizer clears. ``runs/signoff.csv`` holds the figures of the record run.
+Run again after them, the top gave::
+
+    SIGNOFF PASS inverse_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the figures of the first run: setup +57.6 ps and hold +6.4 ps (scan modes at FF), power 106.21 mW against 106.22 mW, IR drop 0.86%, coverage 99.4% of lines and 98.3% of branches, mutants 28 of 30 and 17 of 20, and 0 pins over the slew limit (worst 107.3 ps). The worst setup path is the new bound from ``apb_rst_n`` to ``inv_valid`` (+57.6 ps), then to ``gram_ready`` (+83.7 ps). In ``scan_capture`` at FF the reset pins have +4,984 ps of hold to the synchronizer clears. ``runs/signoff.csv`` holds the figures of the record run.
 
 The project's checks
 --------------------

@@ -1,19 +1,19 @@
 name,figure,value
 inverse_engine,bench_carrier_cycles,952138
 inverse_engine,bench_mbist_cycles,2727
-inverse_engine,cell_area_um2,1415.72
+inverse_engine,cell_area_um2,1443.7
 inverse_engine,core_area_um2,71882
 inverse_engine,die_area_um2,76890
-inverse_engine,excepted_endpoints,2664
-inverse_engine,exceptions,26
-inverse_engine,hold_slack_ns,0.006778
+inverse_engine,excepted_endpoints,364
+inverse_engine,exceptions,27
+inverse_engine,hold_slack_ns,0.006363
 inverse_engine,max_delays_ns,10.8138
 inverse_engine,period_ns,0.8138
-inverse_engine,power_mw,106.225
-inverse_engine,setup_slack_ns,0.069978
-inverse_engine,synth_cells,5896
-inverse_engine,timed_endpoints,21848
-inverse_engine,wire_length_um,145860
+inverse_engine,power_mw,106.206
+inverse_engine,setup_slack_ns,0.057615
+inverse_engine,synth_cells,5884
+inverse_engine,timed_endpoints,21856
+inverse_engine,wire_length_um,142562
 inverse_engine_eco,bench_carrier_cycles,952138
 inverse_engine_eco,bench_mbist_cycles,2720
 inverse_engine_eco,cell_area_um2,1404.26

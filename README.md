@@ -16,7 +16,7 @@ Release 1.6 is commit 793fb3b with the records and documents that follow it (clo
 - `gram_ready`, `inv_valid` and `apb_pready` fall with the raw reset pins on paths that the constraints bound: the pins fall within 451.8 ps, 361.8 ps and 5 ns, and sign-off meets the first two with +83.7 and +57.6 ps at SS.
 - In the scan modes the reset pins are timed against the falling edge of `scan_clk`, setup and hold, by a tester rule in "Test-mode sequencing" (hold +4,984 ps at FF).
 
-Sign-off of the release 1.6 layouts gave SIGNOFF PASS for `inverse_tile` and `seed_engine` with `--record` in the project's checkout (run record "Reset timing at the ports"), and the top's run is described in that record. No run with the release bars from a clean clone was made for release 1.6, so release 1.5 (commit fd13c24) stays the release signed off with them. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
+Sign-off of the release 1.6 layouts gave SIGNOFF PASS at every level (29, 28 and 28 checks), each run with `--record` in the project's checkout, one level after another (run record "Reset timing at the ports"). CI passed 17 steps on a clean clone of commit 516e9d2 with an empty HOME. No run with the release bars from a clean clone was made for release 1.6, so release 1.5 (commit fd13c24) stays the release signed off with them. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
 
 Misses and weaknesses, listed plainly:
 
