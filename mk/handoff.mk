@@ -145,11 +145,13 @@ HANDOFF_TIMING_TOP := $(lastword $(LEVELS))
 HANDOFF_TIMING_TOLERANCE ?= 5
 
 # The models judged, and the sign-off run of the final netlist and parasitics they are
-# compared with. The top's limits give the specification's budgets, and a partition's
-# budgets are those of its hand-off SDC.
+# compared with. The top's limits give the specification's budgets, and its sign-off
+# configuration those that the limits leave out (the resets in the scan modes). A
+# partition's budgets are those of its hand-off SDC.
 $(foreach level,$(LEVELS),$(eval HANDOFF_TIMING_FOLDER_$(level) ?= $(HANDOFF_DIR)/$(level)))
 $(foreach level,$(LEVELS),$(eval HANDOFF_TIMING_SIGNOFF_$(level) ?= $$(SIGNOFF_DIR)/$(level)))
 $(foreach level,$(LEVELS),$(eval HANDOFF_TIMING_LIMITS_$(level) ?= signoff/$(level).limits.toml))
+HANDOFF_TIMING_BUDGETS_$(HANDOFF_TIMING_TOP) ?= signoff/$(HANDOFF_TIMING_TOP).toml
 $(foreach level,$(PARTITIONS),$(eval HANDOFF_TIMING_SDC_$(level) ?= constraints/$(level).sdc))
 HANDOFF_TIMING_SDC_$(HANDOFF_TIMING_TOP) ?= $(FLAT_SDC)
 
@@ -161,7 +163,7 @@ handoff-timing-$(1):
 	@env HANDOFF_SESSION='$(HANDOFF_TIMING_SESSION)' HANDOFF_TECH_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)' \
 	    HANDOFF_LIBS_SS='$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)' HANDOFF_LIBS_FF='$(KIT_LIBS_FF) $(KIT_MACRO_LIBS)' HANDOFF_MACROS='$(KIT_MACROS)' \
 	    python3 scripts/handoff_timing.py --top $(1) --level-kind $(2) --handoff $$(HANDOFF_TIMING_FOLDER_$(1)) \
-	    --limits $$(HANDOFF_TIMING_LIMITS_$(1)) --def $$(HANDOFF_TIMING_SIGNOFF_$(1))/layout/final.def \
+	    --limits $$(HANDOFF_TIMING_LIMITS_$(1)) $$(addprefix --budgets ,$$(HANDOFF_TIMING_BUDGETS_$(1))) --def $$(HANDOFF_TIMING_SIGNOFF_$(1))/layout/final.def \
 	    --sdc $$(HANDOFF_TIMING_SDC_$(1)) --allowed $$(FLAT_ALLOWED) \
 	    $(foreach level,$(3),--netlist $(level)=$$(HANDOFF_TIMING_SIGNOFF_$(level))/layout/final.v \
 	        --spef $(level)=$$(HANDOFF_TIMING_SIGNOFF_$(level))/parasitics/{corner}.spef) \
@@ -186,9 +188,9 @@ handoff-timing:
 # The check must fail on a copy of the top's SS model without gram_valid, on limits that
 # cut the west input budget to 262 ps, which the model then meets 100 ps too easily, on
 # copies of the top's and the tile's SS models with the setup check of one input made
-# 10 ps shorter, on a copy of the top's FF model with the same fault, and on a copy of
-# the top's SS model whose arc from core_rst_n to apb_pready is 10 ps shorter, which
-# only the reset bound of scan_shift reads.
+# 10 ps shorter, on a copy of the top's FF model with the same fault, and on copies of the
+# top's SS model whose arc from core_rst_n to gram_ready or to apb_pready is 10 ps shorter,
+# which only the func bound of 813.8 ps or of 10 ns reads.
 HANDOFF_TIMING_SELFTEST_DIR = $(HANDOFF_TIMING_OUT)_selftest
 HANDOFF_TIMING_FOLDER = $(HANDOFF_TIMING_FOLDER_$(HANDOFF_TIMING_TOP))
 
@@ -225,5 +227,6 @@ handoff-timing-selftest:
 	$(call handoff_timing_shortened,shortened_$(HANDOFF_TIMING_TOP),$(HANDOFF_TIMING_TOP),SS,gram_data[0],--check setup_rising,gram_data[0]: setup at SS is )
 	$(call handoff_timing_shortened,shortened_inverse_tile,inverse_tile,SS,gram_in_data[0],--check setup_rising,gram_in_data[0]: setup at SS is )
 	$(call handoff_timing_shortened,shortened_ff,$(HANDOFF_TIMING_TOP),FF,gram_data[0],--check setup_rising,gram_data[0]: setup at FF is )
-	$(call handoff_timing_shortened,shortened_reset,$(HANDOFF_TIMING_TOP),SS,apb_pready,--check combinational --related-pin core_rst_n,core_rst_n: setup at SS is )
-	@echo "hand-off timing self-test: the check failed on the model without a pin, on the cut budget, on the shortened checks at SS and FF and on the shortened reset arc"
+	$(call handoff_timing_shortened,shortened_reset_core,$(HANDOFF_TIMING_TOP),SS,gram_ready,--check combinational --related-pin core_rst_n,core_rst_n@813.8/gram_ready: setup at SS is )
+	$(call handoff_timing_shortened,shortened_reset,$(HANDOFF_TIMING_TOP),SS,apb_pready,--check combinational --related-pin core_rst_n,core_rst_n@10000/apb_pready: setup at SS is )
+	@echo "hand-off timing self-test: the check failed on the model without a pin, on the cut budget, on the shortened checks at SS and FF and on the shortened reset arcs of both func bounds"

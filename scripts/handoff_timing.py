@@ -22,6 +22,7 @@ GROUPS = {
         ("inv", ["inv_*"], "core_clk", "func"),
         ("apb", ["apb_p*"], "apb_clk", "func"),
         ("scan", ["scan_in*", "scan_out*"], "scan_clk", "scan_shift"),
+        ("reset", ["core_rst_n", "apb_rst_n"], "scan_clk", "scan_shift"),
     ],
     "partition": [
         ("bist", ["bist_*"], "core_clk", "mbist"),
@@ -29,9 +30,24 @@ GROUPS = {
         ("data", ["*"], "core_clk", "func"),
     ],
 }
-# The reset ports are bounded by a path delay in these modes, with hold false.
+# The groups whose budgets count from the falling edge of their clock: in the scan modes
+# the tester changes the resets only within 1 ns after the falling edge of scan_clk
+# (interface specification, "Test-mode sequencing").
+FALLING = {
+    "top": ["reset"],
+    "partition": [],
+}
+# The groups compared for setup alone, each with the reason. Flat timing's hold figures of
+# their ports are given and must be met.
+SETUP_ONLY = {
+    "top": {"reset": "the models carry no hold check at the reset pins, since they are written from the flow "
+                     "constraints, which leave hold out from both resets"},
+    "partition": {},
+}
+# The reset ports are bounded by path delays in these modes, with hold false. A port may
+# have several bounds in a mode, each to endpoints of its own, and each bound is compared.
 RESETS = {
-    "top": (["core_rst_n", "apb_rst_n"], ["func", "scan_shift"]),
+    "top": (["core_rst_n", "apb_rst_n"], ["func"]),
     "partition": ([], []),
 }
 # Ports that every sign-off mode holds by case analysis, timed in one mode with the case
@@ -116,9 +132,11 @@ def die_outline(path):
 # LIMITS
 # The clocks of every compared mode, and a lookup of a port's budget in a mode: maximum
 # and minimum delay outside the level, in ps, against the clock that the mode gives it.
-def read_limits(path, ports, kind, sdc_pattern):
+def read_limits(path, ports, kind, sdc_pattern, further):
     limits = tomllib.loads(Path(path).read_text())
     timing = limits.get("timing", {})
+    further_ports = [entry for extra in further for entry in tomllib.loads(Path(extra).read_text())
+                     .get("timing", {}).get("port", [])]
 
     def first(entries, name, mode):
         named = [entry for entry in entries if entry.get("name") not in (["*"], "*")]
@@ -139,14 +157,17 @@ def read_limits(path, ports, kind, sdc_pattern):
     # The top's budgets are the specification's, in its limits, each clock on the port of
     # its name. A partition's limits give none: its budgets follow from the layout and
     # stand in the hand-off SDC of each mode.
+    if further and not timing.get("port"):
+        fail(f"further budgets {further} are read only with limits that give budgets")
     if timing.get("port"):
         clock_ports = {key: key[0] for key in periods}
 
         def lookup(port, direction, mode, clock):
             key = "input_ns" if direction == "input" else "output_ns"
-            entry = next((entry for entry in first(timing.get("port", []), port, mode) if key in entry), None)
+            entry = next((entry for entries in (timing.get("port", []), further_ports)
+                          for entry in first(entries, port, mode) if key in entry), None)
             if entry is None:
-                fail(f"{path} gives {port} ({direction}) no budget in {mode}")
+                fail(f"{' and '.join([path, *further])} give {port} ({direction}) no budget in {mode}")
             minimum, maximum = entry[key]
             return maximum * 1000, minimum * 1000
 
@@ -239,8 +260,7 @@ def compared_modes(kind):
 
 
 def group_of(port, kind):
-    if reason_not_compared(port, kind) is not None or base_name(port) in RESETS[kind][0] \
-            or base_name(port) in [name for name, _, _ in FREED[kind]]:
+    if reason_not_compared(port, kind) is not None or base_name(port) in [name for name, _, _ in FREED[kind]]:
         return None
     found = [group for group in GROUPS[kind] if any(fnmatch.fnmatchcase(base_name(port), pattern) for pattern in group[1])]
     return found[0] if found else None
@@ -256,7 +276,7 @@ def base_name(port):
 
 # SESSION RESULTS
 def read_ports(path):
-    values = {"port": {}, "reference": {}, "lef_pin": {}, "lib_pin": {}, "macro": {}, "reset": {}, "freed": {}}
+    values = {"port": {}, "reference": {}, "reference_fall": {}, "lef_pin": {}, "lib_pin": {}, "macro": {}, "reset": {}, "freed": {}}
 
     def slack(value):
         return None if value == "none" else float(value)
@@ -270,15 +290,17 @@ def read_ports(path):
             values[key][name] = (direction, slack(setup), slack(hold))
         elif key == "reference" and len(fields) == 4:
             values["reference"][fields[0]] = (float(fields[1]), float(fields[2]), fields[3])
+        elif key == "reference_fall" and len(fields) == 3:
+            values["reference_fall"][fields[0]] = (float(fields[1]), float(fields[2]))
         elif key == "macro" and len(fields) == 3 and fields[1] in ("max", "min"):
             values["macro"][fields[0], fields[1]] = fields[2].split(",")
-        elif key == "reset" and len(fields) == 7:
-            name, bound, outputs, signoff, worst, counted, counted_end = fields
-            values["reset"][name] = {"bound": float(bound), "outputs": [] if outputs == "-" else outputs.split(","),
-                                     "signoff": float(signoff), "signoff_end": worst,
-                                     "counted": float(counted), "counted_end": counted_end}
-        elif key == "reset" and len(fields) == 2:
-            values["reset"][fields[0]] = {"counted": slack(fields[1])}
+        elif key == "reset" and len(fields) == 8:
+            name, bound, target, count, signoff, worst, counted, counted_end = fields
+            values["reset"][name, float(bound), target] = {"count": int(count),
+                                                           "signoff": float(signoff), "signoff_end": worst,
+                                                           "counted": float(counted), "counted_end": counted_end}
+        elif key == "reset" and len(fields) == 4:
+            values["reset"][fields[0], float(fields[1]), fields[2]] = {"counted": slack(fields[3])}
         elif key == "lef_outline" and len(fields) == 3:
             values["lef_outline"] = (fields[0], float(fields[1]), float(fields[2]))
         elif key == "lef_pin" and len(fields) == 3:
@@ -300,6 +322,8 @@ def main():
     parser.add_argument("--level-kind", choices=sorted(GROUPS), required=True)
     parser.add_argument("--handoff", required=True, help="the level's hand-off folder")
     parser.add_argument("--limits", required=True, help="the level's limits")
+    parser.add_argument("--budgets", action="append", default=[], metavar="TOML",
+                        help="a file whose [[timing.port]] entries budget the ports that the limits leave out")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for the outline")
     parser.add_argument("--netlist", action="append", required=True, metavar="LEVEL=FILE")
     parser.add_argument("--spef", action="append", required=True, metavar="LEVEL=PATTERN",
@@ -337,7 +361,7 @@ def main():
         pairs = [("-", spef_patterns[top].format(corner=corner))]
         return pairs + [(name, spef_patterns[level].format(corner=corner)) for name, level in instances]
 
-    needed = [model_netlist, abstract, *models.values(), arguments.limits, arguments.def_file, arguments.sdc,
+    needed = [model_netlist, abstract, *models.values(), arguments.limits, *arguments.budgets, arguments.def_file, arguments.sdc,
               arguments.allowed, *netlists.values(), *(spef for corner in CORNERS for _, spef in parasitics(corner)),
               *tech_lefs.split(), *(lib for value in libraries.values() for lib in value.split())]
     missing = sorted({str(path) for path in needed if not Path(path).is_file()})
@@ -356,7 +380,7 @@ def main():
     if missing_ports:
         fail(f"{model_netlist} has no port {', '.join(missing_ports)}")
     clocks, budgets, freed, lookup, driver, load = read_limits(arguments.limits, ports, level_kind,
-                                                               str(handoff / f"{top}_{{mode}}.sdc"))
+                                                               str(handoff / f"{top}_{{mode}}.sdc"), arguments.budgets)
     modes = compared_modes(level_kind)
     macros = os.environ.get("HANDOFF_MACROS", "").split()
     if not macros:
@@ -370,7 +394,8 @@ def main():
         lines = [f"clock {clock} {port} {period:g} {setup:g} {hold:g}"
                  for (clock, clock_mode), (port, period, setup, hold) in clocks.items() if clock_mode == mode]
         lines += [f"driver {driver}", f"load {load:g}"]
-        lines += [f"port {port} {ports[port]} {clock} {maximum:g} {minimum:g}"
+        lines += [f"port {port} {ports[port]} {clock} {maximum:g} {minimum:g} "
+                  f"{'fall' if group_of(port, level_kind)[0] in FALLING[level_kind] else 'rise'}"
                   for port, (clock, port_mode, maximum, minimum) in budgets.items() if port_mode == mode]
         (folder / f"budgets_{mode}.txt").write_text("\n".join(dict.fromkeys(lines)) + "\n")
 
@@ -406,13 +431,13 @@ def main():
                                HANDOFF_MACROS=" ".join(macros), HANDOFF_RESETS=" ".join(mode_resets))
         else:
             bounds = flat["reset"]
-            outputs = sorted({port for name in mode_resets for port in bounds[name]["outputs"]})
+            outputs = sorted({target for _, _, target in bounds if target != "registers"})
             environment.update(HANDOFF_TECH_LEFS=tech_lefs, HANDOFF_LEF=str(abstract), HANDOFF_LIBS=libraries[corner],
                                HANDOFF_LIBERTY=str(models[corner]), HANDOFF_WRAPPER=str(wrapper),
-                               HANDOFF_REFERENCES=" ".join(f"{clock} {{{early} {late} {pin}}}"
+                               HANDOFF_REFERENCES=" ".join(f"{clock} {{{early} {late} {pin} "
+                                                           f"{' '.join(map(str, flat['reference_fall'][clock]))}}}"
                                                            for clock, (early, late, pin) in flat["reference"].items()),
-                               HANDOFF_RESETS=" ".join(f"{{{name} {bounds[name]['bound']:g} "
-                                                       f"{','.join(bounds[name]['outputs']) or '-'}}}" for name in mode_resets),
+                               HANDOFF_RESETS=" ".join(f"{{{name} {bound:g} {target}}}" for name, bound, target in sorted(bounds)),
                                HANDOFF_RESET_OUTPUTS=" ".join("{{{} {} {:g} {:g}}}".format(port, *reset_output(port, mode))
                                                               for port in outputs))
         status = subprocess.run(shlex.split(session) + [str(out / "session.log")], env=environment).returncode
@@ -424,8 +449,11 @@ def main():
             fail(str(error))
         if (values.get("kind"), values.get("mode"), values.get("corner")) != (kind, mode, corner):
             fail(f"{result} is not the {kind} session of {mode}/{corner}")
-        if sorted(values["reset"]) != sorted(mode_resets):
-            fail(f"{result} gives bounds for the resets {sorted(values['reset'])}, not {sorted(mode_resets)}")
+        found_resets = sorted({key[0] for key in values["reset"]})
+        if found_resets != sorted(mode_resets):
+            fail(f"{result} gives bounds for the resets {found_resets}, not {sorted(mode_resets)}")
+        if kind == "model" and sorted(values["reset"]) != sorted(flat["reset"]):
+            fail(f"{result} gives the reset bounds {sorted(values['reset'])}, flat timing {sorted(flat['reset'])}")
         wanted_freed = sorted(port for port, entry in freed.items() if entry[1] == mode)
         if sorted(values["freed"]) != wanted_freed:
             fail(f"{result} gives figures for the freed ports {sorted(values['freed'])}, not {wanted_freed}")
@@ -437,9 +465,10 @@ def main():
         results.update(pool.map(lambda pair: run("flat", *pair), pairs))
         for mode, corner in pairs:
             wanted = {clock for clock, clock_mode in clocks if clock_mode == mode}
-            found = results["flat", mode, corner]["reference"]
-            if set(found) != wanted:
-                fail(f"flat {mode}/{corner} gives references for {sorted(found)}, not {sorted(wanted)}")
+            for key in ("reference", "reference_fall"):
+                found = results["flat", mode, corner][key]
+                if set(found) != wanted:
+                    fail(f"flat {mode}/{corner} gives references for {sorted(found)}, not {sorted(wanted)}")
         results.update(pool.map(lambda pair: run("model", *pair, results["flat", *pair]), pairs))
 
     # ABSTRACT AND MODEL PINS
@@ -475,7 +504,12 @@ def main():
             model_reference = results["model", mode, corner]["reference"].get(clock)
             if model_reference != (early, late, pin):
                 problems.append(f"the model session of {mode}/{corner} counts {clock} from {model_reference}")
-            print(f"    {mode}/{corner}: {clock} budgets count from {pin}, early {early:.1f} ps, late {late:.1f} ps")
+            early_fall, late_fall = results["flat", mode, corner]["reference_fall"][clock]
+            if results["model", mode, corner]["reference_fall"].get(clock) != (early_fall, late_fall):
+                problems.append(f"the model session of {mode}/{corner} counts the falling edge of {clock} from "
+                                f"{results['model', mode, corner]['reference_fall'].get(clock)}")
+            print(f"    {mode}/{corner}: {clock} budgets count from {pin}, early {early:.1f} ps, late {late:.1f} ps "
+                  f"(falling edge {early_fall:.1f} and {late_fall:.1f} ps after it)")
     print(f"    acceptance: the model's slack at no port exceeds the flat slack by more than {arguments.tolerance:g} ps, "
           f"and no port misses its budget in either (a reset's bound in flat timing alone)")
 
@@ -532,11 +566,15 @@ def main():
 
     print(f"{'group':<7} {'mode':<11} {'check':<6} {'corner':<7} {'ports':>5} {'untimed':>8} {'model worst':>12} "
           f"{'flat worst':>11} {'most optimistic':>32} {'most pessimistic':>32} {'over':>5}")
+    setup_only = []
     for group, patterns, clock, mode in GROUPS[level_kind]:
         members = [port for port in ports if group_of(port, level_kind) and group_of(port, level_kind)[0] == group]
         if not members:
             problems.append(f"no port of the group {group}")
         for check, corner, index in CHECKS:
+            if check == "hold" and group in SETUP_ONLY[level_kind]:
+                setup_only.append((group, mode, corner, members))
+                continue
             compare(group, mode, check, corner, members,
                     results["model", mode, corner]["port"], results["flat", mode, corner]["port"], index)
 
@@ -546,32 +584,55 @@ def main():
             compare(port, mode, check, corner, [port],
                     results["model", mode, corner]["freed"], results["flat", mode, corner]["freed"], index)
 
-    # RESETS
-    # Setup alone: hold is false from both resets in every mode.
+    # RESET BOUNDS
+    # Setup alone, since hold is false from both resets where they are bounded. Each bound
+    # of a port is compared for the registers and for each output it reaches, as members
+    # named port@bound/registers and port@bound/output.
+    def bound_name(name, bound, target):
+        return f"{name}@{bound:g}/{target}"
+
     for mode in reset_modes:
         for check, corner, index in [entry for entry in CHECKS if entry[0] == "setup"]:
-            model = {name: (None, entry["counted"], None)
-                     for name, entry in results["model", mode, corner]["reset"].items()}
-            flat = {name: (None, entry["counted"], None)
-                    for name, entry in results["flat", mode, corner]["reset"].items()}
-            compare("reset", mode, check, corner, reset_ports, model, flat, index, model_budget=False)
+            model = {bound_name(*key): (None, entry["counted"], None)
+                     for key, entry in results["model", mode, corner]["reset"].items()}
+            flat = {bound_name(*key): (None, entry["counted"], None)
+                    for key, entry in results["flat", mode, corner]["reset"].items()}
+            compare("bound", mode, check, corner, sorted(flat), model, flat, index, model_budget=False)
     (folder / "ports.txt").write_text("\n".join(table) + "\n")
+
+    # Hold of the groups compared for setup alone, in flat timing.
+    for group, mode, corner, members in setup_only:
+        flat = results["flat", mode, corner]["port"]
+        figures = [(flat[port][2], port) for port in members if port in flat and flat[port][2] is not None]
+        if len(figures) != len(members):
+            problems.append(f"group {group}: flat timing gives no hold figure in {mode} at {corner} for "
+                            f"{', '.join(sorted(set(members) - {port for _, port in figures}))}")
+        for value, port in figures:
+            if value < 0:
+                problems.append(f"{port}: hold slack {value:.1f} ps at {corner} in flat timing")
+        if figures:
+            worst = min(figures)
+            print(f"{group:<7} {mode:<11} {'hold':<6} {corner:<7} {len(members):>5} {'':>8} {'not compared':>12} "
+                  f"{worst[0]:>11.1f}  flat timing only, worst at {worst[1]}")
+    for group, reason in SETUP_ONLY[level_kind].items():
+        print(f"    {group}: hold not compared, since {reason}")
 
     if reset_ports:
         print("reset bounds: flat timing as sign-off times it (the path delay, no clock latency), and with the capture "
               "clock's arrival and setup uncertainty counted as in the model")
-        print(f"    {'port':<11} {'mode':<11} {'corner':<7} {'bound':>8} {'sign-off':>9} {'counted':>8} {'model':>8}  "
-              f"worst endpoint in sign-off")
+        print(f"    {'port':<11} {'mode':<11} {'corner':<7} {'bound':>8} {'endpoints':>13} {'sign-off':>9} {'counted':>8} "
+              f"{'model':>8}  worst endpoint in sign-off")
         for mode in reset_modes:
             for corner in CORNERS:
-                for name in reset_ports:
-                    flat = results["flat", mode, corner]["reset"][name]
-                    model = results["model", mode, corner]["reset"][name]["counted"]
+                for (name, bound, target), flat in sorted(results["flat", mode, corner]["reset"].items()):
+                    model = results["model", mode, corner]["reset"][name, bound, target]["counted"]
                     if flat["signoff"] < 0:
-                        problems.append(f"{name}: its bound in {mode} at {corner} is missed by {-flat['signoff']:.1f} ps "
-                                        f"in flat timing")
-                    print(f"    {name:<11} {mode:<11} {corner:<7} {flat['bound']:>8.1f} {flat['signoff']:>9.1f} "
-                          f"{flat['counted']:>8.1f} {'none' if model is None else f'{model:.1f}':>8}  {flat['signoff_end']}")
+                        problems.append(f"{bound_name(name, bound, target)}: its bound in {mode} at {corner} is missed by "
+                                        f"{-flat['signoff']:.1f} ps in flat timing")
+                    endpoints = f"{flat['count']} registers" if target == "registers" else target
+                    print(f"    {name:<11} {mode:<11} {corner:<7} {bound:>8.1f} {endpoints:>13} "
+                          f"{flat['signoff']:>9.1f} {flat['counted']:>8.1f} {'none' if model is None else f'{model:.1f}':>8}  "
+                          f"{flat['signoff_end']}")
         for note in notes:
             print(f"    pessimistic, not judged: {note}")
 

@@ -17,7 +17,8 @@ foreach name {HANDOFF_BUDGETS HANDOFF_RESETS HANDOFF_FREED} {
 # BUDGETS
 # Written by scripts/handoff_timing.py from the level's limits and budgets: the clocks of
 # the mode with their ports, periods and uncertainties, the driver and the load of every
-# port, and each budgeted port with its clock and its delays outside the level.
+# port, and each budgeted port with its clock, its delays outside the level and the clock
+# edge they count from.
 set budget_file $::env(HANDOFF_BUDGETS)
 if {![file readable $budget_file]} {
     error "missing file $budget_file"
@@ -47,8 +48,9 @@ foreach clock $clocks {
     dict set clock_uncertainty [lindex $clock 0] [lindex $clock 3]
 }
 
-# The reset ports compared in this mode (for the model each with the bound and the outputs
-# that flat timing gives it), and the ports that the mode holds constant but that are
+# The reset ports bounded by path delays in this mode (for the model one entry for each
+# bound and endpoint that flat timing gives a port: the port, the bound, and registers or
+# the output), and the ports that the mode holds constant but that are
 # timed freed, each as port, clock, maximum and minimum delay.
 set resets $::env(HANDOFF_RESETS)
 set freed $::env(HANDOFF_FREED)
@@ -115,16 +117,27 @@ if {$kind eq "flat"} {
     puts $stream "mode $mode"
     puts $stream "corner $corner"
     # The constraints count each budget from the reference register's clock pin, early
-    # for the minimum delays and late for the maximum ones.
+    # for the minimum delays and late for the maximum ones, and from the falling edge's
+    # arrival there for a budget against that edge, written as latency after the edge.
     set reference_pins [dict create]
     foreach line $port_references {
         lassign $line clock pin mean
         set early [get_property [get_pins $pin] arrival_min_rise]
         set late [get_property [get_pins $pin] arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} {
-            error "no clock arrival at the reference $pin of $clock"
+        set early_fall [get_property [get_pins $pin] arrival_min_fall]
+        set late_fall [get_property [get_pins $pin] arrival_max_fall]
+        set waveform [[get_clocks $clock] waveform]
+        foreach value [list $early $late $early_fall $late_fall] {
+            if {![string is double -strict $value]} {
+                error "no clock arrival at the reference $pin of $clock"
+            }
         }
+        if {[llength $waveform] != 2 || [lindex $waveform 0] != 0} {
+            error "$clock has the waveform {$waveform}, not one rising edge at 0 and one falling edge"
+        }
+        set fall_edge [expr {1e12 * [lindex $waveform 1]}]
         puts $stream [format "reference %s %.2f %.2f %s" $clock $early $late $pin]
+        puts $stream [format "reference_fall %s %.2f %.2f" $clock [expr {$early_fall - $fall_edge}] [expr {$late_fall - $fall_edge}]]
         dict set reference_pins $clock $pin
     }
     write_ports $stream
@@ -156,12 +169,14 @@ if {$kind eq "flat"} {
     }
 
     # RESET BOUNDS
-    # A reset port has no clocked budget. The constraints bound it by a path delay that
-    # ignores the clock latency at its endpoints, and a timing model cannot carry that at
-    # a register, because its checks count the latency inside the level. The bound is
-    # therefore written twice: as sign-off times it, and with the capture clock's arrival
-    # and setup uncertainty counted at every register, as the model session times it.
-    # An output keeps the sign-off figure, since the model's arc to it holds no clock.
+    # A reset port has no clocked budget in this mode. The constraints bound it by path
+    # delays that ignore the clock latency at their endpoints, one bound or more, each with
+    # endpoints of its own. Each bound is written once for the registers it reaches and
+    # once for each output. A timing model cannot carry such a bound at a register, because
+    # its checks count the latency inside the level, so the registers' figure is written
+    # twice: as sign-off times it, and with the capture clock's arrival and setup
+    # uncertainty counted, as the model session times it. An output keeps the sign-off
+    # figure, since the model's arc to it holds no clock.
     foreach port $resets {
         set object [get_ports $port]
         if {[llength $object] != 1} {
@@ -172,10 +187,7 @@ if {$kind eq "flat"} {
         if {[llength $ends] >= $limit} {
             error "$port reaches $limit endpoints or more"
         }
-        set bounds {}
-        set outputs {}
-        set worst {}
-        set counted {}
+        set found [dict create]
         foreach end $ends {
             if {[$end is_unconstrained]} {
                 continue
@@ -184,10 +196,17 @@ if {$kind eq "flat"} {
             if {![$end is_path_delay]} {
                 error "$port reaches $endpoint on a path that no path delay bounds"
             }
-            lappend bounds [format %.1f [expr {1e12 * [$end target_clk_time]}]]
+            set bound [format %.1f [expr {1e12 * [$end target_clk_time]}]]
             set output [llength [get_ports -quiet $endpoint]]
-            if {$output} {
-                lappend outputs $endpoint
+            if {$output && $endpoint eq "registers"} {
+                error "$port reaches an output named registers"
+            }
+            set key [list $bound [expr {$output ? $endpoint : "registers"}]]
+            if {![dict exists $found $key]} {
+                dict set found $key [dict create count 0 worst {} counted {}]
+            }
+            dict with found $key {
+                incr count
             }
             set clock_path [$end target_clk_path]
             if {$clock_path eq "NULL" || [$end target_clk] eq "NULL"} {
@@ -202,20 +221,31 @@ if {$kind eq "flat"} {
             if {!$output} {
                 set counted_slack [expr {$slack + 1e12 * [$clock_path arrival] - [dict get $clock_uncertainty $clock]}]
             }
-            if {![llength $worst] || $slack < [lindex $worst 0]} {
-                set worst [list $slack $endpoint]
-            }
-            if {![llength $counted] || $counted_slack < [lindex $counted 0]} {
-                set counted [list $counted_slack $endpoint]
+            dict with found $key {
+                if {![llength $worst] || $slack < [lindex $worst 0]} {
+                    set worst [list $slack $endpoint]
+                }
+                if {![llength $counted] || $counted_slack < [lindex $counted 0]} {
+                    set counted [list $counted_slack $endpoint]
+                }
             }
         }
-        set bounds [lsort -unique $bounds]
-        if {[llength $bounds] != 1} {
-            error "$port has the path delay bounds {$bounds} in $mode, not one"
+        if {![dict size $found]} {
+            error "$port reaches no endpoint under a path delay in $mode"
         }
-        set outputs [lsort -unique $outputs]
-        puts $stream [format "reset %s %s %s %.2f %s %.2f %s" $port $bounds [expr {[llength $outputs] ? [join $outputs ,] : "-"}] \
-            {*}$worst {*}$counted]
+        # The model's checks at the reset pin cannot tell one register bound from another.
+        set register_bounds [lmap key [dict keys $found] {
+            if {[lindex $key 1] ne "registers"} continue
+            lindex $key 0
+        }]
+        if {[llength $register_bounds] > 1} {
+            error "$port reaches registers under the path delay bounds {$register_bounds} in $mode, which a model cannot tell apart"
+        }
+        foreach key [lsort -index 0 -real [lsort -index 1 [dict keys $found]]] {
+            dict with found $key {
+                puts $stream [format "reset %s %s %s %d %.2f %s %.2f %s" $port {*}$key $count {*}$worst {*}$counted]
+            }
+        }
     }
 
     # The freed ports count from the reference of their clock, as the constraints do.
@@ -284,16 +314,19 @@ link_design chip
 set references $::env(HANDOFF_REFERENCES)
 foreach clock $clocks {
     lassign $clock name clock_port period setup_uncertainty hold_uncertainty
-    if {![dict exists $references $name] || [llength [dict get $references $name]] != 3} {
+    if {![dict exists $references $name] || [llength [dict get $references $name]] != 5} {
         error "no reference arrival given for $name"
     }
     create_clock -name $name -period $period [get_ports $clock_port]
     set_propagated_clock [get_clocks $name]
     create_clock -name ${name}_outside -period $period
-    lassign [dict get $references $name] early late pin
-    set_clock_latency -min $early [get_clocks ${name}_outside]
-    set_clock_latency -max $late [get_clocks ${name}_outside]
+    lassign [dict get $references $name] early late pin early_fall late_fall
+    set_clock_latency -rise -min $early [get_clocks ${name}_outside]
+    set_clock_latency -rise -max $late [get_clocks ${name}_outside]
+    set_clock_latency -fall -min $early_fall [get_clocks ${name}_outside]
+    set_clock_latency -fall -max $late_fall [get_clocks ${name}_outside]
     puts $stream [format "reference %s %.2f %.2f %s" $name $early $late $pin]
+    puts $stream [format "reference_fall %s %.2f %.2f" $name $early_fall $late_fall]
 }
 foreach clock $clocks {
     lassign $clock name clock_port period setup_uncertainty hold_uncertainty
@@ -306,65 +339,85 @@ if {[llength $driver_pins] != 1} {
 }
 set_driving_cell -lib_cell $driver_cell -pin [get_name [lindex $driver_pins 0]] [all_inputs]
 set_load $load [all_outputs]
+# A budget counts from the rising edge of its clock, or from the falling edge where the
+# budgets say fall.
 foreach budget $budgets {
-    lassign $budget name direction clock maximum minimum
+    lassign $budget name direction clock maximum minimum edge
     set port [get_ports $name]
     if {[llength $port] != 1} {
         error "the wrapper has no port $name"
     }
+    if {$edge ni {rise fall}} {
+        error "the budget of $name counts from the edge '$edge', not rise or fall"
+    }
+    set edge_option [expr {$edge eq "fall" ? "-clock_fall" : ""}]
     if {$direction eq "input"} {
-        set_input_delay -clock ${clock}_outside -max $maximum $port
-        set_input_delay -clock ${clock}_outside -min $minimum $port
+        set_input_delay -clock ${clock}_outside {*}$edge_option -max $maximum $port
+        set_input_delay -clock ${clock}_outside {*}$edge_option -min $minimum $port
     } else {
-        set_output_delay -clock ${clock}_outside -max $maximum $port
-        set_output_delay -clock ${clock}_outside -min $minimum $port
+        set_output_delay -clock ${clock}_outside {*}$edge_option -max $maximum $port
+        set_output_delay -clock ${clock}_outside {*}$edge_option -min $minimum $port
     }
 }
 
-write_ports $stream
-
 # RESET BOUNDS
-# Each reset takes the bound that flat timing gives it. The checks at its own pin count
-# the clock latency, as the model's arcs do, and its arcs to the outputs do not, as in
-# sign-off. Those outputs take their budget of the mode, which the port figures above
-# leave out where the mode does not compare them.
+# Each reset takes the bounds that flat timing gives it, each to its own endpoints: to the
+# checks at its own pin where a bound reaches registers, counting the clock latency as the
+# model's arcs do, and to its arc to each output without it, as in sign-off. Those outputs
+# take their budget of the mode. The bounds are set before the port figures are written,
+# since flat timing counts them in the figures of those outputs.
 foreach entry $::env(HANDOFF_RESET_OUTPUTS) {
     lassign $entry name clock maximum minimum
     set_output_delay -clock ${clock}_outside -max $maximum [get_ports $name]
     set_output_delay -clock ${clock}_outside -min $minimum [get_ports $name]
 }
-# The model's checks against a clock that the mode holds still stand, unclocked, under the
-# path delay, where flat timing has none, so a check at the pin counts only with a clock.
-# The slacks are read at once, since a path found before the next exception is not timed
-# again.
-proc clocked_slacks {ends} {
-    set slacks {}
-    foreach end $ends {
-        if {[$end target_clk] ne "NULL"} {
-            lappend slacks [$end slack]
+proc reset_target {name target} {
+    if {$target eq "registers"} {
+        set object [get_pins -quiet u_engine/$name]
+    } else {
+        set object [get_ports -quiet $target]
+        if {[llength $object] == 1 && [get_property $object direction] ne "output"} {
+            set object {}
         }
     }
-    return $slacks
+    if {[llength $object] != 1} {
+        error "the wrapper has no reset pin $name or no output $target"
+    }
+    return $object
 }
-
 foreach entry $resets {
-    lassign $entry name bound outputs
-    set port [get_ports $name]
-    set pin [get_pins -quiet u_engine/$name]
-    if {[llength $port] != 1 || [llength $pin] != 1} {
+    lassign $entry name bound target
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
         error "the wrapper has no reset port $name"
     }
     set_false_path -hold -from $port
-    set_max_delay $bound -from $port
-    set slacks [clocked_slacks [find_timing_paths -from $port -to $pin -path_delay max -group_path_count 100 \
-        -endpoint_path_count 100]]
-    if {$outputs ne "-"} {
-        set_max_delay $bound -ignore_clock_latency -from $port
-        set ends [find_timing_paths -from $port -to [get_ports [split $outputs ,]] -path_delay max -group_path_count 100]
-        lappend slacks {*}[lmap end $ends {$end slack}]
+    if {$target eq "registers"} {
+        set_max_delay $bound -from $port -to [reset_target $name $target]
+    } else {
+        set_max_delay $bound -ignore_clock_latency -from $port -to [reset_target $name $target]
+    }
+}
+
+write_ports $stream
+
+# The model's checks against a clock that the mode holds still stand, unclocked, under the
+# path delay, where flat timing has none, so a check at the pin counts only with a clock.
+foreach entry $resets {
+    lassign $entry name bound target
+    set ends [find_timing_paths -from [get_ports $name] -to [reset_target $name $target] -path_delay max \
+        -group_path_count 100 -endpoint_path_count 100]
+    if {$target eq "registers"} {
+        set slacks [lmap end $ends {
+            if {[$end target_clk] eq "NULL"} continue
+            $end slack
+        }]
+    } else {
+        set slacks [lmap end $ends {$end slack}]
     }
     set slacks [lsort -real $slacks]
-    puts $stream [format "reset %s %s" $name [expr {[llength $slacks] ? [format %.2f [expr {1e12 * [lindex $slacks 0]}]] : "none"}]]
+    puts $stream [format "reset %s %s %s %s" $name $bound $target \
+        [expr {[llength $slacks] ? [format %.2f [expr {1e12 * [lindex $slacks 0]}]] : "none"}]]
 }
 
 write_freed $stream $freed {apply {{clock args} {set_input_delay -clock ${clock}_outside {*}$args}}} 0
