@@ -199,7 +199,7 @@ Writes
      - Ignored, ``apb_pslverr`` 1 for both bits, 0 for none.
    * - CONTROL with exactly one start bit
      - BUSY 0, and ``core_rst_n`` (or ``apb_rst_n``) falls inside the access phase
-     - ``apb_pready`` falls at once. A master that takes it as 0 keeps the access phase, and the write waits as in the next row. A master that took it as 1 before the fall has completed the write with ``apb_pslverr`` 0 and leaves the access phase. The engine sees the access phase end and aborts the start: STATUS reads ABORTED with the written KIND, BUSY 0 and DONE 0, and no run starts.
+     - ``apb_pready`` falls at once. A master that takes it as 0 keeps the access phase, and the write waits as in the next row. A master that took it as 1 before the fall has completed the write with ``apb_pslverr`` 0 and leaves the access phase. With ``core_rst_n`` the registers take the start and abort it: STATUS reads ABORTED with the written KIND, BUSY 0 and DONE 0, and no run starts. With ``apb_rst_n`` the APB registers return to their defaults, so STATUS reads 0 and no run starts.
    * - CONTROL with exactly one start bit
      - core reset asserted, or taken in the APB domain and not yet released there
      - The transfer waits with ``apb_pready`` 0 and BUSY and DONE unchanged, then completes as above.

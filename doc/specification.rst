@@ -353,7 +353,7 @@ Every crossing between ``apb_clk`` and ``core_clk`` is listed below.
      - core to APB
      - two-stage synchronizer each, stable while DONE is read
 
-Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. The APB domain takes the core reset from its synchronizer through one register, and only that register's output clears BUSY and DONE, sets ABORTED if BUSY was 1 and resets the APB half of the toggle pair, so all of these change at the same ``apb_clk`` edge. STATUS reads them through the same register from that edge on. A start write waits while the core reset is asserted or that register holds it, so it can't be lost. Its ``apb_pready`` falls at once with the raw reset pins, so a master that samples after the fall holds the write. A master that took ``apb_pready`` 1 before the fall has completed the write and leaves the access phase, although the engine did not take the start at that edge. The engine marks a granted start that was not taken at its edge, and when the access phase then ends without it, the start counts as completed and is aborted, with its KIND. The register samples an asynchronous assertion. Its output has about half an ``apb_clk`` period (5 ns, the north budget) to resolve before a master may sample ``apb_pready``, far more than the synchronizers into ``core_clk`` below. A matching toggle sets DONE only while BUSY is 1.
+Both halves of the start and done toggle pair are reset by either reset, the other domain's reset entering through its own synchronizer. A reset of one domain alone therefore cancels a pending start and leaves the pair in step. The APB domain takes the core reset from its synchronizer through one register, and only that register's output clears BUSY and DONE, sets ABORTED if BUSY was 1 and resets the APB half of the toggle pair, so all of these change at the same ``apb_clk`` edge. STATUS reads them through the same register from that edge on. A start write waits while the core reset is asserted or that register holds it, so it can't be lost. Its ``apb_pready`` falls at once with the raw reset pins, so a master that samples after the fall holds the write. A master that took ``apb_pready`` 1 before the fall has completed the write. The registers take the start at that edge, and the core reset aborts it at the next edge (or the one after), with its KIND. A master that takes ``apb_pready`` 0 keeps the access phase, which the registers take as a new access that waits. The register samples an asynchronous assertion. Its output has about half an ``apb_clk`` period (5 ns, the north budget) to resolve before a master may sample ``apb_pready``, far more than the synchronizers into ``core_clk`` below. A matching toggle sets DONE only while BUSY is 1.
 
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
