@@ -3,7 +3,7 @@ Inverse engine integration notes
 
 The inverse engine (``inverse_engine``) is a hard block in ASAP7 that inverts the precoder Gram matrices of one 100 MHz carrier. The beamforming chip places it twice, once per carrier, and the two instances share nothing but supplies, clocks and test control. Each instance holds four ``inverse_tile`` partitions, one ``seed_engine`` partition and 30 SRAM macros, with memory BIST and 32 scan chains. What is seen at the ports and registers is given in the interface specification, and the partition pins, the MBIST map and the scan chains in the generated files listed under "Generated tables".
 
-Release 1.6 (run record "Reset timing at the ports") is release 1.5 with the top changed at the moment a reset pin falls. A start write that the master completes as a core reset arrives is aborted instead of lost, the handshake outputs fall with the raw reset pins on bounded paths, and in the scan modes the reset pins change only within 1 ns after the falling edge of ``scan_clk`` (section "Resets"). The ports, registers, cycle counts, outline, die areas and pin tables are release 1.5's, and so are the partitions' layouts. Figures that name release 1.6 come from its sign-off runs. The others, the currents and the hand-off comparison among them, are release 1.5's, of the same partitions and of a top placed from the same floorplan. In the release 1.6 runs the workload power (106.21 mW), the IR drop at the top (0.86% workload, 0.98% MBIST, 0.49% scan shift) and the MBIST and shift power (122.24 and 60.20 mW) came out within 0.05 mW and 0.01% of release 1.5's.
+Release 1.6 (run record "Reset timing at the ports") is release 1.5 with the top changed at the moment a reset pin falls. A start write that the master completes as a core reset arrives is aborted instead of lost, the handshake outputs fall with the raw reset pins on bounded paths, and in the scan modes the reset pins change only within 1 ns after the falling edge of ``scan_clk`` (section "Resets"). The ports, registers, cycle counts, outline, die areas and pin tables are release 1.5's, and so are the partitions' layouts. Figures that name release 1.6 come from its sign-off runs and, for the hand-off views, from the comparison of run record "Hand-off timing of release 1.6". The others, the currents among them, are release 1.5's, of the same partitions and of a top placed from the same floorplan. In the release 1.6 runs the workload power (106.21 mW), the IR drop at the top (0.86% workload, 0.98% MBIST, 0.49% scan shift) and the MBIST and shift power (122.24 and 60.20 mW) came out within 0.05 mW and 0.01% of release 1.5's.
 
 Release 1.5 (run record "Release 1.5") is release 1.4, the speed grade of release 1.3 at a core clock of 1.2288 GHz (813.8 ps), with three changes. The partitions hold every net under the router's noise threshold of 113 ps at SS, as the top does (run record "Noise threshold inside the partitions"). The east output insertion limit is withdrawn. The MBIST clock watch also runs on netlists synthesized from the ``bist_enable`` mutant of the macro gates. It has the RTL, ports, registers, cycle counts, outline, die areas and pin tables of release 1.4, and every level is laid out again from ``rtl/`` and handed off from ``build/LEVEL``. The partitions' chain segments are those of release 1.4, but the top's flops stand in other positions, so the top's scan description and any test patterns of release 1.4 do not apply. The figures below come from the release 1.5 run (commit fd13c24) unless their source names another. The generated tables are refreshed by ``make pin-tables mbist-map scan-docs``.
 
@@ -320,16 +320,19 @@ The Liberty views are the quicker way to time the interface. They are written fr
      - ``scan_shift``, with its case analysis lifted
      - setup and hold against ``scan_clk``, budget 0 to 5 ns at the top and that of the hand-off SDC in a partition
    * - ``core_rst_n``, ``apb_rst_n`` (top)
-     - ``func`` and ``scan_shift``
-     - the bound of each mode's ``set_max_delay``, setup only
+     - ``func``
+     - each bound of the constraints' ``set_max_delay``, to the registers and to each output that it reaches, setup only
+   * - ``core_rst_n``, ``apb_rst_n`` (top)
+     - ``scan_shift``
+     - setup against the falling edge of ``scan_clk``, budget 0 to 1 ns; hold in flat timing only
 
-Release 1.5's views, checked against its constraints and limits at 813.8 ps, are at most 1.9 ps more optimistic at the top (``scan_in[0]``, hold at SS), 0.9 ps in the tile and 1.8 ps in the seed engine (``scan_en``, setup at SS in both). Setup at FF is at most 0.5 ps more optimistic at the top and 1.2 ps in a partition, ``scan_en`` at most 0.1 ps at the top, and the resets in ``scan_shift`` are within 0.5 ps of flat timing (release 1.5 run). Release 1.3's views, checked against release 1.3's constraints and limits, were at most 2.2 ps more optimistic at the top and 0.9 ps in a partition.
+Release 1.6's views, checked against its constraints and limits at 813.8 ps, are at most 2.9 ps more optimistic at the top (``apb_pwrite``, hold at SS), 0.9 ps in the tile and 1.8 ps in the seed engine (``scan_en``, setup at SS in both). Setup at FF is at most 0.4 ps more optimistic at the top and 1.2 ps in a partition, and ``scan_en`` at most 0.6 ps at the top. The arcs from the reset pins to ``gram_ready``, ``inv_valid`` and ``apb_pready`` are within 0.7 ps of flat timing, and the reset pins in ``scan_shift`` within 1.0 ps, all on the pessimistic side (run record "Hand-off timing of release 1.6"). Release 1.5's views were at most 1.9 ps more optimistic at the top (``scan_in[0]``, hold at SS). Release 1.3's views, checked against release 1.3's constraints and limits, were at most 2.2 ps more optimistic at the top and 0.9 ps in a partition.
 
-The models hold no recovery or removal arc. The reset synchronizers' recovery checks and the test-mode reset bypass appear as setup arcs on the reset pins, and there is no hold arc, since hold is false from both resets. The constraints bound a reset by a path delay with ``-ignore_clock_latency``. A model cannot carry that at a register, because its setup arcs include the clock insertion inside the engine. If a chip bounds a reset pin of the model in that way, the model reads too optimistic by the clock insertion at the registers that the reset reaches. On release 1.3's views, its check of ``apb_rst_n`` against ``scan_clk`` in ``scan_shift`` at SS then read +9,517.9 ps, where flat timing gave +9,111.1 ps (406.8 ps). Bound the reset pins with the clock latency counted, or subtract the model's latest insertion (``report_clock_latency -include_internal_latency``). The check compares the resets in this way. Flat timing counts the capture clock's arrival and the setup uncertainty at every register that the reset reaches. An output keeps the figure that sign-off gives it.
+The models hold no recovery or removal arc. The reset synchronizers' recovery checks and the test-mode reset bypass appear as setup arcs on the reset pins. There is no hold arc, since the models are written from the flow constraints, which leave out hold from both resets. In the scan modes sign-off times hold on the reset pins against the falling edge of ``scan_clk``, and flat timing gives +4,984.1 ps at FF in ``scan_shift``, a figure that a chip must take from here and not from the models. In ``func`` and ``mbist`` the constraints bound a reset by path delays with ``-ignore_clock_latency``. A model cannot carry that at a register, because its setup arcs include the clock insertion inside the engine. If a chip bounds a reset pin of the model in that way, the model reads too optimistic by the clock insertion at the registers that the reset reaches. On release 1.3's views, its check of ``apb_rst_n`` against ``scan_clk`` in ``scan_shift`` at SS then read +9,517.9 ps, where flat timing gave +9,111.1 ps (406.8 ps). Bound the reset pins with the clock latency counted, or subtract the model's latest insertion (``report_clock_latency -include_internal_latency``). The check compares the resets in this way. Flat timing counts the capture clock's arrival and the setup uncertainty at every register that the reset reaches. An output keeps the figure that sign-off gives it.
 
-The models are written in one mode in which ``test_mode`` and ``scan_en`` are free, so in ``func`` they also hold the paths that the test-mode reset bypass opens. In ``func`` they therefore read the resets 156.3 to 752.5 ps more pessimistic than flat timing, and the model leaves ``core_rst_n`` only +5.4 ps at SS, against +504.4 ps in flat timing as sign-off times it. A reset's bound is judged on flat timing, and such a model figure is only listed. ``test_mode`` has no check in any mode. Every sign-off mode holds it by case analysis, and the flow gives it no delay, because it changes only while every clock is stopped (interface specification, section "Test-mode sequencing"). Its arcs in the models belong to no mode and must not be timed.
+The models are written in one mode in which ``test_mode`` and ``scan_en`` are free, so in ``func`` they also hold the paths that the test-mode reset bypass opens. In ``func`` they therefore read the resets' bound at the registers 241.9 to 668.7 ps more pessimistic than flat timing, and the model leaves ``apb_rst_n`` +122.8 ps at SS there, against +529.0 ps in flat timing as sign-off times it. A reset's bound is judged on flat timing, and such a model figure is only listed. ``test_mode`` has no check in any mode. Every sign-off mode holds it by case analysis, and the flow gives it no delay, because it changes only while every clock is stopped (interface specification, section "Test-mode sequencing"). Its arcs in the models belong to no mode and must not be timed.
 
-The SRAM macros take a 10% derate in flat timing and sign-off. The model writer carries the derate of a library cell into the check arcs, but it leaves every derate out of the delay arcs, and those arcs get the design-wide 5% only. In releases 1.3 to 1.5 no path of a partition port reaches a macro or leaves one, so the models are the same with or without the SRAM derate. The check lists every compared port whose worst path passes a macro, with the model's slack less the flat slack, and it found none at any level.
+The SRAM macros take a 10% derate in flat timing and sign-off. The model writer carries the derate of a library cell into the check arcs, but it leaves every derate out of the delay arcs, and those arcs get the design-wide 5% only. In releases 1.3 to 1.6 no path of a partition port reaches a macro or leaves one, so the models are the same with or without the SRAM derate. The check lists every compared port whose worst path passes a macro, with the model's slack less the flat slack, and it found none at any level.
 
 The check fails if a partition's hand-off SDC gives a clock another period than the limits do, since a partition's budgets are half a period. A hand-off is therefore checked with the constraints and limits it was made with.
 
@@ -400,6 +403,6 @@ Not checked
 - The INPUT_LATE checks run in the bench and the sign-off's gate simulation without delays. A pause only in the seed's copies, long enough to delay a Gram, is not tested. The ID register is unchanged, so software can't tell from it whether STATUS[12] exists.
 - The sign-off's DRC deck samples windows, so another layout may hide markers in windows that were not drawn.
 - Only orientation R0 was signed off.
-- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 39.5 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets 156.3 to 752.5 ps pessimistic, and a reset pin bounded with ``-ignore_clock_latency`` reads too optimistic by the clock insertion. ``test_mode`` has no check in any mode. The SRAMs' 10% derate is in no delay arc, and in release 1.5 no port's path passes a macro (section "Hand-off views").
+- The timing models give each port the derated paths of flat timing, without the credit for a clock path shared with the reference register, so they read up to 39.5 ps pessimistic at the top's outputs. They are written in one mode, so in ``func`` they read the resets' bound at the registers 241.9 to 668.7 ps pessimistic, a reset pin bounded with ``-ignore_clock_latency`` reads too optimistic by the clock insertion, and they hold no hold check at the reset pins, which sign-off times in the scan modes. ``test_mode`` has no check in any mode. The SRAMs' 10% derate is in no delay arc, and in release 1.6 no port's path passes a macro (section "Hand-off views").
 - A waiting start write's ``apb_pready`` falls at once when a reset pin falls, so it can change inside the last 5 ns of an access phase, which the north budget does not provide for. The engine ends in the state that the master took, whichever value it took, but a master that samples ``apb_pready`` as it falls must resolve it (design review, DR-48).
 - The partitions start at 57.4% (tile) and 57.3% (seed) utilization, against 54%, inside the floorplan check's tolerance of 0.06 (DR-51).

@@ -16,13 +16,12 @@ Release 1.6 is commit 793fb3b with the records and documents that follow it (clo
 - `gram_ready`, `inv_valid` and `apb_pready` fall with the raw reset pins on paths that the constraints bound: the pins fall within 451.8 ps, 361.8 ps and 5 ns, and sign-off meets the first two with +83.7 and +57.6 ps at SS.
 - In the scan modes the reset pins are timed against the falling edge of `scan_clk`, setup and hold, by a tester rule in "Test-mode sequencing" (hold +4,984 ps at FF).
 
-Sign-off of the release 1.6 layouts gave SIGNOFF PASS at every level (29, 28 and 28 checks), each run with `--record` in the project's checkout, one level after another (run record "Reset timing at the ports"). CI passed 17 steps on a clean clone of commit 516e9d2 with an empty HOME. No run with the release bars from a clean clone was made for release 1.6, so release 1.5 (commit fd13c24) stays the release signed off with them. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
+Sign-off of the release 1.6 layouts gave SIGNOFF PASS at every level (29, 28 and 28 checks), each run with `--record` in the project's checkout, one level after another (run record "Reset timing at the ports"). `make handoff-timing`, which failed at the top there, passes at every level since commit c98a379 (run record "Hand-off timing of release 1.6"). CI passed 17 steps on a clean clone of commit 516e9d2 with an empty HOME. No run with the release bars from a clean clone was made for release 1.6, so release 1.5 (commit fd13c24) stays the release signed off with them. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
 
 Misses and weaknesses, listed plainly:
 
 - The partitions start at 57.4% (tile) and 57.3% (seed) utilization against the 54% of the requirements. They keep release 1.3's outlines, and at 54% they would need about 10,350 and 6,940 um2, over their die area goals of 9,950 and 6,725 um2 (and a wider top). The floorplan check passes them only because it allows 0.06 either side of 0.54 (DR-51).
 - A waiting start's `apb_pready` can still fall inside the last 5 ns of its access phase when a core reset falls, which the north budget does not provide for. Whichever value the master takes, the engine ends in the state that the master saw, but a master that samples `apb_pready` just as it falls must resolve it.
-- `make handoff-timing` fails at the top. Its comparison of the reset pins expects one path delay bound per pin in every mode, while the release 1.6 constraints bound `core_rst_n` by 813.8 ps and 10 ns in `func` and time both pins against `scan_clk` in the scan modes (`core_rst_n has the path delay bounds {10000.0 813.8} in func, not one`). The partitions' comparisons pass, and the top's hand-off views are written. `make signoff` therefore ends failing at that target.
 - The synchronizer MTBF figures of the specification were taken on release 1.5's layouts and were not taken again on the new top.
 
 Open, and listed with the rest of what no check covers in the integration notes (section "Not checked"): thin hold margins, crosstalk (the noise threshold stands in for it), the synchronizers' MTBF at 813.8 ps, and SRAM views that are typical only.
@@ -52,7 +51,7 @@ Release 1.5's figure stands in parentheses where it differs. The partitions' lay
 | Every net under the noise threshold of 113 ps at SS | 0 pins over at every level in every mode; worst 111.0 ps tile, 109.2 ps seed, 107.3 ps top (108.0) | whole sign-off, slew check |
 | Coverage of lines and branches at least 90% | top 99.4% and 98.3%, tile 99.0% and 98.9%, seed 98.9% and 98.0% | whole sign-off |
 | Mutants caught (all, control), at least release 1.3's | top 93.3% and 85%, tile 100% and 85%, seed 86.7% and 85% | whole sign-off |
-| Hand-off models at most 5 ps more optimistic than flat timing at any port check | tile +0.9 ps, seed +1.8 ps; the top's comparison fails to run on the release 1.6 constraints, a miss (see Status); release 1.5's top +1.9 ps | `make handoff-timing` |
+| Hand-off models at most 5 ps more optimistic than flat timing at any port check | tile +0.9 ps, seed +1.8 ps, top +2.9 ps (+1.9), every path-delay bound of the reset pins compared (commit c98a379, run record "Hand-off timing of release 1.6") | `make handoff-timing` |
 | Release 1.4 still builds from its commit | every level's final DEF and GDS rebuilt from a76ddba equal `runs/release-1.4.sha256` (release 1.5 run; not repeated for release 1.6) | `make gds THREADS=2` in a clone of a76ddba (run record "Release 1.5") |
 
 ## Using the repository
