@@ -2,21 +2,21 @@
 
 The inverse engine is the frequency-recursive precoder inverse of a massive-MIMO downlink radio. For each of the 3,276 tones of a 100 MHz carrier it inverts the regularized 8x8 complex Gram matrix of eight layers, starting from its lower neighbour's inverse and taking one or two Newton-Schulz steps. Four identical tiles each own a quarter of the band, and a seed engine restarts every tile's chain each 64 tones from a scaled identity. The block is built in ASAP7 at a core clock of 1.2288 GHz (813.8 ps), ten times the 122.88 MS/s sample rate, as a top level (`inverse_engine`) with four hardened tiles (`inverse_tile`, four complex MAC lanes each) and a hardened seed engine (`seed_engine`), 30 SRAM macros, memory BIST and 32 scan chains. Up to release 1.3 it was signed off at 1.10592 GHz (904.2 ps).
 
-![Routed top level of release 1.5: seed south-west, tiles 0 and 1 north and tiles 2 and 3 mirrored south of the spine, collector column east](runs/inverse_engine.png)
+![Routed top level of release 1.6: seed south-west, tiles 0 and 1 north and tiles 2 and 3 mirrored south of the spine, collector column east](runs/inverse_engine.png)
 
-*The top of release 1.5, drawn by `make pictures` from `build/inverse_engine/final.def` of the release run at commit fd13c24. The partitions' pictures and the top's congestion map (`runs/inverse_engine-congestion.png`) come from the same build.*
+*The top of release 1.6, drawn by `make pictures` from `build/inverse_engine/final.def` of the release run at commit 6ff07b6. The partitions' pictures and the top's congestion map (`runs/inverse_engine-congestion.png`) come from the same build.*
 
 The design is defined in the specification and the interface specification, and what a chip needs to place it in the integration notes, all in `doc/` with the design review and the verification notes. Run records are in `runs/`.
 
 ## Status
 
-Release 1.6 is commit 793fb3b with the records and documents that follow it (clones carry no tags, so releases are named by commit). It mends what happens at the moment a reset pin falls (design review, DR-48 to DR-50), and changes only the top: its RTL, constraints and layout. The partitions' final DEF and GDS are release 1.5's, byte for byte.
+Release 1.6 is commit 6ff07b6 (clones carry no tags, so releases are named by commit): the design of commit 793fb3b, the hand-off comparison that reads its reset bounds (commit c98a379), and documents. It mends what happens at the moment a reset pin falls (design review, DR-48 to DR-50), and changes only the top: its RTL, constraints and layout. The partitions' final DEF and GDS are release 1.5's, byte for byte.
 
 - A start write that the master completes as a core reset arrives is aborted, and STATUS reads ABORTED with its KIND. Release 1.5 lost it and read STATUS 0. The APB registers take the core reset through one register, and a waiting start's `apb_pready` falls at once with the raw reset pins, so a master that samples after the fall holds the write, as the locked top bench expects (interface specification, section "Writes"). A directed bench, `make start-reset-bench`, fails on release 1.5's register block and passes here.
 - `gram_ready`, `inv_valid` and `apb_pready` fall with the raw reset pins on paths that the constraints bound: the pins fall within 451.8 ps, 361.8 ps and 5 ns, and sign-off meets the first two with +83.7 and +57.6 ps at SS.
 - In the scan modes the reset pins are timed against the falling edge of `scan_clk`, setup and hold, by a tester rule in "Test-mode sequencing" (hold +4,984 ps at FF).
 
-Sign-off of the release 1.6 layouts gave SIGNOFF PASS at every level (29, 28 and 28 checks), each run with `--record` in the project's checkout, one level after another (run record "Reset timing at the ports"). `make handoff-timing`, which failed at the top there, passes at every level since commit c98a379 (run record "Hand-off timing of release 1.6"). CI passed 17 steps on a clean clone of commit 516e9d2 with an empty HOME. No run with the release bars from a clean clone was made for release 1.6, so release 1.5 (commit fd13c24) stays the release signed off with them. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
+Release 1.6 is signed off with the release bars. In a clean clone of commit 6ff07b6 with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` gave SIGNOFF PASS at every level (29, 29 and 30 checks), and every check of the project's own passed, the hand-off timing comparison included (run record "Release 1.6", 7,674 s). `signoff/pending` is empty. Its final DEF and GDS are the same bytes as those of the record runs of commit 793fb3b (run record "Reset timing at the ports"), and every sign-off figure is the same. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
 
 Misses and weaknesses, listed plainly:
 
