@@ -15,6 +15,8 @@ An earlier attempt at the same command ran from a clone that stood apart from th
 
 After the run ``git status`` in the clone was clean. The regenerated tables (pin tables, MBIST map, scan descriptions, spare map and the flat timing list) therefore equal the committed ones. ``signoff/pending`` holds no row. The ``record`` check of every level found each figure of ``runs/signoff.csv`` within its 2%. Every figure in the three sign-off reports equals that of the record runs of commit 793fb3b ("Reset timing at the ports"), except the RTL simulation time. The final DEF and GDS of every level are the same bytes as that run's. Their hashes are in ``runs/release-1.6.sha256``, and the partitions' hashes equal those of ``runs/release-1.5.sha256``.
 
+CI ran after it on another clean clone, of commit 2aa3f16 (this record), with an empty HOME and no environment but PATH (``.ci/run``): 17 passed, 0 failed, in 1,443 s.
+
 Later, ``make pictures congestion-picture-inverse_engine THREADS=4`` in the clone drew the layout pictures from each level's final DEF and the top's congestion map from its clock tree stage. It ran no layout stage, and ``git status`` stayed clean, so the committed pictures are this run's.
 
 Verdicts

@@ -16,7 +16,7 @@ Release 1.6 is commit 6ff07b6 (clones carry no tags, so releases are named by co
 - `gram_ready`, `inv_valid` and `apb_pready` fall with the raw reset pins on paths that the constraints bound: the pins fall within 451.8 ps, 361.8 ps and 5 ns, and sign-off meets the first two with +83.7 and +57.6 ps at SS.
 - In the scan modes the reset pins are timed against the falling edge of `scan_clk`, setup and hold, by a tester rule in "Test-mode sequencing" (hold +4,984 ps at FF).
 
-Release 1.6 is signed off with the release bars. In a clean clone of commit 6ff07b6 with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` gave SIGNOFF PASS at every level (29, 29 and 30 checks), and every check of the project's own passed, the hand-off timing comparison included (run record "Release 1.6", 7,674 s). `signoff/pending` is empty. Its final DEF and GDS are the same bytes as those of the record runs of commit 793fb3b (run record "Reset timing at the ports"), and every sign-off figure is the same. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
+Release 1.6 is signed off with the release bars. In a clean clone of commit 6ff07b6 with an empty build folder, `make -j2 signoff THREADS=6 SIGNOFF_JOBS=12 SIGNOFF_RELEASE=1` gave SIGNOFF PASS at every level (29, 29 and 30 checks), and every check of the project's own passed, the hand-off timing comparison included (run record "Release 1.6", 7,674 s). `signoff/pending` is empty. Its final DEF and GDS are the same bytes as those of the record runs of commit 793fb3b (run record "Reset timing at the ports"), and every sign-off figure is the same. CI passed 17 steps on a clean clone of commit 2aa3f16 with an empty HOME (1,443 s), and the commit after it adds only this sentence and its line in the release record. The figures below come from the release 1.6 sign-off runs and the project's checks on their netlists, with release 1.5's figure in parentheses where it differs. Release 1.3 (commit 0ff90dc) stays the part signed off at 1.10592 GHz.
 
 Misses and weaknesses, listed plainly:
 
